@@ -1,0 +1,318 @@
+Cotinga-MCF interface
+=====================
+
+The slice takes multicast descriptors from 16 ingress ports, looks up each
+descriptor's output mask, holds requests to the 64 outputs until they
+accept, and sends one dispatch a cycle to the crossbar scheduler. This note
+gives what is seen at the ports and registers of ``mcf_slice``, and the
+contract between the levels. A testbench written from it must be able to
+predict every dispatch. All sizes come from the package ``mcf_pkg``
+(``ENTRIES`` hold-table entries, 24 at present).
+
+Clocks and resets
+-----------------
+
+Every port but the AXI4-Lite slave's is sampled and driven on the rising
+edge of ``core_clk`` (1.205 ns). The AXI4-Lite ports are on ``csr_clk``
+(2.410 ns), which is divided from ``core_clk`` outside the slice and rises
+with every second ``core_clk`` edge.
+
+``core_rst_n`` and ``csr_rst_n`` are active low and can be asserted at any
+time. Each is synchronized inside the slice, so its effect starts two to
+four edges of its own clock after the pin falls, and ends two to four edges
+after the pin rises. The testbench must hold each reset low for at least
+eight edges of its clock. No port completes a transfer on or after the
+edge on which the logic behind it is first reset.
+
+========================  ==============================================================
+Reset                     Effect
+========================  ==============================================================
+``core_rst_n`` alone      Empties the skid stages, queues, hold table, release and
+                          dispatch state, returns every register to its reset value
+                          (``ENABLE`` to 0), and ends a table window access in flight
+                          with SLVERR. The table macros keep their contents.
+                          Descriptors taken before the reset are lost.
+``csr_rst_n`` alone       Ends the AXI4-Lite transfer in flight without a response and
+                          returns the slave to idle. Registers, tables and traffic are
+                          not touched, so ``SLICE_ID`` and ``ENABLE`` keep their values.
+========================  ==============================================================
+
+While either reset is in force the slave raises no ready, and while the
+core reset is in force every ``desc_ready`` is 0, ``disp_valid`` is 0 and
+every ``out_accept`` is 0.
+
+Descriptor links
+----------------
+
+Link ``p`` (0 to 15) carries one descriptor per transfer. Its fields sit at
+``[p*W +: W]`` of each bus. A transfer takes place on an edge where
+``desc_valid[p]`` and ``desc_ready[p]`` are both 1. ``desc_valid`` must stay
+1 and the fields stable until the transfer.
+
+=================  =====  ==========================================================
+Port               Width  Meaning
+=================  =====  ==========================================================
+``desc_valid``     16     descriptor present on link p
+``desc_ready``     16     slice takes it on this edge
+``desc_mlid``      256    16-bit destination LID, 0xC000 to 0xCFFF for this slice
+``desc_sl``        64     4-bit service level
+``desc_length``    208    13-bit packet length in bytes
+``desc_handle``    256    16-bit buffer handle, returned on ``disp_handle``
+=================  =====  ==========================================================
+
+``desc_ready[p]`` is 0 while ``ENABLE`` is 0, while the core reset is in
+force, and while link p's skid stage is full. Each link holds one
+descriptor in its skid stage and eight in its queue. The slice writes one
+descriptor a cycle from the skid stages into the queues, so a link can
+transfer at most every second cycle, and a link whose queue is full stops.
+
+Descriptors of one link are dispatched in the order they were taken only
+when they go to disjoint outputs. Descriptors to a common output may be
+dispatched in either order, since each output takes entries by class and
+round robin.
+
+Output links
+------------
+
+Output ``o`` (0 to 63) has eight credit flags, one per virtual lane (VL),
+at ``out_credit[o*8 + vl]``. The slice raises a request for output o only
+for a VL whose flag was 1 on the previous edge, so an output must accept
+one more request after it drops a flag.
+
+``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
+``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
+an accept, output o is held by that entry and raises no other accept until
+the entry is released. Between two accepts of one output there are at
+least five cycles (the accept-to-release loop).
+
+Each output arbiter takes, among the entries that request it, the entry of
+the highest class, and among those the first at or after its pointer in
+entry order. The pointer moves to the entry after the accepted one on an
+accept and at no other time.
+
+Dispatch
+--------
+
+``disp_valid`` is 1 for one cycle per dispatch, at most one a cycle. There
+is no ready, so the crossbar scheduler must take every dispatch.
+
+==================  =====  ======================================================
+Port                Width  Meaning
+==================  =====  ======================================================
+``disp_valid``      1      a dispatch this cycle
+``disp_last``       1      last dispatch of the descriptor, frees its buffer
+``disp_handle``     16     the descriptor's handle
+``disp_length``     13     the descriptor's length
+``disp_ingress``    6      global ingress port, ``16 * SLICE_ID + p``
+``disp_mask``       64     outputs that fire with this dispatch
+==================  =====  ======================================================
+
+The masks of all dispatches of one descriptor add up, without overlap, to
+its lookup mask minus its ingress port and minus the outputs whose VL is 8
+or more. Only a dispatch with ``disp_last`` frees a buffer. A descriptor
+gets exactly one dispatch with ``disp_last``, which comes after all its
+other dispatches, and whose mask may be empty. A partial dispatch never
+has an empty mask. When several released entries wait, last releases are
+dispatched before partial ones, each kind in round-robin order of entry.
+
+Release rules
+-------------
+
+Each descriptor holds one entry of the hold table from its allocation to
+its last dispatch. An entry is released in one of two ways:
+
+- A last release, once every output in its mask has accepted it (or the
+  mask is empty). Every accepted output fires and the entry ends.
+- A partial release, when its hold timer expires while some output holds
+  it. The holding outputs fire and are freed, and the outputs still
+  waiting keep their requests.
+
+The hold timer starts at the first accept of the entry and restarts at
+each partial release. If it expires when no output holds the entry it
+stops, and starts again at the next accept. It runs ``HOLD_TIME`` cycles.
+
+A quadrant fires exactly the outputs that hold the entry when the release
+takes effect there. An output that accepts after that waits for the
+entry's next release.
+
+Registers
+---------
+
+The registers are reached through the AXI4-Lite slave: 12-bit byte
+addresses, 32-bit data, one transfer at a time. ``axil_awaddr`` and
+``axil_araddr`` bits 1:0 are ignored. The slave takes a write when both
+``axil_awvalid`` and ``axil_wvalid`` are 1, raising ``axil_awready`` and
+``axil_wready`` together for one cycle. When a write and a read wait in the
+same cycle, the write is taken first. Byte strobes are honoured for
+read-write registers. An access to an unmapped address, a write to a
+read-only register or a read of ``TABLE_CMD`` completes with SLVERR (read
+data 0) and has no effect. Each transfer crosses into the core domain and
+completes only when the core domain acknowledges it.
+
+===========  =================  ====  =============  ==========================================
+Address      Name               Type  Reset          Fields
+===========  =================  ====  =============  ==========================================
+0x000        ``SLICE_INFO``     RO    see fields     7:0 ``ENTRIES``, 15:8 outputs (64), 23:16 ports (16)
+0x004        ``CONTROL``        RW    0              0 ``ENABLE``
+0x008        ``SLICE_ID``       RW    0              1:0 slice number
+0x00C        ``HOLD_TIME``      RW    12             7:0 cycles; a value below 8 is stored as 8
+0x010        ``GRADE``          RW    0x0020_1006    3:0 ``DEPTH_THRESHOLD``, 15:8 ``SHARE_LOW``,
+                                                     23:16 ``SHARE_HIGH``
+0x020        ``DESC_COUNT``     RO    0              descriptors allocated, wraps
+0x024        ``LAST_COUNT``     RO    0              dispatches with ``disp_last``, wraps
+0x028        ``PARTIAL_COUNT``  RO    0              partial releases, wraps
+0x040        ``TABLE_ADDR``     RW    0              7:0 word, 10:8 macro, 13:12 quadrant
+0x044        ``TABLE_DATA_LO``  RW    0              word bits 31:0
+0x048        ``TABLE_DATA_HI``  RW    0              word bits 63:32
+0x04C        ``TABLE_CMD``      WO    none           1:0 command: 1 read, 2 write
+===========  =================  ====  =============  ==========================================
+
+``SLICE_ID`` selects which of the switch's 64 ports are this slice's
+ingress ports (``16 * SLICE_ID`` to ``16 * SLICE_ID + 15``), so it sets
+``disp_ingress`` and the output removed from each mask.
+
+Grading
+-------
+
+Each cycle every queue is graded into a 2-bit class from its depth ``d``
+(0 to 8) and the slice's backlog ``B`` (the sum of all 16 depths):
+
+- class 3 when ``d >= DEPTH_THRESHOLD``,
+- else class 2 when ``256 * d >= SHARE_HIGH * B``,
+- else class 1 when ``256 * d >= SHARE_LOW * B``,
+- else class 0.
+
+An empty queue is not served, whatever its class. The allocation takes the
+queue of the highest class, and among those the first at or after a
+round-robin pointer, which moves past the served queue. The descriptor's
+entry carries that class to the output arbiters.
+
+Tables
+------
+
+Each quadrant q (outputs 16q to 16q+15) holds five 256-word, 64-bit macros.
+
+=======  ==========================  ==============================================
+Macro    Address                     Word
+=======  ==========================  ==============================================
+0 to 3   ``mlid[11:4]``              bits ``4*mlid[3:0] +: 4`` are outputs
+                                     ``16q + 4k`` to ``16q + 4k + 3`` of macro k
+4        ``{port[3:0], sl[3:0]}``    bits ``4*i +: 4`` are the VL of output
+                                     ``16q + i`` for that ingress port and SL
+=======  ==========================  ==============================================
+
+A descriptor's mask is empty when its MLID is outside 0xC000 to 0xCFFF.
+Output ``o`` is removed from the mask when ``o == 16 * SLICE_ID + p``. An
+output whose VL is 8 to 15 is removed as well.
+
+The table window reads or writes one whole macro word. Software sets
+``TABLE_ADDR`` (and ``TABLE_DATA_LO`` and ``_HI`` for a write), then writes
+``TABLE_CMD``. The write response of ``TABLE_CMD`` comes only after the
+quadrant has done the access. A read leaves the word in ``TABLE_DATA_LO``
+and ``_HI``. A command with macro 5 to 7 completes with SLVERR and does
+nothing. To change one MLID's mask, software reads and writes the four
+words that hold its outputs, since a word holds four outputs of 16 MLIDs.
+
+While a window access is carried out, allocations wait, so the access
+never meets a lookup in the same cycle. A lookup that starts before the
+access sees the old word and one that starts after it sees the new word.
+During a read-modify-write of several words a lookup can see some words
+old and some new. The tables have no reset value and are not cleared by
+either reset.
+
+Where requests meet
+-------------------
+
+=====================================================  =============================================
+Case                                                   Outcome
+=====================================================  =============================================
+Several links valid for one enqueue slot               round robin over the full skid stages
+Several queues for one allocation                      highest class, then round robin
+Several entries request one output                     highest class, then round robin from the
+                                                       output's pointer
+Release and accept of one entry in one cycle           the accept waits for the entry's next release
+Partial and last release of one entry in one cycle     the last release is taken
+Partial release waiting and the last one comes         one last dispatch carries every fired output
+Several entries ready to release in one cycle          all release in that cycle
+Several released entries waiting for dispatch          last before partial, round robin within each
+Window access and lookup of the same MLID              ordered by allocation, as above
+AXI write and read in one cycle                        the write is taken first
+Core reset during a window access                      the access completes with SLVERR
+Core reset during traffic                              no transfer completes from the edge on which
+                                                       the reset acts; descriptors held are lost
+CSR reset during an AXI transfer                       the transfer ends without a response
+=====================================================  =============================================
+
+Partition interfaces
+--------------------
+
+Every partition port is registered inside the partition, and every top
+port of the combine and dispatch logic is registered in the top. Edge
+``E(n)`` ends cycle n. Each bus below is driven from a register.
+
+Allocation (front end to quadrants and top)
+  ``alloc_valid`` is a one-cycle pulse with ``alloc_entry``,
+  ``alloc_phase``, ``alloc_mlid``, ``alloc_sl``, ``alloc_port``,
+  ``alloc_class``, ``alloc_handle`` and ``alloc_length``. At most one a
+  cycle. An entry's phase toggles at each allocation, starting from 0
+  after reset, so its first allocation carries phase 1. The front end
+  allocates only an entry that ``free_*`` has returned (all are free after
+  reset) and takes the lowest-numbered free entry.
+
+Status (quadrant to top)
+  ``stat_done[e]``, ``stat_held[e]`` and ``stat_phase[e]`` are registered
+  outputs. ``stat_phase`` is the phase of the allocation that the quadrant
+  last looked up for entry e. ``stat_done`` is 1 when that lookup is
+  finished and no output of the quadrant still waits to accept e.
+  ``stat_held`` is 1 when some output of the quadrant holds e. The top
+  uses a quadrant's status of e only while ``stat_phase[e]`` equals the
+  entry's phase, and ignores ``stat_held[e]`` in the five cycles after a
+  release of e.
+
+Release (top to quadrants)
+  ``rel_fire[e]`` is a one-cycle pulse that releases e. ``rel_last[e]`` is
+  1 with it for a last release. In the accept-to-release loop an accept
+  registered at E(0) shows in ``stat_*`` at E(1), at the top's input at
+  E(2), in ``rel_*`` at E(3), at the quadrant's input at E(4), where the
+  freed bit of each output that holds e is set. The output can accept
+  again in cycle 5. The quadrant fires, at E(5), every output that holds e
+  after E(4), including one that accepted in cycle 4.
+
+Fired mask readout (top to quadrants and back)
+  ``fire_valid`` with ``fire_entry`` asks each quadrant for the outputs
+  fired for that entry since its last readout. The request is registered
+  at the quadrant's input at E(n), the quadrant returns ``fire_mask`` from
+  its output register at E(n+1), and clears what it returned at E(n+1).
+  Outputs fired at E(n+1) are not lost: they stay for the next readout.
+  The top sends a readout for e no earlier than the cycle after the
+  release of e, so the readout sees every output that the release fired.
+
+Entry return (top to front end)
+  ``free_valid`` with ``free_entry`` returns an entry after its last
+  dispatch.
+
+Configuration (top to partitions)
+  ``cfg_enable``, ``cfg_depth_threshold``, ``cfg_share_high`` and
+  ``cfg_share_low`` go to the front end, ``cfg_slice_id`` to every
+  quadrant, and ``cfg_quad_id`` (the constant q) to quadrant q.
+  ``cfg_hold`` asks the front end to stop allocating, and
+  ``cfg_hold_ack`` is 1 while it is stopped with no allocation left in its
+  pipeline. The top starts a table access only after ``cfg_hold_ack``.
+  ``cfg_tbl_valid`` is a one-cycle pulse to one quadrant with
+  ``cfg_tbl_write``, ``cfg_tbl_macro``, ``cfg_tbl_addr`` and
+  ``cfg_tbl_wdata``, and the quadrant answers with a one-cycle
+  ``cfg_tbl_ack`` and, for a read, ``cfg_tbl_rdata``.
+
+Resets between levels
+  The top synchronizes ``core_rst_n`` and sends it to each partition as
+  ``rst_n`` through one register stage. Each partition registers ``rst_n``
+  at its input and uses that register as a synchronous reset, and the top
+  delays its own reset by the same two stages, so every level leaves reset
+  on the same edge.
+
+Scan
+  ``scan_en`` and two chains (``scan_in[1:0]``, ``scan_out[1:0]``) per
+  partition, and twelve at the top: 1:0 the front end's, 9:2 the
+  quadrants' (two each, quadrant 0 first), 10 the top's core domain and 11
+  its CSR domain. In the RTL the scan outputs are 0; the chains are
+  stitched after placement.
