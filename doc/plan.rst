@@ -1,0 +1,599 @@
+Cotinga-MCF plan
+================
+
+Cotinga-MCF is one of four multicast forwarding slices of a 64-port
+400 Gb/s InfiniBand switch. It takes descriptors from 16 ingress ports,
+looks up each descriptor's output mask, holds requests to the 64 outputs
+until they accept, and sends one dispatch a cycle to the crossbar
+scheduler. It is built in ASAP7 at 830 MHz as two hardened partition
+types and a top. What is seen at the ports and registers is given in
+"Cotinga-MCF interface", and this plan does not repeat it.
+
+Levels
+------
+
+=============  ==================  ======  ===========  ============================  ===========
+Level          Module              Copies  Own cells    Macros                        Utilization
+=============  ==================  ======  ===========  ============================  ===========
+Quadrant       ``mcf_quadrant``    4       20,000       5 x ``fakeram_256x64``        52%
+Front end      ``mcf_frontend``    1       19,000       1 x ``fakeregfile_128x64``    54%
+Top            ``mcf_slice``       1       13,000       none                          not set
+=============  ==================  ======  ===========  ============================  ===========
+
+The cell counts are estimates, 112,000 in all, with 21 SRAMs. The
+specification's cell ceilings are twice these figures. The instances are
+``u_quad0`` to ``u_quad3`` and ``u_frontend``. Quadrant q serves outputs
+16q to 16q+15. The quadrants are identical, and a quadrant learns its
+number only from ``cfg_quad_id``, never from a parameter.
+
+Every size comes from the package ``mcf_pkg``. The parameter that moves
+area most is ``ENTRIES``, the number of hold-table entries: 24 planned,
+16 to 32 accepted. Revision B is a variant of the top's sign-off
+configuration, not a new level.
+
+Clocks and modes
+----------------
+
+================  ===========  ===============  ================================
+Clock             Period       Shift period     Logic
+================  ===========  ===============  ================================
+``core_clk``      1.205 ns     10 ns            everything but the AXI4-Lite slave
+``csr_clk``       2.410 ns     10 ns            the AXI4-Lite slave (top only)
+================  ===========  ===============  ================================
+
+The core period follows from the port rate. A four-lane port runs at
+425 Gb/s raw, and the datapath is 512 bits wide, so one word a cycle
+needs 425 / 512 = 830 MHz.
+
+``csr_clk`` is divided by two from ``core_clk`` outside the slice and
+rises with every second ``core_clk`` edge. Both clocks are created at
+their ports with a common origin, so every path between them is
+synchronous and timed as a single core cycle. No multicycle path and no
+clock-group exception is taken. The CSR region in the north-west gets its
+own ``csr_clk`` tree, balanced to the ``core_clk`` latency there.
+
+There are two modes:
+
+- ``func``: both clocks at their periods, ``scan_en`` at 0.
+- ``shift``: both clock ports at 10 ns, ``scan_en`` at 1.
+
+The design is full scan. Every flop is a synchronous-reset scan flop
+(``SDFHx*``, which has only QN) except the reset synchronizers, which stay
+off the chains. Each partition has two chains and the top has one chain
+per clock, so no chain mixes clocks. Clock gates are ``ICGx*`` cells
+behind the wrapper ``mcf_clock_gate``, with ``SE`` tied to ``scan_en``.
+Gates are placed on the per-entry state that is loaded only on
+allocation (the entry table rows in the quadrants, the entry records in
+the top) and on the skid stages.
+
+The SRAM clocks are not gated. The mask macros are read on almost every
+cycle at line rate, so a gate would save little, and an ungated macro
+keeps its Liberty power above the 2.0 mW that the drop analysis needs.
+
+Resets
+------
+
+``core_rst_n`` and ``csr_rst_n`` are active low. The top synchronizes
+each once (two flops, off the chains). The core reset then passes
+through one register stage in the top to every partition as ``rst_n``,
+and each partition registers it again at its input. The top delays its
+own core logic's reset by the same two stages, so every level leaves
+reset on the same edge.
+
+A reset of one domain alone behaves as follows:
+
+- Core reset: queues, skid stages, the hold table, combine, dispatch and
+  every register return to reset, with ``ENABLE`` at 0. The table macros
+  keep their contents. An AXI access waiting on the core domain, to the
+  table window or to a register, ends with SLVERR (read data 0). The
+  slave takes no new transfer until the core domain is out of reset.
+- CSR reset: the AXI slave returns to idle and drops the transfer in
+  flight. No flop of the core domain is reset, so traffic, ``SLICE_ID``
+  and ``ENABLE`` are untouched. A write whose request has already
+  reached the core domain still takes effect, and its acknowledge is
+  dropped.
+
+Every ready output is its ready flop ANDed with the registered reset of
+the logic behind it, so no handshake completes on the edge where a
+reset first acts. ``desc_ready`` also stays low while ``ENABLE`` is 0.
+The visible effect of each reset is tabled in "Cotinga-MCF interface",
+section "Clocks and resets".
+
+Units and pipeline
+------------------
+
+Edge E(n) ends cycle n. Every partition port is registered inside the
+partition, and every bus between levels is driven from a register.
+
+Front end
+~~~~~~~~~
+
+- ``fe_ingress``: one registered skid stage per descriptor link. The
+  skid register is the port register.
+- ``fe_enqueue``: picks one full skid stage a cycle, round robin over the
+  links whose queue is not full, and writes it to the queue register file
+  at ``{port, tail}``.
+- ``fe_queue_ram``: wrapper of the 128x64 1R1W register file, eight slots
+  per port.
+- ``fe_grade``: grades each queue into a 2-bit class every cycle (see
+  "Decisions").
+- ``fe_dequeue``: when an entry is free and ``cfg_hold`` is low, takes
+  the non-empty queue of the highest class, round robin within the class,
+  reads its head and drives ``alloc_*``, one allocation a cycle.
+- ``fe_entry_alloc``: the free list of ``ENTRIES`` and the phase bit of
+  each entry, toggled at each allocation.
+
+A queue counts as non-empty for the dequeue only from the cycle after
+its descriptor is written, so the dequeue never reads an address in the
+cycle it is written and nothing rests on the register file's
+read-during-write behaviour.
+
+Quadrant
+~~~~~~~~
+
+- ``qd_lookup``: registers an allocation driven at E(a) at E(a+1). The registered
+  MLID and SL address the four mask macros and the SL-to-VL macro, which
+  are read at E(a+2). Their data is combined into the request row and
+  written to the entry table at E(a+3). An out-of-range MLID gives an
+  empty row, and the ingress port's output and every output with a VL of
+  8 to 15 are cleared here.
+- ``qd_entry_table``: per entry and output, the pending bit, the accepted
+  bit and the 3-bit VL.
+- ``qd_arbiter`` (16 copies): requests are pending bits qualified by the
+  registered credit flag of their VL. Each arbiter takes the highest
+  class, then round robin from a pointer that moves only on an accept,
+  and decides in one cycle. An accepted output is held until a release
+  frees it. A per-output freed bit is registered at the release input,
+  so the release adds one gate ahead of the arbiter.
+- ``qd_status``: ``stat_done``, ``stat_held`` and ``stat_phase`` per
+  entry, registered at the output.
+- ``qd_fire``: per entry, the outputs fired since its last readout,
+  returned on ``fire_mask`` and cleared by that readout.
+
+Top
+~~~
+
+- ``top_combine``: per entry, the handle, length, ingress port, class,
+  phase and hold timer (44 bits). It releases in the same cycle every
+  entry whose four quadrants report done (last), and every entry whose
+  timer has expired while some output holds it (partial).
+- ``top_dispatch``: the dispatch bitmaps, the fired-mask readout, the
+  ``disp_*`` register and ``free_*`` (see "Decisions").
+- ``top_csr``: the AXI4-Lite slave on ``csr_clk``, and in the core domain
+  the registers, the table window and the ``cfg_*`` bus.
+- ``top_reset``: reset synchronizers and the reset register stages.
+
+Entry lifetime
+~~~~~~~~~~~~~~
+
+With every output free and in credit, an entry allocated at E(a) is
+accepted at E(a+4), released at E(a+7), read out at E(a+8) to E(a+10),
+dispatched at E(a+12) and returned to the front end at E(a+13). With the
+dequeue's selection and register file read ahead of ``alloc_*``, an
+entry is off the free list for at least about 16 cycles. This figure
+sets the entry count (see "Sizes and margins").
+
+Release protocol
+----------------
+
+The release rules are those of "Cotinga-MCF interface", sections
+"Release rules" and "Partition interfaces". The top decides every release
+from registered status, and the quadrants act on it in the loop below.
+
+======  =========  =========================================================
+Edge    Level      Step
+======  =========  =========================================================
+E(0)    quadrant   arbiter accepts, ``out_accept`` and the accepted bit are
+                   registered
+E(1)    quadrant   ``stat_*`` registered at the quadrant's output
+E(2)    top        status registered at the top's input
+E(3)    top        releases decided, registered on ``rel_fire`` and
+                   ``rel_last``
+E(4)    quadrant   release registered at the quadrant's input, freed bits
+                   set
+E(5)    quadrant   holding outputs fire, output free to accept in cycle 5
+======  =========  =========================================================
+
+Every accept is freed within 5 of the 6 cycles that the requirement
+allows, whatever else releases, because releases are ``ENTRIES``-bit
+vectors and only the dispatch is queued. The spare cycle is kept for a
+repeater stage on a top bus. The phase bits keep entry reuse safe with
+that stage in place.
+
+The top's rules in detail:
+
+- A quadrant's status of entry e counts only while ``stat_phase[e]``
+  equals the entry's phase in the top.
+- ``stat_held[e]`` is ignored for the 5 cycles after a release of e,
+  because the freed outputs show in the top's status only from E(7).
+- The hold timer is loaded when the top first sees ``stat_held`` of the
+  entry (E(2) for an accept at E(0)) and counts down every cycle. A
+  partial release is registered on ``rel_fire`` at E(3 + HOLD_TIME)
+  after that accept, and the timer reloads at each partial release, so
+  the next one comes ``HOLD_TIME`` cycles after the previous one. If it
+  expires with nothing held, it stops until the top next sees an accept.
+- A last and a partial release of one entry in the same cycle are taken
+  as one last release.
+
+The release protocol is model-checked in Murphi before its RTL (planned,
+``make model``). One model has the messages between the front end, two
+quadrants with two outputs each, the top and two entries. The other
+follows the loop above cycle by cycle with the phase bits and the
+dispatch bitmaps. They check that an output is held by one entry at most,
+that status is never taken for an entry's next allocation, that every
+accepted output fires exactly once, that an entry is freed only after its
+last dispatch, and that no entry waits forever.
+
+Memories
+--------
+
+=====================  =========================  =====  ============================  ============================
+Use                    Macro                      Count  Address                       Word
+=====================  =========================  =====  ============================  ============================
+Descriptor queues      ``fakeregfile_128x64``     1      ``{port[3:0], slot[2:0]}``    one 49-bit descriptor
+Port masks             ``fakeram_256x64``         16     ``mlid[11:4]``                4 outputs of 16 MLIDs
+SL-to-VL map           ``fakeram_256x64``         4      ``{ingress[3:0], sl[3:0]}``   VL of each of 16 outputs
+=====================  =========================  =====  ============================  ============================
+
+Sizes follow from the function:
+
+- 16 ports of 8 slots give the 128 queue words. A descriptor is 49 bits,
+  so the 64-bit word has 15 bits spare.
+- A quadrant stores 4,096 MLIDs times 16 outputs, 65,536 bits, which is
+  exactly four 256x64 macros. Macro k holds outputs 4k to 4k+3 in 4-bit
+  nibbles, 16 MLIDs to a word, so it feeds only the arbiters of those
+  four outputs.
+- The SL-to-VL map is 16 ports times 16 SLs, 256 words, each with a
+  4-bit VL for 16 outputs.
+
+The bit layout of each word is given in "Cotinga-MCF interface", section
+"Tables". The macros have no write mask, so the table window works on
+whole words. The mask macros are single-port, so a window access and a
+lookup never share a cycle (see "Decisions").
+
+The kit's macro models are missing or wrong for our use, so every macro
+has a project-written simulation model behind its wrapper. The macros
+have only a typical Liberty view. Timing that rests on it is an estimate
+until a corner view exists.
+
+In the drop analysis each SRAM must count with at least 2.0 mW. At full
+clock activity the Liberty already gives about 2.3 mW for
+``fakeram_256x64`` and 4.6 mW for ``fakeregfile_128x64`` (two clocks),
+and the macro clocks are not gated, so no ``power.macro_mw`` is added.
+
+Floorplan
+---------
+
+The outline and the partition sizes will come from the first synthesis,
+through the utilization targets. The figures below are the plan's
+starting point, in um, with the origin at the south-west corner.
+
+=====================  ==========================  ==========================
+Region                 Revision A                  Revision B
+=====================  ==========================  ==========================
+Outline                300 x 230                   300 x 218.5
+``u_quad0``            x 53-298, y 164-214         unchanged
+``u_quad1``            x 53-298, y 110-160         unchanged
+``u_quad2``            x 53-298, y 56-106          unchanged
+``u_quad3``            x 53-298, y 2-52            unchanged
+``u_frontend``         x 0-46, y 84-202            unchanged
+Combine and dispatch   x 0-49, y 0-80              unchanged
+CSR                    x 0-49, y 205-230           x 0-49, y 205-218.5
+North strip            y 214-230 over quadrants    y 214-218.5
+=====================  ==========================  ==========================
+
+- The quadrants are stacked along the east edge, ``u_quad0`` to the
+  north, with 4 um channels. Output links enter from the east edge, so no
+  credit flag crosses another partition. Each quadrant keeps its
+  ``out_*`` pins level with the die's pins for outputs 16q to 16q+15. The
+  2 um between a quadrant and the east edge holds the top's short
+  connections to those pins.
+- Inside a quadrant the four mask macros and the SL-to-VL macro stand in
+  a row along the south edge, each beside the four output slices that it
+  feeds. A ``fakeram_256x64`` is 16.72 x 42 um with its pins on one
+  42 um side, so the macros stay in R0 or MY with the pin side toward
+  the logic. The entry table slice of an output group sits beside its
+  macro, and its arbiters between it and the east edge, near the credit
+  and accept pins.
+- The front end sits on the west edge beside the descriptor pins. The
+  register file (8.36 x 33.6 um) sits near the front end's east side,
+  between the enqueue and dequeue logic.
+- The top's own logic is placed in the west column. Combine and dispatch
+  sit in the south-west over the dispatch pins, and the CSR block in the
+  north-west. No channel between partitions is wider than 12 um (7 um
+  between the front end and the quadrants).
+- The height is 4 x 50 + 3 x 4 + 16 + 2 = 230 um. Revision B removes
+  5% of the height (11.5 um) from the north strip and the CSR region, so
+  every partition and every west, east and south pin stays where it is.
+  The CSR region is at least 25 um tall in revision A so that it keeps
+  13.5 um after revision B.
+
+Pins
+~~~~
+
+=====================  =====  ===============  ===============================
+Interface              Edge   Layers           Place
+=====================  =====  ===============  ===============================
+Descriptor links       west   M4, M6           y 84-202, level with the front end
+Output links           east   M4, M6           y 2-214, level with each quadrant
+Dispatch               south  M5               x 0-49
+AXI4-Lite, clocks,     north  M5               x 0-60, over the CSR region
+resets, scan
+=====================  =====  ===============  ===============================
+
+The descriptor links need 816 pins on 118 um and the output links 192
+pins per quadrant on 50 um, well under the M4 and M6 track counts. No
+west or east pin lies above y = 214 um, so revision B can keep them all.
+Partition pins follow the same rule: horizontal layers (M4, M6) on the
+east and west sides, M5 on the north and south sides.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+- Partitions route to M6, with their supply pins on M6. The top routes to
+  M7 and carries power on M8 and M9. Over a partition the top can route
+  only on M7, which runs north to south.
+- A third of the top's M7 tracks are reserved for the chip's crossbar
+  buses, as vertical stripes 4.096 um wide (64 tracks) every 12.288 um
+  (192 tracks) from the west edge, over the whole die in both revisions.
+- M6 and M8 both run east to west, so the top places sparse vertical M7
+  power straps in the gaps between the reserved stripes to reach the
+  partitions' M6 supply pins. They count against the top's two thirds of
+  M7. The power grid script starts from one VDD and VSS pair in every
+  fourth gap, and the drop analysis sets the final pitch.
+- The 3% static drop limit is shared as 1.0% for each partition's own
+  grid (M1 to M6) and 2.0% for the top's (M7 to M9), fed from an array of
+  bump sources on M9.
+
+Routing across the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The widest cut is along the front end's height, which about 500 top nets
+pass: status and fired masks of ``u_quad0`` and ``u_quad1`` going south,
+table read data of ``u_quad2`` and ``u_quad3`` going north, and the
+broadcast allocation, release, readout, table write and configuration
+buses. Against them stand about 400 vertical tracks on M3, M5 and M7 in
+the 7 um gap between the front end and the quadrants, and about 480 on
+the open two thirds of M7 over the front end. This is an estimate, and
+the placed design's congestion report replaces it.
+
+Timing budget
+-------------
+
+The period is 1,205 ps. Setup is checked at SS (0.63 V, 100 C) with 5%
+derate and 36 ps uncertainty, and hold at SS and FF with 8 ps.
+
+===============================================  ==========  ==========
+Item                                             LVT flops   RVT flops
+===============================================  ==========  ==========
+Period                                           1,205       1,205
+Scan flop clock-to-QN plus setup, SS             110         145
+Setup uncertainty                                36          36
+Derate on the data path (5%)                     about 50    about 50
+Derate on clock paths parting in the top's tree  about 25    about 25
+Logic and wire                                   about 980   about 950
+===============================================  ==========  ==========
+
+Port budgets are input and output delays from the mean clock arrival at
+the port registers, with a minimum of 0. What is left inside the slice is
+the period less the budget, the 36 ps uncertainty and about 70 ps for the
+flop's share and derate.
+
+=================  ==========  ==========  ====================================
+Interface          Clock       Budget      Left inside the slice
+=================  ==========  ==========  ====================================
+Descriptor links   core        540 ps      about 560 ps
+Output links       core        600 ps      about 500 ps
+Dispatch           core        480 ps      about 620 ps
+AXI4-Lite          csr         960 ps      about 1,340 ps of the 2,410 ps period
+=================  ==========  ==========  ====================================
+
+Every port flop is placed within a few gates of its pin, and the port
+registers of a level are balanced so that their latency spread stays
+small against the mean.
+
+The critical stages are these:
+
+- Lookup: the macros have a typical read of 218 ps, taken as 240 ps with
+  a 10% derate. That leaves about 740 ps of the 980 for the nibble
+  select, the ingress and VL clearing and the wire to 16 output slices.
+  This rests on the typical view and is an estimate.
+- Arbiter: freed bit, output free, 24-way class and round-robin choice,
+  and the accept register, all in one cycle.
+- Top buses: status, release and readout cross up to about 200 um of
+  the top between registers at both ends. The spare loop cycle allows a
+  repeater stage if one is needed.
+
+SLVT cells are kept under 32% of each level's cells.
+
+Decisions
+---------
+
+Descriptor fields
+~~~~~~~~~~~~~~~~~
+
+===========  =====  ============================================================
+Field        Bits   Reason
+===========  =====  ============================================================
+MLID         16     an InfiniBand LID, of which the slice serves 0xC000 to 0xCFFF
+SL           4      the InfiniBand service level
+Length       13     up to 8,191 bytes, above a 4 KB MTU packet with its headers
+Handle       16     65,536 buffers, and the 49-bit descriptor fits one queue word
+===========  =====  ============================================================
+
+The queue word could take a handle of up to 31 bits without a new macro.
+
+Class rule
+~~~~~~~~~~
+
+The class rule follows two articles. "Lp-QPS algorithm based on time
+triggered fiber channel" (Optical Communication Technology, 2025, no. 3),
+sections 1.2 and 1.3, serves first every queue whose length has reached a
+threshold, and then ranks the rest by their share of their input's
+backlog, breaking ties by length and then by a round-robin pointer. "Design of Scheduler in High
+Speed Packet Switching Networks" (Computer Technology and Development,
+vol. 22), section 2, arranges queues in four levels from 3 down to 0,
+with strict priority between levels and round robin within one.
+
+We keep both ideas in two bits:
+
+- Class 3 is the threshold rule, with ``DEPTH_THRESHOLD`` in place of
+  the article's maximum length.
+- Classes 2 to 0 quantize the share ``d / B`` against two programmed
+  fractions, because comparing exact shares of 16 queues each cycle would
+  need dividers. The products ``SHARE_HIGH * B`` and ``SHARE_LOW * B``
+  are the same for every queue, so two 8 x 8 multipliers serve all 16
+  comparisons.
+- The share is taken over the slice's backlog, not over one input's
+  queues as in the article, because here every queue belongs to one port
+  and the ports compete for one allocation a cycle.
+- The article's longest-queue tie break is dropped. Within a class the
+  round-robin pointer decides.
+
+The reset values (``GRADE`` = 0x0020_1006) give a threshold of 6 of the 8
+slots, so a queue close to stopping its link is served first, class 1 at
+a share of 1/16 (an even share among 16 ports) and class 2 at 1/8. The
+rule itself is given in "Cotinga-MCF interface", section "Grading".
+
+Hold time
+~~~~~~~~~
+
+``HOLD_TIME`` resets to 12 cycles and has a minimum of 8.
+
+- The minimum comes from the loop. After a release at E(3) the freed
+  outputs reach the top's status at E(7), and the top ignores held status
+  for the five cycles until then. The next partial release is decided in
+  cycle 3 + ``HOLD_TIME``, which is past the window for a hold of 6 or
+  more, so every expiry sees fresh status. A repeater stage on a top bus
+  lengthens the window by one cycle, and 8 still leaves a cycle spare.
+- A long hold gives fewer partial releases, which take dispatch cycles.
+  A short hold frees outputs that wait on a slow sibling sooner. The
+  plan's queueing estimate gave full rate for 8 to 16 cycles with masks
+  of two to four outputs and 24 entries, and 12 is the middle of that
+  range.
+- The default rests on that queueing estimate until the cycle model's
+  results are in. The final default will be set from them.
+
+Dispatch order
+~~~~~~~~~~~~~~
+
+Released entries wait in two ``ENTRIES``-bit bitmaps, one for last
+releases and one for partial releases. Any number of entries can be
+set in one cycle, which a FIFO could not take. Each cycle the dispatch
+takes a last release if there is one, else a partial one, round robin
+within each kind from its own pointer, which moves past the entry taken.
+Both pointers reset to entry 0.
+
+- A second release of an entry whose bit is already set merges into the
+  waiting dispatch, since the fired bits accumulate in the quadrants.
+- A last release clears the entry's partial bit, and the one last
+  dispatch carries every fired output.
+- An entry has at most one bit set, so the bitmaps never overflow.
+- A partial readout that returns an empty mask is dropped, so that cycle
+  has no dispatch. ``free_*`` goes out with the last dispatch.
+
+Registers and table window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is the one in "Cotinga-MCF interface", section
+"Registers". Every register lives in the core domain. The ``csr_clk``
+domain holds only the AXI slave, which reaches the registers through a
+request and acknowledge pair, so a CSR reset cannot disturb a register.
+
+A table window access holds the front end with ``cfg_hold`` and starts
+only after ``cfg_hold_ack``. The quadrant then has its macro port to
+itself, and the lookup path carries no mux select from the window. An
+access takes about 13 core cycles (hold, drain, access, acknowledge).
+While it lasts the descriptors wait in the skid stages and queues, which
+hold 9 descriptors a port, about 147 cycles of one port's line rate, so
+no link stops for a single access.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A 1 KB payload with 26 bytes of InfiniBand headers is 8,400 bits, 16.4
+cycles of the 512-bit datapath. Sixteen ports at line rate therefore need
+16 / 16.4 = 0.975 descriptors and last releases a cycle. The bound is
+0.98 for both (``bench_descriptors_per_cycle`` and
+``bench_releases_per_cycle``). The dispatch link carries one dispatch a
+cycle, so in that workload partial dispatches can take at most 2% of
+cycles.
+
+The workload run measures both figures at the slice's capacity:
+
+- every descriptor link valid in every cycle, with 1 KB descriptors,
+- MLIDs whose masks name two to four outputs anywhere in the 64, never
+  the ingress port, and credit on every VL,
+- a 1,024-cycle warm-up, then 8,192 cycles counted,
+- descriptors counted as accepted on the links and releases as
+  dispatches with ``disp_last``.
+
+It also reports the share of partial releases and the longest
+accept-to-free time, which must stay within 6 cycles. Wider masks are a
+second run (``wide_masks``) whose rate is reported but not bound, since
+partial releases then take dispatch cycles.
+
+Entries
+~~~~~~~
+
+By Little's law the entries in use equal the rate times the mean entry
+lifetime. At 0.98 a cycle:
+
+========  ======================  =============================
+Entries   Mean lifetime allowed   Wait beyond the 16-cycle minimum
+========  ======================  =============================
+16        16.3 cycles             none
+24        24.5 cycles             about 8 cycles
+32        32.7 cycles             about 17 cycles
+========  ======================  =============================
+
+Sixteen entries cannot reach the bound, so 24 is planned. The mean wait
+covers output contention and the dispatch bitmaps. The plan's queueing
+estimate with vector releases gave full rate at 24, and about 0.6 to 0.85
+with one release a cycle, which is why the release is a vector.
+
+Output load
+~~~~~~~~~~~
+
+With masks of two to four outputs (three on average) each output is
+asked for 0.975 x 3 / 64 = 0.046 times a cycle. An accept holds the
+output for at least the 5-cycle loop and at most about ``HOLD_TIME`` + 5
+cycles, so an output is busy about a quarter to three quarters of the
+time.
+
+Areas
+~~~~~
+
+=============  ==============  ============  ===============  ======================
+Level          Size (um)       Macros (um2)  Cells at target  Mean cell area implied
+=============  ==============  ============  ===============  ======================
+Quadrant       245 x 50        3,511         4,544 um2        0.23 um2
+Front end      46 x 118        281           2,779 um2        0.15 um2
+=============  ==============  ============  ===============  ======================
+
+The two starting sizes imply different mean cell areas. The first
+synthesis gives the true figure. If it is near the front end's, the
+quadrant shortens to about 185 um, and we keep the outline near 1.3:1 by
+widening the west column and shortening the front end.
+
+Revision B
+----------
+
+The north edge moves in by 5% of the outline's height, 11.5 um in the
+plan's figures. The netlists and the signed-off partitions are reused.
+
+- West, east and south pins keep their positions and layers.
+- North pins keep their order and move south with the edge.
+- Partitions may be re-placed in the top. With the plan's floorplan none
+  needs to move.
+- The top's own logic is placed and routed again, and the CSR region
+  shrinks to 13.5 um.
+- The M7 stripes keep their x positions.
+- Every target holds, and the top is signed off again with its
+  revision B configuration.
+
+A pin comparison checks that revision B's pins on the three kept edges
+are identical to revision A's in name, layer and position.
