@@ -1,0 +1,162 @@
+Cotinga-MCF design review
+=========================
+
+The plan was reviewed against the requirements before design work
+started. The review worked concrete cases through the plan, recomputed
+its budgets with small cycle models, and reported only faults that it
+could show with a failing case. Each finding below led to the change in
+the plan given in its fix column. Testbench runs are started with
+``+test=NAME``, and the protocol models are the Murphi models run by
+``make model``. None of the covering runs exists yet, so every cell in the
+last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 9 29 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Three entries complete in cycle 0. With one release a cycle the
+       third frees its outputs in cycle 7, past the 6-cycle loop. At line
+       rate the release slot was busy 98 to 100% of cycles, and 73 to 91%
+       of accepts took over 6 cycles.
+     - serious
+     - ``rel_fire`` and ``rel_last`` are ``ENTRIES``-bit vectors, so
+       every ready entry releases in the cycle it is seen. Only the
+       dispatch is queued.
+     - planned: the assertion that every accept is freed within 6 cycles
+       in every run, and the longest accept-to-free figure of
+       ``workload``
+   * - DR-2
+     - Partial releases took the release slot that last releases needed,
+       giving 0.82 to 0.95 descriptors a cycle with 24 entries. Counting
+       only descriptors at the links over 8,192 cycles hid up to 144
+       queued descriptors, so a true rate of 0.97 read 0.984.
+     - serious
+     - Vector releases, the hold timer started at the first accept, and
+       last releases dispatched first. The workload keeps every link
+       valid and counts last dispatches as well as descriptors.
+     - planned: ``workload`` (``bench_descriptors_per_cycle`` and
+       ``bench_releases_per_cycle`` at least 0.98), ``wide_masks``
+       (reported)
+   * - DR-3
+     - ``core_rst_n`` falls after edge e0. ``desc_ready`` is a
+       synchronously reset flop, still 1 at e2, so up to 16 descriptors
+       complete while the skid stages reset, and their buffers leak. The
+       AXI slave does the same at a CSR reset.
+     - serious
+     - Every ready pin is its flop ANDed with the registered reset of the
+       logic behind it.
+     - planned: ``core_reset`` and ``csr_reset`` in mid-traffic, checking
+       that no handshake completes from the first reset edge on
+   * - DR-4
+     - Entry e's last release is seen and e is reallocated at once. With
+       a repeater stage on ``stat_*`` the top takes the old
+       ``stat_done`` for the new allocation, releases e before its
+       lookup with an empty mask and frees it twice.
+     - moderate
+     - A phase bit per entry rides on ``alloc_*`` and returns on
+       ``stat_phase``. Status counts only when the phases match, and the
+       entry is freed only after its last dispatch.
+     - planned: protocol model property (status never taken for the next
+       allocation), ``entry_reuse``
+   * - DR-5
+     - A CSR reset alone returned ``SLICE_ID`` to 0 during traffic, so
+       slice 2 stopped removing its ingress port 35 from masks and
+       removed output 3 instead.
+     - moderate
+     - Every register is in the core domain. The CSR domain holds only
+       the AXI slave, and ``ENABLE`` resets to 0 with the core.
+     - planned: ``csr_reset``, checking that ``disp_mask`` never names
+       the ingress port
+   * - DR-6
+     - A table write issued just before a core reset never reaches the
+       macro, and the slave answers OKAY for a lost write or waits
+       forever on ``bvalid``.
+     - moderate
+     - A window access completes on the quadrant's acknowledge and ends
+       with SLVERR if a core reset comes first. The slave takes nothing
+       while either domain is in reset.
+     - planned: ``core_reset`` with a window access in flight, and an
+       access in the first cycle after each reset in ``core_reset`` and
+       ``csr_reset``
+   * - DR-7
+     - A 64-bit window holding one MLID's mask does not fit the macros,
+       which hold 4-bit nibbles of 16 MLIDs a word with no write mask. A
+       write of MLID 0xC005 would overwrite outputs of 0xC000 to 0xC00F.
+     - moderate
+     - The window reads and writes raw macro words, software does the
+       read-modify-write, and allocations wait during each access.
+     - planned: ``table_traffic``, which writes one MLID during traffic
+       and checks its 15 neighbours
+   * - DR-8
+     - After a partial release the top's ``stat_held`` is stale until
+       cycle 7, so a hold time of 4 or less started a second, empty
+       partial release, which took a slot and could free a buffer early.
+     - minor
+     - Held status is ignored for 5 cycles after a release, an empty
+       partial readout is not dispatched, only ``disp_last`` frees a
+       buffer, and ``HOLD_TIME`` has a minimum of 8.
+     - planned: ``hold_min``
+   * - DR-9
+     - The plan said an accept in flight at a partial release stays
+       held, but accepts registered up to cycle 4 fire with it. A model
+       written from that sentence predicts the wrong ``disp_mask``.
+     - minor
+     - A quadrant fires exactly the outputs that hold the entry when the
+       release takes effect there.
+     - planned: reference model against the RTL in ``hold_min`` and
+       ``credit_drop``
+   * - DR-10
+     - The budget took 70 ps for clock-to-Q and setup, where an SS scan
+       flop takes 98 to 158 ps, and left out the derate on clock paths
+       parting in the top's tree. The cycle-5 path (release, output
+       free, 24-way arbiter) had less room than stated.
+     - moderate
+     - The budget is restated at about 980 ps of logic with LVT flops,
+       and a per-output freed bit is registered at the release input.
+     - planned: placed timing at SS within 5% of the period, then
+       sign-off setup at SS
+   * - DR-11
+     - M6 and M8 both run east to west, so the top's M8 straps could
+       reach the partitions' M6 supply pins only through M7, which the
+       plan gave to signals alone.
+     - moderate
+     - Sparse vertical M7 power straps between the reserved stripes,
+       counted in the top's two thirds of M7.
+     - planned: the unconnected-supply check in CI, and the grid and
+       static IR drop at the top's sign-off
+   * - DR-12
+     - Four 50 um quadrants, three 6 um channels and a 13.8 um north
+       strip came to 231.8 um in a 230 um outline, and revision B left
+       the CSR block 2 to 6 um of height.
+     - minor
+     - Channels of 4 um, a north strip of at least 16 um, and the CSR
+       block at least 25 um tall.
+     - planned: the floorplan check script on both revisions
+   * - DR-13
+     - The plan read the SRAMs' Liberty as 2.0 mW, where it gives about
+       2.3 mW (``fakeram_256x64``) and 4.6 mW (``fakeregfile_128x64``).
+       Adding 2.0 mW more would have charged each SRAM about twice the
+       requirement.
+     - minor
+     - No ``macro_mw`` in the limits. Each SRAM counts with at least
+       2.0 mW, and ``power.macro_mw`` is added only where a clock gate
+       would bring one below that.
+     - planned: the drop run at each level, listing each SRAM's counted
+       power
+
+The review found these sound: memory capacity and addressing, port
+widths and pin counts on every edge, partition areas against
+utilization, the descriptor input budget, the uncontended 5-cycle loop,
+the credit round trip within an output's hold, empty masks and
+out-of-range MLIDs or VLs, and the 1R1W register file at one enqueue and
+one dequeue a cycle. The runs ``edge_masks``, ``registers`` and
+``random`` (planned) exercise these in simulation.
+
+Any later change to the architecture gets the same review before design
+work on it starts, and its findings are added to this table.
