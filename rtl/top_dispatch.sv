@@ -1,0 +1,189 @@
+// Dispatch of released entries, one a cycle, with the fired-mask readout and entry return.
+module top_dispatch
+  import mcf_pkg::*;
+(
+  input  logic                                      core_clk,
+  input  logic                                      rst_n,
+
+  // RELEASE
+  input  logic [ENTRIES-1:0]                        rel_fire,
+  input  logic [ENTRIES-1:0]                        rel_last,
+
+  // DESCRIPTOR FIELDS
+  input  logic [ENTRIES-1:0][HANDLE_BITS-1:0]       entry_handle,
+  input  logic [ENTRIES-1:0][LENGTH_BITS-1:0]       entry_length,
+  input  logic [ENTRIES-1:0][PORT_BITS-1:0]         entry_port,
+  input  logic [1:0]                                cfg_slice_id,
+
+  // FIRED MASK READOUT
+  output logic                                      fire_valid,
+  output logic [ENTRY_BITS-1:0]                     fire_entry,
+  input  logic [QUADRANTS-1:0][QUAD_OUTPUTS-1:0]    fire_mask,
+
+  // ENTRY RETURN
+  output logic                                      free_valid,
+  output logic [ENTRY_BITS-1:0]                     free_entry,
+
+  // DISPATCH
+  output logic                                      disp_valid,
+  output logic                                      disp_last,
+  output logic [HANDLE_BITS-1:0]                    disp_handle,
+  output logic [LENGTH_BITS-1:0]                    disp_length,
+  output logic [INGRESS_BITS-1:0]                   disp_ingress,
+  output logic [OUTPUTS-1:0]                        disp_mask
+);
+
+  logic [ENTRIES-1:0]                    pending;
+  logic [ENTRIES-1:0]                    pending_last;
+  logic [ENTRY_BITS-1:0]                 last_pointer;
+  logic [ENTRY_BITS-1:0]                 partial_pointer;
+  logic [ENTRIES-1:0]                    request;
+  logic [ENTRY_BITS-1:0]                 pointer;
+  logic [ENTRIES-1:0]                    upper;
+  logic [ENTRIES-1:0]                    candidate;
+  logic                                  choose_valid;
+  logic                                  choose_last;
+  logic [ENTRY_BITS-1:0]                 choose_entry;
+  logic [ENTRIES-1:0]                    choose_mask;
+  logic                                  fire_last;
+  logic                                  wait_valid;
+  logic                                  wait_last;
+  logic [ENTRY_BITS-1:0]                 wait_entry;
+  logic                                  mask_valid;
+  logic                                  mask_last;
+  logic [ENTRY_BITS-1:0]                 mask_entry;
+  logic                                  out_valid;
+  logic                                  out_last;
+  logic [ENTRY_BITS-1:0]                 out_entry;
+  logic [QUADRANTS-1:0][QUAD_OUTPUTS-1:0] fire_mask_q;
+  logic                                  disp_valid_q;
+  logic                                  disp_last_q;
+
+  // CHOICE
+  // Last releases go before partial ones, each kind in round robin from its own pointer.
+  always_comb begin
+    choose_last = |(pending & pending_last);
+    request = choose_last ? (pending & pending_last) : (pending & ~pending_last);
+    pointer = choose_last ? last_pointer : partial_pointer;
+    choose_valid = |pending;
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      upper[e] = request[e] && (32'(e) >= 32'(pointer));
+    end
+
+    candidate = (|upper) ? upper : request;
+
+    choose_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (candidate[e]) begin
+        choose_entry = ENTRY_BITS'(e);
+      end
+    end
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      choose_mask[e] = choose_valid && (choose_entry == ENTRY_BITS'(e));
+    end
+  end
+
+  // RELEASED ENTRIES
+  // A release on the edge that chooses the same entry sets it again, so nothing is lost.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      pending_last <= '0;
+    end else begin
+      pending <= (pending & ~choose_mask) | rel_fire;
+      pending_last <= (pending_last & ~choose_mask) | rel_last;
+    end
+  end
+
+  // The pointer may step to ENTRIES, which matches no entry and so starts again from entry 0.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      last_pointer <= '0;
+      partial_pointer <= '0;
+    end else if (choose_valid && choose_last) begin
+      last_pointer <= choose_entry + ENTRY_BITS'(1);
+    end else if (choose_valid) begin
+      partial_pointer <= choose_entry + ENTRY_BITS'(1);
+    end
+  end
+
+  // READOUT PIPELINE
+  // The readout is registered at the quadrant's input one edge after fire_valid, and the mask
+  // comes back registered one edge later and again at the top's input.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fire_valid <= 1'b0;
+      wait_valid <= 1'b0;
+      mask_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      fire_valid <= choose_valid;
+      wait_valid <= fire_valid;
+      mask_valid <= wait_valid;
+      out_valid <= mask_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fire_entry <= choose_entry;
+    fire_last <= choose_last;
+    wait_entry <= fire_entry;
+    wait_last <= fire_last;
+    mask_entry <= wait_entry;
+    mask_last <= wait_last;
+    out_entry <= mask_entry;
+    out_last <= mask_last;
+    fire_mask_q <= fire_mask;
+  end
+
+  // DISPATCH REGISTERS
+  // The descriptor fields are read here, before the free, and the front end can reuse the
+  // entry only after the free.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      disp_valid_q <= 1'b0;
+      disp_last_q <= 1'b0;
+    end else begin
+      disp_valid_q <= out_valid && (out_last || (fire_mask_q != '0));
+      disp_last_q <= out_valid && out_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    disp_handle <= entry_handle[out_entry];
+    disp_length <= entry_length[out_entry];
+    disp_ingress <= {cfg_slice_id, entry_port[out_entry]};
+    disp_mask <= fire_mask_q;
+    free_entry <= out_entry;
+  end
+
+  // No dispatch is seen on the edge where the reset first acts.
+  assign disp_valid = disp_valid_q && rst_n;
+  assign disp_last = disp_last_q;
+  assign free_valid = disp_last_q;
+
+  // ASSERTIONS
+  a_second_last: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (rel_last & pending_last) == '0);
+
+  a_release_in_flight: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (fire_valid && fire_last) |-> !rel_fire[fire_entry]);
+
+  a_release_waiting: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (wait_valid && wait_last) |-> !rel_fire[wait_entry]);
+
+  a_release_masked: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (mask_valid && mask_last) |-> !rel_fire[mask_entry]);
+
+  a_release_leaving: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (out_valid && out_last) |-> !rel_fire[out_entry]);
+
+  a_partial_not_empty: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (disp_valid_q && !disp_last_q) |-> (disp_mask != '0));
+
+  a_free_with_last: assert property (@(posedge core_clk) disable iff (!rst_n)
+    free_valid |-> disp_valid_q);
+
+endmodule
