@@ -1,0 +1,106 @@
+Cotinga-MCF integration notes
+=============================
+
+The slice ``mcf_slice`` is delivered to the chip as a hard block, one of
+four. Its ports, registers and release rules are given in "Cotinga-MCF
+interface", and its floorplan in "Cotinga-MCF plan", section
+"Floorplan".
+
+Nothing listed here is built yet. The RTL is being written, and no view
+below has been produced or signed off.
+
+Hand-off views
+--------------
+
+==============  ===========================  ======================  ======================
+View            ``mcf_slice`` (A and B)      ``mcf_quadrant``        ``mcf_frontend``
+==============  ===========================  ======================  ======================
+GDS             merged, with the partitions  yes                     yes
+LEF abstract    yes                          yes                     yes
+Liberty         SS and FF                    SS and FF               SS and FF
+Netlist         yes                          yes                     yes
+SPEF            SS and FF                    SS and FF               SS and FF
+SDC             ``func`` and ``shift``       ``func`` and ``shift``  ``func`` and ``shift``
+==============  ===========================  ======================  ======================
+
+- Setup is signed off at SS (0.63 V, 100 C) with 5% derate, and hold at
+  SS and FF. The Liberty models are made from the routed design at those
+  corners.
+- The SRAM macros have only a typical Liberty view, so timing figures
+  that rest on them are estimates until a corner view exists.
+- The partition views are delivered for flat timing across the
+  hierarchy. The chip needs only the slice's views.
+- The views will be built by the Makefile from the repository's own
+  checkout.
+
+Pins
+----
+
+=======  ===================================  ======  =========================
+Edge     Interface                            Layers  Place
+=======  ===================================  ======  =========================
+West     descriptor links (16)                M4, M6  beside the front end
+East     output links (64)                    M4, M6  level with each quadrant
+South    dispatch                             M5      west end of the edge
+North    AXI4-Lite, clocks, resets, scan      M5      west end of the edge
+=======  ===================================  ======  =========================
+
+Pin positions are placed by the floorplan script and read from the LEF.
+No west or east pin lies in the north 16 um of revision A.
+
+What the chip provides
+----------------------
+
+- ``core_clk`` at 1.205 ns, and ``csr_clk`` divided by two from it, with
+  a common origin, rising with every second ``core_clk`` edge. The slice
+  times the paths between them as synchronous, so the two must arrive at
+  its pins with matched latency.
+- ``core_rst_n`` and ``csr_rst_n``, active low, each asserted for at
+  least eight edges of its own clock with the clock running.
+- A crossbar scheduler that takes a dispatch every cycle, since the
+  dispatch link has no ready.
+- Output links that can take one more accept on a VL after they drop its
+  credit flag.
+- Routing for its crossbar buses only in the reserved M7 stripes over the
+  slice: 4.096 um wide every 12.288 um from the west edge, a third of the
+  M7 tracks. The rest of M7 belongs to the slice, which also places its
+  M7 power straps there.
+- Bumps over the slice that feed its M9 power grid. The slice's grid
+  uses M8 and M9 for power, and its 3% drop limit is shared as 2.0% from
+  the M9 bump sources down to the partitions and 1.0% in each partition.
+  The drop in the bumps and the package is outside that budget.
+- In ``shift`` mode, both clock ports at 10 ns, ``scan_en`` at 1, and
+  twelve chains on ``scan_in`` and ``scan_out``.
+
+Reset sequencing
+----------------
+
+1. Start both clocks and assert both resets for at least eight edges of
+   each clock.
+2. Release the resets in either order. The slice leaves each reset two
+   to four edges of its clock after the pin rises, and every partition
+   leaves the core reset on the same edge.
+3. Program ``SLICE_ID``, ``HOLD_TIME``, ``GRADE`` and the tables through
+   the AXI4-Lite slave. The tables keep their contents over a core reset
+   but have no reset value after power-up.
+4. Set ``ENABLE``. Only then does ``desc_ready`` rise.
+
+Either reset can be asserted alone at any time. A core reset drops the
+descriptors the slice holds, and their buffers get no dispatch with
+``disp_last``, so the chip's buffer manager must reclaim them. A CSR
+reset alone leaves traffic running.
+
+Revisions
+---------
+
+Revision A and revision B are both delivered, signed off at every level,
+because the neighbouring block's floorplan change is not yet approved.
+Revision B moves the north edge in by 5% of the outline's height. It
+uses the same netlists and partition views.
+
+- West, east and south pins keep their positions and layers.
+- North pins keep their order and move south with the edge.
+- The reserved M7 stripes keep their positions.
+
+A pin comparison of the two LEF views shows that the pins on the three
+kept edges are identical. It is not yet built either.
