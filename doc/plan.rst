@@ -21,7 +21,8 @@ Top            ``mcf_slice``       1       13,000       none                    
 =============  ==================  ======  ===========  ============================  ===========
 
 The cell counts are estimates, 112,000 in all, with 21 SRAMs. The
-specification's cell ceilings are twice these figures. The instances are
+specification's cell figures for the levels (40,000, 38,000 and 26,000)
+are twice these estimates. The instances are
 ``u_quad0`` to ``u_quad3`` and ``u_frontend``. Quadrant q serves outputs
 16q to 16q+15. The quadrants are identical, and a quadrant learns its
 number only from ``cfg_quad_id``, never from a parameter.
