@@ -66,18 +66,17 @@ descriptor in its skid stage and eight in its queue. The slice writes one
 descriptor a cycle from the skid stages into the queues, so a link can
 transfer at most every second cycle, and a link whose queue is full stops.
 
-Descriptors of one link are dispatched in the order they were taken only
-when they go to disjoint outputs. Descriptors to a common output may be
-dispatched in either order, since each output takes entries by class and
-round robin.
+Dispatches of one link's descriptors can come in any order, since each
+output takes entries by class and round robin, so a testbench matches
+them by handle.
 
 Output links
 ------------
 
 Output ``o`` (0 to 63) has eight credit flags, one per virtual lane (VL),
 at ``out_credit[o*8 + vl]``. The slice raises a request for output o only
-for a VL whose flag was 1 on the previous edge, so an output must accept
-one more request after it drops a flag.
+for a VL whose flag was 1 on the previous edge, so the slice can raise one more accept
+on a VL after its flag drops.
 
 ``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
 ``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
@@ -133,7 +132,10 @@ stops, and starts again at the next accept. It runs ``HOLD_TIME`` cycles.
 
 A quadrant fires exactly the outputs that hold the entry when the release
 takes effect there. An output that accepts after that waits for the
-entry's next release.
+entry's next release. The split of a descriptor's outputs between its
+partial and last dispatches depends on arbitration inside the slice, so
+a testbench checks the dispatches of a descriptor together: disjoint,
+none of the partial ones empty, and adding up to the predicted mask.
 
 Registers
 ---------
@@ -144,10 +146,14 @@ addresses, 32-bit data, one transfer at a time. ``axil_awaddr`` and
 ``axil_awvalid`` and ``axil_wvalid`` are 1, raising ``axil_awready`` and
 ``axil_wready`` together for one cycle. When a write and a read wait in the
 same cycle, the write is taken first. Byte strobes are honoured for
-read-write registers. An access to an unmapped address, a write to a
+read-write registers. Every round-robin pointer of the design resets to
+0. An access to an unmapped address, a write to a
 read-only register or a read of ``TABLE_CMD`` completes with SLVERR (read
 data 0) and has no effect. Each transfer crosses into the core domain and
-completes only when the core domain acknowledges it.
+completes only when the core domain acknowledges it. An access waiting
+on the core domain when a core reset acts ends with SLVERR (read data 0).
+A write that has reached the core domain when a CSR reset acts still
+takes effect, and its response is dropped.
 
 ===========  =================  ====  =============  ==========================================
 Address      Name               Type  Reset          Fields
@@ -174,7 +180,7 @@ ingress ports (``16 * SLICE_ID`` to ``16 * SLICE_ID + 15``), so it sets
 Grading
 -------
 
-Each cycle every queue is graded into a 2-bit class from its depth ``d``
+Each cycle every queue is graded into a 2-bit class from its registered depth ``d``
 (0 to 8) and the slice's backlog ``B`` (the sum of all 16 depths):
 
 - class 3 when ``d >= DEPTH_THRESHOLD``,
@@ -184,7 +190,9 @@ Each cycle every queue is graded into a 2-bit class from its depth ``d``
 
 An empty queue is not served, whatever its class. The allocation takes the
 queue of the highest class, and among those the first at or after a
-round-robin pointer, which moves past the served queue. The descriptor's
+round-robin pointer, which moves past the served queue. The classes lag
+the queues by a cycle or two, so the order of allocation between queues
+is not predicted at the ports, and a testbench must not depend on it. The descriptor's
 entry carries that class to the output arbiters.
 
 Tables
@@ -233,6 +241,8 @@ Several entries request one output                     highest class, then round
 Release and accept of one entry in one cycle           the accept waits for the entry's next release
 Partial and last release of one entry in one cycle     the last release is taken
 Partial release waiting and the last one comes         one last dispatch carries every fired output
+Second partial release while a partial dispatch waits  one dispatch carries both
+Partial readout that comes back empty                  a cycle with no dispatch
 Several entries ready to release in one cycle          all release in that cycle
 Several released entries waiting for dispatch          last before partial, round robin within each
 Window access and lookup of the same MLID              ordered by allocation, as above
@@ -267,7 +277,8 @@ Status (quadrant to top)
   ``stat_held`` is 1 when some output of the quadrant holds e. The top
   uses a quadrant's status of e only while ``stat_phase[e]`` equals the
   entry's phase, and ignores ``stat_held[e]`` in the five cycles after a
-  release of e.
+  release of e. A repeater stage added on a top bus lengthens that window
+  by one cycle.
 
 Release (top to quadrants)
   ``rel_fire[e]`` is a one-cycle pulse that releases e. ``rel_last[e]`` is
