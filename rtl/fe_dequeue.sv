@@ -49,15 +49,13 @@ module fe_dequeue
   logic                             stop;
   logic [PORT_BITS-1:0]             pointer_q;
   logic [PORTS-1:0][SLOT_BITS-1:0]  head_q;
+  logic [PORTS-1:0][LEVEL_BITS-1:0] level;
   logic [LEVELS-1:0][PORTS-1:0]     level_request;
   logic [PORTS-1:0]                 request;
   logic [CLASS_BITS-1:0]            top_class;
   logic [PORTS-1:0]                 first;
   logic [PORT_BITS-1:0]             selected_port;
   logic [SLOT_BITS-1:0]             selected_head;
-  logic [ENTRY_BITS-1:0]            read_entry_q;
-  logic                             read_phase_q;
-  logic [CLASS_BITS-1:0]            read_class_q;
   logic                             data_valid_q;
   logic [ENTRY_BITS-1:0]            data_entry_q;
   logic                             data_phase_q;
@@ -69,9 +67,12 @@ module fe_dequeue
   // Each queue gets a level of its class and one bit for lying at or after the pointer. The highest
   // level present wins and the lowest port within it, which is the class order and then round robin.
   always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      level[p] = {queue_class[p], PORT_BITS'(p) >= pointer_q};
+    end
+    for (int l = 0; l < LEVELS; l++) begin
       for (int p = 0; p < PORTS; p++) begin
-        level_request[level][p] = queue_ready[p] & ({queue_class[p], PORT_BITS'(p) >= pointer_q} == LEVEL_BITS'(level));
+        level_request[l][p] = queue_ready[p] & (level[p] == LEVEL_BITS'(l));
       end
     end
   end
@@ -79,10 +80,10 @@ module fe_dequeue
   always_comb begin
     request = '0;
     top_class = '0;
-    for (int level = 0; level < LEVELS; level++) begin
-      if (|level_request[level]) begin
-        request = level_request[level];
-        top_class = CLASS_BITS'(level >> 1);
+    for (int l = 0; l < LEVELS; l++) begin
+      if (|level_request[l]) begin
+        request = level_request[l];
+        top_class = CLASS_BITS'(l >> 1);
       end
     end
     first = request & (~request + PORTS'(1));
@@ -109,14 +110,12 @@ module fe_dequeue
       cfg_hold_ack <= 1'b0;
       pointer_q <= '0;
       head_q <= '0;
-      read_enable <= 1'b0;
       data_valid_q <= 1'b0;
       alloc_valid <= 1'b0;
     end else begin
       hold_q <= cfg_hold;
-      cfg_hold_ack <= hold_q & ~read_enable & ~data_valid_q & ~alloc_valid;
-      read_enable <= allocate;
-      data_valid_q <= read_enable;
+      cfg_hold_ack <= hold_q & ~data_valid_q & ~alloc_valid;
+      data_valid_q <= allocate;
       alloc_valid <= data_valid_q;
       if (allocate) begin
         pointer_q <= selected_port + PORT_BITS'(1);
@@ -129,18 +128,17 @@ module fe_dequeue
     end
   end
 
-  // READ PIPELINE
-  // The register file takes the address on the edge after the selection and its data is valid in the
-  // cycle after that.
+  // HEAD READ
+  // The selection drives the register file directly, which reads the head on the selection edge. The
+  // slot was written at least one edge earlier, because a write counts in the depth only once stored.
+  assign read_enable = allocate;
+  assign read_address = {selected_port, selected_head};
+
   always_ff @(posedge clk) begin
-    read_address <= {selected_port, selected_head};
-    read_entry_q <= entry_number;
-    read_phase_q <= entry_phase;
-    read_class_q <= top_class;
-    data_entry_q <= read_entry_q;
-    data_phase_q <= read_phase_q;
-    data_port_q <= read_address[ADDRESS_BITS-1:SLOT_BITS];
-    data_class_q <= read_class_q;
+    data_entry_q <= entry_number;
+    data_phase_q <= entry_phase;
+    data_port_q <= selected_port;
+    data_class_q <= top_class;
   end
 
   // ALLOCATION REGISTERS
@@ -173,7 +171,7 @@ module fe_dequeue
 
   acknowledge_with_empty_pipeline: assert property (
     @(posedge clk) disable iff (!rst_n)
-    cfg_hold_ack |-> !allocate && !read_enable && !data_valid_q && !alloc_valid
+    cfg_hold_ack |-> !allocate && !data_valid_q && !alloc_valid
   );
 
 endmodule

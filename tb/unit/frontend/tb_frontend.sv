@@ -67,6 +67,7 @@ module tb_frontend;
   bit                   hold_two_before;
   bit                   acknowledged;
   int                   alloc_count;
+  int                   class_count [4];
   int                   transfer_count;
   int                   last_alloc_port;
   int                   run_length;
@@ -121,7 +122,7 @@ module tb_frontend;
   endtask
 
   // CYCLE MODEL
-  // Everything is sampled on the rising edge start_count the DUT registers change, and the inputs are
+  // Everything is sampled on the rising edge before the DUT registers change, and the inputs are
   // driven with nonblocking assignments.
   always @(posedge core_clk) begin
     int expected_entry;
@@ -138,6 +139,13 @@ module tb_frontend;
       model_reset();
       if (desc_valid & desc_ready) fail("transfer on a reset edge");
     end else begin
+
+      // KNOWN OUTPUTS
+      if ($isunknown({desc_ready, alloc_valid, cfg_hold_ack, scan_out})) fail("unknown control output");
+      if (alloc_valid && $isunknown({alloc_entry, alloc_phase, alloc_mlid, alloc_sl, alloc_port, alloc_class,
+                                     alloc_handle, alloc_length})) begin
+        fail("unknown allocation field");
+      end
 
       // LINKS
       for (int p = 0; p < PORTS; p++) begin
@@ -183,9 +191,10 @@ module tb_frontend;
       // ALLOCATIONS
       if (alloc_valid) begin
         alloc_count++;
+        class_count[alloc_class]++;
         expected_entry = -1;
         for (int e = ENTRIES - 1; e >= 0; e--) begin
-          if (!busy[e] && free_edge[e] <= edge_count - 5) expected_entry = e;
+          if (!busy[e] && free_edge[e] <= edge_count - 4) expected_entry = e;
         end
         number = int'(alloc_entry);
         if (number != expected_entry) fail($sformatf("entry %0d allocated, model %0d", number, expected_entry));
@@ -345,7 +354,7 @@ module tb_frontend;
     cfg_share_low = 8'h10;
     free_on = 1'b1;
     free_min = 4;
-    free_max = 20;
+    free_max = ENTRIES - 4;
     errors = 0;
     last_alloc_port = -1;
     links('0, 0);
@@ -433,7 +442,7 @@ module tb_frontend;
     cfg_depth_threshold = 4'd6;
     cfg_share_high = 8'h20;
     cfg_share_low = 8'h10;
-    free_max = 20;
+    free_max = ENTRIES - 4;
 
     // Core reset in mid-traffic.
     links('1, -1);
@@ -454,6 +463,8 @@ module tb_frontend;
     measure("after two resets", 200, 1000, 0.98);
 
     drain();
+    $display("allocations by class 0 to 3: %0d %0d %0d %0d", class_count[0], class_count[1], class_count[2],
+             class_count[3]);
     if (errors == 0) begin
       $display("PASS %0d allocations, %0d transfers", alloc_count, transfer_count);
     end else begin
