@@ -60,7 +60,7 @@ module mcf_quadrant
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                pending;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                accepted;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0][VL_BITS-1:0]   vl;
-  logic [ENTRIES-1:0][2**CLASS_BITS-1:0]               class_hot;
+  logic [ENTRIES-1:0][2**CLASS_BITS-1:1]               class_at_least;
   logic [ENTRIES-1:0]                                  phase;
   logic [ENTRIES-1:0]                                  released;
   logic [QUAD_OUTPUTS-1:0]                             release_free;
@@ -113,26 +113,26 @@ module mcf_quadrant
 
   // ENTRY TABLE
   qd_entry_table u_entry_table (
-    .clk           (core_clk),
-    .rst_n         (rst_n_q),
-    .scan_en       (scan_en),
-    .write_valid   (write_valid),
-    .write_entry   (write_entry),
-    .write_phase   (write_phase),
-    .write_class   (write_class),
-    .write_pending (write_pending),
-    .write_vl      (write_vl),
-    .grant         (grant),
-    .rel_fire      (rel_fire),
-    .rel_last      (rel_last),
-    .released      (released),
-    .release_free  (release_free),
-    .release_clear (release_clear),
-    .pending       (pending),
-    .accepted      (accepted),
-    .vl            (vl),
-    .class_hot     (class_hot),
-    .phase         (phase)
+    .clk            (core_clk),
+    .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
+    .write_valid    (write_valid),
+    .write_entry    (write_entry),
+    .write_phase    (write_phase),
+    .write_class    (write_class),
+    .write_pending  (write_pending),
+    .write_vl       (write_vl),
+    .grant          (grant),
+    .rel_fire       (rel_fire),
+    .rel_last       (rel_last),
+    .released       (released),
+    .release_free   (release_free),
+    .release_clear  (release_clear),
+    .pending        (pending),
+    .accepted       (accepted),
+    .vl             (vl),
+    .class_at_least (class_at_least),
+    .phase          (phase)
   );
 
   // ARBITERS
@@ -150,18 +150,19 @@ module mcf_quadrant
     end
 
     qd_arbiter u_arbiter (
-      .clk           (core_clk),
-      .rst_n         (rst_n_q),
-      .credit        (out_credit[o*VLS +: VLS]),
-      .accept        (out_accept[o]),
-      .accept_vl     (out_accept_vl[o*VL_BITS +: VL_BITS]),
-      .pending       (column_pending),
-      .vl            (column_vl),
-      .class_hot     (class_hot),
-      .grant         (grant[o]),
-      .held          (held[o]),
-      .release_free  (release_free[o]),
-      .release_clear (release_clear[o])
+      .clk            (core_clk),
+      .rst_n          (rst_n_q),
+      .reset_pin_n    (rst_n),
+      .credit         (out_credit[o*VLS +: VLS]),
+      .accept         (out_accept[o]),
+      .accept_vl      (out_accept_vl[o*VL_BITS +: VL_BITS]),
+      .pending        (column_pending),
+      .vl             (column_vl),
+      .class_at_least (class_at_least),
+      .grant          (grant[o]),
+      .held           (held[o]),
+      .release_free   (release_free[o]),
+      .release_clear  (release_clear[o])
     );
 
     // CHECKS

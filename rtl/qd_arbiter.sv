@@ -4,6 +4,7 @@ module qd_arbiter
 (
   input  logic                                 clk,
   input  logic                                 rst_n,            // registered partition reset
+  input  logic                                 reset_pin_n,      // partition reset pin, ahead of its register
 
   // OUTPUT LINK
   input  logic [VLS-1:0]                       credit,
@@ -13,7 +14,7 @@ module qd_arbiter
   // ENTRY TABLE COLUMN
   input  logic [ENTRIES-1:0]                   pending,
   input  logic [ENTRIES-1:0][VL_BITS-1:0]      vl,
-  input  logic [ENTRIES-1:0][2**CLASS_BITS-1:0] class_hot,       // one-hot class of each entry
+  input  logic [ENTRIES-1:0][2**CLASS_BITS-1:1] class_at_least,  // bit c: the entry's class is c or more
   output logic [ENTRIES-1:0]                   grant,
   output logic                                 held,
 
@@ -30,16 +31,21 @@ module qd_arbiter
   logic                            accept_q;
   logic [VL_BITS-1:0]              accept_vl_q;
 
+  logic [ENTRIES-1:0][VLS-1:0]     eligible;
   logic [ENTRIES-1:0]              request;
-  logic [CLASSES-1:0][ENTRIES-1:0] class_request;
-  logic [CLASSES-1:0]              class_any;
+  logic [CLASSES-1:1]              any_at_least;
   logic [ENTRIES-1:0]              top_request;
   logic [ENTRIES-1:0]              from_pointer;
   logic [ENTRIES-1:0]              wrap_first;
   logic [ENTRIES-1:0]              pointer_first;
   logic                            pointer_any;
+  logic                            wrap_any;
   logic                            granted;
+  logic [ENTRY_BITS-1:0]           pointer_after;
+  logic [ENTRY_BITS-1:0]           wrap_after;
   logic [ENTRY_BITS-1:0]           pointer_next;
+  logic [VL_BITS-1:0]              pointer_vl;
+  logic [VL_BITS-1:0]              wrap_vl;
   logic [VL_BITS-1:0]              accept_vl_next;
 
   // CREDIT REGISTER
@@ -47,31 +53,42 @@ module qd_arbiter
     credit_q <= credit;
   end
 
+  // ELIGIBLE ENTRIES
+  // Everything but the credit flags comes early from flops, so each entry's VL is decoded
+  // ahead and the credit check is an AND-OR instead of a select chain.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int v = 0; v < VLS; v++) begin
+        eligible[e][v] = pending[e] & ~held_q & (vl[e] == VL_BITS'(v));
+      end
+    end
+  end
+
   // REQUESTS
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      request[e] = pending[e] & credit_q[vl[e]] & ~held_q;
+      request[e] = |(eligible[e] & credit_q);
     end
   end
 
   // CLASS FILTER
+  // An entry is in the top class when it reaches every class level that some request reaches.
   always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 1; c < CLASSES; c++) begin
+      any_at_least[c] = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        class_request[c][e] = request[e] & class_hot[e][c];
+        any_at_least[c] = any_at_least[c] | (request[e] & class_at_least[e][c]);
       end
-      class_any[c] = |class_request[c];
     end
   end
 
   always_comb begin
-    top_request = class_request[0];
-    for (int c = 1; c < CLASSES; c++) begin
-      if (class_any[c]) begin
-        top_request = class_request[c];
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      top_request[e] = request[e] & &(class_at_least[e] | ~any_at_least);
     end
   end
+
+  assign granted = |request;
 
   // ROUND ROBIN
   always_comb begin
@@ -89,22 +106,32 @@ module qd_arbiter
   qd_first_one #(.WIDTH(ENTRIES)) u_wrap_first (
     .request (top_request),
     .first   (wrap_first),
-    .any     (granted)
+    .any     (wrap_any)
   );
 
   assign grant = pointer_any ? pointer_first : wrap_first;
 
   // ACCEPT
+  // VL and next pointer are taken from both candidates in parallel and chosen last.
   always_comb begin
-    pointer_next = '0;
-    accept_vl_next = '0;
+    pointer_after = '0;
+    wrap_after = '0;
+    pointer_vl = '0;
+    wrap_vl = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (grant[e]) begin
-        pointer_next = pointer_next | ENTRY_BITS'((e + 1) % ENTRIES);
-        accept_vl_next = accept_vl_next | vl[e];
+      if (pointer_first[e]) begin
+        pointer_after = pointer_after | ENTRY_BITS'((e + 1) % ENTRIES);
+        pointer_vl = pointer_vl | vl[e];
+      end
+      if (wrap_first[e]) begin
+        wrap_after = wrap_after | ENTRY_BITS'((e + 1) % ENTRIES);
+        wrap_vl = wrap_vl | vl[e];
       end
     end
   end
+
+  assign pointer_next = pointer_any ? pointer_after : wrap_after;
+  assign accept_vl_next = pointer_any ? pointer_vl : wrap_vl;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,7 +140,7 @@ module qd_arbiter
       accept_q <= 1'b0;
     end else begin
       held_q <= granted | (held_q & ~release_free & ~release_clear);
-      accept_q <= granted;
+      accept_q <= granted & reset_pin_n;
       if (granted) begin
         pointer_q <= pointer_next;
       end
@@ -125,9 +152,10 @@ module qd_arbiter
   end
 
   // OUTPUTS
-  // The accept flop is gated by the registered reset, so no accept reaches the link on the
-  // edge where the reset first acts and the entry that took it is cleared.
-  assign accept = accept_q & rst_n;
+  // An accept is not registered on the edge that takes the reset pin low, because the next
+  // edge clears the entry that took it. The qualifier sits ahead of the flop, since the
+  // output budget leaves no room for a gate behind it.
+  assign accept = accept_q;
   assign accept_vl = accept_vl_q;
   assign held = held_q;
 
@@ -135,6 +163,8 @@ module qd_arbiter
   grant_one_hot : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
   grant_requested : assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
   grant_with_credit : assert property (@(posedge clk) disable iff (!rst_n) granted |-> credit_q[accept_vl_next]);
+  grant_found : assert property (@(posedge clk) disable iff (!rst_n) granted == wrap_any);
+  accept_from_grant : assert property (@(posedge clk) disable iff (!rst_n) accept_q |-> $past(granted));
   grant_when_free : assert property (@(posedge clk) disable iff (!rst_n) granted |-> !held_q);
 
 endmodule

@@ -28,7 +28,7 @@ module qd_entry_table
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                 pending,
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                 accepted,
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0][VL_BITS-1:0]    vl,
-  output logic [ENTRIES-1:0][2**CLASS_BITS-1:0]                class_hot,
+  output logic [ENTRIES-1:0][2**CLASS_BITS-1:1]                class_at_least,
   output logic [ENTRIES-1:0]                                   phase
 );
 
@@ -79,7 +79,7 @@ module qd_entry_table
     logic                                 row_write;
     logic                                 row_clk;
     logic [QUAD_OUTPUTS-1:0][VL_BITS-1:0] row_vl;
-    logic [2**CLASS_BITS-1:0]             row_class_hot;
+    logic [2**CLASS_BITS-1:1]             row_class_at_least;
 
     assign row_write = write_valid & (write_entry == ENTRY_BITS'(e));
 
@@ -109,11 +109,13 @@ module qd_entry_table
 
     always_ff @(posedge row_clk) begin
       row_vl <= write_vl;
-      row_class_hot <= (2**CLASS_BITS)'(1) << write_class;
+      for (int c = 1; c < 2**CLASS_BITS; c++) begin
+        row_class_at_least[c] <= write_class >= CLASS_BITS'(c);
+      end
     end
 
     assign vl[e] = row_vl;
-    assign class_hot[e] = row_class_hot;
+    assign class_at_least[e] = row_class_at_least;
 
     // CHECKS
     lookup_into_empty_row : assert property (@(posedge clk) disable iff (!rst_n)
