@@ -108,11 +108,20 @@ module top_csr_axi
       csr_write <= 1'b0;
       csr_address <= axil_araddr[CSR_ADDR_BITS-1:2];
     end else if (complete) begin
-      error <= csr_error;
       csr_wdata <= csr_rdata;
     end else if (abort) begin
-      error <= 1'b1;
       csr_wdata <= '0;
+    end
+  end
+
+  // The response code is reset, so bresp and rresp are known from the first edge out of reset.
+  always_ff @(posedge csr_clk) begin
+    if (!rst_n) begin
+      error <= 1'b0;
+    end else if (complete) begin
+      error <= csr_error;
+    end else if (abort) begin
+      error <= 1'b1;
     end
   end
 

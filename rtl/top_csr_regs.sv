@@ -80,6 +80,9 @@ module top_csr_regs
   logic [CSR_DATA_BITS-1:0]      table_data_lo;
   logic [CSR_DATA_BITS-1:0]      table_data_hi;
   logic [CSR_DATA_BITS-1:0]      read_data;
+  logic                          alloc_event;
+  logic                          last_event;
+  logic [$clog2(ENTRIES+1)-1:0]  partial_events;
 
   // ACCESS DECODE
   // The slave holds its request fields until the acknowledge, so they are read here directly.
@@ -233,15 +236,23 @@ module top_csr_regs
   end
 
   // COUNTERS
+  // The events come from the combine and dispatch logic at the far end of the top, so they
+  // are registered here before the 32-bit adders.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      alloc_event <= 1'b0;
+      last_event <= 1'b0;
+      partial_events <= '0;
       desc_count <= '0;
       last_count <= '0;
       partial_count <= '0;
     end else begin
-      desc_count <= desc_count + CSR_DATA_BITS'(count_alloc);
-      last_count <= last_count + CSR_DATA_BITS'(count_last);
-      partial_count <= partial_count + CSR_DATA_BITS'(count_partial);
+      alloc_event <= count_alloc;
+      last_event <= count_last;
+      partial_events <= count_partial;
+      desc_count <= desc_count + CSR_DATA_BITS'(alloc_event);
+      last_count <= last_count + CSR_DATA_BITS'(last_event);
+      partial_count <= partial_count + CSR_DATA_BITS'(partial_events);
     end
   end
 

@@ -58,6 +58,9 @@ module top_dispatch
   logic [QUADRANTS-1:0][QUAD_OUTPUTS-1:0] fire_mask_q;
   logic                                  disp_valid_q;
   logic                                  disp_last_q;
+  logic [HANDLE_BITS-1:0]                out_handle;
+  logic [LENGTH_BITS-1:0]                out_length;
+  logic [PORT_BITS-1:0]                  out_port;
 
   // CHOICE
   // Last releases go before partial ones, each kind in round robin from its own pointer.
@@ -151,10 +154,24 @@ module top_dispatch
     end
   end
 
+  // Entry numbers past ENTRIES never occur, and they read as 0 here rather than as undefined.
+  always_comb begin
+    out_handle = '0;
+    out_length = '0;
+    out_port = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (out_entry == ENTRY_BITS'(e)) begin
+        out_handle = entry_handle[e];
+        out_length = entry_length[e];
+        out_port = entry_port[e];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    disp_handle <= entry_handle[out_entry];
-    disp_length <= entry_length[out_entry];
-    disp_ingress <= {cfg_slice_id, entry_port[out_entry]};
+    disp_handle <= out_handle;
+    disp_length <= out_length;
+    disp_ingress <= {cfg_slice_id, out_port};
     disp_mask <= fire_mask_q;
     free_entry <= out_entry;
   end
