@@ -81,8 +81,10 @@ on a VL after its flag drops.
 ``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
 ``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
 an accept, output o is held by that entry and raises no other accept until
-the entry is released. Between two accepts of one output there are at
-least five cycles (the accept-to-release loop).
+the entry is released. An output that accepted before the release
+reached its quadrant can accept again five cycles after that accept
+(the accept-to-release loop). One that accepted on the edge where the
+release arrives fires with it and can accept again two cycles later.
 
 Each output arbiter takes, among the entries that request it, the entry of
 the highest class, and among those the first at or after its pointer in
