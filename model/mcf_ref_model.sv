@@ -1,0 +1,624 @@
+class mcf_ref_model;
+
+  // SIZES
+  localparam int OUTPUTS = 64;
+  localparam int GROUPS = 16;                 // one group per mask macro word of a quadrant
+  localparam int ALTS = 4;                    // words read before or after a window write
+  localparam int LOOKAHEAD = 4;               // later accepts searched for a waiting entry
+  localparam int FIRE_DELAY = 3;              // accept to dispatch, at least: fire, readout and dispatch registers
+
+  typedef struct {
+    int          port;
+    logic [15:0] mlid;
+    logic [3:0]  sl;
+    logic [12:0] length;
+    logic [15:0] handle;
+    longint      taken;
+    int          hold_floor;                 // lowest hold time seen while it was held
+    int          alt_count [GROUPS];
+    logic [3:0]  alt_mask  [GROUPS][ALTS];
+    logic [3:0]  alt_vl    [GROUPS][ALTS][4];
+    logic [63:0] fired;
+    int          partials;
+    longint      partial_at;
+    logic [63:0] partial_mask;
+    longint      last_at;
+    logic [63:0] last_mask;
+    bit          done;
+    bit          lost;
+    longint      accept_at [OUTPUTS];
+    bit          accept_sure [OUTPUTS];
+  } record_t;
+
+  typedef struct {
+    longint at;
+    int     vl;
+    int     owner;                           // record index, -1 until a dispatch names it
+    bit     sure;
+  } accept_t;
+
+  // CONFIGURATION
+  int unsigned slice_id;
+  int unsigned hold_time;
+  int unsigned hold_floor;
+
+  // TABLE WORDS
+  logic [63:0] word_now [int];
+  logic [63:0] word_pending [int];
+
+  // DESCRIPTORS AND ACCEPTS
+  record_t     records [$];
+  int          live [int];                    // handle to record index
+  accept_t     accept_log [OUTPUTS][$];
+  int          waiting [OUTPUTS][$];          // unmatched accept_log indices
+  bit          ambiguous [OUTPUTS];
+  longint      last_accept [OUTPUTS];
+  logic [511:0] credit_log [$];
+
+  // COUNTS AND RESULTS
+  int          errors;
+  int          printed;
+  longint      taken_count;
+  longint      last_count;
+  longint      partial_count;
+  longint      accept_count;
+  int          free_observed;
+  int          free_longest;
+  bit          free_checked;
+
+  function new();
+    slice_id = 0;
+    hold_time = 12;
+    hold_floor = 12;
+    errors = 0;
+    printed = 0;
+    taken_count = 0;
+    last_count = 0;
+    partial_count = 0;
+    accept_count = 0;
+    free_observed = 0;
+    free_longest = 0;
+    free_checked = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      ambiguous[o] = 1'b0;
+      last_accept[o] = -100;
+    end
+  endfunction
+
+  function void fail(string text);
+    errors++;
+    if (printed < 30) begin
+      $display("ERROR model: %s", text);
+      printed++;
+    end
+  endfunction
+
+  // CONFIGURATION
+  function void set_slice_id(int unsigned value);
+    slice_id = value;
+  endfunction
+
+  function void set_hold(int unsigned value);
+    hold_time = value;
+    if (value < hold_floor)
+      hold_floor = value;
+    foreach (live[handle])
+      if (records[live[handle]].hold_floor > value)
+        records[live[handle]].hold_floor = value;
+  endfunction
+
+  static function int word_key(int quadrant, int macro, int address);
+    return quadrant * 2048 + macro * 256 + address;
+  endfunction
+
+  // TABLE WINDOW
+  // A lookup that overlaps a window write may read either word, so the
+  // descriptors held across a write keep both as alternatives.
+  function void table_write_begin(int quadrant, int macro, int address, logic [63:0] data);
+    int key;
+    key = word_key(quadrant, macro, address);
+    word_pending[key] = data;
+    foreach (live[handle])
+      add_alternative(live[handle], quadrant, macro, address);
+  endfunction
+
+  function void table_write_end(int quadrant, int macro, int address, bit done_ok);
+    int key;
+    key = word_key(quadrant, macro, address);
+    if (done_ok)
+      word_now[key] = word_pending[key];
+    word_pending.delete(key);
+  endfunction
+
+  function bit word_known(int quadrant, int macro, int address);
+    return word_now.exists(word_key(quadrant, macro, address));
+  endfunction
+
+  function logic [63:0] word_value(int quadrant, int macro, int address);
+    return word_now[word_key(quadrant, macro, address)];
+  endfunction
+
+  function bit in_range(logic [15:0] mlid);
+    return mlid[15:12] == 4'hC;
+  endfunction
+
+  function void group_choice(int index, int group, logic [63:0] mask_word, logic [63:0] vl_word,
+                             output logic [3:0] mask, output logic [3:0] vls [4]);
+    int quadrant;
+    int nibble;
+    int output_id;
+    logic [3:0] vl;
+    quadrant = group / 4;
+    nibble = records[index].mlid[3:0];
+    mask = 4'b0;
+    for (int j = 0; j < 4; j++) begin
+      output_id = 4 * group + j;
+      vl = vl_word[4 * ((group % 4) * 4 + j) +: 4];
+      vls[j] = vl;
+      if (in_range(records[index].mlid) && mask_word[4 * nibble + j] && vl < 8 &&
+          output_id != 16 * slice_id + records[index].port)
+        mask[j] = 1'b1;
+    end
+  endfunction
+
+  function void push_alternative(int index, int group, logic [3:0] mask, logic [3:0] vls [4]);
+    int count;
+    count = records[index].alt_count[group];
+    for (int a = 0; a < count; a++)
+      if (records[index].alt_mask[group][a] == mask &&
+          records[index].alt_vl[group][a] == vls)
+        return;
+    if (count == ALTS) begin
+      fail($sformatf("handle %h: more than %0d table alternatives in group %0d", records[index].handle,
+                     ALTS, group));
+      return;
+    end
+    records[index].alt_mask[group][count] = mask;
+    records[index].alt_vl[group][count] = vls;
+    records[index].alt_count[group] = count + 1;
+  endfunction
+
+  function void add_alternative(int index, int quadrant, int macro, int address);
+    logic [63:0] mask_word;
+    logic [63:0] vl_word;
+    logic [3:0]  mask;
+    logic [3:0]  vls [4];
+    int port_sl;
+    if (!in_range(records[index].mlid))
+      return;
+    port_sl = {records[index].port[3:0], records[index].sl};
+    for (int k = 0; k < 4; k++) begin
+      int group;
+      group = quadrant * 4 + k;
+      if (macro == 4 && address == port_sl) begin
+        mask_word = word_now[word_key(quadrant, k, records[index].mlid[11:4])];
+        vl_word = word_pending[word_key(quadrant, 4, address)];
+      end
+      else if (macro == k && address == records[index].mlid[11:4]) begin
+        mask_word = word_pending[word_key(quadrant, k, address)];
+        vl_word = word_now.exists(word_key(quadrant, 4, port_sl)) ?
+                  word_now[word_key(quadrant, 4, port_sl)] : 64'b0;
+      end
+      else
+        continue;
+      group_choice(index, group, mask_word, vl_word, mask, vls);
+      push_alternative(index, group, mask, vls);
+    end
+  endfunction
+
+  // DESCRIPTOR TAKEN ON A LINK
+  function void take(int port, logic [15:0] mlid, logic [3:0] sl, logic [12:0] length,
+                     logic [15:0] handle, longint now);
+    record_t entry;
+    int index;
+    int port_sl;
+    logic [63:0] mask_word;
+    logic [63:0] vl_word;
+    logic [3:0]  mask;
+    logic [3:0]  vls [4];
+
+    if (live.exists(handle)) begin
+      fail($sformatf("handle %h taken twice while held (bench)", handle));
+      return;
+    end
+    entry.port = port;
+    entry.mlid = mlid;
+    entry.sl = sl;
+    entry.length = length;
+    entry.handle = handle;
+    entry.taken = now;
+    entry.hold_floor = hold_time;
+    entry.fired = '0;
+    entry.partials = 0;
+    entry.partial_at = -1;
+    entry.partial_mask = '0;
+    entry.last_at = -1;
+    entry.last_mask = '0;
+    entry.done = 1'b0;
+    entry.lost = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      entry.accept_at[o] = -1;
+      entry.accept_sure[o] = 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++)
+      entry.alt_count[g] = 0;
+    records.push_back(entry);
+    index = records.size() - 1;
+    live[handle] = index;
+    taken_count++;
+
+    port_sl = {port[3:0], sl};
+    for (int g = 0; g < GROUPS; g++) begin
+      int quadrant;
+      int k;
+      quadrant = g / 4;
+      k = g % 4;
+      if (!in_range(mlid)) begin
+        mask = 4'b0;
+        vls = '{default: 4'b0};
+        push_alternative(index, g, mask, vls);
+        continue;
+      end
+      if (!word_known(quadrant, k, mlid[11:4])) begin
+        fail($sformatf("handle %h: mask word q%0d m%0d a%0h never written (bench)", handle, quadrant,
+                       k, mlid[11:4]));
+        mask_word = '0;
+      end
+      else
+        mask_word = word_value(quadrant, k, mlid[11:4]);
+      if (mask_word[4 * mlid[3:0] +: 4] != 4'b0 && !word_known(quadrant, 4, port_sl))
+        fail($sformatf("handle %h: VL word q%0d a%0h never written (bench)", handle, quadrant, port_sl));
+      vl_word = word_known(quadrant, 4, port_sl) ? word_value(quadrant, 4, port_sl) : 64'b0;
+      group_choice(index, g, mask_word, vl_word, mask, vls);
+      push_alternative(index, g, mask, vls);
+    end
+    for (int m = 0; m < 5; m++)
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        int address;
+        address = (m == 4) ? port_sl : mlid[11:4];
+        if (word_pending.exists(word_key(quadrant, m, address)))
+          add_alternative(index, quadrant, m, address);
+      end
+  endfunction
+
+  function logic [63:0] predicted(int index, int alternative);
+    logic [63:0] mask;
+    mask = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int a;
+      a = alternative < records[index].alt_count[g] ? alternative : 0;
+      mask[4 * g +: 4] = records[index].alt_mask[g][a];
+    end
+    return mask;
+  endfunction
+
+  function bit may_want(int index, int output_id, int vl);
+    int g;
+    int j;
+    g = output_id / 4;
+    j = output_id % 4;
+    for (int a = 0; a < records[index].alt_count[g]; a++)
+      if (records[index].alt_mask[g][a][j] && records[index].alt_vl[g][a][j] == vl)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CREDIT AND ACCEPTS
+  function void credit_sample(longint now, logic [511:0] flags);
+    while (credit_log.size() < now)
+      credit_log.push_back(credit_log.size() == 0 ? '0 : credit_log[credit_log.size() - 1]);
+    if (credit_log.size() == now)
+      credit_log.push_back(flags);
+  endfunction
+
+  function bit credit_at(longint when, int output_id, int vl);
+    if (when < 0 || when >= credit_log.size())
+      return 1'b0;
+    return credit_log[when][output_id * 8 + vl];
+  endfunction
+
+  // An accept seen at sample s was decided in the cycle before, from the flag
+  // registered on the edge before that, which the bench drove into sample s-2.
+  function void accept(int output_id, int vl, longint now);
+    accept_t item;
+    int possible;
+    int pending;
+
+    accept_count++;
+    if (!credit_at(now - 2, output_id, vl))
+      fail($sformatf("t=%0d output %0d accepted on VL %0d whose credit flag was 0", now, output_id, vl));
+    // A partial release that takes effect just after an accept frees the
+    // output two cycles later, so only the register stage is a floor here.
+    // The five-cycle loop is checked after the run, for last releases.
+    if (now - last_accept[output_id] < 2)
+      fail($sformatf("t=%0d output %0d accepted on consecutive cycles", now, output_id));
+    last_accept[output_id] = now;
+
+    item.at = now;
+    item.vl = vl;
+    item.owner = -1;
+    item.sure = 1'b0;
+    accept_log[output_id].push_back(item);
+    waiting[output_id].push_back(accept_log[output_id].size() - 1);
+
+    possible = 0;
+    foreach (live[handle]) begin
+      int index;
+      index = live[handle];
+      if (!records[index].fired[output_id] && records[index].accept_at[output_id] < 0 &&
+          records[index].taken < now - 1 && may_want(index, output_id, vl))
+        possible++;
+    end
+    pending = 0;
+    foreach (waiting[output_id][i])
+      if (accept_log[output_id][waiting[output_id][i]].vl == vl)
+        pending++;
+    if (pending > possible)
+      fail($sformatf("t=%0d output %0d VL %0d: %0d accepts wait for dispatch, only %0d held descriptors request it",
+                     now, output_id, vl, pending, possible));
+  endfunction
+
+  function int match_accept(int index, int output_id, longint now, output bit sure);
+    int best;
+    int candidates;
+    best = -1;
+    candidates = 0;
+    foreach (waiting[output_id][i]) begin
+      accept_t item;
+      item = accept_log[output_id][waiting[output_id][i]];
+      if (item.at > records[index].taken + 1 && item.at <= now - FIRE_DELAY &&
+          may_want(index, output_id, item.vl)) begin
+        candidates++;
+        if (best < 0)
+          best = i;
+      end
+    end
+    sure = candidates == 1 && !ambiguous[output_id];
+    if (candidates > 1)
+      ambiguous[output_id] = 1'b1;
+    return best;
+  endfunction
+
+  function void narrow(int index, int output_id, int vl);
+    int g;
+    int j;
+    int kept;
+    g = output_id / 4;
+    j = output_id % 4;
+    kept = 0;
+    for (int a = 0; a < records[index].alt_count[g]; a++)
+      if (records[index].alt_mask[g][a][j] && records[index].alt_vl[g][a][j] == vl) begin
+        records[index].alt_mask[g][kept] = records[index].alt_mask[g][a];
+        records[index].alt_vl[g][kept] = records[index].alt_vl[g][a];
+        kept++;
+      end
+    records[index].alt_count[g] = kept;
+  endfunction
+
+  // DISPATCH
+  function void dispatch(bit last, logic [15:0] handle, logic [12:0] length, logic [5:0] ingress,
+                         logic [63:0] mask, longint now);
+    int index;
+    logic [63:0] expected;
+    string kind;
+
+    kind = last ? "last" : "partial";
+    if (!live.exists(handle)) begin
+      fail($sformatf("t=%0d %s dispatch of handle %h, which no held descriptor has", now, kind, handle));
+      return;
+    end
+    index = live[handle];
+    expected = predicted(index, 0);
+
+    if (length != records[index].length)
+      fail($sformatf("t=%0d handle %h: length %0d, expected %0d", now, handle, length,
+                     records[index].length));
+    if (ingress != 16 * slice_id + records[index].port)
+      fail($sformatf("t=%0d handle %h: ingress %0d, expected %0d", now, handle, ingress,
+                     16 * slice_id + records[index].port));
+    dr8_partial_not_empty : assert (last || mask != '0)
+    else fail($sformatf("t=%0d handle %h: partial dispatch with an empty mask", now, handle));
+    if ((mask & records[index].fired) != '0)
+      fail($sformatf("t=%0d handle %h: outputs %h dispatched twice", now, handle,
+                     mask & records[index].fired));
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      int slot;
+      bit sure;
+      int log_index;
+      if (!mask[o] || records[index].fired[o])
+        continue;
+      slot = match_accept(index, o, now, sure);
+      if (slot < 0) begin
+        fail($sformatf("t=%0d handle %h: output %0d fired with no accept that the descriptor could own (mask %h, expected %h)",
+                       now, handle, o, mask, expected));
+        continue;
+      end
+      log_index = waiting[o][slot];
+      waiting[o].delete(slot);
+      if (waiting[o].size() == 0)
+        ambiguous[o] = 1'b0;
+      accept_log[o][log_index].owner = index;
+      accept_log[o][log_index].sure = sure;
+      records[index].accept_at[o] = accept_log[o][log_index].at;
+      records[index].accept_sure[o] = sure;
+      narrow(index, o, accept_log[o][log_index].vl);
+    end
+    records[index].fired |= mask;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [3:0] fired;
+      int kept;
+      fired = records[index].fired[4 * g +: 4];
+      kept = 0;
+      for (int a = 0; a < records[index].alt_count[g]; a++)
+        if ((fired & ~records[index].alt_mask[g][a]) == 4'b0 &&
+            (!last || fired == records[index].alt_mask[g][a])) begin
+          records[index].alt_mask[g][kept] = records[index].alt_mask[g][a];
+          records[index].alt_vl[g][kept] = records[index].alt_vl[g][a];
+          kept++;
+        end
+      if (kept == 0) begin
+        fail($sformatf("t=%0d handle %h port %0d mlid %h: %s dispatch mask %h, outputs %0d..%0d fired %b, predicted %h",
+                       now, handle, records[index].port, records[index].mlid, kind, mask, 4 * g, 4 * g + 3,
+                       fired, expected));
+        kept = records[index].alt_count[g];
+      end
+      records[index].alt_count[g] = kept;
+    end
+
+    if (last) begin
+      records[index].done = 1'b1;
+      records[index].last_at = now;
+      records[index].last_mask = mask;
+      live.delete(handle);
+      last_count++;
+    end
+    else begin
+      if (records[index].partials == 0) begin
+        records[index].partial_at = now;
+        records[index].partial_mask = mask;
+      end
+      records[index].partials++;
+      partial_count++;
+    end
+  endfunction
+
+  // CORE RESET
+  function void core_reset();
+    foreach (live[handle])
+      records[live[handle]].lost = 1'b1;
+    live.delete();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      waiting[o].delete();
+      ambiguous[o] = 1'b0;
+    end
+    taken_count = 0;
+    last_count = 0;
+    partial_count = 0;
+    slice_id = 0;
+    hold_time = 12;
+    if (hold_floor > 12)
+      hold_floor = 12;
+  endfunction
+
+  function int outstanding();
+    return live.size();
+  endfunction
+
+  function int unmatched();
+    int count;
+    count = 0;
+    for (int o = 0; o < OUTPUTS; o++)
+      count += waiting[o].size();
+    return count;
+  endfunction
+
+  function int find(logic [15:0] handle);
+    for (int i = records.size() - 1; i >= 0; i--)
+      if (records[i].handle == handle)
+        return i;
+    return -1;
+  endfunction
+
+  // DRAINED
+  function void check_drained(longint now);
+    foreach (live[handle])
+      fail($sformatf("t=%0d handle %h port %0d (taken at %0d, fired %h of %h) never got its last dispatch",
+                     now, handle, records[live[handle]].port, records[live[handle]].taken,
+                     records[live[handle]].fired, predicted(live[handle], 0)));
+    for (int o = 0; o < OUTPUTS; o++)
+      foreach (waiting[o][i])
+        fail($sformatf("output %0d accept at t=%0d on VL %0d was never dispatched", o,
+                       accept_log[o][waiting[o][i]].at, accept_log[o][waiting[o][i]].vl));
+  endfunction
+
+  // ACCEPT TO FREE
+  // Only the ports are seen, so an entry's release is inferred. When the last
+  // release of X follows its completing accept at sample t, each output that
+  // held X is free from sample t+5. If the entry that the output accepts next,
+  // or one of the few after it, had already been accepted elsewhere by sample
+  // t+5 (so its lookup was done) with credit on its VL at samples t+3 and t+4,
+  // the output must accept again by sample t+6. Only accepts whose owner was
+  // certain are used. An output whose next requester was not yet looked up,
+  // or a partial release, which has no port-visible start, is not measured.
+  function void check_free_times();
+    if (free_checked)
+      return;
+    free_checked = 1'b1;
+    for (int x = 0; x < records.size(); x++) begin
+      longint complete;
+      longint first;
+      bit usable;
+      if (!records[x].done || records[x].last_mask == '0)
+        continue;
+      complete = -1;
+      first = -1;
+      usable = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (records[x].accept_at[o] < 0)
+          continue;
+        if (first < 0 || records[x].accept_at[o] < first)
+          first = records[x].accept_at[o];
+        if (records[x].last_mask[o]) begin
+          if (!records[x].accept_sure[o])
+            usable = 1'b0;
+          if (records[x].accept_at[o] > complete)
+            complete = records[x].accept_at[o];
+        end
+      end
+      if (!usable)
+        continue;
+
+      for (int o = 0; o < OUTPUTS; o++) begin
+        int position;
+        longint next_at;
+        bit waits;
+        if (!records[x].last_mask[o])
+          continue;
+        position = -1;
+        foreach (accept_log[o][i])
+          if (accept_log[o][i].owner == x) begin
+            position = i;
+            break;
+          end
+        if (position < 0 || position + 1 >= accept_log[o].size())
+          continue;
+        next_at = accept_log[o][position + 1].at;
+
+        // Held until the release, when no partial release can have come first
+        if (records[x].partials == 0 && complete + 3 <= first + records[x].hold_floor)
+          if (next_at < complete + 5)
+            fail($sformatf("output %0d accepted at t=%0d while it still held handle %h (completed at t=%0d)",
+                           o, next_at, records[x].handle, complete));
+
+        waits = 1'b0;
+        for (int i = position + 1; i < accept_log[o].size() && i <= position + LOOKAHEAD; i++) begin
+          int y;
+          longint looked_up;
+          y = accept_log[o][i].owner;
+          if (y < 0 || !accept_log[o][i].sure)
+            continue;
+          looked_up = -1;
+          for (int p = 0; p < OUTPUTS; p++)
+            if (records[y].accept_sure[p] && records[y].accept_at[p] >= 0 &&
+                (looked_up < 0 || records[y].accept_at[p] < looked_up))
+              looked_up = records[y].accept_at[p];
+          if (looked_up >= 0 && looked_up <= complete + 5 &&
+              credit_at(complete + 3, o, accept_log[o][i].vl) &&
+              credit_at(complete + 4, o, accept_log[o][i].vl))
+            waits = 1'b1;
+        end
+        if (!waits)
+          continue;
+        free_observed++;
+        if (next_at - complete > free_longest)
+          free_longest = next_at - complete;
+        dr1_freed_within_6 : assert (next_at - complete <= 6)
+        else fail($sformatf("output %0d: handle %h completed at t=%0d, the output accepted again only at t=%0d with a request waiting",
+                            o, records[x].handle, complete, next_at));
+      end
+    end
+  endfunction
+
+endclass

@@ -1,0 +1,60 @@
+#!/bin/bash
+# Builds the top-level testbench under the simulator and runs every test.
+#   scripts/run_bench.sh              all runs
+#   scripts/run_bench.sh hold_min     runs whose plusargs contain the word
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=build/tb
+THREADS=2
+PERIOD_NS=1.205
+ICG_MODEL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+RUNS=(
+  "+test=workload"
+  "+test=wide_masks"
+  "+test=hold_min"
+  "+test=credit_drop"
+  "+test=edge_masks"
+  "+test=table_traffic"
+  "+test=core_reset"
+  "+test=csr_reset"
+  "+test=entry_reuse"
+  "+test=registers"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+)
+
+RTL=(rtl/mcf_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mcf_pkg.sv$'))
+FILES=("${RTL[@]}" model/macros/*.sv "$ICG_MODEL" model/mcf_ref_model.sv tb/mcf_slice_tb.sv)
+
+# BENCH_QUICK=1 builds without optimization, for editing the bench
+MAKE_OPTIONS=()
+if [ "${BENCH_QUICK:-0}" = 1 ]; then
+  MAKE_OPTIONS=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+fi
+
+mkdir -p $BUILD
+verilator "${MAKE_OPTIONS[@]}" --binary --timing -j $THREADS --top-module mcf_slice_tb -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir $BUILD/obj "${FILES[@]}" > $BUILD/build.log 2>&1 || { tail -40 $BUILD/build.log; exit 1; }
+
+failed=0
+start=$(date +%s.%N)
+for run in "${RUNS[@]}"; do
+  if [ $# -gt 0 ] && [[ "$run" != *"$1"* ]]; then
+    continue
+  fi
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log=$BUILD/$name.log
+  t0=$(date +%s.%N)
+  $BUILD/obj/Vmcf_slice_tb $run +period_ns=$PERIOD_NS > "$log" 2>&1 || true
+  t1=$(date +%s.%N)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1)
+  [ -n "$verdict" ] || verdict="NO-VERDICT"
+  [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
+  printf '%-28s %-11s %6.2f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
+    "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+done
+end=$(date +%s.%N)
+printf 'all runs: %.2f s, %d failed\n' "$(echo "$end - $start" | bc)" $failed
+[ $failed -eq 0 ]

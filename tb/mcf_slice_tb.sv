@@ -1,0 +1,1726 @@
+`timescale 1ns/1ps
+
+module mcf_slice_tb;
+  import mcf_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] SLICE_INFO    = 12'h000;
+  localparam logic [11:0] CONTROL       = 12'h004;
+  localparam logic [11:0] SLICE_ID      = 12'h008;
+  localparam logic [11:0] HOLD_TIME     = 12'h00C;
+  localparam logic [11:0] GRADE         = 12'h010;
+  localparam logic [11:0] DESC_COUNT    = 12'h020;
+  localparam logic [11:0] LAST_COUNT    = 12'h024;
+  localparam logic [11:0] PARTIAL_COUNT = 12'h028;
+  localparam logic [11:0] TABLE_ADDR    = 12'h040;
+  localparam logic [11:0] TABLE_DATA_LO = 12'h044;
+  localparam logic [11:0] TABLE_DATA_HI = 12'h048;
+  localparam logic [11:0] TABLE_CMD     = 12'h04C;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [31:0] GRADE_RESET = 32'h0020_1006;
+
+  localparam int AXI_TIMEOUT = 400;           // csr cycles
+  localparam int DRAIN_TIMEOUT = 4000;        // core cycles
+  localparam int WORKLOAD_WARMUP = 1024;
+  localparam int WORKLOAD_WINDOW = 8192;
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  // PROFILES
+  localparam int CREDIT_ALL = 0;
+  localparam int CREDIT_RANDOM = 1;
+  localparam int CREDIT_DIRECT = 2;
+  localparam int LENGTH_KB = 0;
+  localparam int LENGTH_RANDOM = 1;
+
+  // CLOCKS, RESETS AND PORTS
+  real period_ns;
+  logic core_clk;
+  logic csr_clk;
+  logic core_rst_n;
+  logic csr_rst_n;
+  logic scan_en;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  logic [PORTS-1:0] desc_valid;
+  logic [PORTS-1:0] desc_ready;
+  logic [PORTS*MLID_BITS-1:0] desc_mlid;
+  logic [PORTS*SL_BITS-1:0] desc_sl;
+  logic [PORTS*LENGTH_BITS-1:0] desc_length;
+  logic [PORTS*HANDLE_BITS-1:0] desc_handle;
+
+  logic [OUTPUTS*VLS-1:0] out_credit;
+  logic [OUTPUTS-1:0] out_accept;
+  logic [OUTPUTS*VL_BITS-1:0] out_accept_vl;
+
+  logic disp_valid;
+  logic disp_last;
+  logic [HANDLE_BITS-1:0] disp_handle;
+  logic [LENGTH_BITS-1:0] disp_length;
+  logic [INGRESS_BITS-1:0] disp_ingress;
+  logic [OUTPUTS-1:0] disp_mask;
+
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [CSR_ADDR_BITS-1:0] axil_awaddr;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [CSR_DATA_BITS-1:0] axil_wdata;
+  logic [CSR_DATA_BITS/8-1:0] axil_wstrb;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [CSR_ADDR_BITS-1:0] axil_araddr;
+  logic axil_rvalid;
+  logic axil_rready;
+  logic [CSR_DATA_BITS-1:0] axil_rdata;
+  logic [1:0] axil_rresp;
+
+  mcf_slice dut (
+    .core_clk      (core_clk),
+    .csr_clk       (csr_clk),
+    .core_rst_n    (core_rst_n),
+    .csr_rst_n     (csr_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_mlid     (desc_mlid),
+    .desc_sl       (desc_sl),
+    .desc_length   (desc_length),
+    .desc_handle   (desc_handle),
+    .out_credit    (out_credit),
+    .out_accept    (out_accept),
+    .out_accept_vl (out_accept_vl),
+    .disp_valid    (disp_valid),
+    .disp_last     (disp_last),
+    .disp_handle   (disp_handle),
+    .disp_length   (disp_length),
+    .disp_ingress  (disp_ingress),
+    .disp_mask     (disp_mask),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_awaddr   (axil_awaddr),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (axil_wstrb),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_bresp    (axil_bresp),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_araddr   (axil_araddr),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp)
+  );
+
+  mcf_ref_model model;
+
+  // BENCH STATE
+  string test_name;
+  int unsigned seed;
+  int unsigned rng;
+  int errors;
+  int printed;
+  longint cycle;                              // core samples; advances by NBA
+  bit judge;
+  bit trace_axi;
+  int trace_output;
+
+  // Traffic
+  logic [PORTS-1:0] gen_on;
+  int valid_percent;
+  int length_mode;
+  logic [19:0] pool [PORTS][$];               // {sl, mlid} pairs a link may send
+  logic [19:0] script [PORTS][$];
+  logic [15:0] next_handle;
+  longint last_transfer [PORTS];
+
+  // Credit
+  int credit_mode;
+  logic [OUTPUTS*VLS-1:0] credit_target;
+  int credit_flip_per_cycle;
+  logic [OUTPUTS-1:0] outputs_off;
+
+  // Registers as the bench knows them
+  int unsigned shadow_slice;
+  logic [31:0] shadow_lo;
+  logic [31:0] shadow_hi;
+  logic [63:0] image [int];
+  bit dirty [int];
+
+  // Window of the descriptor links
+  bit ready_allowed;
+  longint ready_off_at;
+
+  // Resets
+  longint core_fall_at;
+  longint core_rise_at;
+  longint csr_fall_at;
+  longint csr_rise_at;
+  longint reset_last_transfer;
+  longint reset_last_activity;
+  bit core_reset_watch;
+
+  // Measurement
+  longint measure_from;
+  longint measure_to;
+  longint window_taken;
+  longint window_last;
+  longint window_partial;
+
+  // AXI bookkeeping
+  longint aw_taken_at;
+  longint ar_taken_at;
+  int bready_delay;
+  int rready_delay;
+
+  // CHECK REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (printed < 40) begin
+      $display("ERROR t=%0d %s: %s", cycle, test_name, text);
+      printed++;
+    end
+  endfunction
+
+  function automatic int unsigned random32();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // CLOCKS
+  // csr_clk toggles in the same step as each core_clk rise, so both domains
+  // sample before either updates and no delta race is created between them.
+  initial begin
+    period_ns = 1.205;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    csr_clk = 1'b0;
+    #(period_ns);
+    forever begin
+      core_clk = 1'b1;
+      csr_clk = ~csr_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // INITIAL VALUES
+  initial begin
+    core_rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    desc_valid = '0;
+    desc_mlid = '0;
+    desc_sl = '0;
+    desc_length = '0;
+    desc_handle = '0;
+    out_credit = '0;
+    axil_awvalid = 1'b0;
+    axil_awaddr = '0;
+    axil_wvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_araddr = '0;
+    axil_rready = 1'b0;
+    errors = 0;
+    printed = 0;
+    cycle = 0;
+    judge = 1'b0;
+    trace_axi = $test$plusargs("trace_axi");
+    if (!$value$plusargs("trace_output=%d", trace_output))
+      trace_output = -1;
+    gen_on = '0;
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    next_handle = 16'h0001;
+    credit_mode = CREDIT_ALL;
+    credit_target = '1;
+    credit_flip_per_cycle = 0;
+    outputs_off = '0;
+    shadow_slice = 0;
+    shadow_lo = '0;
+    shadow_hi = '0;
+    ready_allowed = 1'b0;
+    ready_off_at = 0;
+    core_fall_at = -1;
+    core_rise_at = -1;
+    csr_fall_at = -1;
+    csr_rise_at = -1;
+    reset_last_transfer = -1;
+    reset_last_activity = -1;
+    core_reset_watch = 1'b0;
+    measure_from = -1;
+    measure_to = -1;
+    window_taken = 0;
+    window_last = 0;
+    window_partial = 0;
+    aw_taken_at = -1;
+    ar_taken_at = -1;
+    bready_delay = 0;
+    rready_delay = 0;
+    for (int p = 0; p < PORTS; p++)
+      last_transfer[p] = -10;
+  end
+
+  // CORE MONITOR AND DRIVERS
+  always @(posedge core_clk) begin
+    logic [OUTPUTS*VLS-1:0] credit_next;
+    logic [PORTS-1:0] taken;
+
+    cycle <= cycle + 1;
+    model.credit_sample(cycle, out_credit);
+    taken = desc_valid & desc_ready;
+
+    if (judge) begin
+      // Transfers
+      for (int p = 0; p < PORTS; p++)
+        if (taken[p]) begin
+          if (!ready_allowed)
+            fail($sformatf("link %0d transferred while ENABLE was 0 or the core was in reset", p));
+          if (cycle - last_transfer[p] < 2)
+            fail($sformatf("link %0d transferred on two edges in a row", p));
+          last_transfer[p] = cycle;
+          model.take(p, desc_mlid[p*MLID_BITS +: MLID_BITS], desc_sl[p*SL_BITS +: SL_BITS],
+                     desc_length[p*LENGTH_BITS +: LENGTH_BITS], desc_handle[p*HANDLE_BITS +: HANDLE_BITS],
+                     cycle);
+          if (cycle >= measure_from && cycle < measure_to)
+            window_taken++;
+        end
+
+      // Accepts
+      if (trace_output >= 0) begin
+        if (out_accept[trace_output])
+          $display("trace t=%0d output %0d accept vl %0d", cycle, trace_output,
+                   out_accept_vl[trace_output*VL_BITS +: VL_BITS]);
+        if (disp_valid && disp_mask[trace_output])
+          $display("trace t=%0d output %0d dispatch handle %h last %b mask %h", cycle, trace_output, disp_handle,
+                   disp_last, disp_mask);
+        for (int p = 0; p < PORTS; p++)
+          if (taken[p] && model.records.size() > 0 &&
+              model.predicted(model.records.size() - 1, 0)[trace_output])
+            $display("trace t=%0d output %0d requested by handle %h from link %0d", cycle, trace_output,
+                     desc_handle[p*HANDLE_BITS +: HANDLE_BITS], p);
+      end
+      for (int o = 0; o < OUTPUTS; o++)
+        if (out_accept[o])
+          model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], cycle);
+
+      // Dispatch
+      if (disp_valid) begin
+        dr5_ingress_never_in_mask : assert (!disp_mask[disp_ingress])
+        else fail($sformatf("dispatch of handle %h names its own ingress port %0d", disp_handle, disp_ingress));
+        model.dispatch(disp_last, disp_handle, disp_length, disp_ingress, disp_mask, cycle);
+        if (cycle >= measure_from && cycle < measure_to) begin
+          if (disp_last)
+            window_last++;
+          else
+            window_partial++;
+        end
+      end
+    end
+
+    // Core reset window
+    if (core_reset_watch) begin
+      if (cycle <= core_fall_at + 8)
+        $display("core reset window t=%0d: valid %h ready %h accepts %0d dispatch %b", cycle, desc_valid, desc_ready,
+                 $countones(out_accept), disp_valid);
+      if (taken != '0)
+        reset_last_transfer = cycle;
+      if (out_accept != '0 || disp_valid)
+        reset_last_activity = cycle;
+      if (cycle == core_fall_at + 5)
+        model.core_reset();
+      if (cycle >= core_fall_at + 4 && taken != '0)
+        fail("descriptor transfer four or more edges after the core reset fell");
+      if (cycle >= core_fall_at + 5 && (core_rise_at < 0 || cycle <= core_rise_at + 2)) begin
+        if (desc_ready != '0 || disp_valid || out_accept != '0)
+          fail("desc_ready, disp_valid or out_accept raised while the core reset was in force");
+      end
+    end
+    if (core_reset_watch && cycle == core_fall_at + 4)
+      ready_off_at = cycle;
+    if (judge && ready_off_at >= 0 && cycle >= ready_off_at) begin
+      ready_allowed = 1'b0;
+      if (desc_ready != '0 && !(core_reset_watch && cycle < core_fall_at + 5))
+        fail("desc_ready raised while ENABLE was 0");
+    end
+
+    // Link drivers
+    for (int p = 0; p < PORTS; p++) begin
+      if (desc_valid[p] && !taken[p])
+        continue;
+      if (script[p].size() > 0 || (gen_on[p] && pool[p].size() > 0 && range(1, 100) <= valid_percent)) begin
+        logic [19:0] item;
+        logic [12:0] length;
+        if (script[p].size() > 0)
+          item = script[p].pop_front();
+        else
+          item = pool[p][range(0, pool[p].size() - 1)];
+        length = length_mode == LENGTH_KB ? 13'd1024 : 13'(random32());
+        desc_valid[p] <= 1'b1;
+        desc_mlid[p*MLID_BITS +: MLID_BITS] <= item[15:0];
+        desc_sl[p*SL_BITS +: SL_BITS] <= item[19:16];
+        desc_length[p*LENGTH_BITS +: LENGTH_BITS] <= length;
+        desc_handle[p*HANDLE_BITS +: HANDLE_BITS] <= next_handle;
+        next_handle = next_handle + 16'd1;
+      end
+      else
+        desc_valid[p] <= 1'b0;
+    end
+
+    // Credit driver
+    case (credit_mode)
+      CREDIT_ALL: credit_next = '1;
+      CREDIT_RANDOM: begin
+        credit_next = out_credit;
+        for (int i = 0; i < credit_flip_per_cycle; i++) begin
+          int flag;
+          flag = range(0, OUTPUTS * VLS - 1);
+          credit_next[flag] = range(0, 99) < 60;
+        end
+        for (int o = 0; o < OUTPUTS; o++)
+          if (outputs_off[o])
+            credit_next[o*VLS +: VLS] = '0;
+      end
+      default: credit_next = credit_target;
+    endcase
+    out_credit <= credit_next;
+  end
+
+  // AXI MONITOR
+  // Ready and valid rules of the slave, checked on every csr edge.
+  logic prev_awready;
+  logic prev_bvalid;
+  logic prev_rvalid;
+  logic [1:0] prev_bresp;
+  logic [1:0] prev_rresp;
+  logic [31:0] prev_rdata;
+  logic prev_bready;
+  logic prev_rready;
+  initial begin
+    prev_awready = 1'b0;
+    prev_bvalid = 1'b0;
+    prev_rvalid = 1'b0;
+    prev_bresp = '0;
+    prev_rresp = '0;
+    prev_rdata = '0;
+    prev_bready = 1'b0;
+    prev_rready = 1'b0;
+  end
+
+  always @(posedge csr_clk) begin
+    if (trace_axi)
+      $display("axi t=%0d aw %b%b w %b%b b %b%b %b ar %b%b r %b%b %b %h", cycle, axil_awvalid, axil_awready,
+               axil_wvalid, axil_wready, axil_bvalid, axil_bready, axil_bresp, axil_arvalid, axil_arready,
+               axil_rvalid, axil_rready, axil_rresp, axil_rdata);
+    if (judge) begin
+      if (axil_awready !== axil_wready)
+        fail("axil_awready and axil_wready differ");
+      if (axil_awready && prev_awready)
+        fail("axil_awready held for more than one cycle");
+      if (prev_bvalid && !prev_bready && (!axil_bvalid || axil_bresp != prev_bresp))
+        fail("B response dropped or changed before bready");
+      if (prev_rvalid && !prev_rready && (!axil_rvalid || axil_rresp != prev_rresp || axil_rdata != prev_rdata))
+        fail("R response dropped or changed before rready");
+      if (axil_rvalid && axil_rresp == SLVERR && axil_rdata != '0)
+        fail($sformatf("SLVERR read returned data %h", axil_rdata));
+      if (core_fall_at >= 0 && cycle >= core_fall_at + 5 && (core_rise_at < 0 || cycle <= core_rise_at + 2))
+        if (axil_awready || axil_wready || axil_arready)
+          fail("AXI ready raised while the core reset was in force");
+      if (csr_fall_at >= 0 && cycle >= csr_fall_at + 9 && (csr_rise_at < 0 || cycle <= csr_rise_at + 4))
+        if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
+          fail("AXI ready or response raised while the CSR reset was in force");
+    end
+    prev_awready = axil_awready;
+    prev_bvalid = axil_bvalid;
+    prev_rvalid = axil_rvalid;
+    prev_bresp = axil_bresp;
+    prev_rresp = axil_rresp;
+    prev_rdata = axil_rdata;
+    prev_bready = axil_bready;
+    prev_rready = axil_rready;
+  end
+
+  // WAITS
+  // Tasks drive and sample a quarter period after a rising edge. A process
+  // resumed by an edge may otherwise have its nonblocking writes applied
+  // before the design samples that same edge.
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic csr_tick();
+    @(posedge csr_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic csr_cycles(int count);
+    repeat (count) csr_tick();
+  endtask
+
+  // Sample index of the last rising edge, seen from a task.
+  function automatic longint last_edge();
+    return cycle - 1;
+  endfunction
+
+  // AXI4-LITE MASTER
+  task automatic aw_send(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output bit taken);
+    int waited;
+    axil_awvalid = 1'b1;
+    axil_awaddr = address;
+    axil_wvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = strobe;
+    waited = 0;
+    while (!(axil_awready && axil_wready) && waited < AXI_TIMEOUT) begin
+      csr_tick();
+      waited++;
+    end
+    taken = waited < AXI_TIMEOUT;
+    csr_tick();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    aw_taken_at = last_edge();
+    if (!taken)
+      fail($sformatf("write to %h never taken", address));
+  endtask
+
+  task automatic b_take(logic [11:0] address, output logic [1:0] response);
+    int waited;
+    csr_cycles(bready_delay);
+    axil_bready = 1'b1;
+    waited = 0;
+    while (!axil_bvalid && waited < AXI_TIMEOUT) begin
+      csr_tick();
+      waited++;
+    end
+    response = axil_bresp;
+    csr_tick();
+    axil_bready = 1'b0;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("write to %h got no response", address));
+      response = 2'bxx;
+    end
+  endtask
+
+  task automatic ar_send(logic [11:0] address, output bit taken);
+    int waited;
+    axil_arvalid = 1'b1;
+    axil_araddr = address;
+    waited = 0;
+    while (!axil_arready && waited < AXI_TIMEOUT) begin
+      csr_tick();
+      waited++;
+    end
+    taken = waited < AXI_TIMEOUT;
+    csr_tick();
+    axil_arvalid = 1'b0;
+    ar_taken_at = last_edge();
+    if (!taken)
+      fail($sformatf("read of %h never taken", address));
+  endtask
+
+  task automatic r_take(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    csr_cycles(rready_delay);
+    axil_rready = 1'b1;
+    waited = 0;
+    while (!axil_rvalid && waited < AXI_TIMEOUT) begin
+      csr_tick();
+      waited++;
+    end
+    data = axil_rdata;
+    response = axil_rresp;
+    csr_tick();
+    axil_rready = 1'b0;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("read of %h got no response", address));
+      data = 'x;
+      response = 2'bxx;
+    end
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response);
+    bit taken;
+    csr_tick();
+    aw_send(address, data, strobe, taken);
+    response = 2'bxx;
+    if (taken)
+      b_take(address, response);
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit taken;
+    csr_tick();
+    ar_send(address, taken);
+    data = 'x;
+    response = 2'bxx;
+    if (taken)
+      r_take(address, data, response);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           logic [1:0] expect_response = OKAY);
+    logic [1:0] response;
+    if (address == CONTROL && data[0] && strobe[0]) begin
+      ready_allowed = 1'b1;
+      ready_off_at = -1;
+    end
+    if (address == HOLD_TIME && strobe[0])
+      model.set_hold(data[7:0] < 8 ? 8 : data[7:0]);
+    axil_write(address, data, strobe, response);
+    if (response !== expect_response)
+      fail($sformatf("write of %h to %h: response %b, expected %b", data, address, response, expect_response));
+    if (response !== OKAY)
+      return;
+    if (address == CONTROL && !data[0] && strobe[0]) begin
+      ready_off_at = cycle + 4;
+    end
+    if (address == SLICE_ID && strobe[0]) begin
+      shadow_slice = data[1:0];
+      model.set_slice_id(data[1:0]);
+    end
+    if (address == TABLE_DATA_LO)
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          shadow_lo[8*b +: 8] = data[8*b +: 8];
+    if (address == TABLE_DATA_HI)
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          shadow_hi[8*b +: 8] = data[8*b +: 8];
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expect_response = OKAY);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== expect_response)
+      fail($sformatf("read of %h: response %b, expected %b", address, response, expect_response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // TABLE WINDOW
+  task automatic table_select(int quadrant, int macro, int address);
+    reg_write(TABLE_ADDR, (quadrant << 12) | (macro << 8) | address);
+  endtask
+
+  task automatic table_write(int quadrant, int macro, int address, logic [63:0] data,
+                             logic [1:0] expect_response = OKAY);
+    logic [1:0] response;
+    table_select(quadrant, macro, address);
+    if (data[31:0] !== shadow_lo)
+      reg_write(TABLE_DATA_LO, data[31:0]);
+    if (data[63:32] !== shadow_hi)
+      reg_write(TABLE_DATA_HI, data[63:32]);
+    if (macro <= 4)
+      model.table_write_begin(quadrant, macro, address, data);
+    axil_write(TABLE_CMD, 32'd2, 4'hF, response);
+    if (response !== expect_response)
+      fail($sformatf("table write q%0d m%0d a%0h: response %b, expected %b", quadrant, macro, address,
+                     response, expect_response));
+    if (macro <= 4)
+      model.table_write_end(quadrant, macro, address, response === OKAY);
+  endtask
+
+  task automatic table_read(int quadrant, int macro, int address, output logic [63:0] data,
+                            input logic [1:0] expect_response = OKAY);
+    logic [1:0] response;
+    table_select(quadrant, macro, address);
+    axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+    if (response !== expect_response)
+      fail($sformatf("table read q%0d m%0d a%0h: response %b, expected %b", quadrant, macro, address,
+                     response, expect_response));
+    reg_read(TABLE_DATA_LO, data[31:0]);
+    reg_read(TABLE_DATA_HI, data[63:32]);
+    shadow_lo = data[31:0];
+    shadow_hi = data[63:32];
+  endtask
+
+  // TABLE IMAGE
+  function automatic void image_touch(int key);
+    if (!image.exists(key)) begin
+      image[key] = '0;
+      dirty[key] = 1'b1;
+    end
+  endfunction
+
+  function automatic void set_mask(logic [15:0] mlid, logic [63:0] mask);
+    for (int q = 0; q < 4; q++)
+      for (int k = 0; k < 4; k++) begin
+        int key;
+        logic [63:0] word;
+        key = mcf_ref_model::word_key(q, k, mlid[11:4]);
+        image_touch(key);
+        word = image[key];
+        word[4 * mlid[3:0] +: 4] = mask[16 * q + 4 * k +: 4];
+        if (word !== image[key])
+          dirty[key] = 1'b1;
+        image[key] = word;
+      end
+  endfunction
+
+  function automatic logic [63:0] image_mask(logic [15:0] mlid);
+    logic [63:0] mask;
+    mask = '0;
+    for (int q = 0; q < 4; q++)
+      for (int k = 0; k < 4; k++)
+        mask[16 * q + 4 * k +: 4] = image[mcf_ref_model::word_key(q, k, mlid[11:4])][4 * mlid[3:0] +: 4];
+    return mask;
+  endfunction
+
+  function automatic void set_vl_word(int quadrant, int port, int sl, logic [63:0] word);
+    int key;
+    key = mcf_ref_model::word_key(quadrant, 4, {port[3:0], sl[3:0]});
+    if (!image.exists(key) || image[key] !== word)
+      dirty[key] = 1'b1;
+    image[key] = word;
+  endfunction
+
+  function automatic logic [63:0] random_vl_word(int high_percent);
+    logic [63:0] word;
+    for (int i = 0; i < 16; i++)
+      word[4 * i +: 4] = range(1, 100) <= high_percent ? 4'(range(8, 15)) : 4'(range(0, 7));
+    return word;
+  endfunction
+
+  function automatic logic [63:0] random_mask(int low, int high, logic [63:0] avoid);
+    logic [63:0] mask;
+    int count;
+    count = range(low, high);
+    mask = '0;
+    while ($countones(mask) < count) begin
+      int o;
+      o = range(0, OUTPUTS - 1);
+      if (!avoid[o])
+        mask[o] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Words are written quadrant by quadrant so that repeated data needs no new TABLE_DATA write.
+  task automatic table_flush();
+    int keys [$];
+    foreach (dirty[key])
+      if (dirty[key])
+        keys.push_back(key);
+    keys.sort() with (image[item]);
+    foreach (keys[i]) begin
+      int key;
+      key = keys[i];
+      table_write(key / 2048, (key / 256) % 8, key % 256, image[key]);
+      dirty[key] = 1'b0;
+    end
+  endtask
+
+  // POOLS
+  function automatic void pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      pool[p].delete();
+  endfunction
+
+  function automatic void pool_add(int port, logic [15:0] mlid, logic [3:0] sl);
+    pool[port].push_back({sl, mlid});
+  endfunction
+
+  // Fills the pools with MLIDs whose masks name low..high outputs and never a link's ingress port.
+  task automatic build_traffic(int rows, int low, int high, int sls, int high_vl_percent, bit clean);
+    logic [15:0] mlids [$];
+    logic [63:0] ingress;
+    ingress = '0;
+    for (int p = 0; p < PORTS; p++)
+      ingress[16 * shadow_slice + p] = 1'b1;
+    for (int r = 0; r < rows; r++) begin
+      int row;
+      row = range(0, 255);
+      for (int n = 0; n < 16; n++) begin
+        logic [15:0] mlid;
+        mlid = {4'hC, row[7:0], n[3:0]};
+        set_mask(mlid, random_mask(low, high, clean ? ingress : 64'b0));
+        mlids.push_back(mlid);
+      end
+    end
+    // VLs differ between links on every output, so that accepts of
+    // different links can be told apart until they are dispatched.
+    for (int q = 0; q < 4; q++)
+      for (int s = 0; s < sls; s++) begin
+        logic [63:0] offsets;
+        offsets = random_vl_word(0);
+        for (int p = 0; p < PORTS; p++) begin
+          logic [63:0] word;
+          for (int i = 0; i < 16; i++)
+            word[4 * i +: 4] = range(1, 100) <= high_vl_percent ? 4'(range(8, 15)) :
+                               4'((offsets[4 * i +: 4] + p + s) % 8);
+          set_vl_word(q, p, s, word);
+        end
+      end
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      foreach (mlids[i])
+        for (int s = 0; s < sls; s++)
+          if (!image_mask(mlids[i])[16 * shadow_slice + p] || !clean)
+            pool_add(p, mlids[i], s);
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic enable();
+    reg_write(CONTROL, 32'h1);
+  endtask
+
+  task automatic drain(string what);
+    int waited;
+    gen_on = '0;
+    waited = 0;
+    while (!traffic_idle() && waited < DRAIN_TIMEOUT) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(20);
+    if (waited >= DRAIN_TIMEOUT)
+      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d descriptors held)", what, DRAIN_TIMEOUT,
+                     model.outstanding()));
+    model.check_drained(cycle);
+  endtask
+
+  task automatic check_counts(string what, bit exact_partials);
+    logic [31:0] value;
+    reg_read(DESC_COUNT, value);
+    if (value !== 32'(model.taken_count))
+      fail($sformatf("%s: DESC_COUNT %0d, expected %0d", what, value, model.taken_count));
+    reg_read(LAST_COUNT, value);
+    if (value !== 32'(model.last_count))
+      fail($sformatf("%s: LAST_COUNT %0d, expected %0d", what, value, model.last_count));
+    reg_read(PARTIAL_COUNT, value);
+    if (exact_partials ? value !== 32'(model.partial_count) : value < 32'(model.partial_count))
+      fail($sformatf("%s: PARTIAL_COUNT %0d, %0d partial dispatches seen", what, value, model.partial_count));
+  endtask
+
+  task automatic start_slice(int unsigned slice, int hold);
+    reg_write(SLICE_ID, slice);
+    if (hold >= 0)
+      reg_write(HOLD_TIME, hold);
+  endtask
+
+  // RESET SEQUENCES
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    core_cycles(12);
+    core_rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    core_cycles(8);
+    judge = 1'b1;
+  endtask
+
+  // DIRECTED HELPERS
+  function automatic bit traffic_idle();
+    if (desc_valid != '0 || model.outstanding() != 0 || model.unmatched() != 0)
+      return 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (script[p].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_until(longint limit);
+    while (cycle < limit)
+      core_cycles(1);
+  endtask
+
+  // Sends one descriptor on an otherwise quiet link and returns its record.
+  task automatic send_one(int port, logic [15:0] mlid, logic [3:0] sl, output int index);
+    int count_before;
+    int waited;
+    count_before = model.records.size();
+    script[port].push_back({sl, mlid});
+    waited = 0;
+    while (model.records.size() == count_before && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    index = model.records.size() - 1;
+    if (waited >= 200)
+      fail($sformatf("link %0d did not take its descriptor", port));
+  endtask
+
+  task automatic wait_done(int index, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!model.records[index].done && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!model.records[index].done)
+      fail($sformatf("%s: handle %h got no last dispatch in %0d cycles", what, model.records[index].handle, limit));
+  endtask
+
+  task automatic wait_partial(int index, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.records[index].partials == 0 && !model.records[index].done && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  function automatic logic [OUTPUTS*VLS-1:0] credit_without(logic [63:0] outputs);
+    logic [OUTPUTS*VLS-1:0] flags;
+    flags = '1;
+    for (int o = 0; o < OUTPUTS; o++)
+      if (outputs[o])
+        flags[o*VLS +: VLS] = '0;
+    return flags;
+  endfunction
+
+  function automatic longint first_accept(int index, logic [63:0] outputs);
+    longint at;
+    at = -1;
+    for (int o = 0; o < OUTPUTS; o++)
+      if (outputs[o] && model.records[index].accept_at[o] >= 0 && (at < 0 || model.records[index].accept_at[o] < at))
+        at = model.records[index].accept_at[o];
+    return at;
+  endfunction
+
+  function automatic longint latest_accept(int index, logic [63:0] outputs);
+    longint at;
+    at = -1;
+    for (int o = 0; o < OUTPUTS; o++)
+      if (outputs[o] && model.records[index].accept_at[o] > at)
+        at = model.records[index].accept_at[o];
+    return at;
+  endfunction
+
+  task automatic print_rates(string prefix, longint window);
+    real taken_rate;
+    real last_rate;
+    real partial_share;
+    taken_rate = real'(window_taken) / real'(window);
+    last_rate = real'(window_last) / real'(window);
+    partial_share = window_last + window_partial == 0 ? 0.0 :
+                    real'(window_partial) / real'(window_last + window_partial);
+    $display("FIGURE %sdescriptors_per_cycle %0.4f", prefix, taken_rate);
+    $display("FIGURE %sreleases_per_cycle %0.4f", prefix, last_rate);
+    $display("FIGURE %spartial_release_share %0.4f", prefix, partial_share);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    real taken_rate;
+    real last_rate;
+    int hold;
+    if (!$value$plusargs("hold_time=%d", hold))
+      hold = -1;
+    start_slice(1, hold);
+    build_traffic(2, 2, 4, 1, 0, 1'b1);
+    table_flush();
+    credit_mode = CREDIT_ALL;
+    length_mode = LENGTH_KB;
+    valid_percent = 100;
+    enable();
+    measure_from = cycle + 1 + WORKLOAD_WARMUP;
+    measure_to = measure_from + WORKLOAD_WINDOW;
+    gen_on = '1;
+    run_until(measure_to);
+    drain("workload");
+    check_counts("workload", 1'b0);
+
+    model.check_free_times();
+    taken_rate = real'(window_taken) / real'(WORKLOAD_WINDOW);
+    last_rate = real'(window_last) / real'(WORKLOAD_WINDOW);
+    print_rates("", WORKLOAD_WINDOW);
+    $display("FIGURE longest_accept_to_free_cycles %0d", model.free_longest);
+    $display("FIGURE accept_to_free_observations %0d", model.free_observed);
+    dr2_descriptor_rate : assert (taken_rate >= 0.98)
+    else fail($sformatf("descriptors per cycle %0.4f under 0.98", taken_rate));
+    dr2_release_rate : assert (last_rate >= 0.98)
+    else fail($sformatf("releases per cycle %0.4f under 0.98", last_rate));
+    if (model.free_observed < 100)
+      fail($sformatf("only %0d accept-to-free times could be observed", model.free_observed));
+  endtask
+
+  task automatic test_wide_masks();
+    start_slice(1, -1);
+    build_traffic(2, 8, 32, 1, 0, 1'b1);
+    table_flush();
+    credit_mode = CREDIT_ALL;
+    valid_percent = 100;
+    enable();
+    measure_from = cycle + 1 + 512;
+    measure_to = measure_from + 2048;
+    gen_on = '1;
+    run_until(measure_to);
+    drain("wide masks");
+    check_counts("wide masks", 1'b0);
+    print_rates("wide_", 2048);
+  endtask
+
+  // HOLD TIME AND PARTIAL RELEASES
+  task automatic test_hold_min();
+    logic [15:0] mlid;
+    logic [63:0] held;
+    logic [63:0] withheld;
+    int hold_values [3];
+    longint timer_offset;
+    longint last_latency;
+    int index;
+
+    // Register floor
+    for (int value = 0; value < 8; value++) begin
+      reg_write(HOLD_TIME, value);
+      reg_expect(HOLD_TIME, 8, "hold time below 8");
+    end
+    reg_write(HOLD_TIME, 9);
+    reg_expect(HOLD_TIME, 9, "hold time 9");
+    reg_write(HOLD_TIME, 32'h0000_0302, 4'b0010);
+    reg_expect(HOLD_TIME, 9, "hold time upper byte");
+    reg_write(HOLD_TIME, 32'h0000_00FF);
+    reg_expect(HOLD_TIME, 255, "hold time 255");
+    reg_write(HOLD_TIME, 32'hFFFF_FF03, 4'b0001);
+    reg_expect(HOLD_TIME, 8, "hold time 3 by strobe");
+
+    // One descriptor, two outputs with credit and two without
+    start_slice(0, -1);
+    mlid = 16'hC123;
+    held = '0;
+    held[17] = 1'b1;
+    held[40] = 1'b1;
+    withheld = '0;
+    withheld[50] = 1'b1;
+    withheld[9] = 1'b1;
+    set_mask(mlid, held | withheld);
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, 3, 5, random_vl_word(0));
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(withheld);
+    enable();
+    core_cycles(4);
+
+    hold_values = '{8, 11, 19};
+    timer_offset = -1000;
+    last_latency = -1000;
+    foreach (hold_values[h]) begin
+      longint offset;
+      longint latency;
+      logic [31:0] partials_before;
+      logic [31:0] partials_after;
+      reg_read(PARTIAL_COUNT, partials_before);
+      reg_write(HOLD_TIME, hold_values[h]);
+      send_one(3, mlid, 4'd5, index);
+      wait_partial(index, 300, "hold");
+      core_cycles(3 * hold_values[h] + 20);
+      dr8_partial_holds_fired_outputs : assert (model.records[index].partials == 1 &&
+                                                model.records[index].partial_mask == held && !model.records[index].done)
+      else fail($sformatf("hold %0d: %0d partial dispatches, first mask %h, expected one with %h and no last yet",
+                          hold_values[h], model.records[index].partials, model.records[index].partial_mask, held));
+      offset = model.records[index].partial_at - first_accept(index, held) - hold_values[h];
+      if (first_accept(index, held) != latest_accept(index, held))
+        fail("outputs with credit accepted in different cycles");
+      if (timer_offset == -1000)
+        timer_offset = offset;
+      else if (offset != timer_offset)
+        fail($sformatf("hold %0d: partial dispatch %0d cycles after the first accept, expected %0d",
+                       hold_values[h], offset + hold_values[h], timer_offset + hold_values[h]));
+      credit_target = '1;
+      wait_done(index, 300, "hold");
+      credit_target = credit_without(withheld);
+      if (model.records[index].last_mask != withheld)
+        fail($sformatf("hold %0d: last mask %h, expected %h", hold_values[h], model.records[index].last_mask,
+                       withheld));
+      latency = model.records[index].last_at - latest_accept(index, withheld);
+      if (last_latency == -1000)
+        last_latency = latency;
+      else if (latency != last_latency)
+        fail($sformatf("last dispatch %0d cycles after the completing accept, before %0d", latency, last_latency));
+      reg_read(PARTIAL_COUNT, partials_after);
+      if (partials_after != partials_before + 1)
+        fail($sformatf("hold %0d: PARTIAL_COUNT went from %0d to %0d", hold_values[h], partials_before,
+                       partials_after));
+      core_cycles(10);
+    end
+    $display("hold: partial dispatch at first accept + HOLD_TIME + %0d, last dispatch at completing accept + %0d",
+             timer_offset, last_latency);
+
+    // Accepts around a partial release at the minimum hold time. The release
+    // decided on the edge R fires the outputs accepted up to R+1, and the
+    // release-to-dispatch path is the same for both kinds, so an output whose
+    // accept is seen at or before (partial dispatch - last latency + 4) fires
+    // with the partial and a later one waits for the last release.
+    reg_write(HOLD_TIME, 8);
+    for (int delta = -3; delta <= 3; delta++) begin
+      longint start;
+      longint cutoff;
+      longint target;
+      longint seen;
+      bit early;
+      bit partial_then_empty;
+      bit merged;
+      bit split;
+      send_one(3, mlid, 4'd5, index);
+      while (!out_accept[17] && cycle < model.records[index].taken + 200)
+        core_cycles(1);
+      start = cycle;
+      cutoff = start + 8 + timer_offset - last_latency + 4;
+      target = cutoff + delta;
+      if (target - 3 < start) begin
+        fail($sformatf("cutoff at accept + %0d is too close to sweep", cutoff - start));
+        target = start + 3;
+      end
+      run_until(target - 3);
+      credit_target = '1;
+      wait_done(index, 300, "sweep");
+      credit_target = credit_without(withheld);
+      seen = latest_accept(index, withheld);
+      early = seen <= cutoff;
+      partial_then_empty = model.records[index].partials == 1 && model.records[index].partial_mask == (held | withheld) &&
+                           model.records[index].last_mask == '0;
+      merged = model.records[index].partials == 0 && model.records[index].last_mask == (held | withheld);
+      split = model.records[index].partials == 1 && model.records[index].partial_mask == held &&
+              model.records[index].last_mask == withheld;
+      $display("sweep: withheld outputs accepted at cutoff %0d: partial %h, last %h", seen - cutoff,
+               model.records[index].partial_mask, model.records[index].last_mask);
+      dr9_release_fires_accepted_outputs : assert (early ? (partial_then_empty || merged) : split)
+      else fail($sformatf("accept at cutoff %0d: partials %0d mask %h, last %h", seen - cutoff,
+                          model.records[index].partials, model.records[index].partial_mask,
+                          model.records[index].last_mask));
+      core_cycles(12);
+    end
+    drain("hold");
+  endtask
+
+  // CREDIT
+  task automatic test_credit_drop();
+    start_slice(1, 10);
+    build_traffic(2, 1, 5, 4, 0, 1'b0);
+    table_flush();
+    credit_mode = CREDIT_RANDOM;
+    credit_flip_per_cycle = 24;
+    valid_percent = 70;
+    length_mode = LENGTH_RANDOM;
+    enable();
+    gen_on = '1;
+    for (int phase = 0; phase < 10; phase++) begin
+      logic [63:0] off;
+      off = '0;
+      for (int i = 0; i < 4; i++)
+        off[range(0, OUTPUTS - 1)] = 1'b1;
+      outputs_off = off;
+      core_cycles(300);
+    end
+    outputs_off = '0;
+    gen_on = '0;
+    core_cycles(200);
+    credit_mode = CREDIT_ALL;
+    drain("credit drop");
+    check_counts("credit drop", 1'b0);
+  endtask
+
+  // EMPTY AND OUT-OF-RANGE MASKS
+  task automatic test_edge_masks();
+    logic [15:0] normal;
+    logic [63:0] mask;
+    start_slice(2, -1);
+    set_mask(16'hC400, '0);
+    normal = 16'hC405;
+    mask = '0;
+    mask[5] = 1'b1;
+    mask[20] = 1'b1;
+    mask[60] = 1'b1;
+    set_mask(normal, mask);
+    mask = 64'h0000_FFFF_0000_0000;
+    mask[7] = 1'b1;
+    mask[50] = 1'b1;
+    set_mask(16'hC403, mask);
+    for (int p = 0; p < PORTS; p++) begin
+      mask = '0;
+      mask[32 + p] = 1'b1;
+      set_mask(16'hC410 + p, mask);
+    end
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < PORTS; p++) begin
+        set_vl_word(q, p, 9, random_vl_word(100));
+        set_vl_word(q, p, 1, random_vl_word(30));
+      end
+    table_flush();
+
+    pool_clear();
+    for (int p = 0; p < PORTS; p++) begin
+      pool_add(p, 16'hC400, 4'd1);
+      pool_add(p, 16'hC410 + p, 4'd1);
+      pool_add(p, normal, 4'd9);
+      pool_add(p, normal, 4'd1);
+      pool_add(p, 16'hC403, 4'd1);
+      pool_add(p, 16'hC403, 4'd9);
+      pool_add(p, 16'hD405, 4'd1);
+      pool_add(p, 16'h0405, 4'd1);
+      pool_add(p, 16'hBFFF, 4'd1);
+      pool_add(p, 16'hFFFF, 4'd9);
+    end
+    credit_mode = CREDIT_ALL;
+    valid_percent = 50;
+    length_mode = LENGTH_RANDOM;
+    enable();
+    gen_on = '1;
+    core_cycles(1500);
+    drain("edge masks");
+    check_counts("edge masks", 1'b0);
+  endtask
+
+  // TABLE WRITES DURING TRAFFIC
+  task automatic test_table_traffic();
+    logic [7:0] row;
+    logic [63:0] word;
+    logic [63:0] previous [4];
+    logic [1:0] response;
+    logic [31:0] data;
+    start_slice(0, -1);
+    build_traffic(1, 1, 4, 2, 0, 1'b0);
+    table_flush();
+    row = pool[0][0][11:4];
+    credit_mode = CREDIT_ALL;
+    valid_percent = 80;
+    enable();
+    gen_on = '1;
+    core_cycles(400);
+
+    for (int change = 0; change < 4; change++) begin
+      logic [3:0] target;
+      int quadrant;
+      target = 4'(range(0, 15));
+      quadrant = change;
+      for (int k = 0; k < 4; k++) begin
+        int key;
+        key = mcf_ref_model::word_key(quadrant, k, row);
+        table_read(quadrant, k, row, word);
+        if (word !== image[key])
+          fail($sformatf("window read q%0d m%0d a%0h: %h, expected %h", quadrant, k, row, word, image[key]));
+        previous[k] = word;
+        word[4 * target +: 4] = 4'(random32());
+        image[key] = word;
+        table_write(quadrant, k, row, word);
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [63:0] keep;
+        table_read(quadrant, k, row, word);
+        keep = '1;
+        keep[4 * target +: 4] = 4'b0;
+        dr7_neighbours_unchanged : assert ((word & keep) === (previous[k] & keep))
+        else fail($sformatf("RMW of MLID nibble %0d in q%0d m%0d changed its neighbours: %h, before %h", target,
+                            quadrant, k, word, previous[k]));
+        if (word !== image[mcf_ref_model::word_key(quadrant, k, row)])
+          fail($sformatf("window read after RMW q%0d m%0d: %h, expected %h", quadrant, k, word,
+                         image[mcf_ref_model::word_key(quadrant, k, row)]));
+      end
+      core_cycles(200);
+    end
+
+    // Unused words and bad macros during traffic
+    table_write(1, 2, row ^ 8'h80, 64'h0123_4567_89AB_CDEF);
+    table_read(1, 2, row ^ 8'h80, word);
+    if (word !== 64'h0123_4567_89AB_CDEF)
+      fail($sformatf("unused word reads %h", word));
+    for (int macro = 5; macro < 8; macro++) begin
+      logic [63:0] rest [5];
+      for (int k = 0; k < 4; k++)
+        rest[k] = image[mcf_ref_model::word_key(2, k, row)];
+      table_select(2, macro, row);
+      reg_write(TABLE_DATA_LO, 32'hDEAD_0000 | macro);
+      reg_write(TABLE_DATA_HI, 32'hBEEF_0000 | macro);
+      axil_write(TABLE_CMD, 32'd2, 4'hF, response);
+      if (response !== SLVERR)
+        fail($sformatf("table write to macro %0d: response %b", macro, response));
+      axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+      if (response !== SLVERR)
+        fail($sformatf("table read of macro %0d: response %b", macro, response));
+      reg_expect(TABLE_DATA_LO, 32'hDEAD_0000 | macro, "data after a bad table read");
+      reg_expect(TABLE_DATA_HI, 32'hBEEF_0000 | macro, "data after a bad table read");
+      for (int k = 0; k < 4; k++) begin
+        table_read(2, k, row, word);
+        if (word !== rest[k])
+          fail($sformatf("table write to macro %0d changed macro %0d: %h, expected %h", macro, k, word, rest[k]));
+      end
+    end
+    reg_read(TABLE_CMD, data, SLVERR);
+    if (data !== '0)
+      fail($sformatf("read of TABLE_CMD returned %h", data));
+
+    core_cycles(300);
+    drain("table traffic");
+    check_counts("table traffic", 1'b0);
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+
+    start_slice(1, 10);
+    build_traffic(2, 2, 4, 1, 0, 1'b1);
+    old_word = 64'h1111_2222_3333_4444;
+    new_word = 64'h5555_6666_7777_0000;
+    table_flush();
+    table_write(2, 4, 8'hFF, old_word);
+    credit_mode = CREDIT_ALL;
+    valid_percent = 100;
+    enable();
+    gen_on = '1;
+    core_cycles(600);
+
+    // Window write in flight when the reset falls
+    table_select(2, 4, 8'hFF);
+    reg_write(TABLE_DATA_LO, new_word[31:0]);
+    reg_write(TABLE_DATA_HI, new_word[63:32]);
+    csr_tick();
+    aw_send(TABLE_CMD, 32'd2, 4'hF, taken);
+    core_rst_n = 1'b0;
+    core_fall_at = last_edge();
+    reset_last_transfer = core_fall_at;
+    reset_last_activity = core_fall_at;
+    core_reset_watch = 1'b1;
+    b_take(TABLE_CMD, response);
+    dr6_window_access_ends_slverr : assert (response === SLVERR)
+    else fail($sformatf("window write in flight at the core reset: response %b", response));
+    shadow_slice = 0;
+    shadow_lo = '0;
+    shadow_hi = '0;
+
+    // Reset held, then an access on the first cycle after the pin rises
+    run_until(core_fall_at + 16);
+    csr_tick();
+    core_rst_n = 1'b1;
+    core_rise_at = last_edge();
+    ar_send(CONTROL, taken);
+    r_take(CONTROL, data, response);
+    if (response !== OKAY || data !== 32'h0)
+      fail($sformatf("read of CONTROL right after the core reset: %h, response %b", data, response));
+
+    dr3_no_transfer_from_reset_edge : assert (reset_last_transfer < reset_last_activity ||
+                                              reset_last_transfer == core_fall_at)
+    else fail($sformatf("descriptor transfer at sample %0d, when outputs last moved at %0d (reset pin fell at %0d)",
+                        reset_last_transfer, reset_last_activity, core_fall_at));
+    $display("core reset: pin fell at %0d, last transfer %0d, last output activity %0d", core_fall_at,
+             reset_last_transfer, reset_last_activity);
+    core_reset_watch = 1'b0;
+
+    // Registers back to reset values, tables kept
+    reg_expect(SLICE_ID, 32'h0, "SLICE_ID after core reset");
+    reg_expect(HOLD_TIME, 32'd12, "HOLD_TIME after core reset");
+    reg_expect(GRADE, GRADE_RESET, "GRADE after core reset");
+    reg_expect(DESC_COUNT, 32'h0, "DESC_COUNT after core reset");
+    reg_expect(LAST_COUNT, 32'h0, "LAST_COUNT after core reset");
+    reg_expect(PARTIAL_COUNT, 32'h0, "PARTIAL_COUNT after core reset");
+    reg_expect(TABLE_ADDR, 32'h0, "TABLE_ADDR after core reset");
+    reg_expect(TABLE_DATA_LO, 32'h0, "TABLE_DATA_LO after core reset");
+    reg_expect(TABLE_DATA_HI, 32'h0, "TABLE_DATA_HI after core reset");
+    table_read(2, 4, 8'hFF, word);
+    if (word !== old_word && word !== new_word)
+      fail($sformatf("word written across the core reset reads %h", word));
+
+    // Traffic again on the kept tables
+    start_slice(1, 10);
+    enable();
+    core_cycles(600);
+    drain("core reset");
+    check_counts("core reset", 1'b0);
+  endtask
+
+  // CSR RESET
+  task automatic test_csr_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+    longint dispatched_before;
+
+    start_slice(2, -1);
+    for (int n = 0; n < 16; n++) begin
+      logic [63:0] mask;
+      mask = random_mask(1, 3, '0);
+      mask[32 + n] = 1'b1;
+      mask[n] = 1'b1;
+      set_mask({12'hC70, n[3:0]}, mask);
+    end
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < PORTS; p++)
+        set_vl_word(q, p, 0, random_vl_word(0));
+    table_flush();
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      for (int n = 0; n < 16; n++)
+        pool_add(p, {12'hC70, n[3:0]}, 4'd0);
+    credit_mode = CREDIT_ALL;
+    valid_percent = 90;
+    enable();
+    gen_on = '1;
+    core_cycles(400);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // Transfer in flight: a read of HOLD_TIME, then a write of HOLD_TIME
+      csr_tick();
+      if (kind == 0)
+        ar_send(HOLD_TIME, taken);
+      else begin
+        model.set_hold(20);
+        aw_send(HOLD_TIME, 32'd20, 4'hF, taken);
+      end
+      csr_rst_n = 1'b0;
+      csr_fall_at = last_edge();
+      csr_rise_at = -1;
+      axil_rready = 1'b1;
+      axil_bready = 1'b1;
+      dispatched_before = model.last_count;
+      run_until(csr_fall_at + 24);
+      csr_tick();
+      axil_rready = 1'b0;
+      axil_bready = 1'b0;
+      csr_rst_n = 1'b1;
+      csr_rise_at = last_edge();
+      if (model.last_count == dispatched_before)
+        fail("no dispatch while the CSR reset was in force");
+
+      // Access on the first cycle after the pin rises
+      ar_send(SLICE_ID, taken);
+      r_take(SLICE_ID, data, response);
+      dr5_slice_id_kept : assert (response === OKAY && data === 32'd2)
+      else fail($sformatf("SLICE_ID right after the CSR reset: %h, response %b", data, response));
+      reg_expect(CONTROL, 32'h1, "ENABLE after the CSR reset");
+      reg_read(HOLD_TIME, data);
+      if (kind == 1 && data !== 32'd20 && data !== 32'd12)
+        fail($sformatf("HOLD_TIME after a write cut by the CSR reset: %0d", data));
+      core_cycles(300);
+    end
+    csr_fall_at = -1;
+    drain("csr reset");
+    check_counts("csr reset", 1'b0);
+  endtask
+
+  // ENTRY REUSE
+  task automatic test_entry_reuse();
+    logic [63:0] mask;
+    start_slice(0, -1);
+    mask = '0;
+    mask[20] = 1'b1;
+    set_mask(16'hC500, mask);
+    mask = '0;
+    mask[33] = 1'b1;
+    mask[50] = 1'b1;
+    set_mask(16'hC501, mask);
+    set_mask(16'hC502, '0);
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < PORTS; p++)
+        set_vl_word(q, p, 0, random_vl_word(0));
+    table_flush();
+    pool_clear();
+    pool_add(5, 16'hC500, 4'd0);
+    pool_add(5, 16'hC502, 4'd0);
+    pool_add(5, 16'h1234, 4'd0);
+    pool_add(5, 16'hC501, 4'd0);
+    pool_add(9, 16'hC502, 4'd0);
+    pool_add(9, 16'hC501, 4'd0);
+    pool_add(9, 16'hE000, 4'd0);
+    credit_mode = CREDIT_ALL;
+    valid_percent = 100;
+    enable();
+    gen_on = 16'h0020;
+    core_cycles(1200);
+    gen_on = 16'h0220;
+    core_cycles(1000);
+    drain("entry reuse");
+    check_counts("entry reuse", 1'b1);
+    dr4_one_last_per_descriptor : assert (model.last_count == model.taken_count)
+    else fail($sformatf("%0d last dispatches for %0d descriptors", model.last_count, model.taken_count));
+  endtask
+
+  // REGISTER MAP
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [63:0] word;
+    logic [11:0] unmapped [10];
+    logic [31:0] read_value;
+    int index;
+
+    // Reset values
+    reg_expect(SLICE_INFO, {8'h0, 8'(PORTS), 8'(OUTPUTS), 8'(ENTRIES)}, "SLICE_INFO");
+    reg_expect(CONTROL, 32'h0, "CONTROL reset");
+    reg_expect(SLICE_ID, 32'h0, "SLICE_ID reset");
+    reg_expect(HOLD_TIME, 32'd12, "HOLD_TIME reset");
+    reg_expect(GRADE, GRADE_RESET, "GRADE reset");
+    reg_expect(DESC_COUNT, 32'h0, "DESC_COUNT reset");
+    reg_expect(LAST_COUNT, 32'h0, "LAST_COUNT reset");
+    reg_expect(PARTIAL_COUNT, 32'h0, "PARTIAL_COUNT reset");
+    reg_expect(TABLE_ADDR, 32'h0, "TABLE_ADDR reset");
+    reg_expect(TABLE_DATA_LO, 32'h0, "TABLE_DATA_LO reset");
+    reg_expect(TABLE_DATA_HI, 32'h0, "TABLE_DATA_HI reset");
+    reg_read(TABLE_CMD, data, SLVERR);
+
+    // Fields of each read-write register
+    reg_write(SLICE_ID, 32'hFFFF_FFFF);
+    reg_expect(SLICE_ID, 32'h3, "SLICE_ID fields");
+    reg_write(HOLD_TIME, 32'hFFFF_FFFF);
+    reg_expect(HOLD_TIME, 32'hFF, "HOLD_TIME fields");
+    reg_write(GRADE, 32'hFFFF_FFFF);
+    reg_expect(GRADE, 32'h00FF_FF0F, "GRADE fields");
+    reg_write(TABLE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(TABLE_ADDR, 32'h0000_37FF, "TABLE_ADDR fields");
+    reg_write(TABLE_DATA_LO, 32'hA5C3_0FF1);
+    reg_expect(TABLE_DATA_LO, 32'hA5C3_0FF1, "TABLE_DATA_LO");
+    reg_write(TABLE_DATA_HI, 32'h5A3C_F00E);
+    reg_expect(TABLE_DATA_HI, 32'h5A3C_F00E, "TABLE_DATA_HI");
+    reg_write(CONTROL, 32'hFFFF_FFFE);
+    reg_expect(CONTROL, 32'h0, "CONTROL with ENABLE clear");
+
+    // Byte strobes
+    reg_write(GRADE, 32'h0000_0000);
+    reg_write(GRADE, 32'h1122_3344, 4'b0100);
+    reg_expect(GRADE, 32'h0022_0000, "GRADE byte 2");
+    reg_write(GRADE, 32'h1122_3344, 4'b0010);
+    reg_expect(GRADE, 32'h0022_3300, "GRADE byte 1");
+    reg_write(GRADE, 32'h1122_3345, 4'b0001);
+    reg_expect(GRADE, 32'h0022_3305, "GRADE byte 0");
+    reg_write(GRADE, 32'hFFFF_FFFF, 4'b0000);
+    reg_expect(GRADE, 32'h0022_3305, "GRADE no strobe");
+    reg_write(TABLE_DATA_LO, 32'h0000_0000);
+    for (int b = 0; b < 4; b++) begin
+      reg_write(TABLE_DATA_LO, 32'h8040_2010 << b, 4'(1 << b));
+      read_value = '0;
+      for (int c = 0; c <= b; c++)
+        read_value[8*c +: 8] = 8'(32'h8040_2010 << c >> (8 * c));
+      reg_expect(TABLE_DATA_LO, read_value, "TABLE_DATA_LO by byte");
+    end
+    reg_write(SLICE_ID, 32'h0000_0102, 4'b0010);
+    reg_expect(SLICE_ID, 32'h3, "SLICE_ID upper byte only");
+    reg_write(CONTROL, 32'h1, 4'b0000);
+    reg_expect(CONTROL, 32'h0, "CONTROL no strobe");
+
+    // Read-only registers and unmapped addresses
+    reg_write(SLICE_INFO, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    reg_expect(SLICE_INFO, {8'h0, 8'(PORTS), 8'(OUTPUTS), 8'(ENTRIES)}, "SLICE_INFO after write");
+    reg_write(DESC_COUNT, 32'h1234, 4'hF, SLVERR);
+    reg_write(LAST_COUNT, 32'h1234, 4'hF, SLVERR);
+    reg_write(PARTIAL_COUNT, 32'h1234, 4'hF, SLVERR);
+    reg_expect(DESC_COUNT, 32'h0, "DESC_COUNT after write");
+    reg_expect(LAST_COUNT, 32'h0, "LAST_COUNT after write");
+    reg_expect(PARTIAL_COUNT, 32'h0, "PARTIAL_COUNT after write");
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h050, 12'h100, 12'h804, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, SLVERR);
+      if (data !== '0)
+        fail($sformatf("unmapped read of %h returned %h", unmapped[i], data));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    reg_expect(CONTROL, 32'h0, "CONTROL after unmapped writes");
+    reg_expect(SLICE_ID, 32'h3, "SLICE_ID after unmapped writes");
+    reg_expect(HOLD_TIME, 32'hFF, "HOLD_TIME after unmapped writes");
+    reg_expect(GRADE, 32'h0022_3305, "GRADE after unmapped writes");
+
+    // Address bits 1:0
+    reg_expect(12'h00F, 32'hFF, "HOLD_TIME at 0x00F");
+    reg_write(12'h00A, 32'h1);
+    reg_expect(SLICE_ID, 32'h1, "SLICE_ID written at 0x00A");
+
+    // Write and read waiting together
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] value;
+      value = 32'(trial + 1) & 32'h3;
+      bready_delay = trial;
+      rready_delay = 3 - trial;
+      fork
+        axil_write(SLICE_ID, value, 4'hF, write_response);
+        axil_read(SLICE_ID, data, read_response);
+      join
+      if (write_response !== OKAY || read_response !== OKAY || data !== value)
+        fail($sformatf("write and read together: read %h, expected %h (responses %b %b)", data, value,
+                       write_response, read_response));
+      if (ar_taken_at <= aw_taken_at)
+        fail("read taken before the write that waited with it");
+    end
+    bready_delay = 0;
+    rready_delay = 0;
+    shadow_slice = 0;
+    reg_write(SLICE_ID, 32'h0);
+
+    // Table window on every quadrant and macro
+    for (int q = 0; q < 4; q++)
+      for (int m = 0; m < 5; m++) begin
+        logic [7:0] address;
+        address = 8'(range(0, 255));
+        word = {random32(), random32()};
+        table_write(q, m, address, word);
+        reg_write(TABLE_DATA_LO, ~word[31:0]);
+        reg_write(TABLE_DATA_HI, ~word[63:32]);
+        table_read(q, m, address, word);
+        if (word !== model.word_value(q, m, address))
+          fail($sformatf("window q%0d m%0d a%0h reads %h, expected %h", q, m, address, word,
+                         model.word_value(q, m, address)));
+        reg_expect(TABLE_ADDR, (q << 12) | (m << 8) | address, "TABLE_ADDR after a command");
+      end
+
+    // A few descriptors to move the counters
+    begin
+      logic [63:0] mask;
+      mask = '0;
+      mask[3] = 1'b1;
+      mask[44] = 1'b1;
+      set_mask(16'hC0A1, mask);
+      for (int q = 0; q < 4; q++)
+        set_vl_word(q, 2, 0, random_vl_word(0));
+      table_flush();
+      credit_mode = CREDIT_ALL;
+      enable();
+      reg_expect(CONTROL, 32'h1, "CONTROL enabled");
+      for (int i = 0; i < 5; i++)
+        script[2].push_back({4'd0, 16'hC0A1});
+      script[2].push_back({4'd0, 16'h00A1});
+      core_cycles(200);
+      drain("registers");
+      reg_expect(DESC_COUNT, 32'd6, "DESC_COUNT");
+      reg_expect(LAST_COUNT, 32'd6, "LAST_COUNT");
+      reg_expect(PARTIAL_COUNT, 32'd0, "PARTIAL_COUNT");
+      reg_write(CONTROL, 32'h0);
+      core_cycles(10);
+    end
+  endtask
+
+  // CONSTRAINED RANDOM
+  task automatic test_random();
+    int unsigned slice;
+    logic [31:0] grade;
+    int threshold;
+    int share_low;
+    int share_high;
+
+    slice = range(0, 3);
+    start_slice(slice, range(8, 24));
+    threshold = range(1, 8);
+    share_low = range(0, 128);
+    share_high = range(share_low, 255);
+    grade = (share_high << 16) | (share_low << 8) | threshold;
+    reg_write(GRADE, grade);
+    reg_expect(GRADE, grade, "GRADE");
+    build_traffic(3, 0, 8, 3, 15, 1'b0);
+    table_flush();
+    for (int p = 0; p < PORTS; p++) begin
+      pool_add(p, 16'hD000 | 16'(range(0, 4095)), 4'd0);
+      pool_add(p, 16'h0000 | 16'(range(0, 4095)), 4'd1);
+    end
+    length_mode = LENGTH_RANDOM;
+    enable();
+    gen_on = '1;
+    for (int phase = 0; phase < 6; phase++) begin
+      logic [63:0] off;
+      valid_percent = range(20, 100);
+      credit_mode = range(0, 2) == 0 ? CREDIT_ALL : CREDIT_RANDOM;
+      credit_flip_per_cycle = range(0, 40);
+      off = '0;
+      for (int i = range(0, 3); i > 0; i--)
+        off[range(0, OUTPUTS - 1)] = 1'b1;
+      outputs_off = off;
+      if (range(0, 1) == 1)
+        reg_write(HOLD_TIME, range(8, 30));
+      if (phase == 3) begin
+        reg_write(CONTROL, 32'h0);
+        core_cycles(100);
+        enable();
+      end
+      core_cycles(range(300, 700));
+    end
+    outputs_off = '0;
+    credit_mode = CREDIT_ALL;
+    drain("random");
+    check_counts("random", 1'b0);
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5678);
+    if (rng == 0)
+      rng = 1;
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "wide_masks": test_wide_masks();
+      "hold_min": test_hold_min();
+      "credit_drop": test_credit_drop();
+      "edge_masks": test_edge_masks();
+      "table_traffic": test_table_traffic();
+      "core_reset": test_core_reset();
+      "csr_reset": test_csr_reset();
+      "entry_reuse": test_entry_reuse();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    fail($sformatf("watchdog: the run did not end in %0d cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if ($test$plusargs("dump_partials"))
+      for (int i = 0, shown = 0; i < model.records.size() && shown < 12; i++)
+        if (model.records[i].partials > 0) begin
+          shown++;
+          $display("partial handle %h port %0d taken %0d partial_at %0d mask %h last_at %0d mask %h",
+                   model.records[i].handle, model.records[i].port, model.records[i].taken,
+                   model.records[i].partial_at, model.records[i].partial_mask, model.records[i].last_at,
+                   model.records[i].last_mask);
+          for (int o = 0; o < OUTPUTS; o++)
+            if (model.records[i].accept_at[o] >= 0)
+              $display("   output %0d accepted at %0d sure %b", o, model.records[i].accept_at[o],
+                       model.records[i].accept_sure[o]);
+        end
+    model.check_free_times();
+    errors += model.errors;
+    $display("run %s seed %0d: %0d cycles, %0d descriptors, %0d accepts, %0d errors", test_name, seed, cycle,
+             model.records.size(), model.accept_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
