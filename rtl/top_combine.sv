@@ -102,8 +102,7 @@ module top_combine
 
     assign load = alloc_valid_q && (alloc_entry_q == ENTRY_BITS'(e));
 
-    // Descriptor fields
-    // Loaded only at allocation, so each entry's fields sit behind their own clock gate.
+    // Descriptor fields, loaded only at allocation behind one clock gate per entry
     mcf_clock_gate u_entry_gate (
       .clk       (core_clk),
       .enable    (load),

@@ -201,32 +201,52 @@ module top_csr_regs
     end else if (register_write) begin
       case (csr_address)
         CONTROL: begin
-          if (csr_wstrb[0]) cfg_enable <= csr_wdata[0];
+          if (csr_wstrb[0]) begin
+            cfg_enable <= csr_wdata[0];
+          end
         end
         SLICE_ID: begin
-          if (csr_wstrb[0]) cfg_slice_id <= csr_wdata[1:0];
+          if (csr_wstrb[0]) begin
+            cfg_slice_id <= csr_wdata[1:0];
+          end
         end
         HOLD_TIME: begin
-          if (csr_wstrb[0]) cfg_hold_time <= (csr_wdata[7:0] < HOLD_MIN) ? HOLD_MIN : csr_wdata[7:0];
+          if (csr_wstrb[0]) begin
+            cfg_hold_time <= (csr_wdata[7:0] < HOLD_MIN) ? HOLD_MIN : csr_wdata[7:0];
+          end
         end
         GRADE: begin
-          if (csr_wstrb[0]) cfg_depth_threshold <= csr_wdata[3:0];
-          if (csr_wstrb[1]) cfg_share_low <= csr_wdata[15:8];
-          if (csr_wstrb[2]) cfg_share_high <= csr_wdata[23:16];
+          if (csr_wstrb[0]) begin
+            cfg_depth_threshold <= csr_wdata[3:0];
+          end
+          if (csr_wstrb[1]) begin
+            cfg_share_low <= csr_wdata[15:8];
+          end
+          if (csr_wstrb[2]) begin
+            cfg_share_high <= csr_wdata[23:16];
+          end
         end
         TABLE_ADDR: begin
-          if (csr_wstrb[0]) cfg_tbl_addr <= csr_wdata[7:0];
-          if (csr_wstrb[1]) cfg_tbl_macro <= csr_wdata[10:8];
-          if (csr_wstrb[1]) table_quad <= csr_wdata[13:12];
+          if (csr_wstrb[0]) begin
+            cfg_tbl_addr <= csr_wdata[7:0];
+          end
+          if (csr_wstrb[1]) begin
+            cfg_tbl_macro <= csr_wdata[10:8];
+            table_quad <= csr_wdata[13:12];
+          end
         end
         TABLE_DATA_LO: begin
           for (int b = 0; b < 4; b++) begin
-            if (csr_wstrb[b]) table_data_lo[8*b +: 8] <= csr_wdata[8*b +: 8];
+            if (csr_wstrb[b]) begin
+              table_data_lo[8*b +: 8] <= csr_wdata[8*b +: 8];
+            end
           end
         end
         TABLE_DATA_HI: begin
           for (int b = 0; b < 4; b++) begin
-            if (csr_wstrb[b]) table_data_hi[8*b +: 8] <= csr_wdata[8*b +: 8];
+            if (csr_wstrb[b]) begin
+              table_data_hi[8*b +: 8] <= csr_wdata[8*b +: 8];
+            end
           end
         end
         default: begin

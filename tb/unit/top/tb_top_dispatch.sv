@@ -221,28 +221,28 @@ module tb_top_dispatch;
     drain("empty last");
 
     // PARTIAL WAITING WHEN THE LAST COMES
-    // Six lasts keep the dispatch busy while entry 12's partial waits, then its last arrives
-    // and one last dispatch carries both fires.
-    expected.push_back(make(13, 1'b1, 64'h1));
-    expected.push_back(make(14, 1'b1, 64'h1));
-    expected.push_back(make(15, 1'b1, 64'h1));
-    expected.push_back(make(16, 1'b1, 64'h1));
+    // Lasts keep the dispatch busy while entry 12's partial waits, then its last arrives and
+    // one last dispatch carries both fires, in its round-robin turn from the pointer at 9.
+    expected.push_back(make(9, 1'b1, 64'h1));
+    expected.push_back(make(10, 1'b1, 64'h1));
+    expected.push_back(make(11, 1'b1, 64'h1));
     expected.push_back(make(12, 1'b1, 64'h0000_0F00_0000_00F0));
-    release_entries('{12, 13, 14, 15, 16}, '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1},
-                    '{64'h0000_0000_0000_00F0, 64'h1, 64'h1, 64'h1, 64'h1});
+    expected.push_back(make(13, 1'b1, 64'h1));
+    release_entries('{9, 10, 11, 12, 13}, '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1},
+                    '{64'h1, 64'h1, 64'h1, 64'h0000_0000_0000_00F0, 64'h1});
     release_entries('{12}, '{1'b1}, '{64'h0000_0F00_0000_0000});
     drain("partial merged into last");
 
     // BACK-TO-BACK RELEASES OF ONE ENTRY
     // A partial then a last two cycles apart: two dispatches, the last one after the partial.
-    expected.push_back(make(17, 1'b0, 64'h100));
-    expected.push_back(make(17, 1'b1, 64'h200));
-    release_entries('{17}, '{1'b0}, '{64'h100});
-    release_entries('{17}, '{1'b1}, '{64'h200});
+    expected.push_back(make(14, 1'b0, 64'h100));
+    expected.push_back(make(14, 1'b1, 64'h200));
+    release_entries('{14}, '{1'b0}, '{64'h100});
+    release_entries('{14}, '{1'b1}, '{64'h200});
     drain("partial then last");
 
     // EVERY ENTRY AT ONCE
-    // One dispatch a cycle, lasts first. Both pointers sit at 18 after entry 17.
+    // One dispatch a cycle, lasts first. Both pointers sit at 15 after entry 14.
     begin
       int entries[$];
       int e;
@@ -254,11 +254,11 @@ module tb_top_dispatch;
         masks.push_back(OUTPUTS'(1) << i);
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        e = (18 + i) % ENTRIES;
+        e = (15 + i) % ENTRIES;
         if (e % 2 == 0) expected.push_back(make(e, 1'b1, OUTPUTS'(1) << e));
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        e = (18 + i) % ENTRIES;
+        e = (15 + i) % ENTRIES;
         if (e % 2 == 1) expected.push_back(make(e, 1'b0, OUTPUTS'(1) << e));
       end
       release_entries(entries, lasts, masks);
