@@ -35,6 +35,8 @@ module top_dispatch
 
   logic [ENTRIES-1:0]                    pending;
   logic [ENTRIES-1:0]                    pending_last;
+  logic [ENTRIES-1:0]                    waiting;
+  logic [ENTRIES-1:0]                    waiting_last;
   logic [ENTRY_BITS-1:0]                 last_pointer;
   logic [ENTRY_BITS-1:0]                 partial_pointer;
   logic [ENTRIES-1:0]                    request;
@@ -63,12 +65,17 @@ module top_dispatch
   logic [PORT_BITS-1:0]                  out_port;
 
   // CHOICE
+  // Releases registered on the last edge join the waiting entries at once, so the readout
+  // goes out one edge after the release, the earliest that sees every output it fired.
   // Last releases go before partial ones, each kind in round robin from its own pointer.
+  assign waiting = pending | rel_fire;
+  assign waiting_last = pending_last | rel_last;
+
   always_comb begin
-    choose_last = |(pending & pending_last);
-    request = choose_last ? (pending & pending_last) : (pending & ~pending_last);
+    choose_last = |(waiting & waiting_last);
+    request = choose_last ? (waiting & waiting_last) : (waiting & ~waiting_last);
     pointer = choose_last ? last_pointer : partial_pointer;
-    choose_valid = |pending;
+    choose_valid = |waiting;
 
     for (int e = 0; e < ENTRIES; e++) begin
       upper[e] = request[e] && (32'(e) >= 32'(pointer));
@@ -89,14 +96,13 @@ module top_dispatch
   end
 
   // RELEASED ENTRIES
-  // A release on the edge that chooses the same entry sets it again, so nothing is lost.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pending <= '0;
       pending_last <= '0;
     end else begin
-      pending <= (pending & ~choose_mask) | rel_fire;
-      pending_last <= (pending_last & ~choose_mask) | rel_last;
+      pending <= waiting & ~choose_mask;
+      pending_last <= waiting_last & ~choose_mask;
     end
   end
 

@@ -91,9 +91,9 @@ module tb_top_dispatch;
     end
   end
 
-  // A readout of an entry must come at least one cycle after its release.
+  // A readout of an entry is registered no earlier than one edge after its release.
   always @(posedge core_clk) begin
-    if (rst_n && fire_valid && (cycle - released_at[fire_entry] < 2)) begin
+    if (rst_n && fire_valid && (cycle - released_at[fire_entry] < 1)) begin
       $display("ERROR readout of entry %0d at cycle %0d, released at %0d", fire_entry, cycle,
                released_at[fire_entry]);
       errors++;
@@ -133,7 +133,8 @@ module tb_top_dispatch;
     #1;
   endtask
 
-  // Releases entries in one cycle. The quadrant fires their outputs two edges later.
+  // Releases entries in one cycle, as if rel_* were registered on the edge before. The quadrant
+  // registers the release one edge later and fires the outputs on the edge after that.
   task automatic release_entries(input int entries[$], input logic lasts[$],
                                  input logic [OUTPUTS-1:0] masks[$]);
     rel_fire = '0;
@@ -146,8 +147,8 @@ module tb_top_dispatch;
     rel_fire = '0;
     rel_last = '0;
     foreach (entries[i]) released_at[entries[i]] = cycle - 1;
-    step();
     foreach (entries[i]) fire_next[entries[i]] = masks[i];
+    step();
   endtask
 
   function automatic dispatch_t make(input int entry, input logic last, input logic [OUTPUTS-1:0] mask);
