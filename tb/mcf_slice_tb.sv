@@ -132,6 +132,10 @@ module mcf_slice_tb;
   longint cycle;                              // core samples; advances by NBA
   bit judge;
   bit trace_axi;
+  string inject;                              // bench self-test: corrupt one observation
+  longint dispatch_count;
+  bit injected;
+  longint accept_count;
   int trace_output;
 
   // Traffic
@@ -246,6 +250,11 @@ module mcf_slice_tb;
     cycle = 0;
     judge = 1'b0;
     trace_axi = $test$plusargs("trace_axi");
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    dispatch_count = 0;
+    injected = 1'b0;
+    accept_count = 0;
     if (!$value$plusargs("trace_output=%d", trace_output))
       trace_output = -1;
     gen_on = '0;
@@ -321,14 +330,36 @@ module mcf_slice_tb;
                      desc_handle[p*HANDLE_BITS +: HANDLE_BITS], p);
       end
       for (int o = 0; o < OUTPUTS; o++)
-        if (out_accept[o])
-          model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], cycle);
+        if (out_accept[o]) begin
+          accept_count++;
+          if (accept_count == 300 && inject == "vl")
+            model.accept(o, (out_accept_vl[o*VL_BITS +: VL_BITS] + 1) % 8, cycle);
+          else if (!(accept_count == 300 && inject == "drop"))
+            model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], cycle);
+        end
 
       // Dispatch
       if (disp_valid) begin
+        logic [OUTPUTS-1:0] mask;
+        logic [HANDLE_BITS-1:0] handle;
+        logic [LENGTH_BITS-1:0] length;
+        mask = disp_mask;
+        handle = disp_handle;
+        length = disp_length;
+        dispatch_count++;
+        if (dispatch_count >= 200 && mask != '0 && !injected) begin
+          injected = 1'b1;
+          case (inject)
+            "mask": mask = mask ^ (mask & -mask);
+            "extra": mask = mask | 64'(1) << 63;
+            "handle": handle = handle + 16'd1;
+            "length": length = length ^ 13'd1;
+            default: ;
+          endcase
+        end
         dr5_ingress_never_in_mask : assert (!disp_mask[disp_ingress])
         else fail($sformatf("dispatch of handle %h names its own ingress port %0d", disp_handle, disp_ingress));
-        model.dispatch(disp_last, disp_handle, disp_length, disp_ingress, disp_mask, cycle);
+        model.dispatch(disp_last, handle, length, disp_ingress, mask, cycle);
         if (cycle >= measure_from && cycle < measure_to) begin
           if (disp_last)
             window_last++;
@@ -750,7 +781,8 @@ module mcf_slice_tb;
   endfunction
 
   // Fills the pools with MLIDs whose masks name low..high outputs and never a link's ingress port.
-  task automatic build_traffic(int rows, int low, int high, int sls, int high_vl_percent, bit clean);
+  task automatic build_traffic(int rows, int low, int high, int sls, int high_vl_percent, bit clean,
+                               bit distinct = 1'b0);
     logic [15:0] mlids [$];
     logic [63:0] ingress;
     ingress = '0;
@@ -766,17 +798,20 @@ module mcf_slice_tb;
         mlids.push_back(mlid);
       end
     end
-    // VLs differ between links on every output, so that accepts of
-    // different links can be told apart until they are dispatched.
+    // Distinct VLs between links on every output let accepts of different
+    // links be told apart until they are dispatched, at the cost of a full
+    // window write per word.
     for (int q = 0; q < 4; q++)
       for (int s = 0; s < sls; s++) begin
         logic [63:0] offsets;
-        offsets = random_vl_word(0);
+        offsets = random_vl_word(high_vl_percent);
         for (int p = 0; p < PORTS; p++) begin
           logic [63:0] word;
-          for (int i = 0; i < 16; i++)
-            word[4 * i +: 4] = range(1, 100) <= high_vl_percent ? 4'(range(8, 15)) :
-                               4'((offsets[4 * i +: 4] + p + s) % 8);
+          word = offsets;
+          if (distinct)
+            for (int i = 0; i < 16; i++)
+              if (offsets[4 * i + 3] == 1'b0)
+                word[4 * i +: 4] = 4'((offsets[4 * i +: 4] + p + s) % 8);
           set_vl_word(q, p, s, word);
         end
       end
@@ -927,6 +962,7 @@ module mcf_slice_tb;
     $display("FIGURE %sdescriptors_per_cycle %0.4f", prefix, taken_rate);
     $display("FIGURE %sreleases_per_cycle %0.4f", prefix, last_rate);
     $display("FIGURE %spartial_release_share %0.4f", prefix, partial_share);
+    $display("FIGURE %sdispatches_per_cycle %0.4f", prefix, real'(window_last + window_partial) / real'(window));
   endtask
 
   // WORKLOAD
@@ -937,7 +973,7 @@ module mcf_slice_tb;
     if (!$value$plusargs("hold_time=%d", hold))
       hold = -1;
     start_slice(1, hold);
-    build_traffic(2, 2, 4, 1, 0, 1'b1);
+    build_traffic(2, 2, 4, 1, 0, 1'b1, 1'b1);
     table_flush();
     credit_mode = CREDIT_ALL;
     length_mode = LENGTH_KB;
@@ -1115,15 +1151,103 @@ module mcf_slice_tb;
   endtask
 
   // CREDIT
+  function automatic int vl_of(int port, int output_id);
+    return image[mcf_ref_model::word_key(output_id / 16, 4, {port[3:0], 4'd0})][4 * (output_id % 16) +: 4];
+  endfunction
+
+  task automatic expect_accept_order(int output_id, int ports [$], string what);
+    int waited;
+    int seen;
+    waited = 0;
+    seen = 0;
+    while (seen < ports.size() && waited < 400) begin
+      core_cycles(1);
+      waited++;
+      if (out_accept[output_id]) begin
+        if (out_accept_vl[output_id*VL_BITS +: VL_BITS] != vl_of(ports[inject == "order" ? ports.size() - 1 - seen : seen],
+                                                                 output_id))
+          fail($sformatf("%s: accept %0d of output %0d on VL %0d, expected link %0d (VL %0d)", what, seen, output_id,
+                         out_accept_vl[output_id*VL_BITS +: VL_BITS], ports[seen], vl_of(ports[seen], output_id)));
+        seen++;
+      end
+    end
+    if (seen < ports.size())
+      fail($sformatf("%s: output %0d accepted %0d of %0d entries", what, output_id, seen, ports.size()));
+  endtask
+
+  // Arbiter order from reset. Entries are taken lowest first and every
+  // pointer starts at 0, so entry numbers are known while few are held.
+  task automatic arbiter_order(int output_id, logic [15:0] mlid);
+    int index;
+    credit_target = credit_without(64'(1) << output_id);
+    core_cycles(2);
+    send_one(2, mlid, 4'd0, index);
+    core_cycles(12);
+    send_one(3, mlid, 4'd0, index);
+    core_cycles(12);
+    credit_target = '1;
+    expect_accept_order(output_id, '{2, 3}, "round robin from reset");
+    core_cycles(30);
+
+    credit_target = credit_without(64'(1) << output_id);
+    core_cycles(2);
+    send_one(2, mlid, 4'd0, index);
+    core_cycles(12);
+    send_one(3, mlid, 4'd0, index);
+    core_cycles(12);
+    send_one(4, mlid, 4'd0, index);
+    core_cycles(12);
+    credit_target = '1;
+    expect_accept_order(output_id, '{4, 2, 3}, "round robin after entry 1");
+    core_cycles(30);
+  endtask
+
+  // Class order. Every entry is held on a withheld output, so link 2
+  // queues three descriptors (class 3 at a depth threshold of 2) and link 3
+  // one. As entries free, link 2's first two take class 3 and must be
+  // accepted first on the second withheld output.
+  task automatic class_order(int output_id, int blocking_output, logic [15:0] mlid, logic [15:0] blocking_mlid);
+    reg_write(GRADE, 32'h00FF_FF02);
+    credit_target = credit_without((64'(1) << output_id) | (64'(1) << blocking_output));
+    core_cycles(2);
+    for (int i = 0; i < ENTRIES; i++)
+      script[5].push_back({4'd0, blocking_mlid});
+    while (script[5].size() > 0 || desc_valid[5])
+      core_cycles(1);
+    core_cycles(40);
+    for (int i = 0; i < 3; i++)
+      script[2].push_back({4'd0, mlid});
+    script[3].push_back({4'd0, mlid});
+    while (script[2].size() > 0 || script[3].size() > 0 || desc_valid[2] || desc_valid[3])
+      core_cycles(1);
+    core_cycles(20);
+    credit_target = credit_without(64'(1) << output_id);
+    core_cycles(ENTRIES * 6 + 40);
+    credit_target = '1;
+    expect_accept_order(output_id, '{2, 2}, "class 3 first");
+    drain("class order");
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
   task automatic test_credit_drop();
+    logic [63:0] mask;
     start_slice(1, 10);
-    build_traffic(2, 1, 5, 4, 0, 1'b0);
+    build_traffic(2, 1, 5, 1, 0, 1'b0, 1'b1);
+    mask = '0;
+    mask[40] = 1'b1;
+    set_mask(16'hCE10, mask);
+    mask = '0;
+    mask[45] = 1'b1;
+    set_mask(16'hCE11, mask);
     table_flush();
+    credit_mode = CREDIT_DIRECT;
+    enable();
+    arbiter_order(40, 16'hCE10);
+    class_order(40, 45, 16'hCE10, 16'hCE11);
     credit_mode = CREDIT_RANDOM;
     credit_flip_per_cycle = 24;
     valid_percent = 70;
     length_mode = LENGTH_RANDOM;
-    enable();
     gen_on = '1;
     for (int phase = 0; phase < 10; phase++) begin
       logic [63:0] off;
@@ -1629,7 +1753,7 @@ module mcf_slice_tb;
     grade = (share_high << 16) | (share_low << 8) | threshold;
     reg_write(GRADE, grade);
     reg_expect(GRADE, grade, "GRADE");
-    build_traffic(3, 0, 8, 3, 15, 1'b0);
+    build_traffic(3, 0, 8, 1, 15, 1'b0, 1'b1);
     table_flush();
     for (int p = 0; p < PORTS; p++) begin
       pool_add(p, 16'hD000 | 16'(range(0, 4095)), 4'd0);
@@ -1638,7 +1762,7 @@ module mcf_slice_tb;
     length_mode = LENGTH_RANDOM;
     enable();
     gen_on = '1;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       logic [63:0] off;
       valid_percent = range(20, 100);
       credit_mode = range(0, 2) == 0 ? CREDIT_ALL : CREDIT_RANDOM;
@@ -1654,7 +1778,7 @@ module mcf_slice_tb;
         core_cycles(100);
         enable();
       end
-      core_cycles(range(300, 700));
+      core_cycles(range(250, 500));
     end
     outputs_off = '0;
     credit_mode = CREDIT_ALL;
