@@ -447,7 +447,11 @@ module mcf_slice_tb;
   logic [31:0] prev_rdata;
   logic prev_bready;
   logic prev_rready;
+  int writes_waiting;
+  int reads_waiting;
   initial begin
+    writes_waiting = 0;
+    reads_waiting = 0;
     prev_awready = 1'b0;
     prev_bvalid = 1'b0;
     prev_rvalid = 1'b0;
@@ -474,12 +478,28 @@ module mcf_slice_tb;
         fail("R response dropped or changed before rready");
       if (axil_rvalid && axil_rresp == SLVERR && axil_rdata != '0)
         fail($sformatf("SLVERR read returned data %h", axil_rdata));
+      if (axil_bvalid && writes_waiting == 0)
+        fail("B response with no write waiting for one");
+      if (axil_rvalid && reads_waiting == 0)
+        fail("R response with no read waiting for one");
       if (core_fall_at >= 0 && cycle >= core_fall_at + 5 && (core_rise_at < 0 || cycle <= core_rise_at + 2))
         if (axil_awready || axil_wready || axil_arready)
           fail("AXI ready raised while the core reset was in force");
       if (csr_fall_at >= 0 && cycle >= csr_fall_at + 9 && (csr_rise_at < 0 || cycle <= csr_rise_at + 4))
         if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
           fail("AXI ready or response raised while the CSR reset was in force");
+    end
+    if (axil_awvalid && axil_awready && axil_wvalid && axil_wready)
+      writes_waiting++;
+    if (axil_bvalid && axil_bready && writes_waiting > 0)
+      writes_waiting--;
+    if (axil_arvalid && axil_arready)
+      reads_waiting++;
+    if (axil_rvalid && axil_rready && reads_waiting > 0)
+      reads_waiting--;
+    if (csr_fall_at >= 0 && cycle >= csr_fall_at + 9 && csr_rise_at < 0) begin
+      writes_waiting = 0;
+      reads_waiting = 0;
     end
     prev_awready = axil_awready;
     prev_bvalid = axil_bvalid;
