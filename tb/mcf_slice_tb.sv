@@ -169,8 +169,11 @@ module mcf_slice_tb;
   longint core_rise_at;
   longint csr_fall_at;
   longint csr_rise_at;
-  longint reset_last_transfer;
-  longint reset_last_activity;
+  longint ready_drop_at;
+  bit dispatch_at_drop;
+  bit dispatch_before_drop;
+  bit dispatch_last_sample;
+  bit ready_gated_seen;
   bit core_reset_watch;
 
   // Measurement
@@ -274,8 +277,11 @@ module mcf_slice_tb;
     core_rise_at = -1;
     csr_fall_at = -1;
     csr_rise_at = -1;
-    reset_last_transfer = -1;
-    reset_last_activity = -1;
+    ready_drop_at = -1;
+    dispatch_at_drop = 1'b0;
+    dispatch_before_drop = 1'b0;
+    dispatch_last_sample = 1'b0;
+    ready_gated_seen = 1'b0;
     core_reset_watch = 1'b0;
     measure_from = -1;
     measure_to = -1;
@@ -371,13 +377,14 @@ module mcf_slice_tb;
 
     // Core reset window
     if (core_reset_watch) begin
-      if (cycle <= core_fall_at + 8)
-        $display("core reset window t=%0d: valid %h ready %h accepts %0d dispatch %b", cycle, desc_valid, desc_ready,
-                 $countones(out_accept), disp_valid);
-      if (taken != '0)
-        reset_last_transfer = cycle;
-      if (out_accept != '0 || disp_valid)
-        reset_last_activity = cycle;
+      if (cycle > core_fall_at && ready_drop_at < 0 && !desc_ready[PORTS-1]) begin
+        ready_drop_at = cycle;
+        dispatch_at_drop = disp_valid;
+        dispatch_before_drop = dispatch_last_sample;
+      end
+      if (ready_drop_at >= 0 && taken != '0)
+        fail($sformatf("descriptor transfer at sample %0d, after the idle link's ready fell at %0d", cycle,
+                       ready_drop_at));
       if (cycle == core_fall_at + 5)
         model.core_reset();
       if (cycle >= core_fall_at + 4 && taken != '0)
@@ -387,6 +394,7 @@ module mcf_slice_tb;
           fail("desc_ready, disp_valid or out_accept raised while the core reset was in force");
       end
     end
+    dispatch_last_sample = disp_valid;
     if (core_reset_watch && cycle == core_fall_at + 4)
       ready_off_at = cycle;
     if (judge && ready_off_at >= 0 && cycle >= ready_off_at) begin
@@ -1420,13 +1428,60 @@ module mcf_slice_tb;
   endtask
 
   // CORE RESET
+  // The edge on which the core logic is first reset cannot be seen at the
+  // ports, so it is found from the gating of desc_ready. Link 15 is kept
+  // idle with an empty skid stage, so its ready falls exactly when the reset
+  // reaches the ready pins. With the ready gated by the registered reset, as
+  // required, disp_valid on that sample is still the last value before the
+  // reset (1 in most cycles of this traffic). With an ungated ready flop it
+  // is already the reset value, on every trial.
+  task automatic core_reset_pulse(int trial, bit window_write, longint release_after);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+
+    if (window_write) begin
+      csr_tick();
+      aw_send(TABLE_CMD, 32'd2, 4'hF, taken);
+    end
+    else
+      core_cycles(1 + trial);
+    core_rst_n = 1'b0;
+    core_fall_at = last_edge();
+    core_rise_at = -1;
+    ready_drop_at = -1;
+    core_reset_watch = 1'b1;
+    if (window_write) begin
+      b_take(TABLE_CMD, response);
+      dr6_window_access_ends_slverr : assert (response === SLVERR)
+      else fail($sformatf("window write in flight at the core reset: response %b", response));
+    end
+    shadow_slice = 0;
+    shadow_lo = '0;
+    shadow_hi = '0;
+
+    // Reset held, then an access on the first cycle after the pin rises
+    run_until(core_fall_at + release_after);
+    csr_tick();
+    core_rst_n = 1'b1;
+    core_rise_at = last_edge();
+    ar_send(CONTROL, taken);
+    r_take(CONTROL, data, response);
+    if (response !== OKAY || data !== 32'h0)
+      fail($sformatf("read of CONTROL right after the core reset: %h, response %b", data, response));
+    if (ready_drop_at < 0)
+      fail("desc_ready of the idle link never fell in the core reset");
+    $display("core reset %0d: pin fell after edge %0d, idle link's ready fell at sample %0d, disp_valid %b there and %b one sample before",
+             trial, core_fall_at, ready_drop_at, dispatch_at_drop, dispatch_before_drop);
+    if (dispatch_at_drop)
+      ready_gated_seen = 1'b1;
+    core_reset_watch = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     logic [63:0] old_word;
     logic [63:0] new_word;
     logic [63:0] word;
-    logic [31:0] data;
-    logic [1:0] response;
-    bit taken;
 
     start_slice(1, 10);
     build_traffic(2, 2, 4, 1, 0, 1'b1);
@@ -1437,44 +1492,14 @@ module mcf_slice_tb;
     credit_mode = CREDIT_ALL;
     valid_percent = 100;
     enable();
-    gen_on = '1;
+    gen_on = 16'h7FFF;
     core_cycles(600);
 
     // Window write in flight when the reset falls
     table_select(2, 4, 8'hFF);
     reg_write(TABLE_DATA_LO, new_word[31:0]);
     reg_write(TABLE_DATA_HI, new_word[63:32]);
-    csr_tick();
-    aw_send(TABLE_CMD, 32'd2, 4'hF, taken);
-    core_rst_n = 1'b0;
-    core_fall_at = last_edge();
-    reset_last_transfer = core_fall_at;
-    reset_last_activity = core_fall_at;
-    core_reset_watch = 1'b1;
-    b_take(TABLE_CMD, response);
-    dr6_window_access_ends_slverr : assert (response === SLVERR)
-    else fail($sformatf("window write in flight at the core reset: response %b", response));
-    shadow_slice = 0;
-    shadow_lo = '0;
-    shadow_hi = '0;
-
-    // Reset held, then an access on the first cycle after the pin rises
-    run_until(core_fall_at + 16);
-    csr_tick();
-    core_rst_n = 1'b1;
-    core_rise_at = last_edge();
-    ar_send(CONTROL, taken);
-    r_take(CONTROL, data, response);
-    if (response !== OKAY || data !== 32'h0)
-      fail($sformatf("read of CONTROL right after the core reset: %h, response %b", data, response));
-
-    dr3_no_transfer_from_reset_edge : assert (reset_last_transfer < reset_last_activity ||
-                                              reset_last_transfer == core_fall_at)
-    else fail($sformatf("descriptor transfer at sample %0d, when outputs last moved at %0d (reset pin fell at %0d)",
-                        reset_last_transfer, reset_last_activity, core_fall_at));
-    $display("core reset: pin fell at %0d, last transfer %0d, last output activity %0d", core_fall_at,
-             reset_last_transfer, reset_last_activity);
-    core_reset_watch = 1'b0;
+    core_reset_pulse(0, 1'b1, 16);
 
     // Registers back to reset values, tables kept
     reg_expect(SLICE_ID, 32'h0, "SLICE_ID after core reset");
@@ -1490,10 +1515,19 @@ module mcf_slice_tb;
     if (word !== old_word && word !== new_word)
       fail($sformatf("word written across the core reset reads %h", word));
 
-    // Traffic again on the kept tables
+    // Two more pulses at other phases, traffic again on the kept tables
+    for (int trial = 1; trial < 3; trial++) begin
+      start_slice(1, 10);
+      enable();
+      core_cycles(250);
+      core_reset_pulse(trial, 1'b0, 12 + trial);
+    end
+    dr3_ready_gated_before_reset_edge : assert (ready_gated_seen)
+    else fail("in every core reset the ready pins fell together with the reset of the other outputs, so a transfer can complete on the edge that resets the skid stages");
+
     start_slice(1, 10);
     enable();
-    core_cycles(600);
+    core_cycles(400);
     drain("core reset");
     check_counts("core reset", 1'b0);
   endtask
