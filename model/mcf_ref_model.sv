@@ -65,6 +65,7 @@ class mcf_ref_model;
   int          free_observed;
   int          free_longest;
   bit          free_checked;
+  int          short_gaps [5];
 
   function new();
     slice_id = 0;
@@ -79,6 +80,7 @@ class mcf_ref_model;
     free_observed = 0;
     free_longest = 0;
     free_checked = 1'b0;
+    short_gaps = '{default: 0};
     for (int o = 0; o < OUTPUTS; o++) begin
       ambiguous[o] = 1'b0;
       last_accept[o] = -100;
@@ -330,6 +332,8 @@ class mcf_ref_model;
     // A partial release that takes effect just after an accept frees the
     // output two cycles later, so only the register stage is a floor here.
     // The five-cycle loop is checked after the run, for last releases.
+    if (now - last_accept[output_id] < 5 && now - last_accept[output_id] >= 2)
+      short_gaps[now - last_accept[output_id]]++;
     if (now - last_accept[output_id] < 2)
       fail($sformatf("t=%0d output %0d accepted on consecutive cycles", now, output_id));
     last_accept[output_id] = now;

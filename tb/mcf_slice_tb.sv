@@ -1894,6 +1894,9 @@ module mcf_slice_tb;
     errors += model.errors;
     $display("run %s seed %0d: %0d cycles, %0d descriptors, %0d accepts, %0d errors", test_name, seed, cycle,
              model.records.size(), model.accept_count, errors);
+    $display("accepts of one output 2, 3 and 4 cycles apart: %0d %0d %0d", model.short_gaps[2], model.short_gaps[3],
+             model.short_gaps[4]);
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
