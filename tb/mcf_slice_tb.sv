@@ -901,7 +901,7 @@ module mcf_slice_tb;
     judge = 1'b1;
   endtask
 
-  // DIRECTED HELPERS
+  // DIRECTED SEQUENCES
   function automatic bit traffic_idle();
     if (desc_valid != '0 || model.outstanding() != 0 || model.unmatched() != 0)
       return 1'b0;
