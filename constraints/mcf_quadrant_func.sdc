@@ -1,0 +1,51 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+create_clock -name core_clk -period 1205 [get_ports core_clk]
+set_clock_uncertainty -setup 36 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The table macros have only a typical view, so their cells take a 10% derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+# The table macros have only a typical view, so their cells take a 10% derate.
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE
+# Functional mode holds scan_en low, so the scan inputs of the flops are untimed here;
+# the shift mode's constraints time them at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival core_clk]
+
+# RESET, ALLOCATION, RELEASE AND READOUT
+set between_levels [get_ports {rst_n alloc_* rel_fire* rel_last* fire_valid fire_entry*}]
+set_input_delay {*}$outside -max 780 $between_levels
+set_input_delay {*}$outside -min 0 $between_levels
+set_output_delay {*}$outside -max 780 [get_ports {stat_* fire_mask*}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_* fire_mask*}]
+
+# CONFIGURATION AND TABLE WINDOW
+set configuration [get_ports {cfg_slice_id* cfg_quad_id* cfg_tbl_valid cfg_tbl_write cfg_tbl_macro* cfg_tbl_addr* cfg_tbl_wdata*}]
+set_input_delay {*}$outside -max 780 $configuration
+set_input_delay {*}$outside -min 0 $configuration
+set_output_delay {*}$outside -max 780 [get_ports {cfg_tbl_ack cfg_tbl_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_tbl_ack cfg_tbl_rdata*}]
+
+# OUTPUT LINKS
+set_input_delay {*}$outside -max 720 [get_ports out_credit*]
+set_input_delay {*}$outside -min 0 [get_ports out_credit*]
+set_output_delay {*}$outside -max 720 [get_ports out_accept*]
+set_output_delay {*}$outside -min 0 [get_ports out_accept*]
+
+# SCAN
+set_input_delay {*}$outside -max 840 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 840 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,27 @@
+# OUTLINE
+set target_utilization 0.52
+# 47 um keeps the top's outline at 1.3:1 with four quadrants stacked on its east edge.
+set block_height 47.0
+set core_margin 0.54
+
+# MACROS
+# Table macros from west to east: the SL-to-VL map, then the masks of output groups 0 to 3.
+set macro_order {
+  *u_map_ram*
+  *g_mask*0*u_mask_ram*
+  *g_mask*1*u_mask_ram*
+  *g_mask*2*u_mask_ram*
+  *g_mask*3*u_mask_ram*
+}
+
+set top_layer $partition_top_layer
+set outline_script flow/outline_partition.tcl
+set power_grid_script flow/pdn_partition.tcl
+
+# SCAN CHAINS
+set scan_chains {
+  core_clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+}
+
+# ASYNCHRONOUS INPUTS
+set asynchronous_inputs {}

@@ -1,0 +1,28 @@
+# The four quadrants are stacked along the east edge with u_quad0 to the north, and a strip
+# without partitions above them. The front end and the top's own logic take the west column:
+# combine and dispatch to the south-west, the front end beside the descriptor pins, the CSR block
+# to the north-west. The outline follows from the partitions' sizes.
+set db [ord::get_db]
+set quadrant [$db findMaster mcf_quadrant]
+set frontend [$db findMaster mcf_frontend]
+set quadrant_width [expr {[$quadrant getWidth] / double($dbu)}]
+set quadrant_height [expr {[$quadrant getHeight] / double($dbu)}]
+set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
+set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
+
+set die_width [expr {ceil((2 * $edge_margin + $frontend_width + $frontend_channel + $quadrant_width) / 0.432) * 0.432}]
+set stack_height [expr {4 * $quadrant_height + 3 * $quadrant_channel}]
+set die_height [expr {ceil(($south_margin + $stack_height + $north_strip) / 0.27) * 0.27}]
+
+set die [list 0 0 $die_width $die_height]
+set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# Places of the partitions, lower left corners
+set quadrant_x [expr {$die_width - $edge_margin - $quadrant_width}]
+set quadrant_y {}
+for {set q 0} {$q < 4} {incr q} {
+  lappend quadrant_y [expr {$south_margin + (3 - $q) * ($quadrant_height + $quadrant_channel)}]
+}
+set frontend_x $edge_margin
+set frontend_y [expr {$die_height - $csr_height - $frontend_height}]
+puts "outline: [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.2f [expr {$die_width / $die_height}]]"

@@ -1,0 +1,28 @@
+# OUTLINE
+# Margins and channels in um; the partitions' sizes come from their own floorplans.
+set edge_margin 1.0
+set core_margin 0.54
+set quadrant_channel 4.0
+set frontend_channel 8.0
+set south_margin 2.0
+set north_strip 16.0
+set csr_height 40.0
+
+set top_layer $top_top_layer
+set outline_script flow/mcf_slice/outline.tcl
+set power_grid_script flow/pdn_top.tcl
+
+# CROSSBAR RESERVATION
+# A third of the M7 tracks: stripes of 64 tracks every 192 (4.096 um every 12.288 um).
+set reserved_width 4.096
+set reserved_pitch 12.288
+
+# SCAN CHAINS
+# The top's own chains: 10 in the core domain, 11 in the CSR domain.
+set scan_chains {
+  core_clk {scan_in[10] scan_out[10]}
+  csr_clk {scan_in[11] scan_out[11]}
+}
+
+# ASYNCHRONOUS INPUTS
+set asynchronous_inputs {core_rst_n csr_rst_n}

@@ -1,0 +1,31 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the top's own rows, sparse vertical M7 straps in pairs between the
+# reserved stripes, and the M8 and M9 mesh that carries the supply from the bumps.
+# A pair sits in the middle of every other free band, so straps and reservation never meet.
+set band_middle [expr {$reserved_pitch - $reserved_width - ($reserved_pitch - $reserved_width) / 2.0}]
+set m7_offset [expr {$band_middle - 0.544 - 0.25 - $core_margin}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {2 * $reserved_pitch}] \
+  -offset $m7_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 6.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.576 -offset 6.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their supply pins are M6 straps, which the top's M7 straps cross.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mcf_quadrant mcf_frontend} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
