@@ -177,6 +177,24 @@ check-bad: $(BUILD)/mcf_quadrant/place/place.def
 	    || { echo "check-bad: no failure on $$expected"; exit 1; }; done
 	@echo "check-bad: the check fails on the bad floorplan, as it must"
 
+# The flow's landing checks must stop on the faults of tests/cases/landing_faults.tcl.
+LANDING_FAULTS := unconstrained overlaps "no supply net"
+landing-bad: $(BUILD)/mcf_quadrant/place/place.def
+	@mkdir -p $(BUILD)/mcf_quadrant/landing_bad
+	@if LEVEL=mcf_quadrant STAGE_DIR=$(BUILD)/mcf_quadrant/landing_bad CHECK_DB=$(BUILD)/mcf_quadrant/place/place.odb \
+	    SDC=$(FLOW_SDC_mcf_quadrant) CHECK_PATCH=tests/cases/landing_faults.tcl \
+	    $(call layout,flow/landing.tcl,$(BUILD)/mcf_quadrant/landing_bad/landing.log); then \
+	  echo "landing-bad: the landing checks passed a faulty placement"; exit 1; fi
+	@grep -q "timing: stat_done\[0\]" $(BUILD)/mcf_quadrant/landing_bad/checks.txt \
+	  || { echo "landing-bad: no unconstrained endpoint found"; exit 1; }
+	@grep -q "overlaps" $(BUILD)/mcf_quadrant/landing_bad/checks.txt \
+	  || { echo "landing-bad: no overlapping macro found"; exit 1; }
+	@grep -q "has no supply net" $(BUILD)/mcf_quadrant/landing_bad/checks.txt \
+	  || { echo "landing-bad: no unconnected supply found"; exit 1; }
+	@if ( $(call no_unmatched,$(BUILD)/mcf_quadrant/landing_bad/landing.log) ) > /dev/null; then \
+	  echo "landing-bad: no constraint that matches nothing found"; exit 1; fi
+	@echo "landing-bad: the landing checks stop on every fault, as they must"
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level on its placed DEF, each run in its own folder.
 define early_level
@@ -190,7 +208,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 # CONTINUOUS INTEGRATION
 # The layout's part of CI: every level through placement, the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
-ci: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad
+ci: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad landing-bad
 
 # BY STAGE
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -199,7 +217,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
-.PHONY: FORCE synth floorplan place pictures ci check-bad \
+.PHONY: FORCE synth floorplan place pictures ci check-bad landing-bad \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     equiv-$(level) check-$(level) early-$(level))
 

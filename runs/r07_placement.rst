@@ -29,6 +29,13 @@ Floorplan and scan targets (``make check-*``), all passed:
   core domain and 55 in the CSR domain (top); the four reset synchronizer
   flops stay off the chains
 
+The flow's landing checks (``make landing-bad``) stop on each fault of
+``tests/cases/landing_faults.tcl``: an output without its delay, a false path
+from a port that does not exist, a table macro moved over another and a scan
+flop's supply pin off the grid. The floorplan and scan check (``make
+check-bad``) fails on ``tests/cases/bad_floorplan.tcl`` on utilization, pin
+side, macro orientation and a broken chain.
+
 The quadrant's placed netlist, with scan stitched, was proved equal to its
 RTL with ``scan_en`` held at 0 and the scan outputs taken off (11 s). Early
 sign-off gave SIGNOFF PARTIAL with no failure on every level.
