@@ -79,6 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "model/mcf_ref_model.sv",
   "macros": [
+    "mcf_frontend",
+    "mcf_quadrant",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],

@@ -1429,12 +1429,14 @@ module mcf_slice_tb;
 
   // CORE RESET
   // The edge on which the core logic is first reset cannot be seen at the
-  // ports, so it is found from the gating of desc_ready. Link 15 is kept
-  // idle with an empty skid stage, so its ready falls exactly when the reset
-  // reaches the ready pins. With the ready gated by the registered reset, as
-  // required, disp_valid on that sample is still the last value before the
-  // reset (1 in most cycles of this traffic). With an ungated ready flop it
-  // is already the reset value, on every trial.
+  // ports, so it is found from the outputs. Link 15 is kept idle with an
+  // empty skid stage, so its ready falls exactly when the reset reaches the
+  // ready pins. The specification forces desc_ready and disp_valid to 0 in
+  // the same cycles, the cycles before each edge that resets the logic. So
+  // with the ready gated as required, disp_valid is still dispatching on the
+  // sample before the ready falls (in most cycles of this traffic) and is 0
+  // on the sample where it falls. A ready flop reset only at that edge
+  // falls one sample after disp_valid, which is then already 0 on both.
   task automatic core_reset_pulse(int trial, bit window_write, longint release_after);
     logic [31:0] data;
     logic [1:0] response;
@@ -1473,7 +1475,7 @@ module mcf_slice_tb;
       fail("desc_ready of the idle link never fell in the core reset");
     $display("core reset %0d: pin fell after edge %0d, idle link's ready fell at sample %0d, disp_valid %b there and %b one sample before",
              trial, core_fall_at, ready_drop_at, dispatch_at_drop, dispatch_before_drop);
-    if (dispatch_at_drop)
+    if (dispatch_before_drop && !dispatch_at_drop)
       ready_gated_seen = 1'b1;
     core_reset_watch = 1'b0;
   endtask
@@ -1523,7 +1525,7 @@ module mcf_slice_tb;
       core_reset_pulse(trial, 1'b0, 12 + trial);
     end
     dr3_ready_gated_before_reset_edge : assert (ready_gated_seen)
-    else fail("in every core reset the ready pins fell together with the reset of the other outputs, so a transfer can complete on the edge that resets the skid stages");
+    else fail("in no core reset did the ready pins fall in the first cycle of the reset's effect on the dispatch, so a transfer can complete on the edge that resets the skid stages");
 
     start_slice(1, 10);
     enable();
