@@ -1,5 +1,3 @@
--- Release protocol of the hold table as messages between the front end, the quadrants and the top.
-
 const
   ENTRIES: 2;
   QUADS: 2;

@@ -1,5 +1,3 @@
--- Accept-to-release loop of the hold table, one rule per core clock cycle.
-
 const
   ENTRIES: 2;
   QUADS: 2;

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Build each deliberate fault of the release models and require it to fail with its own message.
 set -o pipefail
 
 cases=$1
