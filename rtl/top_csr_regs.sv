@@ -60,7 +60,7 @@ module top_csr_regs
   localparam logic [1:0] COMMAND_READ = 2'd1;
   localparam logic [1:0] COMMAND_WRITE = 2'd2;
   localparam logic [HOLD_BITS-1:0] HOLD_MIN = 8'd8;
-  localparam logic [HOLD_BITS-1:0] HOLD_RESET = 8'd12;
+  localparam logic [HOLD_BITS-1:0] HOLD_RESET = 8'd8;
   localparam logic [CSR_DATA_BITS-1:0] INFO = {8'd0, 8'(PORTS), 8'(OUTPUTS), 8'(ENTRIES)};
 
   logic                          start;
