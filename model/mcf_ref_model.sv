@@ -69,8 +69,8 @@ class mcf_ref_model;
 
   function new();
     slice_id = 0;
-    hold_time = 12;
-    hold_floor = 12;
+    hold_time = 8;
+    hold_floor = 8;
     errors = 0;
     printed = 0;
     taken_count = 0;
@@ -501,9 +501,9 @@ class mcf_ref_model;
     last_count = 0;
     partial_count = 0;
     slice_id = 0;
-    hold_time = 12;
-    if (hold_floor > 12)
-      hold_floor = 12;
+    hold_time = 8;
+    if (hold_floor > 8)
+      hold_floor = 8;
   endfunction
 
   function int outstanding();

@@ -1001,7 +1001,7 @@ module mcf_slice_tb;
     if (!$value$plusargs("hold_time=%d", hold))
       hold = -1;
     start_slice(1, hold);
-    build_traffic(2, 2, 4, 1, 0, 1'b1, 1'b1);
+    build_traffic(16, 2, 4, 1, 0, 1'b1, 1'b1);
     table_flush();
     credit_mode = CREDIT_ALL;
     length_mode = LENGTH_KB;
@@ -1505,7 +1505,7 @@ module mcf_slice_tb;
 
     // Registers back to reset values, tables kept
     reg_expect(SLICE_ID, 32'h0, "SLICE_ID after core reset");
-    reg_expect(HOLD_TIME, 32'd12, "HOLD_TIME after core reset");
+    reg_expect(HOLD_TIME, 32'd8, "HOLD_TIME after core reset");
     reg_expect(GRADE, GRADE_RESET, "GRADE after core reset");
     reg_expect(DESC_COUNT, 32'h0, "DESC_COUNT after core reset");
     reg_expect(LAST_COUNT, 32'h0, "LAST_COUNT after core reset");
@@ -1594,7 +1594,7 @@ module mcf_slice_tb;
       else fail($sformatf("SLICE_ID right after the CSR reset: %h, response %b", data, response));
       reg_expect(CONTROL, 32'h1, "ENABLE after the CSR reset");
       reg_read(HOLD_TIME, data);
-      if (kind == 1 && data !== 32'd20 && data !== 32'd12)
+      if (kind == 1 && data !== 32'd20 && data !== 32'd8)
         fail($sformatf("HOLD_TIME after a write cut by the CSR reset: %0d", data));
       core_cycles(300);
     end
@@ -1653,7 +1653,7 @@ module mcf_slice_tb;
     reg_expect(SLICE_INFO, {8'h0, 8'(PORTS), 8'(OUTPUTS), 8'(ENTRIES)}, "SLICE_INFO");
     reg_expect(CONTROL, 32'h0, "CONTROL reset");
     reg_expect(SLICE_ID, 32'h0, "SLICE_ID reset");
-    reg_expect(HOLD_TIME, 32'd12, "HOLD_TIME reset");
+    reg_expect(HOLD_TIME, 32'd8, "HOLD_TIME reset");
     reg_expect(GRADE, GRADE_RESET, "GRADE reset");
     reg_expect(DESC_COUNT, 32'h0, "DESC_COUNT reset");
     reg_expect(LAST_COUNT, 32'h0, "LAST_COUNT reset");
