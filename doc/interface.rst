@@ -7,7 +7,7 @@ accept, and sends one dispatch a cycle to the crossbar scheduler. This note
 gives what is seen at the ports and registers of ``mcf_slice``, and the
 contract between the levels. A testbench written from it must be able to
 predict every dispatch. All sizes come from the package ``mcf_pkg``
-(``ENTRIES`` hold-table entries, 24 at present).
+(``ENTRIES`` hold-table entries, 32 at present).
 
 Clocks and resets
 -----------------
@@ -81,10 +81,11 @@ on a VL after its flag drops.
 ``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
 ``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
 an accept, output o is held by that entry and raises no other accept until
-the entry is released. An output that accepted before the release
-reached its quadrant can accept again five cycles after that accept
-(the accept-to-release loop). One that accepted on the edge where the
-release arrives fires with it and can accept again two cycles later.
+the entry is released. Two accepts of one output are at least two
+cycles apart, and at least five when the entry's release was decided on
+the first of them (the accept-to-release loop). An output that accepts
+while a partial release of its entry is on its way fires with it and can
+accept again two to four cycles later.
 
 Each output arbiter takes, among the entries that request it, the entry of
 the highest class, and among those the first at or after its pointer in
@@ -130,7 +131,11 @@ its last dispatch. An entry is released in one of two ways:
 
 The hold timer starts at the first accept of the entry and restarts at
 each partial release. If it expires when no output holds the entry it
-stops, and starts again at the next accept. It runs ``HOLD_TIME`` cycles.
+stops, and starts again at the next accept. It runs ``HOLD_TIME`` cycles:
+for a first accept registered at E(a), the partial release is registered
+on ``rel_fire`` at E(a + ``HOLD_TIME`` + 3), so an output is held for at
+most ``HOLD_TIME`` + 5 cycles. With ``HOLD_TIME`` at 5 or more, every
+partial release fires at least one output.
 
 A quadrant fires exactly the outputs that hold the entry when the release
 takes effect there. An output that accepts after that waits for the
@@ -163,7 +168,7 @@ Address      Name               Type  Reset          Fields
 0x000        ``SLICE_INFO``     RO    see fields     7:0 ``ENTRIES``, 15:8 outputs (64), 23:16 ports (16)
 0x004        ``CONTROL``        RW    0              0 ``ENABLE``
 0x008        ``SLICE_ID``       RW    0              1:0 slice number
-0x00C        ``HOLD_TIME``      RW    12             7:0 cycles; a value below 8 is stored as 8
+0x00C        ``HOLD_TIME``      RW    8              7:0 cycles; a value below 8 is stored as 8
 0x010        ``GRADE``          RW    0x0020_1006    3:0 ``DEPTH_THRESHOLD``, 15:8 ``SHARE_LOW``,
                                                      23:16 ``SHARE_HIGH``
 0x020        ``DESC_COUNT``     RO    0              descriptors allocated, wraps
@@ -299,6 +304,9 @@ Fired mask readout (top to quadrants and back)
   Outputs fired at E(n+1) are not lost: they stay for the next readout.
   The top sends a readout for e no earlier than the cycle after the
   release of e, so the readout sees every output that the release fired.
+  This leaves no spare cycle, so ``rel_*`` and ``fire_*`` must have the
+  same latency to each quadrant, and a repeater stage added on one goes
+  on the other.
 
 Entry return (top to front end)
   ``free_valid`` with ``free_entry`` returns an entry after its last
