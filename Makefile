@@ -222,4 +222,6 @@ pictures: $(foreach level,$(LEVELS),picture-$(level))
     equiv-$(level) check-$(level) early-$(level))
 
 # Fragments of other stages (tests, models, sign-off).
+include tb/bench.mk
+include model/model.mk
 -include mk/*.mk
