@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 # Threads of every tool run; pinned so that runs repeat exactly.
 THREADS ?= 4
+# Cores for the sign-off command's own runs in CI.
+CI_CORES ?= 8
 
 .DELETE_ON_ERROR:
 
@@ -206,9 +208,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # CONTINUOUS INTEGRATION
-# The layout's part of CI: every level through placement, the landing checks of the flow,
+# The function part runs the sign-off command's lock, design and bench checks on the top,
+# whose bench also tests the partitions where they stand, and the lock check of each partition.
+# The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
-ci: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad landing-bad
+CI_FUNCTION_CHECKS ?= lock,design,bench
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/mcf_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(BUILD)/ci/mcf_slice
+	$(foreach level,$(PARTITIONS),signoff run signoff/$(level).toml --only lock --out $(BUILD)/ci/$(level) &&) true
+
+ci-layout: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad landing-bad
 
 # BY STAGE
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -217,7 +228,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
-.PHONY: FORCE synth floorplan place pictures ci check-bad landing-bad \
+.PHONY: FORCE synth floorplan place pictures ci ci-function ci-layout check-bad landing-bad \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     equiv-$(level) check-$(level) early-$(level))
 
