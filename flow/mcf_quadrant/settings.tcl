@@ -1,7 +1,7 @@
 # OUTLINE
 set target_utilization 0.52
-# 47 um keeps the top's outline at 1.3:1 with four quadrants stacked on its east edge.
-set block_height 47.0
+# Four quadrants stacked on the east edge of the top, with its other columns, give an outline of about 1.3:1.
+set block_height 50.76
 set core_margin 0.54
 
 # MACROS
