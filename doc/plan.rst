@@ -12,24 +12,30 @@ types and a top. What is seen at the ports and registers is given in
 Levels
 ------
 
-=============  ==================  ======  ===========  ============================  ===========
-Level          Module              Copies  Own cells    Macros                        Utilization
-=============  ==================  ======  ===========  ============================  ===========
-Quadrant       ``mcf_quadrant``    4       20,000       5 x ``fakeram_256x64``        52%
-Front end      ``mcf_frontend``    1       19,000       1 x ``fakeregfile_128x64``    54%
-Top            ``mcf_slice``       1       13,000       none                          not set
-=============  ==================  ======  ===========  ============================  ===========
+=============  ==================  ======  ==========  ===========  ============================  ===========
+Level          Module              Copies  Estimate    Synthesized  Macros                        Utilization
+=============  ==================  ======  ==========  ===========  ============================  ===========
+Quadrant       ``mcf_quadrant``    4       20,000      25,717       5 x ``fakeram_256x64``        52%
+Front end      ``mcf_frontend``    1       19,000      3,913        1 x ``fakeregfile_128x64``    54%
+Top            ``mcf_slice``       1       13,000      8,406        none                          not set
+=============  ==================  ======  ==========  ===========  ============================  ===========
 
-The cell counts are estimates, 112,000 in all, with 21 SRAMs. The
-specification's cell figures for the levels (40,000, 38,000 and 26,000)
-are twice these estimates. The instances are
+The estimates are the specification's, 112,000 cells in all with 21
+SRAMs. The synthesized counts are own cells at 32 entries before scan and
+placement buffers (runs R06 and R08), about 115,200 for the slice. The
+front end and the top come in far under their estimates, the front end
+because its queues live in the register file. No level is padded to reach
+an estimate.
+The specification's cell limits for the levels are 40,000, 38,000 and
+26,000. The instances are
 ``u_quad0`` to ``u_quad3`` and ``u_frontend``. Quadrant q serves outputs
 16q to 16q+15. The quadrants are identical, and a quadrant learns its
 number only from ``cfg_quad_id``, never from a parameter.
 
 Every size comes from the package ``mcf_pkg``. The parameter that moves
-area most is ``ENTRIES``, the number of hold-table entries: 24 planned,
-16 to 32 accepted. Revision B is a variant of the top's sign-off
+area most is ``ENTRIES``, the number of hold-table entries, accepted
+from 16 to 32. It is 32 (commit 44c7dfd), for the rate shown in "Sizes
+and margins". Revision B is a variant of the top's sign-off
 configuration, not a new level.
 
 Clocks and modes
@@ -216,14 +222,19 @@ The top's rules in detail:
 - A last and a partial release of one entry in the same cycle are taken
   as one last release.
 
-The release protocol is model-checked in Murphi before its RTL (planned,
-``make model``). One model has the messages between the front end, two
-quadrants with two outputs each, the top and two entries. The other
-follows the loop above cycle by cycle with the phase bits and the
-dispatch bitmaps. They check that an output is held by one entry at most,
-that status is never taken for an entry's next allocation, that every
-accepted output fires exactly once, that an entry is freed only after its
-last dispatch, and that no entry waits forever.
+The release protocol is model-checked in Murphi (``make model``). One
+model has the messages between the front end, two quadrants with two
+outputs each, the top and two entries. The other follows the loop above
+cycle by cycle with the phase bits and the dispatch bitmaps. They check
+that an output is held by one entry at most, that status is never taken
+for an entry's next allocation, that every accepted output fires exactly
+once, that an entry is freed only after its last dispatch, and that every
+allocation can end. Both pass, each with about 3.3 million states in
+about two minutes. Their findings are in "Cotinga-MCF interface": two
+accepts of one output can come two cycles apart, the first partial
+release is registered at E(a + ``HOLD_TIME`` + 3), ``rel_*`` and
+``fire_*`` must have equal latency, and every partial release fires an
+output when ``HOLD_TIME`` is 5 or more.
 
 Memories
 --------
@@ -265,49 +276,50 @@ and the macro clocks are not gated, so no ``power.macro_mw`` is added.
 Floorplan
 ---------
 
-The outline and the partition sizes will come from the first synthesis,
-through the utilization targets. The figures below are the plan's
-starting point, in um, with the origin at the south-west corner.
+The partitions' sizes follow from their cells and the utilization
+targets, and the outline follows from the partitions (see "Areas"). The
+figures below are for 32 entries, in um, with the origin at the
+south-west corner. They are rounded from the partitions' sizes (run R08)
+and the top's margins and channels, since the top has not yet been placed
+at 32 entries.
 
 =====================  ==========================  ==========================
 Region                 Revision A                  Revision B
 =====================  ==========================  ==========================
-Outline                300 x 230                   300 x 218.5
-``u_quad0``            x 53-298, y 164-214         unchanged
-``u_quad1``            x 53-298, y 110-160         unchanged
-``u_quad2``            x 53-298, y 56-106          unchanged
-``u_quad3``            x 53-298, y 2-52            unchanged
-``u_frontend``         x 0-46, y 84-202            unchanged
-Combine and dispatch   x 0-49, y 0-80              unchanged
-CSR                    x 0-49, y 205-230           x 0-49, y 205-218.5
-North strip            y 214-230 over quadrants    y 214-218.5
+Outline                305 x 233                   305 x 222
+``u_quad0``            x 27-304, y 166-217         unchanged
+``u_quad1``            x 27-304, y 112-162         unchanged
+``u_quad2``            x 27-304, y 57-107          unchanged
+``u_quad3``            x 27-304, y 2-53            unchanged
+``u_frontend``         x 1-18, y 75-193            unchanged
+Combine and dispatch   west column, y 0-75         unchanged
+CSR                    west column, y 193-233      west column, y 193-222
+North strip            y 217-233                   y 217-222
 =====================  ==========================  ==========================
 
 - The quadrants are stacked along the east edge, ``u_quad0`` to the
   north, with 4 um channels. Output links enter from the east edge, so no
   credit flag crosses another partition. Each quadrant keeps its
   ``out_*`` pins level with the die's pins for outputs 16q to 16q+15. The
-  2 um between a quadrant and the east edge holds the top's short
+  1 um between a quadrant and the east edge holds the top's short
   connections to those pins.
 - Inside a quadrant the four mask macros and the SL-to-VL macro stand in
-  a row along the south edge, each beside the four output slices that it
-  feeds. A ``fakeram_256x64`` is 16.72 x 42 um with its pins on one
-  42 um side, so the macros stay in R0 or MY with the pin side toward
-  the logic. The entry table slice of an output group sits beside its
-  macro, and its arbiters between it and the east edge, near the credit
-  and accept pins.
-- The front end sits on the west edge beside the descriptor pins. The
-  register file (8.36 x 33.6 um) sits near the front end's east side,
-  between the enqueue and dequeue logic.
-- The top's own logic is placed in the west column. Combine and dispatch
-  sit in the south-west over the dispatch pins, and the CSR block in the
-  north-west. No channel between partitions is wider than 12 um (7 um
-  between the front end and the quadrants).
-- The height is 4 x 50 + 3 x 4 + 16 + 2 = 230 um. Revision B removes
-  5% of the height (11.5 um) from the north strip and the CSR region, so
-  every partition and every west, east and south pin stays where it is.
-  The CSR region is at least 25 um tall in revision A so that it keeps
-  13.5 um after revision B.
+  a row along the south edge, the SL-to-VL macro to the west, each mask
+  macro beside the four output slices that it feeds. A
+  ``fakeram_256x64`` is 16.72 x 42 um with its pins on one 42 um side, so
+  the macros stay in R0 or MY with the pin side toward the logic.
+- The front end sits on the west edge beside the descriptor pins, with an
+  8 um channel to the quadrants. The register file (8.36 x 33.6 um)
+  sits near its east side, between the enqueue and dequeue logic.
+- The top's own logic fills the west column. Synthesis keeps
+  ``top_csr``, ``top_combine`` and ``top_dispatch`` apart and the placer
+  puts them by their pins, combine and dispatch to the south-west and the
+  CSR block to the north-west. Fences were tried and made timing worse
+  (run R05), so none is used.
+- The height is 2 + 4 x 50.76 + 3 x 4 + 16 = 233 um, rounded to the row
+  grid. Revision B removes 5% of it (11.7 um) from the north strip and the
+  CSR region, so every partition and every west, east and south pin stays
+  where it is. The CSR region keeps about 28.6 um in revision B.
 
 Pins
 ~~~~
@@ -315,16 +327,16 @@ Pins
 =====================  =====  ===============  ===============================
 Interface              Edge   Layers           Place
 =====================  =====  ===============  ===============================
-Descriptor links       west   M4, M6           y 84-202, level with the front end
-Output links           east   M4, M6           y 2-214, level with each quadrant
-Dispatch               south  M5               x 0-49
-AXI4-Lite, clocks,     north  M5               x 0-60, over the CSR region
+Descriptor links       west   M4, M6           level with the front end's pins
+Output links           east   M4, M6           level with each quadrant's pins
+Dispatch               south  M5, M7           x 2 to the quadrants' west side
+AXI4-Lite, clocks,     north  M5, M7           x 2-90, in a fixed order
 resets, scan
 =====================  =====  ===============  ===============================
 
 The descriptor links need 816 pins on 118 um and the output links 192
-pins per quadrant on 50 um, well under the M4 and M6 track counts. No
-west or east pin lies above y = 214 um, so revision B can keep them all.
+pins per quadrant on 50.76 um, well under the M4 and M6 track counts. No
+west or east pin lies in the north strip, so revision B can keep them all.
 Partition pins follow the same rule: horizontal layers (M4, M6) on the
 east and west sides, M5 on the north and south sides.
 
@@ -340,8 +352,8 @@ Layers and power
 - M6 and M8 both run east to west, so the top places sparse vertical M7
   power straps in the gaps between the reserved stripes to reach the
   partitions' M6 supply pins. They count against the top's two thirds of
-  M7. The power grid script starts from one VDD and VSS pair in every
-  fourth gap, and the drop analysis sets the final pitch.
+  M7. The power grid script places one VDD and VSS pair in every other
+  gap, and the drop analysis sets the final pitch.
 - The 3% static drop limit is shared as 1.0% for each partition's own
   grid (M1 to M6) and 2.0% for the top's (M7 to M9), fed from an array of
   bump sources on M9.
@@ -349,14 +361,15 @@ Layers and power
 Routing across the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The widest cut is along the front end's height, which about 500 top nets
-pass: status and fired masks of ``u_quad0`` and ``u_quad1`` going south,
-table read data of ``u_quad2`` and ``u_quad3`` going north, and the
-broadcast allocation, release, readout, table write and configuration
-buses. Against them stand about 400 vertical tracks on M3, M5 and M7 in
-the 7 um gap between the front end and the quadrants, and about 480 on
-the open two thirds of M7 over the front end. This is an estimate, and
-the placed design's congestion report replaces it.
+The widest cut is along the front end's height, which about 600 top nets
+pass at 32 entries: status and fired masks of ``u_quad0`` and
+``u_quad1`` going south, table read data of ``u_quad2`` and ``u_quad3``
+going north, and the broadcast allocation, release, readout, table write
+and configuration buses. Against them stand about 500 vertical tracks on
+M3, M5 and M7 in the 8 um channel between the front end and the
+quadrants, and about 180 on the open two thirds of M7 over the front end.
+This is an estimate, and the routed design's congestion report replaces
+it.
 
 Timing budget
 -------------
@@ -393,17 +406,47 @@ Every port flop is placed within a few gates of its pin, and the port
 registers of a level are balanced so that their latency spread stays
 small against the mean.
 
+Partition ports take their budgets from the same mean clock arrival:
+
+======================================  ============  ========================================
+Partition ports                         Budget        Reason
+======================================  ============  ========================================
+Between levels                          780 ps        0.65 of the period
+Descriptor links (front end)            660 ps        the top's 540 ps plus 120 ps
+Output links (quadrants)                720 ps        the top's 600 ps plus 120 ps
+Scan, ``func`` mode                     840 ps        ``scan_en`` held at 0 by case analysis
+Every port, ``shift`` mode              4,500 ps      of the 10 ns shift period
+======================================  ============  ========================================
+
+Between levels each partition keeps 1,205 - 780 - 36 = 389 ps for its
+port flop and a few gates. A stage from one partition's register to
+another's then leaves the top a guaranteed 1,205 - 36 - 2 x 389 = 391 ps
+of wire and buffers, about 230 um of buffered wire at SS. A port facing
+the die leaves the top 120 ps for its short connection from the die's
+pin.
+
+The ``func`` constraints hold ``scan_en`` at 0 by case analysis, at
+every level. Timed at 1,205 ps it needed about 1,170 ps from the top's
+pin to a flop's ``SE`` pin, which no split between the levels closes
+(run R03). Scan paths are timed in ``shift`` mode only.
+
 The critical stages are these:
 
 - Lookup: the macros have a typical read of 218 ps, taken as 240 ps with
   a 10% derate. That leaves about 740 ps of the 980 for the nibble
   select, the ingress and VL clearing and the wire to 16 output slices.
   This rests on the typical view and is an estimate.
-- Arbiter: freed bit, output free, 24-way class and round-robin choice,
+- Arbiter: freed bit, output free, 32-way class and round-robin choice,
   and the accept register, all in one cycle.
-- Top buses: status, release and readout cross up to about 200 um of
-  the top between registers at both ends. The spare loop cycle allows a
-  repeater stage if one is needed.
+- Top buses: the allocation crosses from the front end's register to
+  every quadrant's within the top's 391 ps. Status, release and readout
+  cross up to about 200 um between a quadrant's register and the top's
+  own. The spare loop cycle allows a repeater stage if one is needed.
+
+At 24 entries the placed levels met 1,205 ps at SS with +50.7 ps
+(quadrant), +85.3 ps (front end) and +58.8 ps (top) on the placer's wire
+estimate and the SRAMs' typical view (run R07), an estimate. Placement at
+32 entries and sign-off timing have not run yet.
 
 SLVT cells are kept under 32% of each level's cells.
 
@@ -459,21 +502,20 @@ rule itself is given in "Cotinga-MCF interface", section "Grading".
 Hold time
 ~~~~~~~~~
 
-``HOLD_TIME`` resets to 12 cycles and has a minimum of 8.
+``HOLD_TIME`` resets to 8 cycles and has a minimum of 8.
 
 - The minimum comes from the loop. After a release at E(3) the freed
   outputs reach the top's status at E(7), and the top ignores held status
-  for the five cycles until then. The next partial release is decided in
-  cycle 3 + ``HOLD_TIME``, which is past the window for a hold of 6 or
-  more, so every expiry sees fresh status. A repeater stage on a top bus
-  lengthens the window by one cycle, and 8 still leaves a cycle spare.
-- A long hold gives fewer partial releases, which take dispatch cycles.
-  A short hold frees outputs that wait on a slow sibling sooner. The
-  plan's queueing estimate gave full rate for 8 to 16 cycles with masks
-  of two to four outputs and 24 entries, and 12 is the middle of that
-  range.
-- The default rests on that queueing estimate until the cycle model's
-  results are in. The final default will be set from them.
+  for the five cycles until then. The window matters only below a hold
+  of 5, or 6 with a repeater stage on a top bus. The pipeline model, run
+  at a hold of 8, found no partial release without a fired output and no
+  empty partial readout, so 8 leaves two cycles spare.
+- The reset value is the minimum because the rate falls as the hold
+  grows. A long hold keeps an output idle while its entry waits for the
+  rest of its mask. At 32 entries the workload run gives 1.000
+  descriptors and 1.000 releases a cycle with a hold of 8. With a hold of
+  12 a second seed fell to 0.984 descriptors and 0.971 releases, under the
+  bound (run B01). The cycle model shows the same fall at every size.
 
 Dispatch order
 ~~~~~~~~~~~~~~
@@ -526,8 +568,8 @@ cycles.
 The workload run measures both figures at the slice's capacity:
 
 - every descriptor link valid in every cycle, with 1 KB descriptors,
-- MLIDs whose masks name two to four outputs anywhere in the 64, never
-  the ingress port, and credit on every VL,
+- 256 MLIDs (16 table rows) whose masks name two to four outputs
+  anywhere in the 64, never the ingress port, and credit on every VL,
 - a 1,024-cycle warm-up, then 8,192 cycles counted,
 - descriptors counted as accepted on the links and releases as
   dispatches with ``disp_last``.
@@ -536,6 +578,14 @@ It also reports the share of partial releases and the longest
 accept-to-free time, which must stay within 6 cycles. Wider masks are a
 second run (``wide_masks``) whose rate is reported but not bound, since
 partial releases then take dispatch cycles.
+
+The rate depends on how many multicast groups the traffic uses. With
+only 32 groups, descriptors of different links often carry the same mask
+and contend for the same outputs. The workload run then gave 0.786 to
+0.952 descriptors a cycle over the sizes and hold times tried, and the
+cycle model about 0.90 at 32 entries and a hold of 8, against 1.000 with
+256 groups (run B01). This is a known weakness: a traffic mix with few,
+heavily shared groups will run below the bound.
 
 Entries
 ~~~~~~~
@@ -551,47 +601,75 @@ Entries   Mean lifetime allowed   Wait beyond the 16-cycle minimum
 32        32.7 cycles             about 17 cycles
 ========  ======================  =============================
 
-Sixteen entries cannot reach the bound, so 24 is planned. The mean wait
-covers output contention and the dispatch bitmaps. The plan's queueing
-estimate with vector releases gave full rate at 24, and about 0.6 to 0.85
-with one release a cycle, which is why the release is a vector.
+Sixteen entries cannot reach the bound. The mean wait covers output
+contention and the dispatch bitmaps, and both grow with the hold time.
+With one release a cycle the plan's queueing estimate gave only about 0.6
+to 0.85, which is why the release is a vector.
+
+The first whole run of the workload, at 24 entries and a hold of 12, gave
+0.786 descriptors a cycle (run B01). The cycle model and runs on the RTL
+show that the rate is set by entry lifetime and by the hold time. We set
+``ENTRIES`` to 32, the top of its accepted range, with ``HOLD_TIME`` at 8:
+
+===================================  =========  =============  ===========
+Figure, workload run at 32 entries   Hold of 8  Bound          Run
+===================================  =========  =============  ===========
+Descriptors per cycle                1.000      at least 0.98  fcf355a
+Releases per cycle                   1.000      at least 0.98  fcf355a
+Partial dispatches                   0          reported       fcf355a
+Longest accept to free               5 cycles   6 cycles       fcf355a
+===================================  =========  =============  ===========
+
+These come from the sign-off command's bench check at commit fcf355a.
+At 32 entries the slice also comes nearest the specification's 112,000
+cells (about 115,200, against 90,000 at 24).
 
 Output load
 ~~~~~~~~~~~
 
 With masks of two to four outputs (three on average) each output is
 asked for 0.975 x 3 / 64 = 0.046 times a cycle. An accept holds the
-output for at least the 5-cycle loop and at most about ``HOLD_TIME`` + 5
-cycles, so an output is busy about a quarter to three quarters of the
+output for at least the 5-cycle loop and at most ``HOLD_TIME`` + 5 = 13
+cycles, so an output is busy about a quarter to three fifths of the
 time.
 
 Areas
 ~~~~~
 
-=============  ==============  ============  ===============  ======================
-Level          Size (um)       Macros (um2)  Cells at target  Mean cell area implied
-=============  ==============  ============  ===============  ======================
-Quadrant       245 x 50        3,511         4,544 um2        0.23 um2
-Front end      46 x 118        281           2,779 um2        0.15 um2
-=============  ==============  ============  ===============  ======================
+Each partition's width follows from its cells and macros at its
+utilization target, with the height that the top needs. At 32 entries
+(run R08):
 
-The two starting sizes imply different mean cell areas. The first
-synthesis gives the true figure. If it is near the front end's, the
-quadrant shortens to about 185 um, and we keep the outline near 1.3:1 by
-widening the west column and shortening the front end.
+=============  ================  ============  ======================  ===========
+Level          Size (um)         Macros (um2)  Cells with scan (um2)   Utilization
+=============  ================  ============  ======================  ===========
+Quadrant       277.074 x 50.76   3,511         3,578                   52.17%
+Front end      17.604 x 118.0    281           733                     53.78%
+=============  ================  ============  ======================  ===========
+
+- A quadrant grows by about 860 cells per entry (run R06). Kept at the
+  47 um of 24 entries it would have been about 300 um wide and the
+  outline 1.5:1, so its height grows instead, to 188 rows (50.76 um),
+  which keeps its rows and M6 straps on the top's row grid.
+- The front end keeps 118 um beside the 816 descriptor pins, and 54%
+  gives its width.
+- The outline is 1 + 17.6 + 8 + 277.1 + 1 = 305 um wide, a ratio of
+  about 1.31.
+
+At 24 entries the quadrant was placed at 265.1 x 47 um and the top at
+292.9 x 218.2 um (run R07).
 
 Revision B
 ----------
 
-The north edge moves in by 5% of the outline's height, 11.5 um in the
-plan's figures. The netlists and the signed-off partitions are reused.
+The north edge moves in by 5% of the outline's height, about 11.7 um. The netlists and the signed-off partitions are reused.
 
 - West, east and south pins keep their positions and layers.
 - North pins keep their order and move south with the edge.
-- Partitions may be re-placed in the top. With the plan's floorplan none
-  needs to move.
+- Partitions may be re-placed in the top. With the floorplan above none
+  needs to move, because the north strip is 16 um tall.
 - The top's own logic is placed and routed again, and the CSR region
-  shrinks to 13.5 um.
+  shrinks to about 28.6 um.
 - The M7 stripes keep their x positions.
 - Every target holds, and the top is signed off again with its
   revision B configuration.
