@@ -6,8 +6,15 @@ four. Its ports, registers and release rules are given in "Cotinga-MCF
 interface", and its floorplan in "Cotinga-MCF plan", section
 "Floorplan".
 
-Nothing listed here is built yet. The RTL is being written, and no view
-below has been produced or signed off.
+The RTL of every level is written, with 32 hold-table entries, and every
+testbench run passes on it (commit fcf355a). The levels have been placed
+at 24 entries (run R07) and are being placed at 32. No view below has
+been produced or signed off yet.
+
+The slice takes a descriptor and releases one every cycle when the
+traffic is spread over many multicast groups. A traffic mix with few,
+heavily shared groups runs below that rate, as given in "Cotinga-MCF
+plan", section "Throughput".
 
 Hand-off views
 --------------
@@ -41,12 +48,14 @@ Edge     Interface                            Layers  Place
 =======  ===================================  ======  =========================
 West     descriptor links (16)                M4, M6  beside the front end
 East     output links (64)                    M4, M6  level with each quadrant
-South    dispatch                             M5      west end of the edge
-North    AXI4-Lite, clocks, resets, scan      M5      west end of the edge
+South    dispatch                             M5, M7  west end of the edge
+North    AXI4-Lite, clocks, resets, scan      M5, M7  west end of the edge
 =======  ===================================  ======  =========================
 
 Pin positions are placed by the floorplan script and read from the LEF.
-No west or east pin lies in the north 16 um of revision A.
+No west or east pin lies in the north 16 um of revision A. The input and
+output delays that the slice assumes at its ports are given in
+"Cotinga-MCF plan", section "Timing budget".
 
 What the chip provides
 ----------------------
