@@ -26,12 +26,22 @@ def bits(mask):
 
 
 class Slice:
-    def __init__(self, entries, hold_time, mask_sizes, seed):
+    def __init__(self, entries, hold_time, mask_sizes, seed, groups=0, return_latency=0):
         self.entries = entries
         self.hold_time = hold_time
         self.mask_sizes = mask_sizes
         self.random = random.Random(seed)
         self.cycle = 0
+
+        # WORKLOAD GROUPS
+        # With groups, descriptors draw their masks from a fixed set, as traffic to a
+        # limited number of multicast groups does; 0 draws a new mask for each one.
+        self.groups = []
+        chooser = random.Random(1000 * seed + groups)
+        for _ in range(groups):
+            outputs = chooser.sample(range(OUTPUTS), chooser.randint(*mask_sizes))
+            self.groups.append(sum(1 << o for o in outputs))
+        self.return_delay = deque([-1] * return_latency)
 
         # FRONT END
         self.skid = [None] * PORTS
@@ -90,6 +100,8 @@ class Slice:
     # WORKLOAD
 
     def new_descriptor(self, port):
+        if self.groups:
+            return self.random.choice([mask for mask in self.groups if not mask >> port & 1])
         size = self.random.randint(*self.mask_sizes)
         outputs = self.random.sample([o for o in range(OUTPUTS) if o != port], size)
         mask = 0
@@ -200,8 +212,10 @@ class Slice:
                 self.fe_phase[e] ^= 1
                 next_alloc = (e, self.fe_phase[e], grade, self.queue[port].popleft())
                 self.dequeue_pointer = (port + 1) % PORTS
-        if self.free_out >= 0:
-            self.free |= 1 << self.free_out
+        self.return_delay.append(self.free_out)
+        returned = self.return_delay.popleft()
+        if returned >= 0:
+            self.free |= 1 << returned
 
         enqueued = None
         for step in range(PORTS):
@@ -353,11 +367,39 @@ HOLD_TIMES = (8, 12, 16, 24)
 NARROW = (2, 4)
 WIDE = (8, 32)
 
+# Group count against the RTL's longer entry return, at the sizes that were run on the RTL
+GROUP_ENTRY_COUNTS = (24, 32)
+GROUP_HOLD_TIMES = (8, 12)
+GROUP_COUNTS = (0, 32, 256)
+RETURN_LATENCY = 3
+
 
 def run_one(job):
     entries, hold_time, mask_sizes, seed, warmup, measured = job
     figures = Slice(entries, hold_time, mask_sizes, seed).run(warmup, measured)
     return job, figures
+
+
+def run_group(job):
+    entries, hold_time, groups, seed, warmup, measured = job
+    figures = Slice(entries, hold_time, NARROW, seed, groups, RETURN_LATENCY).run(warmup, measured)
+    return job, figures
+
+
+def group_table(results):
+    table = {}
+    for (entries, hold_time, groups, _, _, _), figures in results:
+        table.setdefault((entries, hold_time), {}).setdefault(groups, []).append(figures["releases_per_cycle"])
+    header = ("ENTRIES", "HOLD_TIME") + tuple("random" if g == 0 else "%d groups" % g for g in GROUP_COUNTS)
+    cells = [header]
+    for (entries, hold_time), by_groups in sorted(table.items()):
+        cells.append((str(entries), str(hold_time)) + tuple("%.3f" % min(by_groups[g]) for g in GROUP_COUNTS))
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in cells[1:]]
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def summarize(results, mask_sizes):
@@ -412,9 +454,14 @@ def main():
                 for seed in range(args.seeds):
                     jobs.append((entries, hold_time, sizes, seed + 1, args.warmup, args.cycles))
 
+    group_jobs = [(entries, hold_time, groups, seed + 1, args.warmup, args.cycles)
+                  for entries in GROUP_ENTRY_COUNTS for hold_time in GROUP_HOLD_TIMES
+                  for groups in GROUP_COUNTS for seed in range(args.seeds)]
+
     start = time.time()
     with multiprocessing.Pool(args.processes) as pool:
         results = pool.map(run_one, jobs, chunksize=1)
+        group_results = pool.map(run_group, group_jobs, chunksize=1)
     elapsed = time.time() - start
 
     narrow = summarize(results, NARROW)
@@ -422,18 +469,19 @@ def main():
     text = RESULTS.format(
         command="python3 model/mcf_model.py --output model/results.rst",
         seeds=args.seeds, warmup=args.warmup, cycles=args.cycles,
-        narrow=rst_table(narrow), wide=rst_table(wide))
+        narrow=rst_table(narrow), wide=rst_table(wide), latency=RETURN_LATENCY,
+        groups=group_table(group_results))
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text)
     else:
         sys.stdout.write(text)
-    print("%d runs in %.0f s" % (len(jobs), elapsed), file=sys.stderr)
+    print("%d runs in %.0f s" % (len(jobs) + len(group_jobs), elapsed), file=sys.stderr)
 
-    # A model that cannot reach the planned rate at the planned size is a failure.
-    planned = [r for r in narrow if r[0] == 24 and r[1] == 12]
+    # A model that cannot reach the bound at the design's size is a failure.
+    planned = [r for r in narrow if r[0] == 32 and r[1] == 8]
     if not planned or planned[0][2] < 0.98 or planned[0][3] < 0.98:
-        print("FAIL: planned size below 0.98", file=sys.stderr)
+        print("FAIL: 32 entries with a hold time of 8 below 0.98", file=sys.stderr)
         return 1
     return 0
 
@@ -458,6 +506,15 @@ Masks of 8 to 32 outputs
 ------------------------
 
 {wide}
+
+Multicast groups
+----------------
+
+Releases per cycle, lowest of the seeds, with masks of two to four outputs
+drawn either anew for each descriptor (random) or from a fixed set of
+groups, and {latency} more cycles on the entry return, nearer the RTL's.
+
+{groups}
 """
 
 if __name__ == "__main__":

@@ -51,16 +51,19 @@ With 256 groups, 32 entries and a hold of 12, a second seed gave 0.984
 descriptors and 0.971 releases per cycle, under the bound; a hold of 8 gave
 1.000 and 0.998.
 
-Cycle model, releases per cycle, mean of two seeds, three cycles of extra
-latency on the entry return:
+Cycle model, releases per cycle, lowest of three seeds (each seed draws
+its own set of groups), three cycles of extra latency on the entry
+return; the last section of the model's generated table, from
+``make model-results``:
 
-=========  =========  =========  =========  =========
-ENTRIES    HOLD_TIME  random     32 groups  256 groups
-=========  =========  =========  =========  =========
-24         8          0.986      0.837      0.986
-32         8          1.000      0.902      1.000
-32         12         1.000      0.809      1.000
-=========  =========  =========  =========  =========
+=======  =========  ======  =========  ==========
+ENTRIES  HOLD_TIME  random  32 groups  256 groups
+=======  =========  ======  =========  ==========
+24       8          0.985   0.886      0.978
+24       12         0.956   0.810      0.936
+32       8          1.000   0.944      1.000
+32       12         1.000   0.856      0.999
+=======  =========  ======  =========  ==========
 
 Decision
 --------
@@ -77,5 +80,5 @@ twelve runs::
     bench_partial_release_share=0 bench_longest_accept_to_free_cycles=5
 
 Not settled: a traffic mix with few, heavily shared groups still runs
-near 0.9 descriptors a cycle at 32 entries. This is listed as a known
+near 0.94 to 0.95 descriptors a cycle at 32 entries. This is listed as a known
 weakness, not tested against the bound.
