@@ -1,6 +1,8 @@
 # OUTLINE
 set target_utilization 0.54
-set block_height 118.0
+# At 118 um of height the front end was 17.6 um wide, and the 16:1 enqueue multiplexer into
+# the register file could not be routed across it; half the height doubles the width.
+set block_height 59.4
 set core_margin 0.54
 
 set top_layer $partition_top_layer

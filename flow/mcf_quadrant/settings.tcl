@@ -1,7 +1,7 @@
 # OUTLINE
 set target_utilization 0.52
 # Four quadrants stacked on the east edge of the top, with its other columns, give an outline of about 1.3:1.
-set block_height 50.76
+set block_height 52.92
 set core_margin 0.54
 
 # MACROS
