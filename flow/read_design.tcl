@@ -13,9 +13,21 @@ if {[info exists ::env(FROM_DB)]} {
   }
 }
 
-# TIMING LIBRARIES (SLOW CORNER)
-foreach lib $::env(LAYOUT_LIBS) {
-  read_liberty $lib
+# TIMING LIBRARIES
+# The slow corner alone, or the slow and fast corners side by side where FAST_LIBS names the
+# fast views (clock tree and routing of the partitions).
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty $lib
+  }
 }
 if {$level eq "mcf_slice"} {
   foreach block {mcf_quadrant mcf_frontend} {
@@ -31,4 +43,6 @@ if {![info exists ::env(FROM_DB)]} {
 
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets are routed on M5 and above, whose resistance is well under the platform's mean.
+set_wire_rc -clock -layer M5
 set_thread_count $::env(THREADS)

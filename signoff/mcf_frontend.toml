@@ -3,7 +3,8 @@ design = "designs/mcf_frontend.json"
 
 [files]
 synth = "build/mcf_frontend/synth/synth.v"
-def = "build/mcf_frontend/place/place.def"
+def = "build/mcf_frontend/route/route.def"
+gds = "build/mcf_frontend/views/mcf_frontend.gds"
 
 [[mode]]
 name = "func"

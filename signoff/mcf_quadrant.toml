@@ -3,7 +3,8 @@ design = "designs/mcf_quadrant.json"
 
 [files]
 synth = "build/mcf_quadrant/synth/synth.v"
-def = "build/mcf_quadrant/place/place.def"
+def = "build/mcf_quadrant/route/route.def"
+gds = "build/mcf_quadrant/views/mcf_quadrant.gds"
 
 [[mode]]
 name = "func"
