@@ -3,6 +3,9 @@
 # A patch named by CHECK_PATCH edits the design before the checks, to see them fail.
 set level $::env(LEVEL)
 set build $::env(BUILD)
+# A revision of the top has a layout folder of its own.
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$build/$level"}]
+set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "a"}]
 set failures {}
 set notes {}
 proc fail {text} { global failures; lappend failures $text }
@@ -38,7 +41,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 if {$level eq "mcf_slice"} {
   foreach block {mcf_quadrant mcf_frontend} { read_lef $build/$block/place/$block.lef }
 }
-read_def $build/$level/place/place.def
+read_def $layout_dir/place/place.def
 if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
   source $::env(CHECK_PATCH)
 }
@@ -61,7 +64,7 @@ proc area_of {insts} {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 if {[dict exists $utilization_target $level]} {
   set floorplan_cells 0.0
-  set def [open $build/$level/floorplan/floorplan.def]
+  set def [open $layout_dir/floorplan/floorplan.def]
   set text [read $def]
   close $def
   set masters {}
@@ -172,15 +175,24 @@ if {$level eq "mcf_slice"} {
     if {$nearest_y ne ""} { note "channel north of [$inst getName]: [format %.2f $nearest_y] um" }
   }
 
+  # Revision B has given 5% of revision A's height from the strip and the CSR region.
+  if {$revision eq "b"} {
+    set cut [expr {$revision_b_share * [um [$die dy]] / (1.0 - $revision_b_share)}]
+    set strip_least [expr {$north_strip_least - $cut}]
+    set csr_cut 0.0
+  } else {
+    set strip_least $north_strip_least
+    set csr_cut [expr {$revision_b_share * [um [$die dy]]}]
+  }
   set quad0 [$block findInst u_quad0]
   set strip [um [expr {[$die yMax] - [[$quad0 getBBox] yMax]}]]
-  note "strip above u_quad0 [format %.2f $strip] um"
-  if {$strip < $north_strip_least} { fail "strip above u_quad0 is [format %.2f $strip] um" }
+  note "strip above u_quad0 [format %.2f $strip] um (at least [format %.2f $strip_least])"
+  if {$strip < $strip_least} { fail "strip above u_quad0 is [format %.2f $strip] um" }
   foreach inst $blocks {
     if {[[$inst getBBox] yMax] > [[$quad0 getBBox] yMax]} { fail "strip: [$inst getName] reaches into it" }
   }
   set frontend [$block findInst u_frontend]
-  set csr_height [expr {[um [expr {[$die yMax] - [[$frontend getBBox] yMax]}]] - $revision_b_share * [um [$die dy]]}]
+  set csr_height [expr {[um [expr {[$die yMax] - [[$frontend getBBox] yMax]}]] - $csr_cut}]
   note "CSR region [format %.2f $csr_height] um tall after revision B"
   if {$csr_height < $csr_height_least} { fail "CSR region [format %.2f $csr_height] um tall after revision B" }
   set ratio [expr {double([$die dx]) / [$die dy]}]
@@ -251,7 +263,7 @@ foreach net [$block getNets] {
 }
 
 # ROUTING LAYERS OF THE FLOW'S SETTINGS
-set ::env(STAGE_DIR) $build/$level/check
+set ::env(STAGE_DIR) $layout_dir/check
 source flow/settings.tcl
 source flow/$level/settings.tcl
 if {$top_layer ne [dict get [set ::top_layer_target [list mcf_quadrant M6 mcf_frontend M6 mcf_slice M7]] $level]} {

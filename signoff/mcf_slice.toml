@@ -1,9 +1,14 @@
 include = "signoff/mcf_slice.limits.toml"
 design = "designs/mcf_slice.json"
+name = "mcf_slice-$revision"
+
+# Revision b moves the north edge in (-D revision=b); each revision's layout has its own folder.
+[vars]
+revision = "a"
 
 [files]
 synth = "build/mcf_slice/synth/synth.v"
-def = "build/mcf_slice/place/place.def"
+def = "build/mcf_slice_$revision/place/place.def"
 
 [[mode]]
 name = "func"

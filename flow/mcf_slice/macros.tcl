@@ -1,8 +1,9 @@
 # PARTITIONS
 # Hardened blocks, unrotated, on the grid of the cell rows and of M4 and M5.
+# The small term keeps a place that is already on the grid from falling a step in rounding.
 proc place_partition {name x y} {
-  set x [expr {floor($x / 0.432) * 0.432}]
-  set y [expr {floor($y / 0.27) * 0.27}]
+  set x [expr {floor($x / 0.432 + 1e-6) * 0.432}]
+  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
   puts "partitions: $name at $x $y"

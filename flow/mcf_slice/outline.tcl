@@ -11,8 +11,22 @@ set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
 set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
 
 set die_width [expr {ceil((2 * $edge_margin + $frontend_width + $frontend_channel + $quadrant_width) / 0.432) * 0.432}]
-set stack_height [expr {4 * $quadrant_height + 3 * $quadrant_channel}]
+# Quadrants stand on a pitch of whole rows, so every channel between them has the same width.
+set pitch_rows [expr {int(ceil(($quadrant_height + $quadrant_channel) / 0.27))}]
+set south_rows [expr {int(floor($south_margin / 0.27))}]
+set stack_height [expr {3 * $pitch_rows * 0.27 + $quadrant_height}]
 set die_height [expr {ceil(($south_margin + $stack_height + $north_strip) / 0.27) * 0.27}]
+
+set frontend_x $edge_margin
+set frontend_y [expr {$die_height - $csr_height - $frontend_height}]
+
+# REVISION B
+# The north edge moves in by 5% of revision A's height, to the nm. Partitions, and with them the
+# west, east and south pins, keep their places from revision A; the strip above u_quad0 and the
+# CSR region give up the height.
+if {$revision eq "b"} {
+  set die_height [expr {round(1000 * $die_height * (1.0 - $revision_b_cut)) / 1000.0}]
+}
 
 set die [list 0 0 $die_width $die_height]
 set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -21,8 +35,6 @@ set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [exp
 set quadrant_x [expr {$die_width - $edge_margin - $quadrant_width}]
 set quadrant_y {}
 for {set q 0} {$q < 4} {incr q} {
-  lappend quadrant_y [expr {$south_margin + (3 - $q) * ($quadrant_height + $quadrant_channel)}]
+  lappend quadrant_y [expr {($south_rows + (3 - $q) * $pitch_rows) * 0.27}]
 }
-set frontend_x $edge_margin
-set frontend_y [expr {$die_height - $csr_height - $frontend_height}]
-puts "outline: [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.2f [expr {$die_width / $die_height}]]"
+puts "outline: revision $revision, [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.2f [expr {$die_width / $die_height}]]"

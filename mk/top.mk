@@ -1,0 +1,99 @@
+# STAGES OF THE TOP AFTER PLACEMENT, AND REVISION B
+TOP := mcf_slice
+TOP_B := mcf_slice_b
+TOP_SDC := $(FLOW_SDC_$(TOP))
+TOP_LAYOUT = LEVEL=$(TOP) SDC=$(TOP_SDC) BLOCK_DIR=$(BUILD)
+
+# REVISION B
+# The same netlist and partitions as revision A, with the north edge moved in. Its floorplan
+# and placement run the top's scripts with REVISION=b into a folder of its own.
+$(eval $(call stamp_rule,$(TOP_B),floorplan,$(BUILD)/$(TOP)/synth/synth.v $(FLOW_COMMON) $(call FLOORPLAN_SCRIPTS,$(TOP)) $(TOP_SDC) $(BLOCK_VIEWS),$(BUILD)/$(TOP)/synth/synth.v $(BLOCK_VIEWS)))
+
+$(BUILD)/$(TOP_B)/floorplan/floorplan.def: $(BUILD)/$(TOP_B)/floorplan.stamp
+	@mkdir -p $(@D)
+	@echo "floorplan of $(TOP), revision b"
+	REVISION=b STAGE_DIR=$(@D) NETLIST=$(BUILD)/$(TOP)/synth/synth.v $(TOP_LAYOUT) \
+	  $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call stamp_rule,$(TOP_B),place,$(BUILD)/$(TOP_B)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) $(TOP_SDC),$(BUILD)/$(TOP_B)/floorplan/floorplan.def))
+
+$(BUILD)/$(TOP_B)/place/place.def: $(BUILD)/$(TOP_B)/place.stamp
+	@mkdir -p $(@D)
+	@echo "placement of $(TOP), revision b"
+	REVISION=b STAGE_DIR=$(@D) FROM_DB=$(BUILD)/$(TOP_B)/floorplan/floorplan.odb $(TOP_LAYOUT) \
+	  $(call layout,flow/place.tcl,$(@D)/place.log)
+	REVISION=b STAGE_DIR=$(@D) $(TOP_LAYOUT) $(call layout,flow/repair.tcl,$(@D)/repair.log)
+	REVISION=b STAGE_DIR=$(@D) $(TOP_LAYOUT) REPORT_HOOK=$(LAYOUT_REPORT_HOOK) \
+	  $(call layout,flow/report.tcl,$(@D)/report.log)
+	@$(call no_unmatched,$(@D)/report.log)
+	@cat $(@D)/summary.txt
+
+floorplan-$(TOP_B): $(BUILD)/$(TOP_B)/floorplan/floorplan.def
+place-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
+
+check-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
+	LEVEL=$(TOP) REVISION=b LAYOUT_DIR=$(BUILD)/$(TOP_B) BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/$(TOP_B)/place/check.log | grep -E "^(check|CHECK)"
+
+# The sign-off configuration reads each revision's layout from build/mcf_slice_$(revision).
+$(BUILD)/$(TOP)_a:
+	ln -sfn $(TOP) $@
+
+early-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
+	signoff run signoff/$(TOP).toml -D revision=b -j $(THREADS) --early $< \
+	  --out $(BUILD)/$(TOP_B)/early > $(BUILD)/$(TOP_B)/early.log 2>&1; status=$$?; tail -1 $(BUILD)/$(TOP_B)/early.log; \
+	  test $$status -eq 0 && grep -q "SIGNOFF PARTIAL" $(BUILD)/$(TOP_B)/early.log
+
+# PINS OF REVISION B AGAINST REVISION A
+# West, east and south pins keep place, size and layer; north pins keep their order and layers.
+# compare-pins-bad must see the comparison fail on the edits of tests/cases/pin_faults.txt.
+compare-pins: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.def
+	python3 scripts/compare_pins.py $^ | tee $(BUILD)/$(TOP_B)/place/compare_pins.txt
+
+compare-pins-bad: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.def
+	@if python3 scripts/compare_pins.py $^ --edits tests/cases/pin_faults.txt > $(BUILD)/$(TOP_B)/place/compare_bad.txt; then \
+	  echo "compare-pins-bad: the comparison passed moved pins"; exit 1; fi
+	@cat $(BUILD)/$(TOP_B)/place/compare_bad.txt
+	@for expected in "west: desc_valid\[3\]" "east: out_accept\[5\]" "south: disp_valid" "north: order"; do \
+	  grep -q "PINS FAIL: $$expected" $(BUILD)/$(TOP_B)/place/compare_bad.txt \
+	    || { echo "compare-pins-bad: no failure on $$expected"; exit 1; }; done
+	@echo "compare-pins-bad: the comparison fails on every edit, as it must"
+
+# CLOCK TREES
+# The partitions come in as the views of the stage that BLOCK_STAGE names (place until their
+# own trees and routes are built). These stages never start the partitions' flow.
+BLOCK_STAGE ?= place
+define top_cts
+$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl scripts/clock_report.tcl)
+
+$(2)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
+	@mkdir -p $$(@D)
+	@echo "clock trees of $(1)"
+	REVISION=$(3) $(TOP_LAYOUT) STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/place.odb $$(call layout,flow/cts_top.tcl,$(2)/cts/cts.log)
+
+# Insertion delay and skew, by the project's own report
+clocks-$(1): $(2)/cts/cts.def
+	REVISION=$(3) $(TOP_LAYOUT) STAGE_DIR=$(2)/cts CHECK_DB=$(2)/cts/cts.odb \
+	  $$(call layout,scripts/clock_report.tcl,$(2)/cts/clock_report.log); status=$$$$?; \
+	  cat $(2)/cts/clock_report.txt | head -20; test $$$$status -eq 0
+
+cts-$(1): $(2)/cts/cts.def
+endef
+$(eval $(call top_cts,$(TOP),$(BUILD)/$(TOP),a))
+$(eval $(call top_cts,$(TOP_B),$(BUILD)/$(TOP_B),b))
+
+# The clock report must fail on a placement, which has no tree.
+clock-report-bad: $(BUILD)/$(TOP)/place/place.def
+	@mkdir -p $(BUILD)/$(TOP)/clock_bad
+	@if $(TOP_LAYOUT) STAGE_DIR=$(BUILD)/$(TOP)/clock_bad CHECK_DB=$(BUILD)/$(TOP)/place/place.odb \
+	    $(call layout,scripts/clock_report.tcl,$(BUILD)/$(TOP)/clock_bad/clock_report.log); then \
+	  echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
+	@grep "CLOCKS FAIL" $(BUILD)/$(TOP)/clock_bad/clock_report.txt
+
+.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad \
+  cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
+
+# CONTINUOUS INTEGRATION
+# Revision B is held to the same floorplan targets and early sign-off as revision A, and its
+# pins are compared with revision A's.
+ci-layout: check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad
