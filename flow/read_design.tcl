@@ -1,3 +1,6 @@
+# The top reads the partitions' views of the stage that BLOCK_STAGE names, by default their placement.
+set block_stage [expr {[info exists ::env(BLOCK_STAGE)] ? $::env(BLOCK_STAGE) : "place"}]
+
 # TECHNOLOGY, CELLS AND MACROS
 if {[info exists ::env(FROM_DB)]} {
   read_db $::env(FROM_DB)
@@ -8,7 +11,7 @@ if {[info exists ::env(FROM_DB)]} {
   }
   if {$level eq "mcf_slice"} {
     foreach block {mcf_quadrant mcf_frontend} {
-      read_lef $::env(BLOCK_DIR)/$block/place/$block.lef
+      read_lef $::env(BLOCK_DIR)/$block/$block_stage/$block.lef
     }
   }
 }
@@ -31,7 +34,12 @@ if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
 }
 if {$level eq "mcf_slice"} {
   foreach block {mcf_quadrant mcf_frontend} {
-    read_liberty $::env(BLOCK_DIR)/$block/place/${block}_slow.lib
+    if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+      read_liberty -corner slow $::env(BLOCK_DIR)/$block/$block_stage/${block}_slow.lib
+      read_liberty -corner fast $::env(BLOCK_DIR)/$block/$block_stage/${block}_fast.lib
+    } else {
+      read_liberty $::env(BLOCK_DIR)/$block/$block_stage/${block}_slow.lib
+    }
   }
 }
 
