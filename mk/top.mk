@@ -59,21 +59,46 @@ compare-pins-bad: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.
 	    || { echo "compare-pins-bad: no failure on $$expected"; exit 1; }; done
 	@echo "compare-pins-bad: the comparison fails on every edit, as it must"
 
+# PARTITION VIEWS FOR THE TOP
+# TOP_BLOCKS names the partitions' stage that the top's clock trees and routes read: place, cts
+# (views that the top writes from the partitions' clock tree databases, as their routed views
+# are not built yet) or views (their routed hand-off views). These stages never start the
+# partitions' own flow.
+TOP_BLOCKS ?= place
+BLOCK_SOURCE_place := BLOCK_DIR=$(BUILD) BLOCK_STAGE=place
+BLOCK_SOURCE_cts := BLOCK_DIR=$(BUILD)/$(TOP)/blocks BLOCK_STAGE=cts
+BLOCK_SOURCE_views := BLOCK_DIR=$(BUILD) BLOCK_STAGE=views
+block_files = $(foreach p,$(PARTITIONS),$(1)/$(p)/$(2)/$(p).lef $(1)/$(p)/$(2)/$(p)_slow.lib $(1)/$(p)/$(2)/$(p)_fast.lib)
+BLOCK_FILES_place := $(call block_files,$(BUILD),place)
+BLOCK_FILES_cts := $(call block_files,$(BUILD)/$(TOP)/blocks,cts)
+BLOCK_FILES_views := $(call block_files,$(BUILD),views)
+TOP_CORNERS := LAYOUT_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" FAST_LIBS="$(LIBS_FAST) $(MACRO_LIBS)"
+TOP_STAGE = LEVEL=$(TOP) SDC=$(TOP_SDC) $(BLOCK_SOURCE_$(TOP_BLOCKS)) $(TOP_CORNERS)
+
+define block_views
+$(BUILD)/$(TOP)/blocks/$(1)/cts/$(1).lef: $(BUILD)/$(1)/cts/cts.odb flow/block_views_top.tcl
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $(FLOW_SDC_$(1)) > $$(@D)/$(1)_views.sdc
+	$$(foreach corner,slow fast,LEVEL=$(1) STAGE_DIR=$$(@D) FROM_DB=$$< SDC=$$(@D)/$(1)_views.sdc VIEW_CORNER=$$(corner) \
+	  LAYOUT_LIBS="$$(LIBS_$$(call upper,$$(corner))) $(MACRO_LIBS)" \
+	  $$(call layout,flow/block_views_top.tcl,$$(@D)/views_$$(corner).log) &&) true
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call block_views,$(partition))))
+blocks-cts: $(foreach partition,$(PARTITIONS),$(BUILD)/$(TOP)/blocks/$(partition)/cts/$(partition).lef)
+
 # CLOCK TREES
-# The partitions come in as the views of the stage that BLOCK_STAGE names (place until their
-# own trees and routes are built). These stages never start the partitions' flow.
-BLOCK_STAGE ?= place
 define top_cts
-$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl scripts/clock_report.tcl)
+$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl $(BLOCK_FILES_$(TOP_BLOCKS)))
 
 $(2)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
 	@mkdir -p $$(@D)
 	@echo "clock trees of $(1)"
-	REVISION=$(3) $(TOP_LAYOUT) STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/place.odb $$(call layout,flow/cts_top.tcl,$(2)/cts/cts.log)
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/place.odb $$(call layout,flow/cts_top.tcl,$(2)/cts/cts.log)
+	@cat $(2)/cts/summary_func.txt
 
 # Insertion delay and skew, by the project's own report
 clocks-$(1): $(2)/cts/cts.def
-	REVISION=$(3) $(TOP_LAYOUT) STAGE_DIR=$(2)/cts CHECK_DB=$(2)/cts/cts.odb \
+	REVISION=$(3) $$(TOP_STAGE) FAST_LIBS= STAGE_DIR=$(2)/cts CHECK_DB=$(2)/cts/cts.odb \
 	  $$(call layout,scripts/clock_report.tcl,$(2)/cts/clock_report.log); status=$$$$?; \
 	  cat $(2)/cts/clock_report.txt | head -20; test $$$$status -eq 0
 
@@ -85,13 +110,13 @@ $(eval $(call top_cts,$(TOP_B),$(BUILD)/$(TOP_B),b))
 # The clock report must fail on a placement, which has no tree.
 clock-report-bad: $(BUILD)/$(TOP)/place/place.def
 	@mkdir -p $(BUILD)/$(TOP)/clock_bad
-	@if $(TOP_LAYOUT) STAGE_DIR=$(BUILD)/$(TOP)/clock_bad CHECK_DB=$(BUILD)/$(TOP)/place/place.odb \
+	@if $(TOP_STAGE) FAST_LIBS= STAGE_DIR=$(BUILD)/$(TOP)/clock_bad CHECK_DB=$(BUILD)/$(TOP)/place/place.odb \
 	    $(call layout,scripts/clock_report.tcl,$(BUILD)/$(TOP)/clock_bad/clock_report.log); then \
 	  echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
 	@grep "CLOCKS FAIL" $(BUILD)/$(TOP)/clock_bad/clock_report.txt
 
 .PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad \
-  cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
+  blocks-cts cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
 
 # CONTINUOUS INTEGRATION
 # Revision B is held to the same floorplan targets and early sign-off as revision A, and its

@@ -27,12 +27,12 @@ set scan_chains {
 # ASYNCHRONOUS INPUTS
 set asynchronous_inputs {core_rst_n csr_rst_n}
 
-# CLOCK TREES
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set hold_margin 10
-
 # REVISION
 # Revision b moves the north edge in by a share of revision a's height.
 set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "a"}]
 set revision_b_cut 0.05
+
+# CLOCK BALANCE
+# csr_clk is delayed at its root in steps of about one buffer until it is within a step of core_clk.
+set csr_balance_buffer BUFx4_ASAP7_75t_L
+set csr_balance_step 15.0
