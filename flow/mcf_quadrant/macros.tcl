@@ -1,7 +1,8 @@
 # TABLE MACROS
-# A row along the south edge, each at the west end of the fifth of the partition that holds
-# the logic it feeds. Pins face east (MY), toward that logic; the arbiters of a group sit
-# between its mask macro and the east edge.
+# A row along the south-west corner, pins facing east (MY) into a channel of their own. Spread
+# over the width, the 42 um macros left only M6 and a 10 um strip for the wires that run east
+# to west, and global routing overflowed at every macro (R10); side by side they leave the
+# entry table and the arbiters full rows east of them.
 set macros {}
 foreach pattern $macro_order {
   set found {}
@@ -15,7 +16,7 @@ foreach pattern $macro_order {
 set core_box [$block getCoreArea]
 set core_x0 [expr {[$core_box xMin] / double($dbu)}]
 set core_y0 [expr {[$core_box yMin] / double($dbu)}]
-set slot [expr {[$core_box dx] / double($dbu) / [llength $macros]}]
+set slot [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu) + $macro_channel}]
 
 # Pins of the macros land on M4 tracks when the origin is on the 48 nm grid.
 set macro_y [expr {ceil($core_y0 / 0.048) * 0.048}]

@@ -5,6 +5,8 @@ set block_height 52.92
 set core_margin 0.54
 
 # MACROS
+# Channel east of each macro for its pins, its read registers and the hold cells of its inputs.
+set macro_channel 8.64
 # Table macros from west to east: the SL-to-VL map, then the masks of output groups 0 to 3.
 set macro_order {
   *u_map_ram*
@@ -25,3 +27,8 @@ set scan_chains {
 
 # ASYNCHRONOUS INPUTS
 set asynchronous_inputs {}
+
+# ROUTING
+# Over the table macros only M6 runs east to west, so the quadrant cannot afford the usual
+# quarter of its tracks held back from global routing.
+set route_adjustment 0.10
