@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the clock net"
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the top sees one cell's load and drive.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # CLOCK TREE
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 estimate_parasitics -placement
@@ -33,16 +38,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a buffer of its own on the net that drives the leaf buffer of its nearest
-# flop, so it is clocked with the registers around it; the leaf buffers are too weak for
-# the macros' clock pins.
+# Each macro gets a buffer of its own on the leaf net of its nearest flop, so it is clocked
+# one buffer after the registers around it; a leaf buffer alone is too weak for the macro's
+# clock pins, and a buffer one level up clocked the register file 70 ps early.
+# Only flops on the free-running tree count: a leaf behind a clock gate would gate the SRAM.
+proc free_running {net clock_nets} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net in $clock_nets} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return 0
+}
 set leaves {}
+set free_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {![dict exists $free_nets $net]} { dict set free_nets $net [free_running $net $clock_nets] }
+  if {![dict get $free_nets $net]} continue
   lassign [$inst getLocation] x y
-  lappend leaves [list $x $y [$clock_pin getNet]]
+  lappend leaves [list $x $y $net]
 }
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
 set by_macro {}
@@ -57,20 +79,15 @@ dict for {name iterms} $by_macro {
     set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
     if {$distance < $best_distance} { set best_distance $distance; set best [lindex $leaf 2] }
   }
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
-  }
-  set parent [[$leaf_driver findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[string map {. _ / _} $name]"]
   set net [odb::dbNet_create $block "clknet_macro_[string map {. _ / _} $name]"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms { $iterm connect $net }
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  puts "cts: $name clocked by [$buffer getName] from [$parent getName], beside [$leaf_driver getName]"
+  puts "cts: $name clocked by [$buffer getName] from [$best getName]"
 }
 detailed_placement
 

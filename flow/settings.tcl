@@ -32,6 +32,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
 # TIMING REPAIR
 # Sign-off times hold with 8 ps of uncertainty at both corners, and flat timing at the top
 # reads a partition's hold 4 to 6 ps worse, so the partitions keep 8 ps more.

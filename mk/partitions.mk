@@ -81,3 +81,38 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 .PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) views-$(1)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_stages,$(level))))
+
+# PICTURES OF THE ROUTED PARTITIONS
+define partition_picture
+runs/$(1)_route.png: $(BUILD)/$(1)/route/route.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ RESOLUTION=$(PICTURE_RESOLUTION_$(1)) BLOCK_LEFS= \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/route/picture.log 2>&1
+
+picture-route-$(1): runs/$(1)_route.png
+.PHONY: picture-route-$(1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_picture,$(level))))
+
+# SIGN-OFF OF THE PARTITIONS
+# One whole run at a time, in its own folder; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
+define partition_signoff
+signoff-$(1): $(BUILD)/$(1)/views/$(1).lef
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/signoff \
+	  > $(BUILD)/$(1)/signoff.log 2>&1; status=$$$$?; tail -1 $(BUILD)/$(1)/signoff.log; test $$$$status -eq 0
+
+# Clock insertion delay and skew of the routed partition, one corner a session.
+check-clock-$(1): $(BUILD)/$(1)/views/$(1).lef
+	@$$(foreach corner,slow fast,LEVEL=$(1) BUILD=$(BUILD) CORNER=$$(corner) \
+	  LIBS="$$(LIBS_$$(call upper,$$(corner))) $(MACRO_LIBS)" \
+	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/$(1)/views/clock_$$(corner).log 2>&1; \
+	  status=$$$$?; grep -E "^(check|CHECK)" $(BUILD)/$(1)/views/clock_$$(corner).log; test $$$$status -eq 0 &&) true
+
+# Power that the drop analysis counted for each SRAM, from the last whole sign-off run.
+check-power-$(1):
+	@python3 scripts/sram_power.py $(BUILD)/$(1)/signoff
+
+.PHONY: signoff-$(1) check-clock-$(1) check-power-$(1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_signoff,$(level))))

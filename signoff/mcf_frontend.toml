@@ -52,6 +52,11 @@ load_ff = 10
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The bench is the top's, so it needs the other partition's SRAM model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
