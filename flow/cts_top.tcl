@@ -62,6 +62,28 @@ estimate_parasitics -placement
 report_worst_slack -max > $stage_dir/slack_tree.txt
 report_worst_slack -min >> $stage_dir/slack_tree.txt
 
+# FEEDTHROUGH NETS
+# A net that runs straight from a port to a partition pin keeps its single short wire. A hold
+# buffer on it finds no room on that path and leads the wire round the partition, which at the
+# front end's dense west edge overflows the routes. Hold on these nets is the partition's input
+# hold against the tree, and is listed where it misses.
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set to_blocks 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
+  }
+  if {$to_blocks} {
+    set_dont_touch [get_nets [$net getName]]
+    incr feedthroughs
+  }
+}
+puts "cts: $feedthroughs nets from ports straight to partitions kept as single wires"
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin

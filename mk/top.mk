@@ -122,3 +122,53 @@ clock-report-bad: $(BUILD)/$(TOP)/place/place.def
 # Revision B is held to the same floorplan targets and early sign-off as revision A, and its
 # pins are compared with revision A's.
 ci-layout: check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad
+
+# ROUTING
+# Global route with repair at both corners, then the partitions' detailed route, antennas
+# and fill, up to M7 beside the reserved M7 stripes.
+define top_route
+$(call stamp_rule,$(1),groute,$(2)/cts/cts.def $(FLOW_COMMON) flow/groute_top.tcl flow/summary.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(BLOCK_FILES_$(TOP_BLOCKS)))
+
+$(2)/groute/groute.def: $(BUILD)/$(1)/groute.stamp
+	@mkdir -p $$(@D)
+	@echo "global route of $(1)"
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/cts/cts.odb $$(call layout,flow/groute_top.tcl,$$(@D)/groute.log)
+	@grep -h -E "GRT-0096|GRT-0103|overflow" $$(@D)/groute.log | tail -3 || true
+	@cat $$(@D)/summary_func.txt
+
+$(call stamp_rule,$(1),route,$(2)/groute/groute.def $(FLOW_COMMON) flow/droute.tcl flow/$(TOP)/settings.tcl $(TOP_SDC))
+
+$(2)/route/route.def: $(BUILD)/$(1)/route.stamp
+	@mkdir -p $$(@D)
+	@echo "detailed route of $(1)"
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/groute/groute.odb GUIDES=$(2)/groute/route.guide \
+	  $$(call layout,flow/droute.tcl,$$(@D)/route.log)
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/route/route.odb \
+	  $$(call layout,flow/stage_report.tcl,$$(@D)/report.log)
+	@cat $$(@D)/summary_func.txt
+
+# Parasitics and timing of the routed top at both corners
+$(2)/final/$(TOP).spef: $(2)/route/route.def flow/final.tcl flow/summary.tcl
+	@mkdir -p $$(@D)
+	@echo "parasitics and timing of $(1)"
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/route/route.odb RC_RULES=$(RC_RULES) \
+	  $$(call layout,flow/final.tcl,$$(@D)/final_func.log)
+	@cat $$(@D)/summary_func.txt
+
+# GDS with the partitions' own GDS merged in; it stops where a partition has none.
+$(2)/final/$(TOP).gds: $(2)/route/route.def flow/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).gds)
+	@mkdir -p $$(@D)
+	klayout -zz -rd def_file=$$< -rd gds=$$@ -rd top=$(TOP) -rd tech=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)" \
+	  -rd cells="$(GDS_CELLS) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).gds)" \
+	  -r flow/gds.py > $$(@D)/gds.log 2>&1
+
+groute-$(1): $(2)/groute/groute.def
+route-$(1): $(2)/route/route.def
+final-$(1): $(2)/final/$(TOP).spef
+gds-$(1): $(2)/final/$(TOP).gds
+endef
+$(eval $(call top_route,$(TOP),$(BUILD)/$(TOP),a))
+$(eval $(call top_route,$(TOP_B),$(BUILD)/$(TOP_B),b))
+
+.PHONY: groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)

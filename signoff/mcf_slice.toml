@@ -53,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained after global placement"
+
+# Bumps on the M9 straps, from scripts/bump_sources.py on the placed DEF; the same points serve both revisions.
+[power]
+sources.VDD = [["M9", 9.740, 12.0], ["M9", 9.740, 16.0], ["M9", 9.740, 20.0], ["M9", 9.740, 24.0], ["M9", 9.740, 28.0], ["M9", 9.740, 62.0], ["M9", 9.740, 66.0], ["M9", 9.740, 70.0], ["M9", 9.740, 74.0], ["M9", 9.740, 78.0], ["M9", 9.740, 112.0], ["M9", 9.740, 116.0], ["M9", 9.740, 120.0], ["M9", 9.740, 124.0], ["M9", 9.740, 128.0], ["M9", 9.740, 162.0], ["M9", 9.740, 166.0], ["M9", 9.740, 170.0], ["M9", 9.740, 174.0], ["M9", 9.740, 178.0], ["M9", 58.892, 12.0], ["M9", 58.892, 16.0], ["M9", 58.892, 20.0], ["M9", 58.892, 24.0], ["M9", 58.892, 28.0], ["M9", 58.892, 62.0], ["M9", 58.892, 66.0], ["M9", 58.892, 70.0], ["M9", 58.892, 74.0], ["M9", 58.892, 78.0], ["M9", 58.892, 112.0], ["M9", 58.892, 116.0], ["M9", 58.892, 120.0], ["M9", 58.892, 124.0], ["M9", 58.892, 128.0], ["M9", 58.892, 162.0], ["M9", 58.892, 166.0], ["M9", 58.892, 170.0], ["M9", 58.892, 174.0], ["M9", 58.892, 178.0], ["M9", 108.044, 12.0], ["M9", 108.044, 16.0], ["M9", 108.044, 20.0], ["M9", 108.044, 24.0], ["M9", 108.044, 28.0], ["M9", 108.044, 62.0], ["M9", 108.044, 66.0], ["M9", 108.044, 70.0], ["M9", 108.044, 74.0], ["M9", 108.044, 78.0], ["M9", 108.044, 112.0], ["M9", 108.044, 116.0], ["M9", 108.044, 120.0], ["M9", 108.044, 124.0], ["M9", 108.044, 128.0], ["M9", 108.044, 162.0], ["M9", 108.044, 166.0], ["M9", 108.044, 170.0], ["M9", 108.044, 174.0], ["M9", 108.044, 178.0], ["M9", 157.196, 12.0], ["M9", 157.196, 16.0], ["M9", 157.196, 20.0], ["M9", 157.196, 24.0], ["M9", 157.196, 28.0], ["M9", 157.196, 62.0], ["M9", 157.196, 66.0], ["M9", 157.196, 70.0], ["M9", 157.196, 74.0], ["M9", 157.196, 78.0], ["M9", 157.196, 112.0], ["M9", 157.196, 116.0], ["M9", 157.196, 120.0], ["M9", 157.196, 124.0], ["M9", 157.196, 128.0], ["M9", 157.196, 162.0], ["M9", 157.196, 166.0], ["M9", 157.196, 170.0], ["M9", 157.196, 174.0], ["M9", 157.196, 178.0], ["M9", 206.348, 12.0], ["M9", 206.348, 16.0], ["M9", 206.348, 20.0], ["M9", 206.348, 24.0], ["M9", 206.348, 28.0], ["M9", 206.348, 62.0], ["M9", 206.348, 66.0], ["M9", 206.348, 70.0], ["M9", 206.348, 74.0], ["M9", 206.348, 78.0], ["M9", 206.348, 112.0], ["M9", 206.348, 116.0], ["M9", 206.348, 120.0], ["M9", 206.348, 124.0], ["M9", 206.348, 128.0], ["M9", 206.348, 162.0], ["M9", 206.348, 166.0], ["M9", 206.348, 170.0], ["M9", 206.348, 174.0], ["M9", 206.348, 178.0], ["M9", 255.500, 12.0], ["M9", 255.500, 16.0], ["M9", 255.500, 20.0], ["M9", 255.500, 24.0], ["M9", 255.500, 28.0], ["M9", 255.500, 62.0], ["M9", 255.500, 66.0], ["M9", 255.500, 70.0], ["M9", 255.500, 74.0], ["M9", 255.500, 78.0], ["M9", 255.500, 112.0], ["M9", 255.500, 116.0], ["M9", 255.500, 120.0], ["M9", 255.500, 124.0], ["M9", 255.500, 128.0], ["M9", 255.500, 162.0], ["M9", 255.500, 166.0], ["M9", 255.500, 170.0], ["M9", 255.500, 174.0], ["M9", 255.500, 178.0], ["M9", 304.652, 12.0], ["M9", 304.652, 16.0], ["M9", 304.652, 20.0], ["M9", 304.652, 24.0], ["M9", 304.652, 28.0], ["M9", 304.652, 62.0], ["M9", 304.652, 66.0], ["M9", 304.652, 70.0], ["M9", 304.652, 74.0], ["M9", 304.652, 78.0], ["M9", 304.652, 112.0], ["M9", 304.652, 116.0], ["M9", 304.652, 120.0], ["M9", 304.652, 124.0], ["M9", 304.652, 128.0], ["M9", 304.652, 162.0], ["M9", 304.652, 166.0], ["M9", 304.652, 170.0], ["M9", 304.652, 174.0], ["M9", 304.652, 178.0]]
+sources.VSS = [["M9", 6.540, 37.0], ["M9", 6.540, 41.0], ["M9", 6.540, 45.0], ["M9", 6.540, 49.0], ["M9", 6.540, 53.0], ["M9", 6.540, 87.0], ["M9", 6.540, 91.0], ["M9", 6.540, 95.0], ["M9", 6.540, 99.0], ["M9", 6.540, 103.0], ["M9", 6.540, 137.0], ["M9", 6.540, 141.0], ["M9", 6.540, 145.0], ["M9", 6.540, 149.0], ["M9", 6.540, 153.0], ["M9", 6.540, 187.0], ["M9", 6.540, 191.0], ["M9", 6.540, 195.0], ["M9", 6.540, 199.0], ["M9", 6.540, 203.0], ["M9", 55.692, 37.0], ["M9", 55.692, 41.0], ["M9", 55.692, 45.0], ["M9", 55.692, 49.0], ["M9", 55.692, 53.0], ["M9", 55.692, 87.0], ["M9", 55.692, 91.0], ["M9", 55.692, 95.0], ["M9", 55.692, 99.0], ["M9", 55.692, 103.0], ["M9", 55.692, 137.0], ["M9", 55.692, 141.0], ["M9", 55.692, 145.0], ["M9", 55.692, 149.0], ["M9", 55.692, 153.0], ["M9", 55.692, 187.0], ["M9", 55.692, 191.0], ["M9", 55.692, 195.0], ["M9", 55.692, 199.0], ["M9", 55.692, 203.0], ["M9", 104.844, 37.0], ["M9", 104.844, 41.0], ["M9", 104.844, 45.0], ["M9", 104.844, 49.0], ["M9", 104.844, 53.0], ["M9", 104.844, 87.0], ["M9", 104.844, 91.0], ["M9", 104.844, 95.0], ["M9", 104.844, 99.0], ["M9", 104.844, 103.0], ["M9", 104.844, 137.0], ["M9", 104.844, 141.0], ["M9", 104.844, 145.0], ["M9", 104.844, 149.0], ["M9", 104.844, 153.0], ["M9", 104.844, 187.0], ["M9", 104.844, 191.0], ["M9", 104.844, 195.0], ["M9", 104.844, 199.0], ["M9", 104.844, 203.0], ["M9", 153.996, 37.0], ["M9", 153.996, 41.0], ["M9", 153.996, 45.0], ["M9", 153.996, 49.0], ["M9", 153.996, 53.0], ["M9", 153.996, 87.0], ["M9", 153.996, 91.0], ["M9", 153.996, 95.0], ["M9", 153.996, 99.0], ["M9", 153.996, 103.0], ["M9", 153.996, 137.0], ["M9", 153.996, 141.0], ["M9", 153.996, 145.0], ["M9", 153.996, 149.0], ["M9", 153.996, 153.0], ["M9", 153.996, 187.0], ["M9", 153.996, 191.0], ["M9", 153.996, 195.0], ["M9", 153.996, 199.0], ["M9", 153.996, 203.0], ["M9", 203.148, 37.0], ["M9", 203.148, 41.0], ["M9", 203.148, 45.0], ["M9", 203.148, 49.0], ["M9", 203.148, 53.0], ["M9", 203.148, 87.0], ["M9", 203.148, 91.0], ["M9", 203.148, 95.0], ["M9", 203.148, 99.0], ["M9", 203.148, 103.0], ["M9", 203.148, 137.0], ["M9", 203.148, 141.0], ["M9", 203.148, 145.0], ["M9", 203.148, 149.0], ["M9", 203.148, 153.0], ["M9", 203.148, 187.0], ["M9", 203.148, 191.0], ["M9", 203.148, 195.0], ["M9", 203.148, 199.0], ["M9", 203.148, 203.0], ["M9", 252.300, 37.0], ["M9", 252.300, 41.0], ["M9", 252.300, 45.0], ["M9", 252.300, 49.0], ["M9", 252.300, 53.0], ["M9", 252.300, 87.0], ["M9", 252.300, 91.0], ["M9", 252.300, 95.0], ["M9", 252.300, 99.0], ["M9", 252.300, 103.0], ["M9", 252.300, 137.0], ["M9", 252.300, 141.0], ["M9", 252.300, 145.0], ["M9", 252.300, 149.0], ["M9", 252.300, 153.0], ["M9", 252.300, 187.0], ["M9", 252.300, 191.0], ["M9", 252.300, 195.0], ["M9", 252.300, 199.0], ["M9", 252.300, 203.0], ["M9", 301.452, 37.0], ["M9", 301.452, 41.0], ["M9", 301.452, 45.0], ["M9", 301.452, 49.0], ["M9", 301.452, 53.0], ["M9", 301.452, 87.0], ["M9", 301.452, 91.0], ["M9", 301.452, 95.0], ["M9", 301.452, 99.0], ["M9", 301.452, 103.0], ["M9", 301.452, 137.0], ["M9", 301.452, 141.0], ["M9", 301.452, 145.0], ["M9", 301.452, 149.0], ["M9", 301.452, 153.0], ["M9", 301.452, 187.0], ["M9", 301.452, 191.0], ["M9", 301.452, 195.0], ["M9", 301.452, 199.0], ["M9", 301.452, 203.0]]

@@ -1,7 +1,7 @@
 # The four quadrants are stacked along the east edge with u_quad0 to the north, and a strip
-# without partitions above them. The front end and the top's own logic take the west column:
-# combine and dispatch to the south-west, the front end beside the descriptor pins, the CSR block
-# to the north-west. The outline follows from the partitions' sizes.
+# without partitions above them. The front end stands in the south-west corner beside the
+# descriptor pins, so the top's own logic fills the west column above it in one piece, with the
+# CSR block to the north-west. The outline follows from the partitions' sizes.
 set db [ord::get_db]
 set quadrant [$db findMaster mcf_quadrant]
 set frontend [$db findMaster mcf_frontend]
@@ -10,15 +10,15 @@ set quadrant_height [expr {[$quadrant getHeight] / double($dbu)}]
 set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
 set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
 
-set die_width [expr {ceil((2 * $edge_margin + $frontend_width + $frontend_channel + $quadrant_width) / 0.432) * 0.432}]
+set die_width [expr {ceil(($frontend_margin + $frontend_width + $frontend_channel + $quadrant_width + $edge_margin) / 0.432) * 0.432}]
 # Quadrants stand on a pitch of whole rows, so every channel between them has the same width.
 set pitch_rows [expr {int(ceil(($quadrant_height + $quadrant_channel) / 0.27))}]
 set south_rows [expr {int(floor($south_margin / 0.27))}]
 set stack_height [expr {3 * $pitch_rows * 0.27 + $quadrant_height}]
 set die_height [expr {ceil(($south_margin + $stack_height + $north_strip) / 0.27) * 0.27}]
 
-set frontend_x $edge_margin
-set frontend_y [expr {$die_height - $csr_height - $frontend_height}]
+set frontend_x $frontend_margin
+set frontend_y [expr {$south_rows * 0.27}]
 
 # REVISION B
 # The north edge moves in by 5% of revision A's height, to the nm. Partitions, and with them the

@@ -36,12 +36,14 @@ proc pins_level_with_partitions {pattern edge} {
 pins_level_with_partitions desc_* west
 pins_level_with_partitions out_* east
 
-# DISPATCH ON THE SOUTH EDGE, BELOW THE COMBINE AND DISPATCH LOGIC
+# DISPATCH ON THE SOUTH EDGE, IN THE CHANNEL BESIDE THE FRONT END
+# The front end covers the west column's south edge, so the dispatch pins sit on M5 in the
+# channel between it and u_quad3, and their wires run north in the channel to the logic.
 set dispatch {}
 foreach bus {disp_valid disp_last disp_handle disp_length disp_ingress disp_mask} {
   lappend dispatch {*}[port_bits $bus]
 }
-spread_pins $dispatch south 2.0 [expr {$frontend_x + $frontend_width + $frontend_channel - 1.0}] {M5 M7}
+spread_pins $dispatch south [expr {$frontend_x + $frontend_width + 0.5}] [expr {$quadrant_x - 0.5}] {M5}
 
 # REGISTERS, CLOCKS, RESETS AND SCAN ON THE NORTH EDGE
 # In this order from the west; revision B keeps it.

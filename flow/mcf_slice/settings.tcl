@@ -1,14 +1,20 @@
 # OUTLINE
 # Margins and channels in um; the partitions' sizes come from their own floorplans.
 set edge_margin 1.0
+# The front end's west edge carries about 14 descriptor pins per um on M4 and M6, whose wires
+# to the die's pins need a free band of their own in the router's grid.
+set frontend_margin 3.0
 set core_margin 0.54
 set quadrant_channel 4.0
-set frontend_channel 8.0
+# Every north-south wire of the top's own logic beside the front end runs in this channel, as the
+# front end fills the west column there; 11.5 um keeps it under the 12 um limit after rounding.
+set frontend_channel 11.5
 set south_margin 2.0
 set north_strip 16.0
-set csr_height 40.0
 
 set top_layer $top_top_layer
+# The reserved M7 stripes are obstructions already, so the router keeps a smaller margin.
+set route_adjustment 0.05
 set outline_script flow/mcf_slice/outline.tcl
 set power_grid_script flow/pdn_top.tcl
 
@@ -36,3 +42,6 @@ set revision_b_cut 0.05
 # csr_clk is delayed at its root in steps of about one buffer until it is within a step of core_clk.
 set csr_balance_buffer BUFx4_ASAP7_75t_L
 set csr_balance_step 15.0
+
+# ROUTE REPAIR
+set hold_buffer_percent 3
