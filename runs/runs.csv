@@ -22,3 +22,20 @@ r06,mcf_slice,synth,n/a,n/a,n/a,n/a,n/a,1271.5,8406,581e15d ENTRIES=32
 r07,mcf_quadrant,place,50.7,0.0,9.1,n/a,n/a,6364.1,21074,581e15d
 r07,mcf_frontend,place,85.3,0.0,-11.3,n/a,n/a,1033.6,4306,581e15d
 r07,mcf_slice,place,58.8,0.0,-10.2,n/a,n/a,1384.2,9197,581e15d
+t01,mcf_slice,place,69.8,0.0,-10.4,n/a,n/a,1863.5,13027,262e189 quadrant 277.074 x 50.76
+t01,mcf_slice-b,place,32.6,0.0,-10.4,n/a,n/a,1898.0,12888,262e189 quadrant 277.074 x 50.76
+t01,mcf_slice,place,49.5,0.0,-6.6,n/a,n/a,1652.9,10548,c233425 quadrant 265.626 x 52.92
+t01,mcf_slice-b,place,102.5,0.0,-6.6,n/a,n/a,1594.5,10000,c233425 quadrant 265.626 x 52.92
+t02,mcf_slice,cts,-897.9,n/a,-1190.7,n/a,n/a,n/a,n/a,262e189 placement views before repair
+t02,mcf_slice,cts,63.0,0.0,-1.9,n/a,n/a,n/a,11607,a078456 hold at FF
+t02,mcf_slice,cts,81.3,0.0,-6.2,n/a,n/a,n/a,11251,a078456 11.5 um channel
+t02,mcf_slice,cts,50.3,0.0,-9.6,n/a,n/a,1611.2,9871,af9bbb8 front end south-west
+t03,mcf_slice,groute,n/a,n/a,n/a,1366 nets over 84 tracks,n/a,n/a,n/a,a078456 hold buffers on port nets
+t03,mcf_slice,groute,n/a,n/a,n/a,1227 nets over 798 tracks,n/a,n/a,n/a,a078456 8 um channel
+t03,mcf_slice,groute,-622.6,n/a,-273.6,3949 gcell edges short,n/a,n/a,n/a,a078456 11.5 um channel before repair
+t03,mcf_slice,groute,32.5,0.0,-11.1,0,n/a,1660.1,10510,af9bbb8 front end south-west
+t04,mcf_slice,route,22.2,0.0,-9.4,0,0,1660.1,10510,af9bbb8 extracted
+t04,mcf_slice-b,place,122.2,0.0,-5.3,n/a,n/a,1566.2,9649,af9bbb8
+t04,mcf_slice-b,cts,45.3,0.0,-8.6,n/a,n/a,1610.0,9938,af9bbb8
+t04,mcf_slice-b,groute,-16.4,-122.4,-10.1,0,n/a,1672.4,10788,af9bbb8
+t04,mcf_slice-b,route,13.8,0.0,-9.3,0,0,1672.4,10788,af9bbb8 extracted
