@@ -147,16 +147,23 @@ $(2)/route/route.def: $(BUILD)/$(1)/route.stamp
 	  $$(call layout,flow/stage_report.tcl,$$(@D)/report.log)
 	@cat $$(@D)/summary_func.txt
 
+# Repair on extracted parasitics, with the changed nets routed again
+$(2)/eco/eco.def: $(2)/route/route.def flow/route_repair_top.tcl
+	@mkdir -p $$(@D)
+	@echo "repair of the routed $(1)"
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/route/route.odb RC_RULES=$(RC_RULES) \
+	  $$(call layout,flow/route_repair_top.tcl,$$(@D)/eco.log)
+
 # Parasitics and timing of the routed top at both corners
-$(2)/final/$(TOP).spef: $(2)/route/route.def flow/final.tcl flow/summary.tcl
+$(2)/final/$(TOP).spef: $(2)/eco/eco.def flow/final.tcl flow/summary.tcl
 	@mkdir -p $$(@D)
 	@echo "parasitics and timing of $(1)"
-	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/route/route.odb RC_RULES=$(RC_RULES) \
+	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/eco/eco.odb RC_RULES=$(RC_RULES) \
 	  $$(call layout,flow/final.tcl,$$(@D)/final_func.log)
 	@cat $$(@D)/summary_func.txt
 
 # GDS with the partitions' own GDS merged in; it stops where a partition has none.
-$(2)/final/$(TOP).gds: $(2)/route/route.def flow/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).gds)
+$(2)/final/$(TOP).gds: $(2)/eco/eco.def flow/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).gds)
 	@mkdir -p $$(@D)
 	klayout -zz -rd def_file=$$< -rd gds=$$@ -rd top=$(TOP) -rd tech=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)" \
@@ -165,10 +172,11 @@ $(2)/final/$(TOP).gds: $(2)/route/route.def flow/gds.py $(foreach p,$(PARTITIONS
 
 groute-$(1): $(2)/groute/groute.def
 route-$(1): $(2)/route/route.def
+eco-$(1): $(2)/eco/eco.def
 final-$(1): $(2)/final/$(TOP).spef
 gds-$(1): $(2)/final/$(TOP).gds
 endef
 $(eval $(call top_route,$(TOP),$(BUILD)/$(TOP),a))
 $(eval $(call top_route,$(TOP_B),$(BUILD)/$(TOP_B),b))
 
-.PHONY: groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)
+.PHONY: eco-$(TOP) eco-$(TOP_B) groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)

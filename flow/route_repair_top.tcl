@@ -1,0 +1,19 @@
+# Timing repair of the routed top on extracted parasitics, at the slow and fast corners, with
+# the changed nets routed again. The wires from ports into partitions stay as they are.
+source flow/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
+set ::clock_tree_built 1
+source flow/read_design.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+
+repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -setup_margin 0 -hold_margin 0
+check_placement -verbose
+global_connect
+check_antennas -report_file $stage_dir/antenna.rpt
+
+write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $stage_dir/eco.v
