@@ -180,3 +180,12 @@ $(eval $(call top_route,$(TOP),$(BUILD)/$(TOP),a))
 $(eval $(call top_route,$(TOP_B),$(BUILD)/$(TOP_B),b))
 
 .PHONY: eco-$(TOP) eco-$(TOP_B) groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)
+
+# PICTURE OF THE ROUTED TOP
+runs/$(TOP)_route.png: $(BUILD)/$(TOP)/eco/eco.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
+	  BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)" \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(TOP)/eco/picture.log 2>&1
+
+picture-route-$(TOP): runs/$(TOP)_route.png
+.PHONY: picture-route-$(TOP)

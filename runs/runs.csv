@@ -39,3 +39,11 @@ t04,mcf_slice-b,place,122.2,0.0,-5.3,n/a,n/a,1566.2,9649,af9bbb8
 t04,mcf_slice-b,cts,45.3,0.0,-8.6,n/a,n/a,1610.0,9938,af9bbb8
 t04,mcf_slice-b,groute,-16.4,-122.4,-10.1,0,n/a,1672.4,10788,af9bbb8
 t04,mcf_slice-b,route,13.8,0.0,-9.3,0,0,1672.4,10788,af9bbb8 extracted
+t05,mcf_slice,cts,36.7,0.0,-4.4,n/a,n/a,1626.3,9955,af9bbb8 partitions' routed views
+t05,mcf_slice,groute,70.2,0.0,-14.3,0,n/a,1704.2,10627,af9bbb8 partitions' routed views
+t05,mcf_slice,route,-48.7,-48.7,-11.3,0,0,1704.2,10627,af9bbb8 extracted
+t05,mcf_slice,eco,29.9,0.0,-11.3,0,0,1704.5,10633,984230f extracted
+t05,mcf_slice-b,cts,50.3,0.0,-3.4,n/a,n/a,1614.8,9823,af9bbb8 partitions' routed views
+t05,mcf_slice-b,groute,5.7,0.0,-7.7,0,n/a,1686.8,10632,af9bbb8 partitions' routed views
+t05,mcf_slice-b,route,42.0,0.0,-5.1,0,0,1686.8,10632,af9bbb8 extracted
+t05,mcf_slice-b,eco,42.1,0.0,0.4,0,0,1688.7,10663,984230f extracted
