@@ -189,3 +189,15 @@ runs/$(TOP)_route.png: $(BUILD)/$(TOP)/eco/eco.def flow/picture.tcl
 
 picture-route-$(TOP): runs/$(TOP)_route.png
 .PHONY: picture-route-$(TOP)
+
+# WHOLE SIGN-OFF OF EACH REVISION
+# One whole run on the machine at a time; revision A's layout is read through build/mcf_slice_a.
+signoff-$(TOP): $(BUILD)/$(TOP)_a $(BUILD)/$(TOP)/final/$(TOP).gds $(BUILD)/$(TOP)/final/$(TOP).spef
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(TOP)/signoff \
+	  > $(BUILD)/$(TOP)/signoff.log 2>&1; status=$$?; tail -1 $(BUILD)/$(TOP)/signoff.log; test $$status -eq 0
+
+signoff-$(TOP_B): $(BUILD)/$(TOP_B)/final/$(TOP).gds $(BUILD)/$(TOP_B)/final/$(TOP).spef
+	signoff run signoff/$(TOP).toml -D revision=b -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(TOP_B)/signoff \
+	  > $(BUILD)/$(TOP_B)/signoff.log 2>&1; status=$$?; tail -1 $(BUILD)/$(TOP_B)/signoff.log; test $$status -eq 0
+
+.PHONY: signoff-$(TOP) signoff-$(TOP_B)

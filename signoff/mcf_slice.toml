@@ -8,7 +8,8 @@ revision = "a"
 
 [files]
 synth = "build/mcf_slice/synth/synth.v"
-def = "build/mcf_slice_$revision/place/place.def"
+def = "build/mcf_slice_$revision/eco/eco.def"
+gds = "build/mcf_slice_$revision/final/mcf_slice.gds"
 
 [[mode]]
 name = "func"
