@@ -38,6 +38,11 @@ cannot pad these wires (T02). The partition's input needs about 10 ps more
 hold at the fast corner, or its clock pin must be reached earlier by the
 top's tree. This is listed in ``signoff/pending``.
 
+Revision B, built the same way, placed at +122.2 ps, missed setup by 16.4 ps
+on its global routes after repair (TNS -122.4 ps), and routed with 0
+violations to +13.8 ps and -9.3 ps of hold at FF on extracted parasitics.
+Its hold misses are the same wires from ports into partitions.
+
 The routed database holds the fill and decap cells that the script places
 after routing (41,404 of them in the DEF).
 
