@@ -60,11 +60,10 @@ compare-pins-bad: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.
 	@echo "compare-pins-bad: the comparison fails on every edit, as it must"
 
 # PARTITION VIEWS FOR THE TOP
-# TOP_BLOCKS names the partitions' stage that the top's clock trees and routes read: place, cts
-# (views that the top writes from the partitions' clock tree databases, as their routed views
-# are not built yet) or views (their routed hand-off views). These stages never start the
-# partitions' own flow.
-TOP_BLOCKS ?= place
+# TOP_BLOCKS names the partitions' stage that the top's clock trees and routes read: views
+# (their routed hand-off views), cts (views that the top writes from the partitions' clock tree
+# databases, while their routes are not built) or place.
+TOP_BLOCKS ?= views
 BLOCK_SOURCE_place := BLOCK_DIR=$(BUILD) BLOCK_STAGE=place
 BLOCK_SOURCE_cts := BLOCK_DIR=$(BUILD)/$(TOP)/blocks BLOCK_STAGE=cts
 BLOCK_SOURCE_views := BLOCK_DIR=$(BUILD) BLOCK_STAGE=views
@@ -88,7 +87,7 @@ blocks-cts: $(foreach partition,$(PARTITIONS),$(BUILD)/$(TOP)/blocks/$(partition
 
 # CLOCK TREES
 define top_cts
-$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl $(BLOCK_FILES_$(TOP_BLOCKS)))
+$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl $(BLOCK_FILES_$(TOP_BLOCKS)),$(2)/place/place.def $(filter %.lef,$(BLOCK_FILES_$(TOP_BLOCKS))))
 
 $(2)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
 	@mkdir -p $$(@D)
@@ -127,7 +126,7 @@ ci-layout: check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad
 # Global route with repair at both corners, then the partitions' detailed route, antennas
 # and fill, up to M7 beside the reserved M7 stripes.
 define top_route
-$(call stamp_rule,$(1),groute,$(2)/cts/cts.def $(FLOW_COMMON) flow/groute_top.tcl flow/summary.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(BLOCK_FILES_$(TOP_BLOCKS)))
+$(call stamp_rule,$(1),groute,$(2)/cts/cts.def $(FLOW_COMMON) flow/groute_top.tcl flow/summary.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(BLOCK_FILES_$(TOP_BLOCKS)),$(2)/cts/cts.def)
 
 $(2)/groute/groute.def: $(BUILD)/$(1)/groute.stamp
 	@mkdir -p $$(@D)
@@ -136,7 +135,7 @@ $(2)/groute/groute.def: $(BUILD)/$(1)/groute.stamp
 	@grep -h -E "GRT-0096|GRT-0103|overflow" $$(@D)/groute.log | tail -3 || true
 	@cat $$(@D)/summary_func.txt
 
-$(call stamp_rule,$(1),route,$(2)/groute/groute.def $(FLOW_COMMON) flow/droute.tcl flow/$(TOP)/settings.tcl $(TOP_SDC))
+$(call stamp_rule,$(1),route,$(2)/groute/groute.def $(FLOW_COMMON) flow/droute.tcl flow/$(TOP)/settings.tcl $(TOP_SDC),$(2)/groute/groute.def)
 
 $(2)/route/route.def: $(BUILD)/$(1)/route.stamp
 	@mkdir -p $$(@D)
