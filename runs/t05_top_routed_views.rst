@@ -58,5 +58,10 @@ Both GDS files merge the top's DEF with the cells' and the partitions' GDS
 ``build/mcf_slice_b``). The SRAM stand-ins stay empty cells, as in the
 partitions.
 
+Early sign-off on both placed DEFs gave SIGNOFF PARTIAL, with lock,
+placement, sdc, constrained and exceptions passed and nothing failed. The
+floorplan check and the pin comparison passed on both, and the comparison
+failed on ``tests/cases/pin_faults.txt`` as it must.
+
 Not checked here: the sign-off command's own slack, DRC, LVS and drop on these
 layouts, which a whole run makes, and timing flat across the levels.
