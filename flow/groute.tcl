@@ -16,7 +16,12 @@ report_worst_slack -max > $stage_dir/slack_routed.txt
 
 # REPAIR ON THE ROUTES
 global_route -start_incremental
-repair_design
+# Both modes hold scan_en by case analysis, so design-rule repair would pass its net by. It is
+# released for this repair, which keeps a fifth of each slew limit in hand for the detailed
+# routes: 23 clock-gate SE pins on scan_en reached 372 ps against 320 after routing (R13).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
