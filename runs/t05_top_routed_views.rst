@@ -63,5 +63,9 @@ placement, sdc, constrained and exceptions passed and nothing failed. The
 floorplan check and the pin comparison passed on both, and the comparison
 failed on ``tests/cases/pin_faults.txt`` as it must.
 
+``make ci-layout`` from an empty build folder on 3 threads, with both
+revisions' checks in it, passed in 12 min 38 s and repeated the placed
+figures of both revisions (+45.4 ps and +122.2 ps).
+
 Not checked here: the sign-off command's own slack, DRC, LVS and drop on these
 layouts, which a whole run makes, and timing flat across the levels.
