@@ -625,4 +625,54 @@ class mcf_ref_model;
     end
   endfunction
 
+  // HOLD TIME FLOOR
+  // A partial release comes HOLD_TIME cycles after the entry's first accept at
+  // the earliest, and the release-to-dispatch path is the one of last
+  // releases, so a first partial dispatch follows the first accept by at least
+  // the hold time plus the shortest accept-to-last-dispatch time of the run.
+  // The first accept is held until that release, so it is one of the outputs
+  // of the first partial dispatch; records whose accepts there are not all
+  // certain are left out.
+  function void check_partial_times();
+    longint shortest;
+    shortest = -1;
+    foreach (records[x]) begin
+      longint complete;
+      bit usable;
+      if (!records[x].done || records[x].partials != 0 || records[x].last_mask == '0)
+        continue;
+      complete = -1;
+      usable = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++)
+        if (records[x].last_mask[o]) begin
+          usable &= records[x].accept_sure[o] && records[x].accept_at[o] >= 0;
+          if (records[x].accept_at[o] > complete)
+            complete = records[x].accept_at[o];
+        end
+      if (usable && (shortest < 0 || records[x].last_at - complete < shortest))
+        shortest = records[x].last_at - complete;
+    end
+    if (shortest < 0)
+      return;
+
+    foreach (records[x]) begin
+      longint first;
+      bit usable;
+      if (records[x].lost || records[x].partials == 0)
+        continue;
+      first = -1;
+      usable = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++)
+        if (records[x].partial_mask[o]) begin
+          usable &= records[x].accept_sure[o] && records[x].accept_at[o] >= 0;
+          if (first < 0 || records[x].accept_at[o] < first)
+            first = records[x].accept_at[o];
+        end
+      if (usable && records[x].partial_at - first < records[x].hold_floor + shortest)
+        fail($sformatf("handle %h: partial dispatch at t=%0d, %0d cycles after its first accept, under the hold time %0d plus %0d",
+                       records[x].handle, records[x].partial_at, records[x].partial_at - first,
+                       records[x].hold_floor, shortest));
+    end
+  endfunction
+
 endclass

@@ -182,6 +182,7 @@ module mcf_slice_tb;
   longint window_taken;
   longint window_last;
   longint window_partial;
+  longint window_link_taken [PORTS];
 
   // AXI bookkeeping
   longint aw_taken_at;
@@ -288,6 +289,8 @@ module mcf_slice_tb;
     window_taken = 0;
     window_last = 0;
     window_partial = 0;
+    for (int p = 0; p < PORTS; p++)
+      window_link_taken[p] = 0;
     aw_taken_at = -1;
     ar_taken_at = -1;
     bready_delay = 0;
@@ -317,8 +320,10 @@ module mcf_slice_tb;
           model.take(p, desc_mlid[p*MLID_BITS +: MLID_BITS], desc_sl[p*SL_BITS +: SL_BITS],
                      desc_length[p*LENGTH_BITS +: LENGTH_BITS], desc_handle[p*HANDLE_BITS +: HANDLE_BITS],
                      cycle);
-          if (cycle >= measure_from && cycle < measure_to)
+          if (cycle >= measure_from && cycle < measure_to) begin
             window_taken++;
+            window_link_taken[p]++;
+          end
         end
 
       // Accepts
@@ -647,13 +652,17 @@ module mcf_slice_tb;
       ready_allowed = 1'b1;
       ready_off_at = -1;
     end
-    if (address == HOLD_TIME && strobe[0])
+    // The model takes a lower hold time at once and a higher one only once
+    // the write has completed, so it never expects more than the slice uses.
+    if (address == HOLD_TIME && strobe[0] && (data[7:0] < 8 ? 8 : data[7:0]) < model.hold_time)
       model.set_hold(data[7:0] < 8 ? 8 : data[7:0]);
     axil_write(address, data, strobe, response);
     if (response !== expect_response)
       fail($sformatf("write of %h to %h: response %b, expected %b", data, address, response, expect_response));
     if (response !== OKAY)
       return;
+    if (address == HOLD_TIME && strobe[0])
+      model.set_hold(data[7:0] < 8 ? 8 : data[7:0]);
     if (address == CONTROL && !data[0] && strobe[0]) begin
       ready_off_at = cycle + 4;
     end
@@ -891,10 +900,15 @@ module mcf_slice_tb;
   endtask
 
   // RESET SEQUENCES
+  // The design's assertions are off until both resets have acted, because the
+  // registered resets that disable them start unknown, or random in two states.
   task automatic power_on_reset();
+    $assertoff;
     core_rst_n = 1'b0;
     csr_rst_n = 1'b0;
-    core_cycles(12);
+    core_cycles(6);
+    $asserton;
+    core_cycles(6);
     core_rst_n = 1'b1;
     csr_rst_n = 1'b1;
     core_cycles(8);
@@ -1026,9 +1040,138 @@ module mcf_slice_tb;
     else fail($sformatf("releases per cycle %0.4f under 0.98", last_rate));
     if (model.free_observed < 100)
       fail($sformatf("only %0d accept-to-free times could be observed", model.free_observed));
+
+    // Every link is valid in every cycle, so round robin at the enqueue and
+    // the allocation gives each at least half of an equal share.
+    begin
+      longint fewest;
+      longint most;
+      fewest = window_link_taken[0];
+      most = window_link_taken[0];
+      for (int p = 1; p < PORTS; p++) begin
+        if (window_link_taken[p] < fewest)
+          fewest = window_link_taken[p];
+        if (window_link_taken[p] > most)
+          most = window_link_taken[p];
+      end
+      $display("workload: descriptors of one link in the window: %0d to %0d", fewest, most);
+      for (int p = 0; p < PORTS; p++)
+        if (window_link_taken[p] < window_taken / (2 * PORTS))
+          fail($sformatf("link %0d transferred %0d of %0d descriptors in the window", p, window_link_taken[p],
+                         window_taken));
+    end
+  endtask
+
+  // ARBITER ORDER ON EVERY OUTPUT
+  // Right after reset every pointer is 0 and entries are taken lowest first,
+  // so descriptor n holds entry n. Each requests every output and is looked
+  // up before any credit returns. Its class is set by the GRADE written just
+  // before it: a threshold of 0 gives class 3, a threshold of 2, 4 or 8 with
+  // both shares 0 gives class 2 to a queue of one. Each output must then take
+  // the entries by class and round robin, one at a time, and accept again at
+  // most HOLD_TIME + 6 cycles after each accept, since the entry's timer has
+  // started by then. The VL of an accept tells the entry's SL.
+  task automatic every_output_order();
+    localparam int LINK = 6;
+    localparam int HOLD = 8;
+    localparam logic [15:0] MLID = 16'hC7A0;
+    int classes [ENTRIES];
+    int expected [OUTPUTS][$];
+    int seen [OUTPUTS];
+    longint previous [OUTPUTS];
+    longint longest;
+    int waited;
+    int index;
+    bit complete;
+
+    start_slice(0, HOLD);
+    set_mask(MLID, '1);
+    for (int q = 0; q < 4; q++)
+      for (int sl = 0; sl < VLS; sl++) begin
+        logic [63:0] word;
+        for (int i = 0; i < 16; i++)
+          word[4 * i +: 4] = 4'((sl + 16 * q + i) % VLS);
+        set_vl_word(q, LINK, sl, word);
+      end
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = '0;
+    enable();
+    for (int n = 0; n < ENTRIES; n++) begin
+      classes[n] = (n % 3 == 1) ? 2 : 3;
+      reg_write(GRADE, classes[n] == 3 ? 32'h0 : 32'(2 << (n / 3 % 3)));
+      send_one(LINK, MLID, 4'(n % VLS), index);
+    end
+    core_cycles(20);
+
+    // Order of each output
+    for (int o = 0; o < OUTPUTS; o++) begin
+      bit waiting [ENTRIES];
+      int pointer;
+      seen[o] = 0;
+      previous[o] = -1;
+      if (o == LINK)
+        continue;
+      waiting = '{default: 1'b1};
+      pointer = 0;
+      for (int count = 0; count < ENTRIES; count++) begin
+        int top;
+        int pick;
+        top = 0;
+        for (int n = 0; n < ENTRIES; n++)
+          if (waiting[n] && classes[n] > top)
+            top = classes[n];
+        pick = -1;
+        for (int step = 0; step < ENTRIES && pick < 0; step++)
+          if (waiting[(pointer + step) % ENTRIES] && classes[(pointer + step) % ENTRIES] == top)
+            pick = (pointer + step) % ENTRIES;
+        waiting[pick] = 1'b0;
+        pointer = (pick + 1) % ENTRIES;
+        expected[o].push_back(pick);
+      end
+    end
+
+    // Credit returns to one output every other cycle, so the outputs take the
+    // entries at different times and most of them are freed by partial releases.
+    longest = 0;
+    waited = 0;
+    complete = 1'b0;
+    while (!complete && waited < 2 * OUTPUTS + ENTRIES * (HOLD + 10) + 400) begin
+      if (waited % 2 == 0 && waited / 2 < OUTPUTS)
+        credit_target[waited / 2 * VLS +: VLS] = '1;
+      core_cycles(1);
+      waited++;
+      complete = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (o != LINK && out_accept[o]) begin
+          if (seen[o] >= ENTRIES)
+            fail($sformatf("every output: output %0d accepted more than %0d entries", o, ENTRIES));
+          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'((expected[o][seen[o]] + o) % VLS))
+            fail($sformatf("every output: accept %0d of output %0d on VL %0d, expected entry %0d (VL %0d)", seen[o], o,
+                           out_accept_vl[o*VL_BITS +: VL_BITS], expected[o][seen[o]], (expected[o][seen[o]] + o) % VLS));
+          if (previous[o] >= 0 && last_edge() - previous[o] > longest)
+            longest = last_edge() - previous[o];
+          if (previous[o] >= 0 && last_edge() - previous[o] > HOLD + 6)
+            fail($sformatf("every output: output %0d accepted %0d cycles after its last accept, with requests waiting",
+                           o, last_edge() - previous[o]));
+          previous[o] = last_edge();
+          seen[o]++;
+        end
+        if (o != LINK && seen[o] < ENTRIES)
+          complete = 1'b0;
+      end
+    end
+    if (!complete)
+      fail("every output: not every output accepted every entry");
+    $display("every output: %0d accepts on each output, at most %0d cycles apart, %0d partial dispatches", ENTRIES,
+             longest, model.partial_count);
+    credit_mode = CREDIT_ALL;
+    drain("every output");
+    reg_write(GRADE, GRADE_RESET);
   endtask
 
   task automatic test_wide_masks();
+    every_output_order();
     start_slice(1, -1);
     build_traffic(2, 8, 32, 1, 0, 1'b1);
     table_flush();
@@ -1568,10 +1711,8 @@ module mcf_slice_tb;
       csr_tick();
       if (kind == 0)
         ar_send(HOLD_TIME, taken);
-      else begin
-        model.set_hold(20);
+      else
         aw_send(HOLD_TIME, 32'd20, 4'hF, taken);
-      end
       csr_rst_n = 1'b0;
       csr_fall_at = last_edge();
       csr_rise_at = -1;
@@ -1596,6 +1737,8 @@ module mcf_slice_tb;
       reg_read(HOLD_TIME, data);
       if (kind == 1 && data !== 32'd20 && data !== 32'd8)
         fail($sformatf("HOLD_TIME after a write cut by the CSR reset: %0d", data));
+      if (kind == 1)
+        model.set_hold(data[7:0]);
       core_cycles(300);
     end
     csr_fall_at = -1;
@@ -1701,6 +1844,19 @@ module mcf_slice_tb;
     reg_expect(SLICE_ID, 32'h3, "SLICE_ID upper byte only");
     reg_write(CONTROL, 32'h1, 4'b0000);
     reg_expect(CONTROL, 32'h0, "CONTROL no strobe");
+    reg_write(TABLE_ADDR, 32'h0000_0000);
+    reg_write(TABLE_ADDR, 32'h0000_2345, 4'b0010);
+    reg_expect(TABLE_ADDR, 32'h0000_2300, "TABLE_ADDR macro and quadrant only");
+    reg_write(TABLE_ADDR, 32'h0000_1167, 4'b0001);
+    reg_expect(TABLE_ADDR, 32'h0000_2367, "TABLE_ADDR word only");
+    reg_write(TABLE_DATA_HI, 32'h0000_0000);
+    for (int b = 3; b >= 0; b--) begin
+      reg_write(TABLE_DATA_HI, 32'h0102_0408 << b, 4'(1 << b));
+      read_value = '0;
+      for (int c = b; c < 4; c++)
+        read_value[8*c +: 8] = 8'(32'h0102_0408 << c >> (8 * c));
+      reg_expect(TABLE_DATA_HI, read_value, "TABLE_DATA_HI by byte");
+    end
 
     // Read-only registers and unmapped addresses
     reg_write(SLICE_INFO, 32'hFFFF_FFFF, 4'hF, SLVERR);
@@ -1893,6 +2049,7 @@ module mcf_slice_tb;
                        model.records[i].accept_sure[o]);
         end
     model.check_free_times();
+    model.check_partial_times();
     errors += model.errors;
     $display("run %s seed %0d: %0d cycles, %0d descriptors, %0d accepts, %0d errors", test_name, seed, cycle,
              model.records.size(), model.accept_count, errors);
