@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained after global placement"
 
+[[coverage.exclude]]
+module = "top_csr_regs"
+text = ["end else if (register_write) begin"]
+reason = "the configuration flops clock only through u_config_gate, enabled in reset, on a register write and on a table load, so no functional edge reaches them with all three at 0; the gate opens otherwise only with scan_en at 1, where the scan flops take their chain"
+
 # Bumps on the M9 straps, from scripts/bump_sources.py on the placed DEF; the same points serve both revisions.
 [power]
 sources.VDD = [["M9", 9.740, 12.0], ["M9", 9.740, 16.0], ["M9", 9.740, 20.0], ["M9", 9.740, 24.0], ["M9", 9.740, 28.0], ["M9", 9.740, 62.0], ["M9", 9.740, 66.0], ["M9", 9.740, 70.0], ["M9", 9.740, 74.0], ["M9", 9.740, 78.0], ["M9", 9.740, 112.0], ["M9", 9.740, 116.0], ["M9", 9.740, 120.0], ["M9", 9.740, 124.0], ["M9", 9.740, 128.0], ["M9", 9.740, 162.0], ["M9", 9.740, 166.0], ["M9", 9.740, 170.0], ["M9", 9.740, 174.0], ["M9", 9.740, 178.0], ["M9", 58.892, 12.0], ["M9", 58.892, 16.0], ["M9", 58.892, 20.0], ["M9", 58.892, 24.0], ["M9", 58.892, 28.0], ["M9", 58.892, 62.0], ["M9", 58.892, 66.0], ["M9", 58.892, 70.0], ["M9", 58.892, 74.0], ["M9", 58.892, 78.0], ["M9", 58.892, 112.0], ["M9", 58.892, 116.0], ["M9", 58.892, 120.0], ["M9", 58.892, 124.0], ["M9", 58.892, 128.0], ["M9", 58.892, 162.0], ["M9", 58.892, 166.0], ["M9", 58.892, 170.0], ["M9", 58.892, 174.0], ["M9", 58.892, 178.0], ["M9", 108.044, 12.0], ["M9", 108.044, 16.0], ["M9", 108.044, 20.0], ["M9", 108.044, 24.0], ["M9", 108.044, 28.0], ["M9", 108.044, 62.0], ["M9", 108.044, 66.0], ["M9", 108.044, 70.0], ["M9", 108.044, 74.0], ["M9", 108.044, 78.0], ["M9", 108.044, 112.0], ["M9", 108.044, 116.0], ["M9", 108.044, 120.0], ["M9", 108.044, 124.0], ["M9", 108.044, 128.0], ["M9", 108.044, 162.0], ["M9", 108.044, 166.0], ["M9", 108.044, 170.0], ["M9", 108.044, 174.0], ["M9", 108.044, 178.0], ["M9", 157.196, 12.0], ["M9", 157.196, 16.0], ["M9", 157.196, 20.0], ["M9", 157.196, 24.0], ["M9", 157.196, 28.0], ["M9", 157.196, 62.0], ["M9", 157.196, 66.0], ["M9", 157.196, 70.0], ["M9", 157.196, 74.0], ["M9", 157.196, 78.0], ["M9", 157.196, 112.0], ["M9", 157.196, 116.0], ["M9", 157.196, 120.0], ["M9", 157.196, 124.0], ["M9", 157.196, 128.0], ["M9", 157.196, 162.0], ["M9", 157.196, 166.0], ["M9", 157.196, 170.0], ["M9", 157.196, 174.0], ["M9", 157.196, 178.0], ["M9", 206.348, 12.0], ["M9", 206.348, 16.0], ["M9", 206.348, 20.0], ["M9", 206.348, 24.0], ["M9", 206.348, 28.0], ["M9", 206.348, 62.0], ["M9", 206.348, 66.0], ["M9", 206.348, 70.0], ["M9", 206.348, 74.0], ["M9", 206.348, 78.0], ["M9", 206.348, 112.0], ["M9", 206.348, 116.0], ["M9", 206.348, 120.0], ["M9", 206.348, 124.0], ["M9", 206.348, 128.0], ["M9", 206.348, 162.0], ["M9", 206.348, 166.0], ["M9", 206.348, 170.0], ["M9", 206.348, 174.0], ["M9", 206.348, 178.0], ["M9", 255.500, 12.0], ["M9", 255.500, 16.0], ["M9", 255.500, 20.0], ["M9", 255.500, 24.0], ["M9", 255.500, 28.0], ["M9", 255.500, 62.0], ["M9", 255.500, 66.0], ["M9", 255.500, 70.0], ["M9", 255.500, 74.0], ["M9", 255.500, 78.0], ["M9", 255.500, 112.0], ["M9", 255.500, 116.0], ["M9", 255.500, 120.0], ["M9", 255.500, 124.0], ["M9", 255.500, 128.0], ["M9", 255.500, 162.0], ["M9", 255.500, 166.0], ["M9", 255.500, 170.0], ["M9", 255.500, 174.0], ["M9", 255.500, 178.0], ["M9", 304.652, 12.0], ["M9", 304.652, 16.0], ["M9", 304.652, 20.0], ["M9", 304.652, 24.0], ["M9", 304.652, 28.0], ["M9", 304.652, 62.0], ["M9", 304.652, 66.0], ["M9", 304.652, 70.0], ["M9", 304.652, 74.0], ["M9", 304.652, 78.0], ["M9", 304.652, 112.0], ["M9", 304.652, 116.0], ["M9", 304.652, 120.0], ["M9", 304.652, 124.0], ["M9", 304.652, 128.0], ["M9", 304.652, 162.0], ["M9", 304.652, 166.0], ["M9", 304.652, 170.0], ["M9", 304.652, 174.0], ["M9", 304.652, 178.0]]
