@@ -171,6 +171,57 @@ its reference model. "Planned" marks a check that has not run yet.
      - ``workload`` (1.000 at 256 groups), and the cycle model (about
        0.90 at 32 groups and 1.000 at 256, run B01)
 
+   * - DR-15
+     - Floorplan change, second review. Revision A's top keeps the 1,584
+       ``desc_*`` and ``out_credit*`` wires from the pins into the
+       partitions as single wires with no room for a hold cell, and its
+       tree reaches the partitions 18 to 31 ps early, so 414 partition
+       inputs miss hold at FF by up to 11.3 ps. Revision B passes by
+       0.4 ps only.
+     - serious
+     - Open. Give the partitions' die-facing inputs a negative minimum
+       input delay covering the top's early arrival plus margin, so the
+       partitions' own hold repair takes it. Listed in the pending list.
+     - routed timing of the top (run T05); planned: sign-off hold of
+       both revisions
+   * - DR-16
+     - Floorplan change, second review. The outline widened to
+       315.36 um (4,927.5 M7 tracks) while the reservation stayed at 25
+       stripes of 64 tracks, 1,600 tracks or 32.47%, short of a third,
+       and the floorplan check accepted anything within 3 points.
+     - moderate
+     - The stripes are derived from the die width and the check fails
+       below one third (run T06, if landed; otherwise open).
+     - the floorplan check of both revisions
+   * - DR-17
+     - Floorplan change, second review. Nothing confines the CSR block
+       to the north-west: its cells span y = 55 to 241 um in the placed
+       top, and the check's "CSR region" measures the whole west column,
+       so it cannot fail.
+     - minor
+     - Open. A placement region for the CSR block, and a check that
+       measures its placed cells against revision B's north edge.
+       Revision B meets setup today (+42.1 ps), so nothing fails yet.
+     - planned: the floorplan check
+   * - DR-18
+     - Floorplan change, second review. The quadrants were placed off
+       the requested row positions, so the channels are 4.104, 4.104
+       and 3.912 um, not the equal 4.05 um that a record and a script
+       comment stated.
+     - minor
+     - The record and the comment state what is built. Every channel is
+       under 12 um.
+     - the floorplan check (channels)
+
+The second review covered the changes made at layout against the plan:
+the front end in the south-west corner, the dispatch pins in the channel
+beside it on the south edge, the table macros side by side in the
+quadrant's south-west corner, and revision B's cut of 12.096 um. It
+found the pin sides and counts, revision B's kept pins, the channels'
+upper bound, utilization, the port budgets, the partition-to-partition
+wire lengths and the 5-cycle loop sound. It ran no timing, drop, DRC or
+LVS of its own.
+
 The review found these sound: memory capacity and addressing, port
 widths and pin counts on every edge, partition areas against
 utilization, the descriptor input budget, the uncontended 5-cycle loop,
