@@ -22,6 +22,24 @@ r06,mcf_slice,synth,n/a,n/a,n/a,n/a,n/a,1271.5,8406,581e15d ENTRIES=32
 r07,mcf_quadrant,place,50.7,0.0,9.1,n/a,n/a,6364.1,21074,581e15d
 r07,mcf_frontend,place,85.3,0.0,-11.3,n/a,n/a,1033.6,4306,581e15d
 r07,mcf_slice,place,58.8,0.0,-10.2,n/a,n/a,1384.2,9197,581e15d
+r08,mcf_quadrant,place,50.5,0.0,12.4,n/a,n/a,7281.3,28637,34c8ef4
+r08,mcf_frontend,place,76.9,0.0,-11.5,n/a,n/a,1037.6,4304,34c8ef4
+r08,mcf_frontend,cts,54.8,0.0,9.0,n/a,n/a,1137.2,5281,34c8ef4
+r08,mcf_frontend,groute,n/a,n/a,n/a,62% of gcells over,n/a,n/a,n/a,34c8ef4
+r09,mcf_quadrant,place,47.5,0.0,8.5,n/a,n/a,7258.4,28268,41eb5a1
+r09,mcf_frontend,place,65.0,0.0,-7.3,n/a,n/a,1025.6,4228,41eb5a1
+r09,mcf_quadrant,cts,36.8,0.0,8.8,n/a,n/a,n/a,28867,41eb5a1
+r09,mcf_quadrant,groute,n/a,n/a,n/a,28% of gcells over,n/a,n/a,n/a,41eb5a1
+r10,mcf_frontend,cts,66.9,0.0,8.0,n/a,n/a,n/a,5407,c3a1683
+r10,mcf_frontend,groute,69.4,0.0,8.1,0,n/a,n/a,6173,c3a1683
+r10,mcf_frontend,route,76.2,0.0,7.4,0,0,911.2,6173,c3a1683
+r11,mcf_quadrant,place,36.7,0.0,1.6,n/a,n/a,n/a,27615,db87223
+r11,mcf_quadrant,cts,17.5,0.0,8.5,n/a,n/a,n/a,28185,db87223
+r11,mcf_quadrant,groute,5.3,0.0,12.1,0,n/a,n/a,28654,db87223
+r11,mcf_quadrant,route,29.0,0.0,8.8,0,0,7363.6,28654,db87223
+r12,mcf_quadrant,cts,-53.0,n/a,9.0,n/a,n/a,n/a,28595,db87223
+r12,mcf_quadrant,groute,27.9,0.0,11.4,0,n/a,n/a,29235,db87223
+r12,mcf_quadrant,route,30.2,0.0,11.2,0,0,n/a,29235,db87223
 t01,mcf_slice,place,69.8,0.0,-10.4,n/a,n/a,1863.5,13027,262e189 quadrant 277.074 x 50.76
 t01,mcf_slice-b,place,32.6,0.0,-10.4,n/a,n/a,1898.0,12888,262e189 quadrant 277.074 x 50.76
 t01,mcf_slice,place,49.5,0.0,-6.6,n/a,n/a,1652.9,10548,c233425 quadrant 265.626 x 52.92
@@ -47,3 +65,13 @@ t05,mcf_slice-b,cts,50.3,0.0,-3.4,n/a,n/a,1614.8,9823,af9bbb8 partitions' routed
 t05,mcf_slice-b,groute,5.7,0.0,-7.7,0,n/a,1686.8,10632,af9bbb8 partitions' routed views
 t05,mcf_slice-b,route,42.0,0.0,-5.1,0,0,1686.8,10632,af9bbb8 extracted
 t05,mcf_slice-b,eco,42.1,0.0,0.4,0,0,1688.7,10663,984230f extracted
+r13,mcf_quadrant,cts,21.7,0.0,8.3,n/a,n/a,7329.9,28675,8469f38
+r13,mcf_quadrant,groute,27.5,0.0,13.5,0,n/a,n/a,29325,8469f38
+r13,mcf_quadrant,route,34.5,0.0,11.4,0,0,n/a,29325,8469f38
+r13,mcf_quadrant,signoff,38.2,0.0,8.8,0,0,3884.6,29325,8469f38
+r14,mcf_quadrant,groute,7.8,0.0,13.5,0,n/a,7400.9,29368,252e1f5
+r14,mcf_quadrant,route,43.7,0.0,7.6,0,0,7400.9,29368,252e1f5
+r14,mcf_quadrant,signoff partial,44.5,0.0,8.6,0,0,3889.7,29368,252e1f5
+r14,mcf_frontend,cts,99.4,0.0,8.1,n/a,n/a,1158.7,6009,252e1f5
+r14,mcf_frontend,groute,34.1,0.0,10.1,0,n/a,1170.6,6156,252e1f5
+r14,mcf_frontend,route,52.0,0.0,6.4,0,0,1170.6,6156,252e1f5

@@ -1,0 +1,24 @@
+name,figure,value
+mcf_quadrant,bench_accept_to_free_observations,1778
+mcf_quadrant,bench_cycles,22239
+mcf_quadrant,bench_descriptors_per_cycle,1
+mcf_quadrant,bench_dispatches_per_cycle,1
+mcf_quadrant,bench_longest_accept_to_free_cycles,5
+mcf_quadrant,bench_partial_release_share,0
+mcf_quadrant,bench_releases_per_cycle,1
+mcf_quadrant,bench_wide_descriptors_per_cycle,0.2554
+mcf_quadrant,bench_wide_dispatches_per_cycle,0.957
+mcf_quadrant,bench_wide_partial_release_share,0.7316
+mcf_quadrant,bench_wide_releases_per_cycle,0.2568
+mcf_quadrant,cell_area_um2,3884.61
+mcf_quadrant,core_area_um2,13714.1
+mcf_quadrant,die_area_um2,14056.9
+mcf_quadrant,excepted_endpoints,0
+mcf_quadrant,exceptions,2
+mcf_quadrant,hold_slack_ns,0.008811
+mcf_quadrant,period_ns,1.205
+mcf_quadrant,power_mw,15.3321
+mcf_quadrant,setup_slack_ns,0.038232
+mcf_quadrant,synth_cells,25712
+mcf_quadrant,timed_endpoints,16876
+mcf_quadrant,wire_length_um,338248
