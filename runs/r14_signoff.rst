@@ -33,3 +33,14 @@ slack 8.6 ps at sign-off's extraction. A whole run of this layout has not
 been made. The skew of the front end's flops is 15.5 ps (SS) and 20.5 ps
 (FF), and its register file is clocked 17.3 ps (SS) and 14.6 ps (FF) before
 their mean (``make check-clock-mcf_frontend`` passes).
+
+The whole sign-off of the front end on this layout (``make
+signoff-mcf_frontend SIGNOFF_FLAGS=--record``, 4 threads) had passed 23
+checks and failed none when this record was written, 44 minutes in: lock,
+design, size, structure, equiv, rtl, crossings, placement, grid, macros,
+routing, lvs, parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, coverage, power and ir. The bench, gatesim, mutants
+and drc had not finished, so the front end has no verdict yet and
+runs/signoff.csv has no row for it. Its drop was 0.56% on VDD (3.93 mV) and
+4.09 mV on VSS, under 1.0%. The register file counted 4.594 mW
+(``make check-power-mcf_frontend``).
