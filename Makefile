@@ -5,7 +5,7 @@ SHELL := /bin/bash
 # Threads of every tool run; pinned so that runs repeat exactly.
 THREADS ?= 4
 # Cores for the sign-off command's own runs in CI.
-CI_CORES ?= 8
+CI_CORES ?= 12
 
 .DELETE_ON_ERROR:
 
@@ -208,11 +208,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # CONTINUOUS INTEGRATION
-# The function part runs the sign-off command's lock, design and bench checks on the top,
+# The function part runs the sign-off command's lock, design, bench and mutant checks on the top,
 # whose bench also tests the partitions where they stand, and the lock and design checks of each partition.
 # The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 ci: ci-function ci-layout
 
 ci-function:
