@@ -44,3 +44,12 @@ and drc had not finished, so the front end has no verdict yet and
 runs/signoff.csv has no row for it. Its drop was 0.56% on VDD (3.93 mV) and
 4.09 mV on VSS, under 1.0%. The register file counted 4.594 mW
 (``make check-power-mcf_frontend``).
+
+The run then ended at 61 minutes::
+
+    SIGNOFF FAIL mcf_frontend (not signed off): 26 passed; failed: mutants
+    fail all: 73.333 % (at least 85), 22 of 30 caught
+    figures: setup_slack_ns=0.06325 hold_slack_ns=0.008318
+
+Bench, gatesim and drc passed. The surviving mutants lie in ``fe_dequeue``
+and ``fe_grade`` and are listed in signoff/pending as a testbench item.

@@ -75,3 +75,4 @@ r14,mcf_quadrant,signoff partial,44.5,0.0,8.6,0,0,3889.7,29368,252e1f5
 r14,mcf_frontend,cts,99.4,0.0,8.1,n/a,n/a,1158.7,6009,252e1f5
 r14,mcf_frontend,groute,34.1,0.0,10.1,0,n/a,1170.6,6156,252e1f5
 r14,mcf_frontend,route,52.0,0.0,6.4,0,0,1170.6,6156,252e1f5
+r14,mcf_frontend,signoff,63.3,0.0,8.3,0,0,n/a,6156,252e1f5

@@ -1,4 +1,27 @@
 name,figure,value
+mcf_frontend,bench_accept_to_free_observations,1778
+mcf_frontend,bench_cycles,22239
+mcf_frontend,bench_descriptors_per_cycle,1
+mcf_frontend,bench_dispatches_per_cycle,1
+mcf_frontend,bench_longest_accept_to_free_cycles,5
+mcf_frontend,bench_partial_release_share,0
+mcf_frontend,bench_releases_per_cycle,1
+mcf_frontend,bench_wide_descriptors_per_cycle,0.2554
+mcf_frontend,bench_wide_dispatches_per_cycle,0.957
+mcf_frontend,bench_wide_partial_release_share,0.7316
+mcf_frontend,bench_wide_releases_per_cycle,0.2568
+mcf_frontend,cell_area_um2,889.745
+mcf_frontend,core_area_um2,1908.46
+mcf_frontend,die_area_um2,2007.96
+mcf_frontend,excepted_endpoints,0
+mcf_frontend,exceptions,2
+mcf_frontend,hold_slack_ns,0.008318
+mcf_frontend,period_ns,1.205
+mcf_frontend,power_mw,5.3715
+mcf_frontend,setup_slack_ns,0.06325
+mcf_frontend,synth_cells,3912
+mcf_frontend,timed_endpoints,5324
+mcf_frontend,wire_length_um,58267.4
 mcf_quadrant,bench_accept_to_free_observations,1778
 mcf_quadrant,bench_cycles,22239
 mcf_quadrant,bench_descriptors_per_cycle,1
