@@ -4,9 +4,12 @@ T01: the top at the partitions' sizes for 32 entries, and revision B
 The top was placed twice while the partitions were resized for 32 entries,
 each time from its synthesized netlist of commit 44c7dfd (8,292 cells, 2,566
 registers) and the partitions' placement views. The outline follows from the
-partitions' sizes in ``flow/mcf_slice/outline.tcl``. Quadrants now stand on a
-pitch of whole rows, so the three channels between them are equal (4.05 um)
-instead of 3.78 to 4.05 um.
+partitions' sizes in ``flow/mcf_slice/outline.tcl``. Quadrants are asked for
+on a pitch of whole rows, but placement moves each one up to the next multiple
+of 0.192 um, so the placed quadrants' lower edges are at y = 1.920, 58.944,
+115.968 and 172.800 um and the three channels between them are 4.104, 4.104
+and 3.912 um, south to north (read from the floorplan log's placed bounding
+boxes), not equal.
 
 Revision B is the same configuration with ``REVISION=b``. Its outline is
 computed as revision A's and the north edge is then moved in by 5% of that
