@@ -190,8 +190,10 @@ its reference model. "Planned" marks a check that has not run yet.
        stripes of 64 tracks, 1,600 tracks or 32.47%, short of a third,
        and the floorplan check accepted anything within 3 points.
      - moderate
-     - The stripes are derived from the die width and the check fails
-       below one third (run T06, if landed; otherwise open).
+     - Open. Stripes derived from the die width (26 of 64 tracks,
+       33.77%) and a check that fails below a third were tried in run
+       T06 and not landed, because the rebuilt revision B missed hold at
+       FF by 13.4 ps.
      - the floorplan check of both revisions
    * - DR-17
      - Floorplan change, second review. Nothing confines the CSR block
