@@ -27,7 +27,10 @@ set outside [at_mean_arrival core_clk]
 # DESCRIPTOR LINKS
 set links [get_ports {desc_valid* desc_mlid* desc_sl* desc_length* desc_handle*}]
 set_input_delay {*}$outside -max 660 $links
-set_input_delay {*}$outside -min 0 $links
+# The links come from the die's pins on wires that the top leaves without cells, and the
+# top's tree clocks this partition up to about 20 ps after the top's own registers (routed
+# revision A missed hold by 11.3 ps there). The partition takes that hold here: 20 ps early.
+set_input_delay {*}$outside -min -20 $links
 set_output_delay {*}$outside -max 660 [get_ports desc_ready*]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready*]
 
