@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $x $y $net]
 }
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
 set by_macro {}
 foreach iterm $macro_clocks {
   dict lappend by_macro [[$iterm getInst] getName] $iterm
@@ -88,8 +89,55 @@ dict for {name iterms} $by_macro {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   puts "cts: $name clocked by [$buffer getName] from [$best getName]"
+  lappend macro_buffers $buffer
 }
 detailed_placement
+
+# MACRO CLOCK LATENCY
+# A leaf net far out in the tree can clock a macro 40 ps or more after the flops' mean (the
+# quadrant's mask SRAMs, first routed run). Where the macro's buffer would sit nearer the mean
+# one level up, its input moves to the net that feeds the leaf buffer. Judged at the slow corner
+# on the placement's wire estimate, against the mean of the free-running flops' clock pins.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { error "cts: no clock arrival at [get_full_name $pin]" }
+  return $arrival
+}
+set flop_arrivals {}
+foreach leaf $leaves {
+  foreach iterm [[lindex $leaf 2] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend flop_arrivals [clock_arrival [get_pins [$iterm getName]]]
+    }
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+foreach buffer $macro_buffers {
+  set leaf_net [[$buffer findITerm A] getNet]
+  set leaf_driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  set macro_pin [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+  }] 0]
+  set at_leaf [expr {[clock_arrival [get_pins [$macro_pin getName]]] - $flop_mean}]
+  set choice leaf
+  if {$leaf_driver ne "" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+    set leaf_delay [expr {[clock_arrival [get_pins [[$leaf_driver findITerm Y] getName]]] \
+      - [clock_arrival [get_pins [[$leaf_driver findITerm A] getName]]]}]
+    set one_up [expr {$at_leaf - $leaf_delay}]
+    if {abs($one_up) < abs($at_leaf)} {
+      set parent_net [[$leaf_driver findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent_net
+      set choice "one level up ([$parent_net getName]), about [format %+.1f $one_up] ps"
+    }
+  }
+  puts "cts: [$buffer getName] at [format %+.1f $at_leaf] ps from the flops' mean on the leaf net; kept on the $choice"
+}
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 set ::clock_tree_built 1
