@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 in the top's own rows, sparse vertical M7 straps in pairs between the
 # reserved stripes, and the M8 and M9 mesh that carries the supply from the bumps.
 # A pair sits in the middle of every other free band, so straps and reservation never meet.
-set band_middle [expr {$reserved_pitch - $reserved_width - ($reserved_pitch - $reserved_width) / 2.0}]
+set band_middle [expr {$reserved_offset + ($reserved_pitch - $reserved_width) / 2.0}]
 set m7_offset [expr {$band_middle - 0.544 - 0.25 - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -35,12 +35,31 @@ check-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
 	LEVEL=$(TOP) REVISION=b LAYOUT_DIR=$(BUILD)/$(TOP_B) BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(BUILD)/$(TOP_B)/place/check.log | grep -E "^(check|CHECK)"
 
+# check-reservation-bad must see the check fail on a reservation one stripe short.
+check-reservation-bad: $(BUILD)/$(TOP)/place/place.def
+	@if LEVEL=$(TOP) BUILD=$(BUILD) CHECK_PATCH=tests/cases/short_reservation.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(TOP)/place/check_reservation_bad.log 2>&1; then \
+	  echo "check-reservation-bad: the check passed a short reservation"; exit 1; fi
+	@grep -E "^(check: M7|CHECK FAIL)" $(BUILD)/$(TOP)/place/check_reservation_bad.log
+	@grep -q "^CHECK FAIL: reservation: M7 stripes take .* short of a third" $(BUILD)/$(TOP)/place/check_reservation_bad.log \
+	  || { echo "check-reservation-bad: no failure on the reservation"; exit 1; }
+	@echo "check-reservation-bad: the check fails on the short reservation, as it must"
+
+# check-csr-bad must see the check fail on a CSR cell placed outside its region.
+check-csr-bad: $(BUILD)/$(TOP)/place/place.def
+	@if LEVEL=$(TOP) BUILD=$(BUILD) CHECK_PATCH=tests/cases/csr_outside.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(TOP)/place/check_csr_bad.log 2>&1; then \
+	  echo "check-csr-bad: the check passed a CSR cell outside its region"; exit 1; fi
+	@grep -q "^CHECK FAIL: CSR region: 1 cells of u_csr outside it" $(BUILD)/$(TOP)/place/check_csr_bad.log \
+	  || { echo "check-csr-bad: no failure on the CSR region"; exit 1; }
+	@echo "check-csr-bad: the check fails on a CSR cell outside its region, as it must"
+
 # The sign-off configuration reads each revision's layout from build/mcf_slice_$(revision).
 $(BUILD)/$(TOP)_a:
 	ln -sfn $(TOP) $@
 
 early-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
-	signoff run signoff/$(TOP).toml -D revision=b -j $(THREADS) --early $< \
+	signoff run signoff/$(TOP).toml -D revision=b $(EARLY_FLAGS_$(TOP)) -j $(THREADS) --early $< \
 	  --out $(BUILD)/$(TOP_B)/early > $(BUILD)/$(TOP_B)/early.log 2>&1; status=$$?; tail -1 $(BUILD)/$(TOP_B)/early.log; \
 	  test $$status -eq 0 && grep -q "SIGNOFF PARTIAL" $(BUILD)/$(TOP_B)/early.log
 
@@ -114,13 +133,14 @@ clock-report-bad: $(BUILD)/$(TOP)/place/place.def
 	  echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
 	@grep "CLOCKS FAIL" $(BUILD)/$(TOP)/clock_bad/clock_report.txt
 
-.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad \
+.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad \
   blocks-cts cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
 
 # CONTINUOUS INTEGRATION
 # Revision B is held to the same floorplan targets and early sign-off as revision A, and its
-# pins are compared with revision A's.
-ci-layout: check-$(TOP_B) early-$(TOP_B) compare-pins compare-pins-bad
+# pins are compared with revision A's. The floorplan check must also fail on a short M7 reservation
+# and on a CSR cell outside its region.
+ci-layout: check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad
 
 # ROUTING
 # Global route with repair at both corners, then the partitions' detailed route, antennas

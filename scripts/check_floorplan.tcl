@@ -191,10 +191,61 @@ if {$level eq "mcf_slice"} {
   foreach inst $blocks {
     if {[[$inst getBBox] yMax] > [[$quad0 getBBox] yMax]} { fail "strip: [$inst getName] reaches into it" }
   }
-  set frontend [$block findInst u_frontend]
-  set csr_height [expr {[um [expr {[$die yMax] - [[$frontend getBBox] yMax]}]] - $csr_cut}]
-  note "CSR region [format %.2f $csr_height] um tall after revision B"
-  if {$csr_height < $csr_height_least} { fail "CSR region [format %.2f $csr_height] um tall after revision B" }
+
+  # CSR REGION
+  # The CSR block's placed cells, not the free space, are measured against the north-west
+  # region, and the region against what revision B leaves of it.
+  set csr_region [$block findRegion csr_region]
+  if {$csr_region eq "NULL"} {
+    fail "CSR region: no region named csr_region in the placed design"
+  } else {
+    set boxes [$csr_region getBoundaries]
+    if {[llength $boxes] != 1} { fail "CSR region: [llength $boxes] boxes, not one" }
+    set box [lindex $boxes 0]
+    set csr_height [expr {[um [$box yMax]] - [um [$box yMin]] - $csr_cut}]
+    note "CSR region [format %.2f [um [$box xMin]]] to [format %.2f [um [$box xMax]]] um across,\
+      [format %.2f [um [$box yMin]]] to [format %.2f [um [$box yMax]]] um up,\
+      [format %.2f $csr_height] um tall after revision B"
+    if {$csr_height < $csr_height_least} { fail "CSR region [format %.2f $csr_height] um tall after revision B" }
+    if {[$box yMax] < [$core yMax] || [$box xMin] > [$core xMin]} { fail "CSR region: not in the north-west corner of the core" }
+    foreach inst $blocks {
+      if {[[$inst getBBox] xMin] < [$box xMax] && [[$inst getBBox] yMax] > [$box yMin]} {
+        fail "CSR region: overlaps [$inst getName]"
+      }
+    }
+    # Cells of the netlist only: buffers that repair adds on the block's long nets are the wires'.
+    set def [open $layout_dir/floorplan/floorplan.def]
+    set text [read $def]
+    close $def
+    set first [string first "\nCOMPONENTS" $text]
+    set components [string range $text $first [string first "\nEND COMPONENTS" $text $first]]
+    set netlist_cells {}
+    foreach {all name} [regexp -all -inline {\n\s*- (u_csr\S*) } $components] {
+      dict set netlist_cells [string map {\\ ""} $name] 1
+    }
+    set csr_cells 0
+    set outside {}
+    set low ""
+    foreach inst [$block getInsts] {
+      if {![dict exists $netlist_cells [string map {\\ ""} [$inst getName]]]} continue
+      incr csr_cells
+      set cell [$inst getBBox]
+      if {$low eq "" || [$cell yMin] < $low} { set low [$cell yMin] }
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        lappend outside [$inst getName]
+      }
+    }
+    # Timing repair may remove or rebuild some of them.
+    if {!$csr_cells} {
+      fail "CSR region: none of the floorplan's [dict size $netlist_cells] cells of u_csr placed"
+    } else {
+      note "CSR block $csr_cells of [dict size $netlist_cells] cells placed, lowest at [format %.2f [um $low]] um,\
+        [llength $outside] outside the region"
+    }
+    if {[llength $outside]} {
+      fail "CSR region: [llength $outside] cells of u_csr outside it, such as [lindex $outside 0]"
+    }
+  }
   set ratio [expr {double([$die dx]) / [$die dy]}]
   note "outline [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, ratio [format %.2f $ratio]"
 
@@ -212,6 +263,8 @@ if {$level eq "mcf_slice"} {
   if {$off} { fail "pins: $off output link pins not level with their quadrant's pins" }
 
   # CROSSBAR RESERVATION: a third of M7, evenly spaced, over the whole die, with no M7 strap in it.
+  # The share is counted in tracks, and a third is the least the chip takes.
+  set m7_pitch [[[[ord::get_db] getTech] findLayer M7] getPitch]
   set stripes {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -222,10 +275,15 @@ if {$level eq "mcf_slice"} {
   set stripes [lsort -integer -index 0 $stripes]
   set reserved 0
   foreach stripe $stripes { set reserved [expr {$reserved + [lindex $stripe 1] - [lindex $stripe 0]}] }
-  set reserved_part [expr {double($reserved) / [$die dx]}]
-  note "M7 reservation [llength $stripes] stripes, [format %.1f [expr {100 * $reserved_part}]]% of the width"
-  if {[llength $stripes] < 3 || abs($reserved_part - $reserved_share) > 0.03} {
-    fail "reservation: M7 stripes take [format %.1f [expr {100 * $reserved_part}]]% of the width, not a third"
+  set reserved_tracks [expr {$reserved / double($m7_pitch)}]
+  set die_tracks [expr {[$die dx] / double($m7_pitch)}]
+  set reserved_part [expr {$reserved_tracks / $die_tracks}]
+  note "M7 reservation [llength $stripes] stripes, [format %.0f $reserved_tracks] of [format %.1f $die_tracks] tracks ([format %.2f [expr {100 * $reserved_part}]]%)"
+  if {[llength $stripes] < 3 || $reserved_tracks < $die_tracks * $reserved_share} {
+    fail "reservation: M7 stripes take [format %.0f $reserved_tracks] tracks, short of a third ([format %.1f [expr {$die_tracks * $reserved_share}]])"
+  }
+  if {$reserved_part > $reserved_share + 0.03} {
+    fail "reservation: M7 stripes take [format %.2f [expr {100 * $reserved_part}]]% of the tracks, more than 3 points over a third"
   }
   set pitches {}
   for {set i 1} {$i < [llength $stripes]} {incr i} {

@@ -11,7 +11,8 @@ set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
 set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
 
 set die_width [expr {ceil(($frontend_margin + $frontend_width + $frontend_channel + $quadrant_width + $edge_margin) / 0.432) * 0.432}]
-# Quadrants stand on a pitch of whole rows, so every channel between them has the same width.
+# Quadrants are asked for on a pitch of whole rows. Placement moves each partition up to the
+# next multiple of 0.192 um, so the channels come out at 4.104, 4.104 and 3.912 um, south to north.
 set pitch_rows [expr {int(ceil(($quadrant_height + $quadrant_channel) / 0.27))}]
 set south_rows [expr {int(floor($south_margin / 0.27))}]
 set stack_height [expr {3 * $pitch_rows * 0.27 + $quadrant_height}]

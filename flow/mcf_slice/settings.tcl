@@ -18,10 +18,14 @@ set route_adjustment 0.05
 set outline_script flow/mcf_slice/outline.tcl
 set power_grid_script flow/pdn_top.tcl
 
+# CSR REGION
+# North-west corner of the west column, measured down from the core's top edge; the block's
+# cells fill about a tenth of it.
+set csr_region_height 40.0
+
 # CROSSBAR RESERVATION
-# A third of the M7 tracks: stripes of 64 tracks every 192 (4.096 um every 12.288 um).
-set reserved_width 4.096
-set reserved_pitch 12.288
+# Stripes of 64 M7 tracks; their count and pitch follow from the die's width.
+set reserved_tracks 64
 
 # SCAN CHAINS
 # The top's own chains: 10 in the core domain, 11 in the CSR domain.
