@@ -33,10 +33,9 @@ flat-timing-mcf_slice_b:
 # tests/cases/flat_spef_drop.sed deletes; the other files are the build's own.
 FLAT_BAD := $(FLAT)/bad
 flat-timing-bad:
-	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/blocks/mcf_quadrant/views $(FLAT_BAD)/blocks/mcf_frontend/views
-	@ln -s $(abspath $(BUILD)/mcf_quadrant/views/mcf_quadrant.v $(BUILD)/mcf_quadrant/views/mcf_quadrant.spef) \
-	  $(FLAT_BAD)/blocks/mcf_quadrant/views/
-	@ln -s $(abspath $(BUILD)/mcf_frontend/views/mcf_frontend.v) $(FLAT_BAD)/blocks/mcf_frontend/views/
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/blocks/mcf_quadrant $(FLAT_BAD)/blocks/mcf_frontend/views
+	@ln -s $(abspath $(BUILD)/mcf_quadrant/views) $(FLAT_BAD)/blocks/mcf_quadrant/views
+	@ln -s $(abspath $(filter-out %.spef,$(wildcard $(BUILD)/mcf_frontend/views/*))) $(FLAT_BAD)/blocks/mcf_frontend/views/
 	@sed -f tests/cases/flat_spef_drop.sed $(BUILD)/mcf_frontend/views/mcf_frontend.spef \
 	  > $(FLAT_BAD)/blocks/mcf_frontend/views/mcf_frontend.spef
 	@! cmp -s $(BUILD)/mcf_frontend/views/mcf_frontend.spef $(FLAT_BAD)/blocks/mcf_frontend/views/mcf_frontend.spef \

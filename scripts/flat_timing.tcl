@@ -51,10 +51,22 @@ if {[llength $failures]} { stop }
 if {[file mtime $top_spef] < [file mtime $top_netlist]} {
   fail "$top_spef is older than $top_netlist, so it was not extracted from that netlist"
 }
-foreach partition $partitions {
-  set netlist $block_dir/$partition/views/$partition.v
-  if {[file mtime $netlist] > [file mtime $top_spef]} {
-    fail "$netlist is newer than $top_spef, so the top was routed against an earlier $partition"
+
+# The top's global-route stamp holds the hashes of the partition views that its routes were built on.
+set stamp $top_dir/groute.stamp
+if {![file readable $stamp]} {
+  fail "missing $stamp, so the partition views of the top's routes are unknown"
+} else {
+  set channel [open $stamp]
+  set hashes [split [read $channel] \n]
+  close $channel
+  foreach partition $partitions {
+    foreach view [list $partition.lef ${partition}_slow.lib ${partition}_fast.lib] {
+      set file $block_dir/$partition/views/$view
+      if {![file readable $file] || [lindex [exec sha256sum $file] 0] ni $hashes} {
+        fail "$file is not the view that the top's routes in $top_dir were built on"
+      }
+    }
   }
 }
 
@@ -218,6 +230,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 # TIMING
 set figures {}
 set worst_in_partition {}
+set worst_outside {}
 foreach check {setup hold} side {max min} {
   set wns [sta::worst_slack -$side]
   set tns [sta::total_negative_slack -$side]
@@ -257,6 +270,12 @@ foreach check {setup hold} side {max min} {
       dict set worst_in_partition $check $instance [lindex [dict get $classes "$instance -> $instance"] 2]
     }
   }
+  set outside {}
+  dict for {class record} $classes {
+    lassign $class start arrow end
+    if {$start ne $end || ![dict exists $instances $end]} { lappend outside [lindex $record 2] }
+  }
+  if {[llength $outside]} { dict set worst_outside $check [tcl::mathfunc::min {*}$outside] }
   puts $summary "  $check by region of start and end: endpoints, violating, worst slack"
   foreach class [lsort -real -index 1 [lmap {class record} $classes { list $class [lindex $record 2] }]] {
     lassign [dict get $classes [lindex $class 0]] count failing worst
@@ -267,8 +286,9 @@ foreach check {setup hold} side {max min} {
 }
 
 # AGAINST EACH LEVEL ALONE
-# The top alone times the partitions by their Liberty views. A partition alone is compared on hold
-# only, since its setup alone is mostly on the port budgets that flat timing replaces by real paths.
+# The top alone times the partitions by their Liberty views, so it sees no path that starts and
+# ends in one partition; those are left out of its comparison. A partition alone is compared on
+# hold only, since its setup alone is mostly on the port budgets that flat timing replaces by real paths.
 proc figures_of {file} {
   set values {}
   set channel [open $file]
@@ -287,8 +307,12 @@ if {[file readable $top_summary]} {
       note "top alone: no $key in $top_summary"
       continue
     }
-    set flat [dict get $figures $check]
-    note [format "top alone: %s %+.1f ps, flat %+.1f ps, flat minus alone %+.1f ps" \
+    if {![dict exists $worst_outside $check]} {
+      note "top alone: no flat $check path outside the partitions to compare"
+      continue
+    }
+    set flat [dict get $worst_outside $check]
+    note [format "top alone: %s %+.1f ps, flat outside the partitions' own paths %+.1f ps, flat minus alone %+.1f ps" \
       $check [dict get $alone $key] $flat [expr {$flat - [dict get $alone $key]}]]
   }
 } else {
