@@ -56,6 +56,8 @@ if {[file mtime $top_spef] < [file mtime $top_netlist]} {
 set stamp $top_dir/groute.stamp
 if {![file readable $stamp]} {
   fail "missing $stamp, so the partition views of the top's routes are unknown"
+} elseif {[file mtime $stamp] > [file mtime $top_spef]} {
+  fail "$stamp is newer than $top_spef, so the top's routes are being rebuilt"
 } else {
   set channel [open $stamp]
   set hashes [split [read $channel] \n]
