@@ -27,10 +27,11 @@ set outside [at_mean_arrival core_clk]
 # DESCRIPTOR LINKS
 set links [get_ports {desc_valid* desc_mlid* desc_sl* desc_length* desc_handle*}]
 set_input_delay {*}$outside -max 660 $links
-# The links come from the die's pins on wires that the top leaves without cells, and the
-# top's tree clocks this partition up to about 20 ps after the top's own registers (routed
-# revision A missed hold by 11.3 ps there). The partition takes that hold here: 20 ps early.
-set_input_delay {*}$outside -min -20 $links
+# The links come from the die's pins on wires that the top leaves without cells. The top's
+# tree is balanced at SS, and at FF the top's registers, behind chains of small buffers, are
+# clocked about 55 ps ahead of this partition's flops. The partition takes that hold here.
+# With 20 ps, routed revision A still missed by 2.8 ps, and 35 ps leaves room for flat timing.
+set_input_delay {*}$outside -min -35 $links
 set_output_delay {*}$outside -max 660 [get_ports desc_ready*]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready*]
 
