@@ -76,3 +76,27 @@ r14,mcf_frontend,cts,99.4,0.0,8.1,n/a,n/a,1158.7,6009,252e1f5
 r14,mcf_frontend,groute,34.1,0.0,10.1,0,n/a,1170.6,6156,252e1f5
 r14,mcf_frontend,route,52.0,0.0,6.4,0,0,1170.6,6156,252e1f5
 r14,mcf_frontend,signoff,63.3,0.0,8.3,0,0,n/a,6156,252e1f5
+r15,mcf_quadrant,final,40.5,0.0,8.5,0,0,7392.9,29022,7df5df7
+r15,mcf_frontend,final,72.7,0.0,9.9,0,0,1229.2,6861,7df5df7
+t07a,mcf_slice-a,groute,16.6,0.0,-33.4,0,n/a,1724.3,11339,305375b on r15 views
+t07a,mcf_slice-a,final,50.1,0.0,-2.8,0,0,1724.3,11339,305375b on r15 views
+t07a,mcf_slice-b,groute,74.1,0.0,-19.7,0,n/a,1722.0,11127,305375b on r15 views
+t07a,mcf_slice-b,final,113.5,0.0,8.5,0,0,1724.3,11154,305375b on r15 views
+r16,mcf_quadrant,place,36.7,0.0,-21.0,n/a,n/a,7212.5,27629,8ef4916
+r16,mcf_quadrant,cts,9.4,0.0,9.1,n/a,n/a,7340.5,28642,8ef4916
+r16,mcf_quadrant,groute,2.5,0.0,12.7,0,n/a,7406.3,29226,8ef4916
+r16,mcf_quadrant,final,29.8,0.0,8.2,0,0,7406.3,29226,8ef4916
+r16,mcf_frontend,place,65.0,0.0,-42.3,n/a,n/a,1025.3,4224,8ef4916
+r16,mcf_frontend,cts,57.1,0.0,-26.8,n/a,n/a,1205.6,6537,8ef4916
+r16,mcf_frontend,groute,10.8,0.0,8.4,0,n/a,1238.7,6908,8ef4916
+r16,mcf_frontend,final,37.6,0.0,7.3,0,0,1238.7,6908,8ef4916
+t07,mcf_slice-a,place,92.8,0.0,-5.3,n/a,n/a,1606.6,10113,8ef4916
+t07,mcf_slice-a,cts,53.4,0.0,8.0,n/a,n/a,1654.4,10339,8ef4916
+t07,mcf_slice-a,groute,55.8,0.0,4.9,0,n/a,1719.4,11230,8ef4916
+t07,mcf_slice-a,route,57.8,0.0,8.1,0,0,1719.4,11230,8ef4916
+t07,mcf_slice-a,final,80.2,0.0,4.0,0,0,1719.6,11232,8ef4916
+t07,mcf_slice-b,place,103.9,0.0,-5.3,n/a,n/a,1599.8,10067,8ef4916
+t07,mcf_slice-b,cts,78.7,0.0,8.0,n/a,n/a,1649.5,10282,8ef4916
+t07,mcf_slice-b,groute,18.7,0.0,8.8,0,n/a,1715.6,11160,8ef4916
+t07,mcf_slice-b,route,26.9,0.0,8.0,0,0,1715.6,11160,8ef4916
+t07,mcf_slice-b,final,62.4,0.0,9.7,0,0,1717.4,11180,8ef4916
