@@ -199,9 +199,11 @@ landing-bad: $(BUILD)/mcf_quadrant/place/place.def
 
 # EARLY SIGN-OFF
 # Constraints and taps of each level on its placed DEF, each run in its own folder.
+# The placed top reads the partitions' placement views, as its own placement did.
+EARLY_FLAGS_mcf_slice := -D blocks=place
 define early_level
 early-$(1): $(BUILD)/$(1)/place/place.def
-	signoff run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/place/place.def \
+	signoff run signoff/$(1).toml $(EARLY_FLAGS_$(1)) -j $(THREADS) --early $(BUILD)/$(1)/place/place.def \
 	  --out $(BUILD)/$(1)/early > $(BUILD)/$(1)/early.log 2>&1; status=$$$$?; tail -1 $(BUILD)/$(1)/early.log; \
 	  test $$$$status -eq 0 && grep -q "SIGNOFF PARTIAL" $(BUILD)/$(1)/early.log
 endef

@@ -3,8 +3,11 @@ design = "designs/mcf_slice.json"
 name = "mcf_slice-$revision"
 
 # Revision b moves the north edge in (-D revision=b); each revision's layout has its own folder.
+# The partitions are read from their routed hand-off views; early sign-off of a placed top,
+# before they are routed, takes their placement views (-D blocks=place).
 [vars]
 revision = "a"
+blocks = "views"
 
 [files]
 synth = "build/mcf_slice/synth/synth.v"
@@ -21,13 +24,17 @@ sdc = ["constraints/mcf_slice_shift.sdc"]
 
 [[macro]]
 name = "mcf_quadrant"
-lef = "build/mcf_quadrant/place/mcf_quadrant.lef"
-lib = { slow = "build/mcf_quadrant/place/mcf_quadrant_slow.lib", typical = "build/mcf_quadrant/place/mcf_quadrant_typical.lib", fast = "build/mcf_quadrant/place/mcf_quadrant_fast.lib" }
+lef = "build/mcf_quadrant/$blocks/mcf_quadrant.lef"
+gds = "build/mcf_quadrant/views/mcf_quadrant.gds"
+lib = { slow = "build/mcf_quadrant/$blocks/mcf_quadrant_slow.lib", typical = "build/mcf_quadrant/$blocks/mcf_quadrant_typical.lib", fast = "build/mcf_quadrant/$blocks/mcf_quadrant_fast.lib" }
+report = "build/mcf_quadrant/signoff"
 
 [[macro]]
 name = "mcf_frontend"
-lef = "build/mcf_frontend/place/mcf_frontend.lef"
-lib = { slow = "build/mcf_frontend/place/mcf_frontend_slow.lib", typical = "build/mcf_frontend/place/mcf_frontend_typical.lib", fast = "build/mcf_frontend/place/mcf_frontend_fast.lib" }
+lef = "build/mcf_frontend/$blocks/mcf_frontend.lef"
+gds = "build/mcf_frontend/views/mcf_frontend.gds"
+lib = { slow = "build/mcf_frontend/$blocks/mcf_frontend_slow.lib", typical = "build/mcf_frontend/$blocks/mcf_frontend_typical.lib", fast = "build/mcf_frontend/$blocks/mcf_frontend_fast.lib" }
+report = "build/mcf_frontend/signoff"
 
 [[macro]]
 name = "fakeram_256x64"
