@@ -210,11 +210,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # CONTINUOUS INTEGRATION
-# The function part runs the sign-off command's lock, design, bench and mutant checks on the top,
+# The function part runs the sign-off command's lock, design, bench, coverage and mutant checks on the top,
 # whose bench also tests the partitions where they stand, and the lock and design checks of each partition.
 # The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-function ci-layout
 
 ci-function:

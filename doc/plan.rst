@@ -278,48 +278,55 @@ Floorplan
 
 The partitions' sizes follow from their cells and the utilization
 targets, and the outline follows from the partitions (see "Areas"). The
-figures below are for 32 entries, in um, with the origin at the
-south-west corner. They are rounded from the partitions' sizes (run R08)
-and the top's margins and channels, since the top has not yet been placed
-at 32 entries.
+figures below are in um, with the origin at the south-west corner, as
+placed in run T07.
 
-=====================  ==========================  ==========================
-Region                 Revision A                  Revision B
-=====================  ==========================  ==========================
-Outline                305 x 233                   305 x 222
-``u_quad0``            x 27-304, y 166-217         unchanged
-``u_quad1``            x 27-304, y 112-162         unchanged
-``u_quad2``            x 27-304, y 57-107          unchanged
-``u_quad3``            x 27-304, y 2-53            unchanged
-``u_frontend``         x 1-18, y 75-193            unchanged
-Combine and dispatch   west column, y 0-75         unchanged
-CSR                    west column, y 193-233      west column, y 193-222
-North strip            y 217-233                   y 217-222
-=====================  ==========================  ==========================
+======================  =============================  =============================
+Region                  Revision A                     Revision B
+======================  =============================  =============================
+Outline                 315.36 x 241.92                315.36 x 229.824
+``u_quad0``             x 48.4-314.0, y 172.8-225.7    unchanged
+``u_quad1``             x 48.4-314.0, y 116.0-168.9    unchanged
+``u_quad2``             x 48.4-314.0, y 58.9-111.9     unchanged
+``u_quad3``             x 48.4-314.0, y 1.9-54.8       unchanged
+``u_frontend``          x 2.6-36.4, y 1.9-61.3         unchanged
+Combine and dispatch    west column, y 0-201           west column, y 0-189
+CSR region              x 0.5-46.7, y 201.4-241.4      x 0.5-46.7, y 189.2-229.2
+North strip             y 225.7-241.9                  y 225.7-229.8
+======================  =============================  =============================
 
 - The quadrants are stacked along the east edge, ``u_quad0`` to the
-  north, with 4 um channels. Output links enter from the east edge, so no
-  credit flag crosses another partition. Each quadrant keeps its
-  ``out_*`` pins level with the die's pins for outputs 16q to 16q+15. The
-  1 um between a quadrant and the east edge holds the top's short
+  north, with channels of 3.9 to 4.1 um. Output links enter from the east
+  edge, so no credit flag crosses another partition. Each quadrant keeps
+  its ``out_*`` pins level with the die's pins for outputs 16q to 16q+15.
+  The 1 um between a quadrant and the east edge holds the top's short
   connections to those pins.
-- Inside a quadrant the four mask macros and the SL-to-VL macro stand in
-  a row along the south edge, the SL-to-VL macro to the west, each mask
-  macro beside the four output slices that it feeds. A
+- Inside a quadrant the SL-to-VL macro and the four mask macros stand side
+  by side along the south edge, the SL-to-VL macro to the west, each mask
+  macro beside the four output slices that it feeds, with an 8.64 um
+  channel east of each for its pins, read registers and hold cells. A
   ``fakeram_256x64`` is 16.72 x 42 um with its pins on one 42 um side, so
-  the macros stay in R0 or MY with the pin side toward the logic.
-- The front end sits on the west edge beside the descriptor pins, with an
-  8 um channel to the quadrants. The register file (8.36 x 33.6 um)
-  sits near its east side, between the enqueue and dequeue logic.
-- The top's own logic fills the west column. Synthesis keeps
-  ``top_csr``, ``top_combine`` and ``top_dispatch`` apart and the placer
-  puts them by their pins, combine and dispatch to the south-west and the
-  CSR block to the north-west. Fences were tried and made timing worse
-  (run R05), so none is used.
-- The height is 2 + 4 x 50.76 + 3 x 4 + 16 = 233 um, rounded to the row
-  grid. Revision B removes 5% of it (11.7 um) from the north strip and the
-  CSR region, so every partition and every west, east and south pin stays
-  where it is. The CSR region keeps about 28.6 um in revision B.
+  the macros stand in MY with the pin side toward the logic.
+- The front end stands in the south-west corner beside the descriptor
+  pins, 3 um from the west edge for the wires from those pins. At 118 um
+  tall it was 17.6 um wide, and the 16:1 enqueue multiplexer into the
+  register file could not be routed across it (run R10); at 59.4 um it is
+  twice as wide. The register file (8.36 x 33.6 um) sits between the
+  enqueue and dequeue logic.
+- The top's own logic fills the west column above and beside the front
+  end, with an 11.99 um channel between the front end and the quadrants
+  that carries every north-south wire of that logic. Synthesis keeps
+  ``top_csr``, ``top_combine`` and ``top_dispatch`` apart. Combine and
+  dispatch are placed by their pins, over the dispatch pins and beside
+  the quadrants' pins. The CSR block is held by an inclusive region, 40 um
+  tall, in the north-west corner of the west column. Fences of every unit
+  made timing worse when they were tried (run R05), and the one region
+  costs nothing that matters (run T07).
+- The height is 2 + 4 x 52.92 + 3 x 4 + 16 = 241.92 um on the row grid.
+  Revision B removes 5% of it (12.1 um) from the north strip and the CSR
+  region, so every partition and every west, east and south pin stays
+  where it is. Revision A's CSR region keeps 27.9 um below revision B's
+  north edge, and revision B's own region is 40 um tall.
 
 Pins
 ~~~~
@@ -334,8 +341,9 @@ AXI4-Lite, clocks,     north  M5, M7           x 2-90, in a fixed order
 resets, scan
 =====================  =====  ===============  ===============================
 
-The descriptor links need 816 pins on 118 um and the output links 192
-pins per quadrant on 50.76 um, well under the M4 and M6 track counts. No
+The descriptor links need 816 pins on the front end's 59.4 um and the
+output links 192 pins per quadrant on 52.92 um, within the M4 and M6
+track counts. No
 west or east pin lies in the north strip, so revision B can keep them all.
 Partition pins follow the same rule: horizontal layers (M4, M6) on the
 east and west sides, M5 on the north and south sides.
@@ -347,8 +355,10 @@ Layers and power
   M7 and carries power on M8 and M9. Over a partition the top can route
   only on M7, which runs north to south.
 - A third of the top's M7 tracks are reserved for the chip's crossbar
-  buses, as vertical stripes 4.096 um wide (64 tracks) every 12.288 um
-  (192 tracks) from the west edge, over the whole die in both revisions.
+  buses, as vertical stripes of 64 tracks (4.096 um), over the whole die
+  in both revisions. The count follows the die's width: 4,927.5 tracks
+  need 26 stripes, one every 189 tracks (12.096 um), 1,664 tracks or
+  33.77%.
 - M6 and M8 both run east to west, so the top places sparse vertical M7
   power straps in the gaps between the reserved stripes to reach the
   partitions' M6 supply pins. They count against the top's two thirds of
@@ -425,6 +435,14 @@ of wire and buffers, about 230 um of buffered wire at SS. A port facing
 the die leaves the top 120 ps for its short connection from the die's
 pin.
 
+Those die-facing inputs (``desc_*`` of the front end, ``out_credit*`` of
+the quadrants) also take a minimum input delay of -35 ps. The top leaves
+their wires without cells, and its tree, balanced at SS, clocks the top's
+registers about 55 ps ahead of the partitions' flops at FF, because the
+top's registers sit behind chains of small buffers whose delay falls
+faster with the corner. The partitions' own hold repair takes that margin
+(runs R15, R16).
+
 The ``func`` constraints hold ``scan_en`` at 0 by case analysis, at
 every level. Timed at 1,205 ps it needed about 1,170 ps from the top's
 pin to a flop's ``SE`` pin, which no split between the levels closes
@@ -443,12 +461,41 @@ The critical stages are these:
   cross up to about 200 um between a quadrant's register and the top's
   own. The spare loop cycle allows a repeater stage if one is needed.
 
-At 24 entries the placed levels met 1,205 ps at SS with +50.7 ps
-(quadrant), +85.3 ps (front end) and +58.8 ps (top) on the placer's wire
-estimate and the SRAMs' typical view (run R07), an estimate. Placement at
-32 entries and sign-off timing have not run yet.
+At 32 entries the routed levels meet 1,205 ps at SS with +29.8 ps
+(quadrant), +37.6 ps (front end), +80.2 ps (top, revision A) and +62.4 ps
+(revision B), on the layout tool's extraction and the SRAMs' typical view
+(runs R16, T07), so these are estimates. The sign-off command's figures
+stand in the README.
 
 SLVT cells are kept under 32% of each level's cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44c7dfd, the last change to ``rtl/`` (32
+hold-table entries, ``HOLD_TIME`` reset 8). The first full pass through
+layout and sign-off called for no RTL change: every fix since was in the
+constraints, the flow or the testbench. From the freeze on, CI also runs
+coverage, and an RTL change needs a reason from a report, a review or a
+failing test, given in its commit message and run record.
+
+The outlines below are the goals on ``die_area_um2`` from the freeze on.
+Core outlines are 0.54 um inside the die on every side. Utilization counts
+cells, taps and macros (partitions at the top) over the core, at the
+floorplan and after routing (runs R16, T07).
+
+==============  ==================  ==================  ==========  ==========  ======================
+Level           Die (um)            Core (um)           Die (um2)   Core (um2)  Utilization
+==============  ==================  ==================  ==========  ==========  ======================
+Quadrant        265.626 x 52.92     264.546 x 51.84     14,056.9    13,714.1    52.17%, routed 54.49%
+Front end       33.804 x 59.4       32.724 x 58.32      2,008.0     1,908.5     53.84%, routed 65.63%
+Top, A          315.36 x 241.92     314.28 x 240.84     76,291.9    75,691.2    78.95%, routed 79.30%
+Top, B          315.36 x 229.824    314.28 x 228.744    72,477.3    71,889.7    83.13%, routed 83.50%
+==============  ==================  ==================  ==========  ==========  ======================
+
+At the top the partitions take 58,235.7 um2 of the core. The top's own
+cells fill about 10% of what is left (1,720 um2 of 17,456 um2 in
+revision A).
 
 Decisions
 ---------
@@ -637,39 +684,34 @@ Areas
 ~~~~~
 
 Each partition's width follows from its cells and macros at its
-utilization target, with the height that the top needs. At 32 entries
-(run R08):
+utilization target, with the height that the top needs (runs R10, R11):
 
 =============  ================  ============  ======================  ===========
 Level          Size (um)         Macros (um2)  Cells with scan (um2)   Utilization
 =============  ================  ============  ======================  ===========
-Quadrant       277.074 x 50.76   3,511         3,578                   52.17%
-Front end      17.604 x 118.0    281           733                     53.78%
+Quadrant       265.626 x 52.92   3,511         3,643                   52.17%
+Front end      33.804 x 59.4     281           747                     53.84%
 =============  ================  ============  ======================  ===========
 
-- A quadrant grows by about 860 cells per entry (run R06). Kept at the
-  47 um of 24 entries it would have been about 300 um wide and the
-  outline 1.5:1, so its height grows instead, to 188 rows (50.76 um),
-  which keeps its rows and M6 straps on the top's row grid.
-- The front end keeps 118 um beside the 816 descriptor pins, and 54%
-  gives its width.
-- The outline is 1 + 17.6 + 8 + 277.1 + 1 = 305 um wide, a ratio of
-  about 1.31.
-
-At 24 entries the quadrant was placed at 265.1 x 47 um and the top at
-292.9 x 218.2 um (run R07).
+- A quadrant grows by about 860 cells per entry (run R06). Its height of
+  196 rows (52.92 um) keeps the outline near 1.3:1 and its rows and M6
+  straps on the top's row grid.
+- The front end is half as tall as the descriptor links' first plan, for
+  its routing (run R10), and 54% gives its width.
+- The outline is 3 + 33.8 + 11.5 + 265.6 + 1 = 315.36 um wide on the
+  M4 and M5 grid, a ratio of 1.30.
 
 Revision B
 ----------
 
-The north edge moves in by 5% of the outline's height, about 11.7 um. The netlists and the signed-off partitions are reused.
+The north edge moves in by 5% of the outline's height, 12.1 um. The netlists and the signed-off partitions are reused.
 
 - West, east and south pins keep their positions and layers.
 - North pins keep their order and move south with the edge.
 - Partitions may be re-placed in the top. With the floorplan above none
   needs to move, because the north strip is 16 um tall.
-- The top's own logic is placed and routed again, and the CSR region
-  shrinks to about 28.6 um.
+- The top's own logic is placed and routed again, with its CSR region
+  40 um tall under the new north edge.
 - The M7 stripes keep their x positions.
 - Every target holds, and the top is signed off again with its
   revision B configuration.
