@@ -179,32 +179,38 @@ its reference model. "Planned" marks a check that has not run yet.
        inputs miss hold at FF by up to 11.3 ps. Revision B passes by
        0.4 ps only.
      - serious
-     - Open. Give the partitions' die-facing inputs a negative minimum
-       input delay covering the top's early arrival plus margin, so the
-       partitions' own hold repair takes it. Listed in the pending list.
-     - routed timing of the top (run T05); planned: sign-off hold of
-       both revisions
+     - Fixed. The partitions' die-facing inputs take a minimum input
+       delay of -35 ps, so their own hold repair adds the delay. The
+       margin is larger than the miss because at FF the top's registers
+       are clocked about 55 ps ahead of the partitions' flops (-20 ps
+       still left -2.8 ps in revision A, run R15).
+     - routed timing of both revisions (run T07: +4.0 ps in A and +9.7 ps
+       in B at FF); planned: sign-off hold of both revisions
    * - DR-16
      - Floorplan change, second review. The outline widened to
        315.36 um (4,927.5 M7 tracks) while the reservation stayed at 25
        stripes of 64 tracks, 1,600 tracks or 32.47%, short of a third,
        and the floorplan check accepted anything within 3 points.
      - moderate
-     - Open. Stripes derived from the die width (26 of 64 tracks,
-       33.77%) and a check that fails below a third were tried in run
-       T06 and not landed, because the rebuilt revision B missed hold at
-       FF by 13.4 ps.
-     - the floorplan check of both revisions
+     - Fixed. The stripes follow the die's width (26 stripes of 64
+       tracks every 189, 33.77%), and the floorplan check fails below a
+       third. Run T06 lost hold with it on the older partition views;
+       on the views of DR-15's fix both revisions meet timing with it.
+       What share of T06's loss the stripes caused was not measured.
+     - the floorplan check of both revisions, which fails on
+       ``tests/cases/short_reservation.tcl`` (run T07)
    * - DR-17
      - Floorplan change, second review. Nothing confines the CSR block
        to the north-west: its cells span y = 55 to 241 um in the placed
        top, and the check's "CSR region" measures the whole west column,
        so it cannot fail.
      - minor
-     - Open. A placement region for the CSR block, and a check that
-       measures its placed cells against revision B's north edge.
-       Revision B meets setup today (+42.1 ps), so nothing fails yet.
-     - planned: the floorplan check
+     - Fixed. The CSR block's cells form an inclusive region 40 um tall
+       in the north-west corner of the west column, and the floorplan
+       check measures the netlist cells of ``u_csr`` that repair keeps
+       against it, and the region against revision B's north edge.
+     - the floorplan check of both revisions, which fails on
+       ``tests/cases/csr_outside.tcl`` (run T07)
    * - DR-18
      - Floorplan change, second review. The quadrants were placed off
        the requested row positions, so the channels are 4.104, 4.104
