@@ -189,6 +189,20 @@ $(2)/final/$(TOP).gds: $(2)/eco/eco.def flow/gds.py $(foreach p,$(PARTITIONS),$(
 	  -rd cells="$(GDS_CELLS) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).gds)" \
 	  -r flow/gds.py > $$(@D)/gds.log 2>&1
 
+# Hand-off views: abstract, Liberty per corner (one session each, from the SDC without its
+# driving cells), netlist, parasitics, constraints and GDS
+$(2)/views/$(TOP).lef: $(2)/final/$(TOP).spef $(2)/final/$(TOP).gds flow/views_top.tcl
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $(TOP_SDC) > $$(@D)/$(TOP)_views.sdc
+	$$(foreach corner,slow typical fast,LEVEL=$(TOP) STAGE_DIR=$$(@D) FROM_DB=$(2)/eco/eco.odb BLOCK_DIR=$(BUILD) \
+	  SDC=$$(@D)/$(TOP)_views.sdc SPEF=$(2)/final/$(TOP).spef VIEW_CORNER=$$(corner) \
+	  LAYOUT_LIBS="$$(LIBS_$$(call upper,$$(corner))) $(MACRO_LIBS)" \
+	  $$(call layout,flow/views_top.tcl,$$(@D)/views_$$(corner).log) &&) true
+	cp $(2)/final/$(TOP).spef $(2)/final/$(TOP).gds $$(@D)/
+	cp $(2)/eco/eco.v $$(@D)/$(TOP).v
+	cp $(TOP_SDC) $$(@D)/$(TOP).sdc
+
+views-$(1): $(2)/views/$(TOP).lef
 groute-$(1): $(2)/groute/groute.def
 route-$(1): $(2)/route/route.def
 eco-$(1): $(2)/eco/eco.def
@@ -198,7 +212,7 @@ endef
 $(eval $(call top_route,$(TOP),$(BUILD)/$(TOP),a))
 $(eval $(call top_route,$(TOP_B),$(BUILD)/$(TOP_B),b))
 
-.PHONY: eco-$(TOP) eco-$(TOP_B) groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)
+.PHONY: views-$(TOP) views-$(TOP_B) eco-$(TOP) eco-$(TOP_B) groute-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) groute-$(TOP_B) route-$(TOP_B) final-$(TOP_B) gds-$(TOP_B)
 
 # PICTURE OF THE ROUTED TOP
 runs/$(TOP)_route.png: $(BUILD)/$(TOP)/eco/eco.def flow/picture.tcl
