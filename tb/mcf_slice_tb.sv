@@ -153,6 +153,11 @@ module mcf_slice_tb;
   int credit_flip_per_cycle;
   logic [OUTPUTS-1:0] outputs_off;
 
+  // Accept order of each output, as entries and the VLs that name them
+  int order_entry [OUTPUTS][$];
+  int order_vl [OUTPUTS][$];
+  int out_pointer [OUTPUTS];                  // arbiter pointers as the bench knows them
+
   // Registers as the bench knows them
   int unsigned shadow_slice;
   logic [31:0] shadow_lo;
@@ -903,6 +908,8 @@ module mcf_slice_tb;
   // The design's assertions are off until both resets have acted, because the
   // registered resets that disable them start unknown, or random in two states.
   task automatic power_on_reset();
+    for (int o = 0; o < OUTPUTS; o++)
+      out_pointer[o] = 0;
     $assertoff;
     core_rst_n = 1'b0;
     csr_rst_n = 1'b0;
@@ -1063,26 +1070,136 @@ module mcf_slice_tb;
   endtask
 
   // ARBITER ORDER ON EVERY OUTPUT
-  // Right after reset every pointer is 0 and entries are taken lowest first,
-  // so descriptor n holds entry n. Each requests every output and is looked
-  // up before any credit returns. Its class is set by the GRADE written just
-  // before it: a threshold of 0 gives class 3, a threshold of 2, 4 or 8 with
-  // both shares 0 gives class 2 to a queue of one. Each output must then take
-  // the entries by class and round robin, one at a time, and accept again at
-  // most HOLD_TIME + 6 cycles after each accept, since the entry's timer has
-  // started by then. The VL of an accept tells the entry's SL.
-  task automatic every_output_order();
+  // Highest class first, then the first entry at or after the pointer, which
+  // moves past each accepted entry.
+  function automatic void expect_order(int output_id, int classes [ENTRIES], bit requests [ENTRIES],
+                                       int vls [ENTRIES]);
+    bit waiting [ENTRIES];
+    int pointer;
+    waiting = requests;
+    pointer = out_pointer[output_id];
+    order_entry[output_id].delete();
+    order_vl[output_id].delete();
+    forever begin
+      int top;
+      int pick;
+      top = -1;
+      for (int n = 0; n < ENTRIES; n++)
+        if (waiting[n] && classes[n] > top)
+          top = classes[n];
+      if (top < 0)
+        break;
+      pick = -1;
+      for (int step = 0; step < ENTRIES && pick < 0; step++)
+        if (waiting[(pointer + step) % ENTRIES] && classes[(pointer + step) % ENTRIES] == top)
+          pick = (pointer + step) % ENTRIES;
+      waiting[pick] = 1'b0;
+      pointer = (pick + 1) % ENTRIES;
+      order_entry[output_id].push_back(pick);
+      order_vl[output_id].push_back(vls[pick]);
+    end
+  endfunction
+
+  // Credit returns to one output every other cycle, so the outputs take the
+  // entries at different times. With pauses, an output also loses all its
+  // credit for up to 18 cycles after some of its accepts, which keeps the
+  // outputs out of step, so most entries are freed by their hold timers. An
+  // output must accept again at most HOLD_TIME + 6 cycles after its last
+  // accept or after its credit returns, whichever is later.
+  task automatic check_orders(logic [OUTPUTS-1:0] outputs, int hold, bit pauses, string what);
+    int seen [OUTPUTS];
+    longint previous [OUTPUTS];
+    longint credited [OUTPUTS];
+    int paused_until [OUTPUTS];
+    longint longest;
+    int waited;
+    int limit;
+    int next;
+    bit complete;
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      seen[o] = 0;
+      previous[o] = -1;
+      credited[o] = -1;
+      paused_until[o] = -1;
+      if (outputs[o])
+        credit_target[o*VLS +: VLS] = '0;
+    end
+    longest = 0;
+    waited = 0;
+    limit = 2 * OUTPUTS + ENTRIES * (hold + 10 + (pauses ? 18 : 0)) + 400;
+    next = 0;
+    complete = 1'b0;
+    while (!complete && waited < limit) begin
+      while (next < OUTPUTS && !outputs[next])
+        next++;
+      if (waited % 2 == 0 && next < OUTPUTS) begin
+        credit_target[next * VLS +: VLS] = '1;
+        credited[next] = last_edge();
+        next++;
+      end
+      for (int o = 0; o < OUTPUTS; o++)
+        if (paused_until[o] == waited) begin
+          credit_target[o*VLS +: VLS] = '1;
+          credited[o] = last_edge();
+        end
+      core_cycles(1);
+      waited++;
+      complete = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (!outputs[o])
+          continue;
+        if (out_accept[o]) begin
+          if (seen[o] >= order_vl[o].size())
+            fail($sformatf("%s: output %0d accepted more than %0d entries", what, o, order_vl[o].size()));
+          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'(order_vl[o][seen[o]]))
+            fail($sformatf("%s: accept %0d of output %0d on VL %0d, expected entry %0d (VL %0d)", what, seen[o], o,
+                           out_accept_vl[o*VL_BITS +: VL_BITS], order_entry[o][seen[o]], order_vl[o][seen[o]]));
+          if (previous[o] >= 0) begin
+            longint due;
+            due = previous[o] + hold + 6;
+            if (credited[o] + 6 > due)
+              due = credited[o] + 6;
+            if (credited[o] <= previous[o] && last_edge() - previous[o] > longest)
+              longest = last_edge() - previous[o];
+            if (last_edge() > due)
+              fail($sformatf("%s: output %0d accepted %0d cycles after its last accept, with requests waiting", what,
+                             o, last_edge() - previous[o]));
+          end
+          previous[o] = last_edge();
+          seen[o]++;
+          if (pauses && seen[o] < order_vl[o].size() && (o * 5 + seen[o] * 3) % 4 != 0) begin
+            credit_target[o*VLS +: VLS] = '0;
+            paused_until[o] = waited + (o * 5 + seen[o] * 3) % 4 * 6;
+          end
+        end
+        if (seen[o] < order_vl[o].size())
+          complete = 1'b0;
+      end
+    end
+    if (!complete)
+      fail($sformatf("%s: not every output accepted every entry", what));
+    for (int o = 0; o < OUTPUTS; o++)
+      if (outputs[o] && order_entry[o].size() > 0)
+        out_pointer[o] = (order_entry[o][order_entry[o].size() - 1] + 1) % ENTRIES;
+    $display("%s: every output took its entries in order, at most %0d cycles apart with credit, %0d partial dispatches",
+             what, longest, model.partial_count);
+  endtask
+
+  // Descriptor n of a pass on an idle slice holds entry n and requests every
+  // output. Its class is set by the GRADE written before it: a threshold of 0
+  // gives class 3, and a threshold of 2, 4 or 8 with both shares 0 gives
+  // class 2 to a queue of one. Its SL sets its VL, which differs between entries that an
+  // output takes one after the other.
+  task automatic every_output_pass(logic [31:0] grades [ENTRIES], bit pauses, string what);
     localparam int LINK = 6;
     localparam int HOLD = 8;
     localparam logic [15:0] MLID = 16'hC7A0;
     int classes [ENTRIES];
-    int expected [OUTPUTS][$];
-    int seen [OUTPUTS];
-    longint previous [OUTPUTS];
-    longint longest;
-    int waited;
+    bit requests [ENTRIES];
+    int vls [ENTRIES];
+    logic [31:0] written;
     int index;
-    bit complete;
 
     start_slice(0, HOLD);
     set_mask(MLID, '1);
@@ -1097,77 +1214,43 @@ module mcf_slice_tb;
     credit_mode = CREDIT_DIRECT;
     credit_target = '0;
     enable();
+    written = 'x;
     for (int n = 0; n < ENTRIES; n++) begin
-      classes[n] = (n % 3 == 1) ? 2 : 3;
-      reg_write(GRADE, classes[n] == 3 ? 32'h0 : 32'(2 << (n / 3 % 3)));
+      classes[n] = grades[n][3:0] == 0 ? 3 : 2;
+      if (grades[n] !== written)
+        reg_write(GRADE, grades[n]);
+      written = grades[n];
       send_one(LINK, MLID, 4'(n % VLS), index);
     end
     core_cycles(20);
 
-    // Order of each output
+    requests = '{default: 1'b1};
     for (int o = 0; o < OUTPUTS; o++) begin
-      bit waiting [ENTRIES];
-      int pointer;
-      seen[o] = 0;
-      previous[o] = -1;
       if (o == LINK)
         continue;
-      waiting = '{default: 1'b1};
-      pointer = 0;
-      for (int count = 0; count < ENTRIES; count++) begin
-        int top;
-        int pick;
-        top = 0;
-        for (int n = 0; n < ENTRIES; n++)
-          if (waiting[n] && classes[n] > top)
-            top = classes[n];
-        pick = -1;
-        for (int step = 0; step < ENTRIES && pick < 0; step++)
-          if (waiting[(pointer + step) % ENTRIES] && classes[(pointer + step) % ENTRIES] == top)
-            pick = (pointer + step) % ENTRIES;
-        waiting[pick] = 1'b0;
-        pointer = (pick + 1) % ENTRIES;
-        expected[o].push_back(pick);
-      end
+      for (int n = 0; n < ENTRIES; n++)
+        vls[n] = (n + o) % VLS;
+      expect_order(o, classes, requests, vls);
     end
-
-    // Credit returns to one output every other cycle, so the outputs take the
-    // entries at different times and most of them are freed by partial releases.
-    longest = 0;
-    waited = 0;
-    complete = 1'b0;
-    while (!complete && waited < 2 * OUTPUTS + ENTRIES * (HOLD + 10) + 400) begin
-      if (waited % 2 == 0 && waited / 2 < OUTPUTS)
-        credit_target[waited / 2 * VLS +: VLS] = '1;
-      core_cycles(1);
-      waited++;
-      complete = 1'b1;
-      for (int o = 0; o < OUTPUTS; o++) begin
-        if (o != LINK && out_accept[o]) begin
-          if (seen[o] >= ENTRIES)
-            fail($sformatf("every output: output %0d accepted more than %0d entries", o, ENTRIES));
-          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'((expected[o][seen[o]] + o) % VLS))
-            fail($sformatf("every output: accept %0d of output %0d on VL %0d, expected entry %0d (VL %0d)", seen[o], o,
-                           out_accept_vl[o*VL_BITS +: VL_BITS], expected[o][seen[o]], (expected[o][seen[o]] + o) % VLS));
-          if (previous[o] >= 0 && last_edge() - previous[o] > longest)
-            longest = last_edge() - previous[o];
-          if (previous[o] >= 0 && last_edge() - previous[o] > HOLD + 6)
-            fail($sformatf("every output: output %0d accepted %0d cycles after its last accept, with requests waiting",
-                           o, last_edge() - previous[o]));
-          previous[o] = last_edge();
-          seen[o]++;
-        end
-        if (o != LINK && seen[o] < ENTRIES)
-          complete = 1'b0;
-      end
-    end
-    if (!complete)
-      fail("every output: not every output accepted every entry");
-    $display("every output: %0d accepts on each output, at most %0d cycles apart, %0d partial dispatches", ENTRIES,
-             longest, model.partial_count);
+    check_orders(~(64'(1) << LINK), HOLD, pauses, what);
     credit_mode = CREDIT_ALL;
-    drain("every output");
+    drain(what);
     reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // The first pass starts from reset, with every pointer at 0, and ends with
+  // every pointer at 29. The second gives class 3 to entries 29 and 30 and to
+  // entry 26 below the pointer, which the outputs reach by wrapping around
+  // after 30. The class-2 entries that follow must then start at 27, not at 0.
+  // Pauses in the second pass leave each entry to its own hold timer.
+  task automatic every_output_order();
+    logic [31:0] grades [ENTRIES];
+    for (int n = 0; n < ENTRIES; n++)
+      grades[n] = (n % 3 == 1) ? 32'(2 << (n / 3 % 3)) : 32'h0;
+    every_output_pass(grades, 1'b0, "every output");
+    for (int n = 0; n < ENTRIES; n++)
+      grades[n] = (n == 26 || n == 29 || n == 30) ? 32'h0 : 32'h2;
+    every_output_pass(grades, 1'b1, "every output after a wrap");
   endtask
 
   task automatic test_wide_masks();
