@@ -1270,6 +1270,147 @@ module mcf_slice_tb;
     print_rates("wide_", 2048);
   endtask
 
+  // GRADES AND ALLOCATION ORDER
+  // Blockers on link 0 hold every entry on output 1, which has no credit, so
+  // the queues of the test fill without being served. Test descriptors
+  // request outputs 32 to 63 on one VL per link, to keep the table writes few. Credit on output 1 then
+  // frees entries 0, 1 and so on about every five cycles, and each freed entry
+  // goes at once to the queue that the grades and the allocation pointer
+  // name. The depths stand still between allocations for longer than the
+  // classes lag, so the order and each allocation's class follow from the
+  // grading rules alone. Every other output then takes the entries by class
+  // and round robin, which shows both.
+  task automatic graded_allocation(int counts [PORTS], int threshold, int share_low, int share_high);
+    localparam int BLOCK_LINK = 0;
+    localparam int BLOCK_OUTPUT = 1;
+    localparam int BLOCK_VL = 7;
+    localparam int HOLD = 8;
+    localparam logic [15:0] BLOCK_MLID = 16'hC3F0;
+    localparam logic [15:0] MLID = 16'hC3F1;
+    localparam logic [63:0] OUTPUTS_USED = 64'hFFFF_FFFF_0000_0000;
+    int depth [PORTS];
+    int port_of [ENTRIES];
+    int classes [ENTRIES];
+    bit requests [ENTRIES];
+    int vls [ENTRIES];
+    int total;
+    int pointer;
+    int first;
+    int waited;
+    bit busy;
+    string text;
+
+    start_slice(0, HOLD);
+    set_mask(BLOCK_MLID, 64'(1) << BLOCK_OUTPUT);
+    set_mask(MLID, OUTPUTS_USED);
+    set_vl_word(BLOCK_OUTPUT / 16, BLOCK_LINK, 15, {16{4'(BLOCK_VL)}});
+    for (int p = 0; p < PORTS; p++)
+      if (counts[p] > 0)
+        for (int q = 2; q < 4; q++)
+          set_vl_word(q, p, 0, random_vl_word(0));
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = '0;
+    reg_write(GRADE, 32'h0);
+    enable();
+
+    // Blockers of class 3 on entries 0 to 31
+    first = model.records.size();
+    for (int n = 0; n < ENTRIES; n++)
+      script[BLOCK_LINK].push_back({4'd15, BLOCK_MLID});
+    while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
+      core_cycles(1);
+    core_cycles(10);
+
+    // Queues
+    reg_write(GRADE, 32'((share_high << 16) | (share_low << 8) | threshold));
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < counts[p]; k++)
+        script[p].push_back({4'd0, MLID});
+      total += counts[p];
+    end
+    do begin
+      core_cycles(1);
+      busy = desc_valid != '0;
+      for (int p = 0; p < PORTS; p++)
+        if (script[p].size() > 0)
+          busy = 1'b1;
+    end while (busy);
+    core_cycles(10);
+
+    // Predicted allocations
+    depth = counts;
+    pointer = (BLOCK_LINK + 1) % PORTS;
+    text = "";
+    for (int n = 0; n < total; n++) begin
+      int grade [PORTS];
+      int backlog;
+      int top;
+      int pick;
+      backlog = 0;
+      for (int p = 0; p < PORTS; p++)
+        backlog += depth[p];
+      top = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (depth[p] == 0)
+          grade[p] = -1;
+        else if (depth[p] >= threshold)
+          grade[p] = 3;
+        else if (256 * depth[p] >= share_high * backlog)
+          grade[p] = 2;
+        else if (256 * depth[p] >= share_low * backlog)
+          grade[p] = 1;
+        else
+          grade[p] = 0;
+        if (grade[p] > top)
+          top = grade[p];
+      end
+      pick = -1;
+      for (int step = 0; step < PORTS && pick < 0; step++)
+        if (grade[(pointer + step) % PORTS] == top)
+          pick = (pointer + step) % PORTS;
+      port_of[n] = pick;
+      classes[n] = top;
+      depth[pick]--;
+      pointer = (pick + 1) % PORTS;
+      text = {text, $sformatf(" %0d:%0d", pick, top)};
+    end
+    $display("graded allocation: predicted link:class of entries 0 to %0d:%s", total - 1, text);
+
+    // Blockers leave one at a time
+    credit_target[BLOCK_OUTPUT * VLS + BLOCK_VL] = 1'b1;
+    waited = 0;
+    busy = 1'b1;
+    while (busy && waited < ENTRIES * 12 + 200) begin
+      core_cycles(1);
+      waited++;
+      busy = 1'b0;
+      for (int n = first; n < first + ENTRIES; n++)
+        if (!model.records[n].done)
+          busy = 1'b1;
+    end
+    if (busy)
+      fail("graded allocation: the blockers did not all leave");
+    out_pointer[BLOCK_OUTPUT] = 0;
+    core_cycles(10);
+
+    // Order of every output used
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (!OUTPUTS_USED[o])
+        continue;
+      for (int n = 0; n < ENTRIES; n++) begin
+        requests[n] = n < total;
+        vls[n] = n < total ? int'(image[mcf_ref_model::word_key(o / 16, 4, {port_of[n][3:0], 4'd0})][4 * (o % 16) +: 4]) : 0;
+      end
+      expect_order(o, classes, requests, vls);
+    end
+    check_orders(OUTPUTS_USED, HOLD, 1'b1, "graded allocation");
+    credit_mode = CREDIT_ALL;
+    drain("graded allocation");
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
   // HOLD TIME AND PARTIAL RELEASES
   task automatic test_hold_min();
     logic [15:0] mlid;
@@ -1279,6 +1420,9 @@ module mcf_slice_tb;
     longint timer_offset;
     longint last_latency;
     int index;
+
+    // Every class, and grades on the edges of both shares
+    graded_allocation('{0, 0, 0, 2, 0, 2, 6, 6, 4, 1, 0, 0, 0, 3, 2, 6}, 7, 20, 57);
 
     // Register floor
     for (int value = 0; value < 8; value++) begin
