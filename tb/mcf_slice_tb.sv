@@ -146,6 +146,7 @@ module mcf_slice_tb;
   logic [19:0] script [PORTS][$];
   logic [15:0] next_handle;
   longint last_transfer [PORTS];
+  logic [PORTS-1:0] edge_taken;               // transfers on the last edge
 
   // Credit
   int credit_mode;
@@ -302,6 +303,7 @@ module mcf_slice_tb;
     rready_delay = 0;
     for (int p = 0; p < PORTS; p++)
       last_transfer[p] = -10;
+    edge_taken = '0;
   end
 
   // CORE MONITOR AND DRIVERS
@@ -312,6 +314,7 @@ module mcf_slice_tb;
     cycle <= cycle + 1;
     model.credit_sample(cycle, out_credit);
     taken = desc_valid & desc_ready;
+    edge_taken = taken;
 
     if (judge) begin
       // Transfers
@@ -1411,6 +1414,62 @@ module mcf_slice_tb;
     reg_write(GRADE, GRADE_RESET);
   endtask
 
+  // LONE DESCRIPTORS
+  // A descriptor alone in the queues is allocated whatever its class and
+  // wherever the allocation pointer stands. Links are served upward and then
+  // downward, so each is served both at or after the pointer and behind it,
+  // at a threshold of 0 (class 3) and at the reset grade (class 2). The MLIDs
+  // are outside the slice's range, so no table words are needed.
+  task automatic lone_descriptors();
+    int index;
+    for (int g = 0; g < 2; g++) begin
+      reg_write(GRADE, g == 0 ? 32'h0 : GRADE_RESET);
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < PORTS; i++) begin
+          int port;
+          port = pass == 0 ? i : PORTS - 1 - i;
+          send_one(port, 16'hD2B0 | 16'(port), 4'd0, index);
+          core_cycles(6);
+        end
+    end
+    drain("lone descriptors");
+  endtask
+
+  // ENQUEUE ROUND ROBIN
+  // Links that stay valid share the enqueue slot in turn. Once their skid
+  // stages are full, each transfers exactly once a round, in port order, and
+  // the idle links between them are skipped.
+  task automatic enqueue_order(logic [PORTS-1:0] links);
+    int last;
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      pool_add(p, 16'hD3C0 | 16'(p), 4'd0);
+    valid_percent = 100;
+    gen_on = links;
+    core_cycles(40);
+    last = -1;
+    repeat (3 * PORTS) begin
+      core_cycles(1);
+      if ($countones(edge_taken) > 1)
+        fail($sformatf("enqueue order %h: links %h transferred on one edge", links, edge_taken));
+      else if (edge_taken != '0) begin
+        int port;
+        int expected;
+        port = $clog2(edge_taken);
+        expected = -1;
+        for (int step = 1; step <= PORTS && expected < 0 && last >= 0; step++)
+          if (links[(last + step) % PORTS])
+            expected = (last + step) % PORTS;
+        if (last >= 0 && port != expected)
+          fail($sformatf("enqueue order %h: link %0d transferred after link %0d, expected link %0d", links, port, last,
+                         expected));
+        last = port;
+      end
+    end
+    gen_on = '0;
+    drain("enqueue order");
+  endtask
+
   // HOLD TIME AND PARTIAL RELEASES
   task automatic test_hold_min();
     logic [15:0] mlid;
@@ -2008,6 +2067,11 @@ module mcf_slice_tb;
     check_counts("entry reuse", 1'b1);
     dr4_one_last_per_descriptor : assert (model.last_count == model.taken_count)
     else fail($sformatf("%0d last dispatches for %0d descriptors", model.last_count, model.taken_count));
+
+    lone_descriptors();
+    enqueue_order(16'hDDDD);
+    enqueue_order(16'hAAAA);
+    enqueue_order(16'h1108);
   endtask
 
   // REGISTER MAP
