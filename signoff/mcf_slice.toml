@@ -44,6 +44,16 @@ model = ["model/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), as the interface specification's register section states, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are whole 32-bit words, and the interface specification's register section has the slave ignore address bits 1:0"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "csr_rst_n"]
