@@ -1,6 +1,9 @@
 include = "signoff/mcf_slice.limits.toml"
 design = "designs/mcf_slice.json"
 name = "mcf_slice-$revision"
+# csr_clk is core_clk divided by two outside the slice, and both are created at their ports with
+# a common origin, so every transfer between them is synchronous and timed as one core cycle.
+related_clocks = [["core_clk", "csr_clk"]]
 
 # Revision b moves the north edge in (-D revision=b); each revision's layout has its own folder.
 # The partitions are read from their routed hand-off views; early sign-off of a placed top,
