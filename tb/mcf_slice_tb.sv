@@ -1480,8 +1480,12 @@ module mcf_slice_tb;
     longint last_latency;
     int index;
 
-    // Every class, and grades on the edges of both shares
+    // Every class, and grades on the edges of both shares. The second round
+    // starts with the pointers of outputs 32 to 63 at 28, so each takes the
+    // class-2 entries above 28 first and must then take 17 and 21 by wrapping
+    // around before any class-1 entry.
     graded_allocation('{0, 0, 0, 2, 0, 2, 6, 6, 4, 1, 0, 0, 0, 3, 2, 6}, 7, 20, 57);
+    graded_allocation('{0, 8, 0, 1, 0, 4, 3, 0, 6, 0, 0, 0, 0, 0, 4, 6}, 9, 36, 67);
 
     // Register floor
     for (int value = 0; value < 8; value++) begin
