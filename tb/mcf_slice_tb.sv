@@ -1273,6 +1273,46 @@ module mcf_slice_tb;
     print_rates("wide_", 2048);
   endtask
 
+  // ALLOCATION POINTER FROM RESET
+  // A table read holds allocations while links 2 and 5 fill their queues, so
+  // the first allocation after reset chooses between two queues of class 2
+  // and must take link 2, the first at or after a pointer of 0. The links
+  // start two cycles after the read command is taken, and a start of zero
+  // to four cycles was seen to land in the hold. Output 20 takes entry 0
+  // first, so link 2's descriptor is dispatched first.
+  task automatic pointer_from_reset();
+    localparam logic [15:0] MLID = 16'hC2A0;
+    logic [1:0] response;
+    bit taken;
+    int first;
+    start_slice(0, -1);
+    set_mask(MLID, 64'(1) << 20);
+    set_vl_word(1, 2, 0, 64'h0);
+    set_vl_word(1, 5, 0, 64'h0);
+    table_flush();
+    credit_mode = CREDIT_ALL;
+    enable();
+    table_select(1, 4, 8'h20);
+    first = model.records.size();
+    csr_tick();
+    aw_send(TABLE_CMD, 32'd1, 4'hF, taken);
+    core_cycles(2);
+    script[2].push_back({4'd0, MLID});
+    script[5].push_back({4'd0, MLID});
+    if (taken)
+      b_take(TABLE_CMD, response);
+    if (response !== OKAY)
+      fail($sformatf("pointer from reset: table read response %b", response));
+    shadow_lo = '0;                           // the read word is all zero
+    shadow_hi = '0;
+    drain("pointer from reset");
+    if (model.records.size() != first + 2)
+      fail("pointer from reset: links 2 and 5 did not each take one descriptor");
+    else if (model.records[first].port == 2 ? model.records[first].last_at > model.records[first + 1].last_at
+                                           : model.records[first + 1].last_at > model.records[first].last_at)
+      fail("pointer from reset: link 5 was allocated before link 2");
+  endtask
+
   // GRADES AND ALLOCATION ORDER
   // Blockers on link 0 hold every entry on output 1, which has no credit, so
   // the queues of the test fill without being served. Test descriptors
@@ -1479,6 +1519,8 @@ module mcf_slice_tb;
     longint timer_offset;
     longint last_latency;
     int index;
+
+    pointer_from_reset();
 
     // Every class, and grades on the edges of both shares. The second round
     // starts with the pointers of outputs 32 to 63 at 28, so each takes the
