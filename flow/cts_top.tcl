@@ -6,6 +6,12 @@ source flow/read_design.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin, also where it only feeds a
+# partition, so the chip sees one cell's load and drive at each pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # TREES
 # core_clk reaches the top's flops, its clock gates and the clock pins of the five partitions.
 # The partitions' timing views give their own insertion delay (max_clock_tree_path), which the
@@ -61,28 +67,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max > $stage_dir/slack_tree.txt
 report_worst_slack -min >> $stage_dir/slack_tree.txt
-
-# FEEDTHROUGH NETS
-# A net that runs straight from a port to a partition pin keeps its single short wire. A hold
-# buffer on it finds no room on that path and leads the wire round the partition, which at the
-# front end's dense west edge overflows the routes. Hold on these nets is the partition's input
-# hold against the tree, and is listed where it misses.
-set feedthroughs 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set iterms [$net getITerms]
-  if {![llength $iterms]} continue
-  set to_blocks 1
-  foreach iterm $iterms {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
-  }
-  if {$to_blocks} {
-    set_dont_touch [get_nets [$net getName]]
-    incr feedthroughs
-  }
-}
-puts "cts: $feedthroughs nets from ports straight to partitions kept as single wires"
 
 # REPAIR
 repair_design

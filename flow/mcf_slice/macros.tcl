@@ -41,8 +41,9 @@ puts "regions: $csr_cells cells of u_csr, [format %.1f $csr_area] um2, in\
 # Evenly spaced vertical stripes over the whole die, for the chip's crossbar buses; the
 # top's signals and its M7 straps use the tracks between them.
 # The stripe count is rounded up, so the stripes hold at least a third of the die's M7 tracks
-# at any width. The pitch is the widest whole number of tracks that fits them all, and the
-# tracks left over are split between the west and east edges.
+# at any width. The pitch is the widest whole number of tracks that fits them all, and each
+# stripe stands in the middle of its pitch, so the west and east edges keep half a free band
+# each for the straps over the port buffers' rows.
 set m7 [[$db getTech] findLayer M7]
 set track [$m7 getPitch]
 set die_box [$block getDieArea]
@@ -50,11 +51,9 @@ set die_tracks [expr {[$die_box dx] / double($track)}]
 set reserved [expr {int(ceil($die_tracks / 3.0 / $reserved_tracks))}]
 set pitch_tracks [expr {int(floor($die_tracks / $reserved))}]
 set offset_tracks [expr {int(floor(($die_tracks - $reserved * $pitch_tracks) / 2.0))}]
-set reserved_offset [expr {$offset_tracks * $track / double($dbu)}]
-set reserved_width [expr {$reserved_tracks * $track / double($dbu)}]
-set reserved_pitch [expr {$pitch_tracks * $track / double($dbu)}]
-for {set stripe 1} {$stripe <= $reserved} {incr stripe} {
-  set x [expr {($offset_tracks + $stripe * $pitch_tracks - $reserved_tracks) * $track}]
+set inset_tracks [expr {($pitch_tracks - $reserved_tracks) / 2}]
+for {set stripe 0} {$stripe < $reserved} {incr stripe} {
+  set x [expr {($offset_tracks + $stripe * $pitch_tracks + $inset_tracks) * $track}]
   odb::dbObstruction_create $block $m7 $x [$die_box yMin] [expr {$x + $reserved_tracks * $track}] [$die_box yMax]
 }
 puts "reservation: $reserved stripes of $reserved_tracks tracks on M7 every $pitch_tracks,\

@@ -1,9 +1,11 @@
 # OUTLINE
 # Margins and channels in um; the partitions' sizes come from their own floorplans.
-set edge_margin 1.0
-# The front end's west edge carries about 14 descriptor pins per um on M4 and M6, whose wires
-# to the die's pins need a free band of their own in the router's grid.
-set frontend_margin 3.0
+# Every port gets a buffer beside its pin, so the west and east edges keep rows between the die's
+# edge and the partitions' 2 um halos. Rows narrower than about 2 um are cut away, which left the
+# east band of a 4 um margin empty. The 816 descriptor buffers fill about a quarter of the west
+# band, and the 192 output link buffers of a quadrant about a tenth of the east band.
+set edge_margin 6.0
+set frontend_margin 7.0
 set core_margin 0.54
 set quadrant_channel 4.0
 # Every north-south wire of the top's own logic beside the front end runs in this channel, as the
