@@ -92,6 +92,11 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/report
   flow/views.tcl $(LAYOUT_REPORT_HOOK)
 upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter typical,$(1)),TYPICAL,FAST))
 
+# The top's own settings steer its placement. The partitions' settings reach their placement
+# only through the floorplan, so a change that leaves the floorplan as it was does not
+# place them again: listed as a known gap, closed at their next rebuild.
+PLACE_SETTINGS_mcf_slice := flow/mcf_slice/settings.tcl
+
 # Partition views that the top places as hardened blocks.
 BLOCK_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/place/$(p).lef $(BUILD)/$(p)/place/$(p)_slow.lib)
 
@@ -104,7 +109,7 @@ $(BUILD)/$(1)/floorplan/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/floorplan NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=$(FLOW_SDC_$(1)) \
 	  BLOCK_DIR=$(BUILD) $$(call layout,flow/floorplan.tcl,$(BUILD)/$(1)/floorplan/floorplan.log)
 
-$(call stamp_rule,$(1),place,$(BUILD)/$(1)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) $(FLOW_SDC_$(1)),$(BUILD)/$(1)/floorplan/floorplan.def)
+$(call stamp_rule,$(1),place,$(BUILD)/$(1)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) $(FLOW_SDC_$(1)) $(PLACE_SETTINGS_$(1)),$(BUILD)/$(1)/floorplan/floorplan.def)
 
 $(BUILD)/$(1)/place/place.def: $(BUILD)/$(1)/place.stamp
 	@mkdir -p $$(@D)

@@ -2,6 +2,7 @@
 TOP := mcf_slice
 TOP_B := mcf_slice_b
 TOP_SDC := $(FLOW_SDC_$(TOP))
+TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 TOP_LAYOUT = LEVEL=$(TOP) SDC=$(TOP_SDC) BLOCK_DIR=$(BUILD)
 
 # REVISION B
@@ -15,7 +16,7 @@ $(BUILD)/$(TOP_B)/floorplan/floorplan.def: $(BUILD)/$(TOP_B)/floorplan.stamp
 	REVISION=b STAGE_DIR=$(@D) NETLIST=$(BUILD)/$(TOP)/synth/synth.v $(TOP_LAYOUT) \
 	  $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(eval $(call stamp_rule,$(TOP_B),place,$(BUILD)/$(TOP_B)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) $(TOP_SDC),$(BUILD)/$(TOP_B)/floorplan/floorplan.def))
+$(eval $(call stamp_rule,$(TOP_B),place,$(BUILD)/$(TOP_B)/floorplan/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS) $(TOP_SDC) $(PLACE_SETTINGS_$(TOP)),$(BUILD)/$(TOP_B)/floorplan/floorplan.def))
 
 $(BUILD)/$(TOP_B)/place/place.def: $(BUILD)/$(TOP_B)/place.stamp
 	@mkdir -p $(@D)
@@ -106,12 +107,16 @@ blocks-cts: $(foreach partition,$(PARTITIONS),$(BUILD)/$(TOP)/blocks/$(partition
 
 # CLOCK TREES
 define top_cts
-$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) flow/$(TOP)/settings.tcl $(BLOCK_FILES_$(TOP_BLOCKS)),$(2)/place/place.def $(filter %.lef,$(BLOCK_FILES_$(TOP_BLOCKS))))
+$(call stamp_rule,$(1),cts,$(2)/place/place.def flow/cts_top.tcl flow/hold_shift.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/$(TOP)/settings.tcl $(BLOCK_FILES_$(TOP_BLOCKS)),$(2)/place/place.def $(filter %.lef,$(BLOCK_FILES_$(TOP_BLOCKS))))
 
+# The shift mode's hold repair follows the functional one, as in the partitions: the scan
+# shift paths and the resets, which shift mode times as data, are timed there alone.
 $(2)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
 	@mkdir -p $$(@D)
 	@echo "clock trees of $(1)"
 	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/place.odb $$(call layout,flow/cts_top.tcl,$(2)/cts/cts.log)
+	REVISION=$(3) $$(TOP_STAGE) SDC=$(TOP_SHIFT_SDC) STAGE_DIR=$(2)/cts FROM_DB=$(2)/cts/cts.odb STAGE_NAME=cts \
+	  $$(call layout,flow/hold_shift.tcl,$(2)/cts/hold_shift.log)
 	@cat $(2)/cts/summary_func.txt
 
 # Insertion delay and skew, by the project's own report

@@ -14,6 +14,17 @@ for {set q 0} {$q < 4} {incr q} {
 }
 place_partition u_frontend $frontend_x $frontend_y
 
+# CHANNEL BESIDE THE FRONT END
+# Every north-south wire of the top's logic passes the front end in this channel. A soft
+# blockage keeps global placement's cells out of it above the dispatch pins' buffers, so the
+# wires keep their vertical tracks: with cells in it, revision B's detailed route stopped with
+# 796 violations there, on M3 and M5.
+set frontend_box [[$block findInst u_frontend] getBBox]
+set channel_blockage [odb::dbBlockage_create $block [$frontend_box xMax] \
+  [expr {[$frontend_box yMin] + round($dispatch_band * $dbu)}] \
+  [expr {round($quadrant_x * $dbu)}] [$frontend_box yMax]]
+$channel_blockage setSoft
+
 # CSR REGION
 # The CSR block's cells are held to the north-west corner of the west column, below the top of
 # the core of either revision. The region is inclusive, so repair buffers on its nets may

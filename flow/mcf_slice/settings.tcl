@@ -20,6 +20,17 @@ set route_adjustment 0.05
 set outline_script flow/mcf_slice/outline.tcl
 set power_grid_script flow/pdn_top.tcl
 
+# PLACEMENT
+# The top's own cells fill about a fifth of the west column. At the partitions' density of 0.70
+# the placer packed them into clumps, and revision B's detailed route ended with 6,675
+# violations where horizontal wires to the quadrants' west pins cross them (x 30 to 50 um,
+# y 80 to 130 um). A lower target spreads them over the column.
+set place_density 0.50
+
+# The south end of the channel beside the front end holds the dispatch pins' buffers, and the
+# rest of it is left to the wires.
+set dispatch_band 10.0
+
 # CSR REGION
 # North-west corner of the west column, measured down from the core's top edge; the block's
 # cells fill about a tenth of it.
