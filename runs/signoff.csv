@@ -10,18 +10,18 @@ mcf_frontend,bench_wide_descriptors_per_cycle,0.2554
 mcf_frontend,bench_wide_dispatches_per_cycle,0.957
 mcf_frontend,bench_wide_partial_release_share,0.7316
 mcf_frontend,bench_wide_releases_per_cycle,0.2568
-mcf_frontend,cell_area_um2,889.745
+mcf_frontend,cell_area_um2,957.819
 mcf_frontend,core_area_um2,1908.46
 mcf_frontend,die_area_um2,2007.96
 mcf_frontend,excepted_endpoints,0
 mcf_frontend,exceptions,2
-mcf_frontend,hold_slack_ns,0.008318
+mcf_frontend,hold_slack_ns,0.002886
 mcf_frontend,period_ns,1.205
-mcf_frontend,power_mw,5.3715
-mcf_frontend,setup_slack_ns,0.06325
+mcf_frontend,power_mw,5.37607
+mcf_frontend,setup_slack_ns,0.04948
 mcf_frontend,synth_cells,3912
 mcf_frontend,timed_endpoints,5324
-mcf_frontend,wire_length_um,58267.4
+mcf_frontend,wire_length_um,59880
 mcf_quadrant,bench_accept_to_free_observations,1778
 mcf_quadrant,bench_cycles,22239
 mcf_quadrant,bench_descriptors_per_cycle,1
@@ -33,15 +33,15 @@ mcf_quadrant,bench_wide_descriptors_per_cycle,0.2554
 mcf_quadrant,bench_wide_dispatches_per_cycle,0.957
 mcf_quadrant,bench_wide_partial_release_share,0.7316
 mcf_quadrant,bench_wide_releases_per_cycle,0.2568
-mcf_quadrant,cell_area_um2,3884.61
+mcf_quadrant,cell_area_um2,3895.08
 mcf_quadrant,core_area_um2,13714.1
 mcf_quadrant,die_area_um2,14056.9
 mcf_quadrant,excepted_endpoints,0
 mcf_quadrant,exceptions,2
-mcf_quadrant,hold_slack_ns,0.008811
+mcf_quadrant,hold_slack_ns,0.002173
 mcf_quadrant,period_ns,1.205
-mcf_quadrant,power_mw,15.3321
-mcf_quadrant,setup_slack_ns,0.038232
+mcf_quadrant,power_mw,15.49
+mcf_quadrant,setup_slack_ns,0.037611
 mcf_quadrant,synth_cells,25712
 mcf_quadrant,timed_endpoints,16876
-mcf_quadrant,wire_length_um,338248
+mcf_quadrant,wire_length_um,341007
