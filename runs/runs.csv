@@ -100,3 +100,13 @@ t07,mcf_slice-b,cts,78.7,0.0,8.0,n/a,n/a,1649.5,10282,8ef4916
 t07,mcf_slice-b,groute,18.7,0.0,8.8,0,n/a,1715.6,11160,8ef4916
 t07,mcf_slice-b,route,26.9,0.0,8.0,0,0,1715.6,11160,8ef4916
 t07,mcf_slice-b,final,62.4,0.0,9.7,0,0,1717.4,11180,8ef4916
+t08,mcf_slice-a,place,95.0,0.0,-3.7,n/a,n/a,1624.4,10309,4b73627
+t08,mcf_slice-a,cts,74.0,0.0,8.0,n/a,n/a,1782.4,12370,4b73627
+t08,mcf_slice-a,groute,73.5,0.0,6.8,0,n/a,1848.3,13193,4b73627
+t08,mcf_slice-a,route,-47.6,-166.8,8.0,0,0,1848.3,13193,4b73627
+t08,mcf_slice-a,final,16.7,0.0,7.1,0,0,1848.3,13193,4b73627
+t08,mcf_slice-b,place,102.5,0.0,-3.7,n/a,n/a,1607.3,10119,4b73627
+t08,mcf_slice-b,cts,97.1,0.0,8.0,n/a,n/a,1779.0,12281,4b73627
+t08,mcf_slice-b,groute,66.8,0.0,4.0,0,n/a,1856.0,13368,4b73627
+t08,mcf_slice-b,route,3.4,0.0,8.8,0,0,1856.0,13368,4b73627
+t08,mcf_slice-b,final,26.3,0.0,1.1,0,0,1856.1,13369,4b73627
