@@ -6,10 +6,11 @@ four. Its ports, registers and release rules are given in "Cotinga-MCF
 interface", and its floorplan in "Cotinga-MCF plan", section
 "Floorplan".
 
-The RTL of every level is written, with 32 hold-table entries, and every
-testbench run passes on it (commit fcf355a). The levels have been placed
-at 24 entries (run R07) and are being placed at 32. No view below has
-been produced or signed off yet.
+The RTL is frozen (see "Cotinga-MCF plan", section "RTL freeze"). Both
+partitions are signed off, and their hand-off views below are built by
+``make views-mcf_quadrant`` and ``make views-mcf_frontend``. The top's
+views are built by ``make views-mcf_slice`` and ``make views-mcf_slice_b``.
+The README states which of them are signed off.
 
 The slice takes a descriptor and releases one every cycle when the
 traffic is spread over many multicast groups. A traffic mix with few,
@@ -37,8 +38,9 @@ SDC             ``func`` and ``shift``       ``func`` and ``shift``  ``func`` an
   that rest on them are estimates until a corner view exists.
 - The partition views are delivered for flat timing across the
   hierarchy. The chip needs only the slice's views.
-- The views will be built by the Makefile from the repository's own
-  checkout.
+- The views are built by the Makefile from the repository's own
+  checkout, each Liberty corner in a session of its own, from the SDC
+  without its driving cells.
 
 Pins
 ----
@@ -71,9 +73,10 @@ What the chip provides
 - Output links that can take one more accept on a VL after they drop its
   credit flag.
 - Routing for its crossbar buses only in the reserved M7 stripes over the
-  slice: 4.096 um wide every 12.288 um from the west edge, a third of the
-  M7 tracks. The rest of M7 belongs to the slice, which also places its
-  M7 power straps there.
+  slice: 27 stripes of 64 tracks (4.096 um), one in the middle of each
+  187-track pitch (11.968 um) from 6 tracks inside the west edge, 34.13%
+  of the M7 tracks. The rest of M7 belongs to the slice, which also
+  places its M7 power straps there.
 - Bumps over the slice that feed its M9 power grid. The slice's grid
   uses M8 and M9 for power, and its 3% drop limit is shared as 2.0% from
   the M9 bump sources down to the partitions and 1.0% in each partition.
@@ -111,5 +114,27 @@ uses the same netlists and partition views.
 - North pins keep their order and move south with the edge.
 - The reserved M7 stripes keep their positions.
 
-A pin comparison of the two LEF views shows that the pins on the three
-kept edges are identical. It is not yet built either.
+A pin comparison of the two placed layouts (``make compare-pins``, in
+CI) shows that the pins on the three kept edges are identical and that
+the north pins keep their order.
+
+Flat timing
+-----------
+
+We time the whole slice flat as a check on the partitions' Liberty
+views. ``make flat-timing-mcf_slice`` (or ``flat-timing-mcf_slice_b``)
+links the top's repaired netlist with each partition's routed netlist
+and reads every level's SPEF, the quadrant's once for each of its four
+instances. One session runs for each mode and corner (``func`` and
+``shift``, SS and FF), with the slice's SDC and the partitions' SRAM
+derates. Reports go to ``build/flat/a/`` and ``build/flat/b/``.
+
+A session fails when an input is missing, when a partition view differs
+from the one the top was routed on, when any net with a load lacks
+parasitics, or when setup or hold is negative.
+
+Port budgets count from the mean clock arrival at the registers. Flat,
+that mean includes the partitions' registers, so port paths moved by up
+to 23 ps against the top's own timing in the runs so far. Paths inside a
+level do not move. On the partitions of run R16, hold inside each
+partition read the same as or better than the partition alone.

@@ -279,19 +279,19 @@ Floorplan
 The partitions' sizes follow from their cells and the utilization
 targets, and the outline follows from the partitions (see "Areas"). The
 figures below are in um, with the origin at the south-west corner, as
-placed in run T07.
+placed in run T08.
 
 ======================  =============================  =============================
 Region                  Revision A                     Revision B
 ======================  =============================  =============================
-Outline                 315.36 x 241.92                315.36 x 229.824
-``u_quad0``             x 48.4-314.0, y 172.8-225.7    unchanged
-``u_quad1``             x 48.4-314.0, y 116.0-168.9    unchanged
-``u_quad2``             x 48.4-314.0, y 58.9-111.9     unchanged
-``u_quad3``             x 48.4-314.0, y 1.9-54.8       unchanged
-``u_frontend``          x 2.6-36.4, y 1.9-61.3         unchanged
+Outline                 324.0 x 241.92                 324.0 x 229.824
+``u_quad0``             x 52.3-317.9, y 172.8-225.7    unchanged
+``u_quad1``             x 52.3-317.9, y 116.0-168.9    unchanged
+``u_quad2``             x 52.3-317.9, y 58.9-111.9     unchanged
+``u_quad3``             x 52.3-317.9, y 1.9-54.8       unchanged
+``u_frontend``          x 6.9-40.7, y 1.9-61.3         unchanged
 Combine and dispatch    west column, y 0-201           west column, y 0-189
-CSR region              x 0.5-46.7, y 201.4-241.4      x 0.5-46.7, y 189.2-229.2
+CSR region              x 0.5-50.4, y 201.4-241.4      x 0.5-50.4, y 189.2-229.2
 North strip             y 225.7-241.9                  y 225.7-229.8
 ======================  =============================  =============================
 
@@ -299,8 +299,9 @@ North strip             y 225.7-241.9                  y 225.7-229.8
   north, with channels of 3.9 to 4.1 um. Output links enter from the east
   edge, so no credit flag crosses another partition. Each quadrant keeps
   its ``out_*`` pins level with the die's pins for outputs 16q to 16q+15.
-  The 1 um between a quadrant and the east edge holds the top's short
-  connections to those pins.
+  The 6.1 um between a quadrant and the east edge holds the port buffers
+  of those pins, in rows beyond the quadrant's 2 um halo, under an M7
+  strap pair.
 - Inside a quadrant the SL-to-VL macro and the four mask macros stand side
   by side along the south edge, the SL-to-VL macro to the west, each mask
   macro beside the four output slices that it feeds, with an 8.64 um
@@ -308,20 +309,25 @@ North strip             y 225.7-241.9                  y 225.7-229.8
   ``fakeram_256x64`` is 16.72 x 42 um with its pins on one 42 um side, so
   the macros stand in MY with the pin side toward the logic.
 - The front end stands in the south-west corner beside the descriptor
-  pins, 3 um from the west edge for the wires from those pins. At 118 um
+  pins, 6.9 um from the west edge, which leaves rows for the 816 port
+  buffers of those pins and room for their wires. At 118 um
   tall it was 17.6 um wide, and the 16:1 enqueue multiplexer into the
   register file could not be routed across it (run R10); at 59.4 um it is
   twice as wide. The register file (8.36 x 33.6 um) sits between the
   enqueue and dequeue logic.
 - The top's own logic fills the west column above and beside the front
-  end, with an 11.99 um channel between the front end and the quadrants
-  that carries every north-south wire of that logic. Synthesis keeps
+  end, placed at a density of 0.50, with an 11.56 um channel between the
+  front end and the quadrants that carries every north-south wire of that
+  logic. A soft placement blockage keeps cells out of that channel above
+  the dispatch pins' buffers at its south end (run T08). Synthesis keeps
   ``top_csr``, ``top_combine`` and ``top_dispatch`` apart. Combine and
   dispatch are placed by their pins, over the dispatch pins and beside
   the quadrants' pins. The CSR block is held by an inclusive region, 40 um
   tall, in the north-west corner of the west column. Fences of every unit
   made timing worse when they were tried (run R05), and the one region
   costs nothing that matters (run T07).
+- Every switching port of the top has a buffer beside its pin, also where
+  it only feeds a partition.
 - The height is 2 + 4 x 52.92 + 3 x 4 + 16 = 241.92 um on the row grid.
   Revision B removes 5% of it (12.1 um) from the north strip and the CSR
   region, so every partition and every west, east and south pin stays
@@ -356,14 +362,15 @@ Layers and power
   only on M7, which runs north to south.
 - A third of the top's M7 tracks are reserved for the chip's crossbar
   buses, as vertical stripes of 64 tracks (4.096 um), over the whole die
-  in both revisions. The count follows the die's width: 4,927.5 tracks
-  need 26 stripes, one every 189 tracks (12.096 um), 1,664 tracks or
-  33.77%.
+  in both revisions. The count follows the die's width: 5,062.5 tracks
+  need 27 stripes, one in the middle of every 187 tracks (11.968 um),
+  1,728 tracks or 34.13%. Half a free band stays at each edge for the
+  straps over the port buffers.
 - M6 and M8 both run east to west, so the top places sparse vertical M7
   power straps in the gaps between the reserved stripes to reach the
   partitions' M6 supply pins. They count against the top's two thirds of
   M7. The power grid script places one VDD and VSS pair in every other
-  gap, and the drop analysis sets the final pitch.
+  gap and one in each half band at the west and east edges.
 - The 3% static drop limit is shared as 1.0% for each partition's own
   grid (M1 to M6) and 2.0% for the top's (M7 to M9), fed from an array of
   bump sources on M9.
@@ -462,9 +469,9 @@ The critical stages are these:
   own. The spare loop cycle allows a repeater stage if one is needed.
 
 At 32 entries the routed levels meet 1,205 ps at SS with +29.8 ps
-(quadrant), +37.6 ps (front end), +80.2 ps (top, revision A) and +62.4 ps
+(quadrant), +37.6 ps (front end), +16.7 ps (top, revision A) and +26.3 ps
 (revision B), on the layout tool's extraction and the SRAMs' typical view
-(runs R16, T07), so these are estimates. The sign-off command's figures
+(runs R16, T08), so these are estimates. The sign-off command's figures
 stand in the README.
 
 SLVT cells are kept under 32% of each level's cells.
@@ -482,19 +489,19 @@ failing test, given in its commit message and run record.
 The outlines below are the goals on ``die_area_um2`` from the freeze on.
 Core outlines are 0.54 um inside the die on every side. Utilization counts
 cells, taps and macros (partitions at the top) over the core, at the
-floorplan and after routing (runs R16, T07).
+floorplan and after routing (runs R16, T08).
 
 ==============  ==================  ==================  ==========  ==========  ======================
 Level           Die (um)            Core (um)           Die (um2)   Core (um2)  Utilization
 ==============  ==================  ==================  ==========  ==========  ======================
 Quadrant        265.626 x 52.92     264.546 x 51.84     14,056.9    13,714.1    52.17%, routed 54.49%
 Front end       33.804 x 59.4       32.724 x 58.32      2,008.0     1,908.5     53.84%, routed 65.63%
-Top, A          315.36 x 241.92     314.28 x 240.84     76,291.9    75,691.2    78.95%, routed 79.30%
-Top, B          315.36 x 229.824    314.28 x 228.744    72,477.3    71,889.7    83.13%, routed 83.50%
+Top, A          324.0 x 241.92      322.92 x 240.84     78,382.1    77,772.1    76.92%, routed 77.43%
+Top, B          324.0 x 229.824     322.92 x 228.744    74,463.0    73,866.0    81.00%, routed 81.54%
 ==============  ==================  ==================  ==========  ==========  ======================
 
 At the top the partitions take 58,235.7 um2 of the core. The top's own
-cells fill about 10% of what is left (1,720 um2 of 17,456 um2 in
+cells fill about 9.5% of what is left (1,848 um2 of 19,536 um2 in
 revision A).
 
 Decisions
@@ -698,8 +705,9 @@ Front end      33.804 x 59.4     281           747                     53.84%
   straps on the top's row grid.
 - The front end is half as tall as the descriptor links' first plan, for
   its routing (run R10), and 54% gives its width.
-- The outline is 3 + 33.8 + 11.5 + 265.6 + 1 = 315.36 um wide on the
-  M4 and M5 grid, a ratio of 1.30.
+- The outline is 7 + 33.8 + 11.5 + 265.6 + 6 = 324.0 um wide on the
+  M4 and M5 grid, a ratio of 1.34. The margins at the west and east edges
+  hold the port buffers (run T08); without them it was 315.36 um.
 
 Revision B
 ----------
