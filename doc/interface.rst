@@ -199,8 +199,10 @@ An empty queue is not served, whatever its class. The allocation takes the
 queue of the highest class, and among those the first at or after a
 round-robin pointer, which moves past the served queue. The classes lag
 the queues by a cycle or two, so the order of allocation between queues
-is not predicted at the ports, and a testbench must not depend on it. The descriptor's
-entry carries that class to the output arbiters.
+is not predicted at the ports while depths change, and a testbench must not
+depend on it then. Once no queue's depth has changed for five cycles, the
+classes are current and the allocation follows the rule above exactly. The
+descriptor's entry carries that class to the output arbiters.
 
 Tables
 ------
