@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 
-repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -setup_margin 0 -hold_margin 0
+# Sign-off also times hold at TT, which this session does not load: revision B met hold at FF
+# by 1.1 ps and missed it at TT by 0.7 ps on a port into a scan input, so hold keeps 5 ps here.
+repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -setup_margin 0 -hold_margin 5
 check_placement -verbose
 global_connect
 check_antennas -report_file $stage_dir/antenna.rpt
