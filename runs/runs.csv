@@ -110,3 +110,4 @@ t08,mcf_slice-b,cts,97.1,0.0,8.0,n/a,n/a,1779.0,12281,4b73627
 t08,mcf_slice-b,groute,66.8,0.0,4.0,0,n/a,1856.0,13368,4b73627
 t08,mcf_slice-b,route,3.4,0.0,8.8,0,0,1856.0,13368,4b73627
 t08,mcf_slice-b,final,26.3,0.0,1.1,0,0,1856.1,13369,4b73627
+t08,mcf_slice-b,eco hold 5 ps,26.3,0.0,10.2,0,0,1856.1,13369,780b742

@@ -60,13 +60,26 @@ through hold cells that the repair put on a shared net for a shorter
 branch: ``u_csr/u_axi.csr_address[1]`` to ``u_csr/u_regs.csr_ack`` carries
 six of them and has +332 ps of hold at FF of its own.
 
-Flat timing (``make flat-timing-mcf_slice``) passes every mode and corner
-in revision A. In revision B it fails by 19.0 ps at SS and 1.4 ps at FF on
-``scan_in[11]`` into ``u_csr/u_axi.bvalid`` (SI), in both modes. The port's
-input delay counts from the mean clock arrival at the registers, and
-flat, where the partitions' 16,800 registers count in that mean, the
-reference lies about 70 ps earlier than for the top alone. This is listed
-as open.
+Flat timing (``make flat-timing-mcf_slice``) passed every mode and corner
+in revision A. In revision B it failed by 19.0 ps at SS and 1.4 ps at FF
+on ``scan_in[11]`` into ``u_csr/u_axi.bvalid`` (SI), in both modes. The
+port's input delay counts from the mean clock arrival at the registers,
+and flat, where the partitions' 16,800 registers count in that mean, the
+reference lies about 70 ps earlier than for the top alone.
+
+The whole sign-off run of revision B then failed hold at TT on the same
+path, by 0.7 ps, where the flow, which loads only SS and FF, had met FF by
+1.1 ps::
+
+    FAIL  slack        43 of 45 items passed
+            fail hold/func/TT: -0.000715 ns (at least 0), scan_in[11] to u_csr/u_axi.bvalid$_SDFFE_PP0P_/SI
+
+The repair on extracted parasitics now keeps 5 ps of hold (commit
+780b742). Revision B then holds +10.2 ps at FF with setup unchanged at
++26.3 ps, and flat timing passes every mode and corner in both revisions
+(B: setup +26.3 ps, hold +18.7 ps at SS and +9.4 ps at FF). Revision A's
+repair found nothing to change, and its database is byte for byte the
+same.
 
 The layouts were built in a scratch folder and copied into the build, and
 ``make`` found every stage up to date.
