@@ -27,7 +27,8 @@ foreach middle [list $west_band $east_band] {
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 6.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.576 -offset 6.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Stacked vias at the default cut pitch stand 34 nm apart on V6, where the rules want 45 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -30,14 +30,14 @@ name = "mcf_quadrant"
 lef = "build/mcf_quadrant/$blocks/mcf_quadrant.lef"
 gds = "build/mcf_quadrant/views/mcf_quadrant.gds"
 lib = { slow = "build/mcf_quadrant/$blocks/mcf_quadrant_slow.lib", typical = "build/mcf_quadrant/$blocks/mcf_quadrant_typical.lib", fast = "build/mcf_quadrant/$blocks/mcf_quadrant_fast.lib" }
-report = "build/mcf_quadrant/signoff"
+report = "build/mcf_quadrant/signoff/report.json"
 
 [[macro]]
 name = "mcf_frontend"
 lef = "build/mcf_frontend/$blocks/mcf_frontend.lef"
 gds = "build/mcf_frontend/views/mcf_frontend.gds"
 lib = { slow = "build/mcf_frontend/$blocks/mcf_frontend_slow.lib", typical = "build/mcf_frontend/$blocks/mcf_frontend_typical.lib", fast = "build/mcf_frontend/$blocks/mcf_frontend_fast.lib" }
-report = "build/mcf_frontend/signoff"
+report = "build/mcf_frontend/signoff/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
