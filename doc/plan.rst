@@ -469,9 +469,9 @@ The critical stages are these:
   own. The spare loop cycle allows a repeater stage if one is needed.
 
 At 32 entries the routed levels meet 1,205 ps at SS with +29.8 ps
-(quadrant), +37.6 ps (front end), +16.7 ps (top, revision A) and +26.3 ps
+(quadrant), +37.6 ps (front end), +103.7 ps (top, revision A) and +65.3 ps
 (revision B), on the layout tool's extraction and the SRAMs' typical view
-(runs R16, T08), so these are estimates. The sign-off command's figures
+(runs R16, T10), so these are estimates. The sign-off command's figures
 stand in the README.
 
 SLVT cells are kept under 32% of each level's cells.
@@ -489,19 +489,19 @@ failing test, given in its commit message and run record.
 The outlines below are the goals on ``die_area_um2`` from the freeze on.
 Core outlines are 0.54 um inside the die on every side. Utilization counts
 cells, taps and macros (partitions at the top) over the core, at the
-floorplan and after routing (runs R16, T08).
+floorplan and after routing (runs R16, T10).
 
 ==============  ==================  ==================  ==========  ==========  ======================
 Level           Die (um)            Core (um)           Die (um2)   Core (um2)  Utilization
 ==============  ==================  ==================  ==========  ==========  ======================
 Quadrant        265.626 x 52.92     264.546 x 51.84     14,056.9    13,714.1    52.17%, routed 54.49%
 Front end       33.804 x 59.4       32.724 x 58.32      2,008.0     1,908.5     53.84%, routed 65.63%
-Top, A          324.0 x 241.92      322.92 x 240.84     78,382.1    77,772.1    76.92%, routed 77.43%
-Top, B          324.0 x 229.824     322.92 x 228.744    74,463.0    73,866.0    81.00%, routed 81.54%
+Top, A          324.0 x 241.92      322.92 x 240.84     78,382.1    77,772.1    76.92%, routed 77.46%
+Top, B          324.0 x 229.824     322.92 x 228.744    74,463.0    73,866.0    81.00%, routed 81.52%
 ==============  ==================  ==================  ==========  ==========  ======================
 
 At the top the partitions take 58,235.7 um2 of the core. The top's own
-cells fill about 9.5% of what is left (1,848 um2 of 19,536 um2 in
+cells fill about 9.6% of what is left (1,870 um2 of 19,536 um2 in
 revision A).
 
 Decisions

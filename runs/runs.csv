@@ -111,3 +111,13 @@ t08,mcf_slice-b,groute,66.8,0.0,4.0,0,n/a,1856.0,13368,4b73627
 t08,mcf_slice-b,route,3.4,0.0,8.8,0,0,1856.0,13368,4b73627
 t08,mcf_slice-b,final,26.3,0.0,1.1,0,0,1856.1,13369,4b73627
 t08,mcf_slice-b,eco hold 5 ps,26.3,0.0,10.2,0,0,1856.1,13369,780b742
+t10,mcf_slice-a,place,93.1,0.0,-3.7,n/a,n/a,1639.3,10642,d9c3a1a
+t10,mcf_slice-a,cts,79.7,0.0,8.0,n/a,n/a,1804.9,12772,d9c3a1a
+t10,mcf_slice-a,groute,78.9,0.0,8.2,0,n/a,1870.0,13698,d9c3a1a
+t10,mcf_slice-a,route,70.7,0.0,4.1,0,0,1870.0,13698,d9c3a1a
+t10,mcf_slice-a,final,103.7,0.0,8.5,0,0,1870.0,13698,d9c3a1a
+t10,mcf_slice-b,place,20.6,0.0,-3.7,n/a,n/a,1616.9,10212,d9c3a1a
+t10,mcf_slice-b,cts,40.5,0.0,8.1,n/a,n/a,1774.6,12200,d9c3a1a
+t10,mcf_slice-b,groute,74.6,0.0,8.6,0,n/a,1844.5,13029,d9c3a1a
+t10,mcf_slice-b,route,15.2,0.0,8.5,0,0,1844.5,13029,d9c3a1a
+t10,mcf_slice-b,final,65.3,0.0,8.7,0,0,1844.5,13029,d9c3a1a
