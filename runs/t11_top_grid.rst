@@ -2,11 +2,14 @@ T11: a denser top grid for the partitions' drop
 ================================================
 
 The whole runs of both revisions on the layouts of T10 (commit d9c3a1a;
-revision B's was stopped before its DRC and mutants ended, revision A's
-DRC had not ended at this record) passed lock, placement, size, structure, design, equivalence, parasitics,
+revision B's was stopped before its DRC and mutants ended) passed lock, placement, size, structure, design, equivalence, parasitics,
 electrical, slack (45 of 45), corners, grid, crossings, exceptions, clocks,
 constrained, sdc, power (4 of 4), bench, routing, macros, RTL, gate-level
-simulation, coverage, LVS and mutants, and failed the static drop::
+simulation, coverage, LVS and mutants, and failed the static drop. Revision A's run, with ``--record``, also
+passed DRC (the V6 spacing of T09 mended), the check of levels against
+the partitions' runs of R17, and goals::
+
+    SIGNOFF FAIL mcf_slice-a (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 5.4139 % (at most 2), 37.9 mV at u_quad3 (183.105, 28.313)
@@ -42,4 +45,4 @@ is a bump map with rows over the partitions' centres, or a denser one,
 agreed as part of what the chip provides.
 
 Not done at this point: the whole runs of both revisions on this grid,
-and DRC of the grid's wider M7, M8 and M9 straps.
+and so DRC of its wider M7, M8 and M9 straps.
