@@ -121,4 +121,5 @@ t10,mcf_slice-b,cts,40.5,0.0,8.1,n/a,n/a,1774.6,12200,d9c3a1a
 t10,mcf_slice-b,groute,74.6,0.0,8.6,0,n/a,1844.5,13029,d9c3a1a
 t10,mcf_slice-b,route,15.2,0.0,8.5,0,0,1844.5,13029,d9c3a1a
 t10,mcf_slice-b,final,65.3,0.0,8.7,0,0,1844.5,13029,d9c3a1a
-t11,mcf_slice-a,final (scratch),25.8,0.0,8.6,0,0,1863.6,13563,T11 grid
+t11,mcf_slice-a,final,25.8,0.0,8.6,0,0,1863.6,13563,2d9d243
+t11,mcf_slice-b,final,62.6,0.0,9.2,0,0,1848.9,13165,2d9d243

@@ -44,5 +44,11 @@ row of that rail, since the bump rows stand every 50 um per rail and stop
 is a bump map with rows over the partitions' centres, or a denser one,
 agreed as part of what the chip provides.
 
+Revision B was then built on the same grid: 0 router violations, setup
++62.6 ps and hold +9.2 ps at FF in the flow. Both layouts were copied into
+the build, where ``make`` found every stage up to date, and their views
+written again. Flat timing passes every mode and corner: setup +4.8 ps
+(A) and +37.4 ps (B) at SS, hold +8.6 ps and +2.4 ps at the worse corner.
+
 Not done at this point: the whole runs of both revisions on this grid,
 and so DRC of its wider M7, M8 and M9 straps.
