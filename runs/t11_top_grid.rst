@@ -50,5 +50,20 @@ the build, where ``make`` found every stage up to date, and their views
 written again. Flat timing passes every mode and corner: setup +4.8 ps
 (A) and +37.4 ps (B) at SS, hold +8.6 ps and +2.4 ps at the worse corner.
 
-Not done at this point: the whole runs of both revisions on this grid,
-and so DRC of its wider M7, M8 and M9 straps.
+Whole runs of both revisions on this grid (commit 2d9d243, with
+``--record``)::
+
+    SIGNOFF FAIL mcf_slice-a (not signed off): 26 passed; failed: drc, electrical; open: ir; ...
+    SIGNOFF FAIL mcf_slice-b (not signed off): 27 passed; failed: drc; open: ir; ...
+    FAIL  drc          fail rule/M7.W.2: 52 of 'Max. horizontal width of M7 : 640nm' at (36.54, 120.57) ...
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst u_frontend/scan_en 0.3147 ns (at most 0.283)
+    OPEN  ir           fail drop/VDD: 2.4507 % (at most 2), 17.2 mV at u_quad0 (183.105, 199.193) [open: ...]
+
+Timing (45 of 45 slack items), LVS, gate-level runs, coverage, mutants,
+levels and goals passed in both. The 1 um M7 straps break M7's maximum
+width of 0.64 um, which the T10 straps (0.544 um) kept; straps of at most
+0.64 um, two to a pair where more copper is needed, are the fix. In
+revision A the scan enable's branch into the front end grew with the new
+routing and its slew reached 314.7 ps against 283 ps; a buffer on that
+branch is the fix. Neither fix is built yet; both stand in the pending
+list with the drop.
