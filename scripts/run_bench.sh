@@ -2,6 +2,7 @@
 # Builds the top-level testbench under the simulator and runs every test.
 #   scripts/run_bench.sh              all runs
 #   scripts/run_bench.sh hold_min     runs whose plusargs contain the word
+#   RUN_SET=review scripts/run_bench.sh   the directed runs of the review cases
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,6 +26,13 @@ RUNS=(
   "+test=random +seed=2"
 )
 
+# Directed runs of the review cases, kept apart from the sign-off bench's twelve runs
+REVIEW_RUNS=(
+)
+if [ "${RUN_SET:-bench}" = review ]; then
+  RUNS=("${REVIEW_RUNS[@]}")
+fi
+
 RTL=(rtl/mcf_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mcf_pkg.sv$'))
 FILES=("${RTL[@]}" model/macros/*.sv "$ICG_MODEL" model/mcf_ref_model.sv tb/mcf_slice_tb.sv)
 
@@ -39,11 +47,13 @@ verilator "${MAKE_OPTIONS[@]}" --binary --timing -j $THREADS --top-module mcf_sl
   --Mdir $BUILD/obj "${FILES[@]}" > $BUILD/build.log 2>&1 || { tail -40 $BUILD/build.log; exit 1; }
 
 failed=0
+ran=0
 start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do
   if [ $# -gt 0 ] && [[ "$run" != *"$1"* ]]; then
     continue
   fi
+  ran=$((ran + 1))
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log=$BUILD/$name.log
   t0=$(date +%s.%N)
@@ -56,5 +66,6 @@ for run in "${RUNS[@]}"; do
     "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
 done
 end=$(date +%s.%N)
-printf 'all runs: %.2f s, %d failed\n' "$(echo "$end - $start" | bc)" $failed
+printf 'all runs: %d in %.2f s, %d failed\n' $ran "$(echo "$end - $start" | bc)" $failed
+[ $ran -gt 0 ] || { echo "no run matched"; exit 1; }
 [ $failed -eq 0 ]
