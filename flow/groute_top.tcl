@@ -20,7 +20,11 @@ report_worst_slack -min >> $stage_dir/slack_routed.txt
 # fast corner by the partitions' insertion cannot be mended on their single wires, and a buffer
 # for each would fill the channel beside the front end.
 global_route -start_incremental
-repair_design
+# Both modes hold scan_en by case analysis, so design-rule repair would pass its net by, and its
+# branch into the front end reached 314.7 ps against 283 (T11): it is released for this repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 detailed_placement
