@@ -82,5 +82,5 @@ reason = "the configuration flops clock only through u_config_gate, enabled in r
 
 # Bumps on the M9 straps, from scripts/bump_sources.py on the placed DEF; the same points serve both revisions.
 [power]
-sources.VDD = [["M9", 9.740, 12.0], ["M9", 9.740, 16.0], ["M9", 9.740, 20.0], ["M9", 9.740, 24.0], ["M9", 9.740, 28.0], ["M9", 9.740, 62.0], ["M9", 9.740, 66.0], ["M9", 9.740, 70.0], ["M9", 9.740, 74.0], ["M9", 9.740, 78.0], ["M9", 9.740, 112.0], ["M9", 9.740, 116.0], ["M9", 9.740, 120.0], ["M9", 9.740, 124.0], ["M9", 9.740, 128.0], ["M9", 9.740, 162.0], ["M9", 9.740, 166.0], ["M9", 9.740, 170.0], ["M9", 9.740, 174.0], ["M9", 9.740, 178.0], ["M9", 58.892, 12.0], ["M9", 58.892, 16.0], ["M9", 58.892, 20.0], ["M9", 58.892, 24.0], ["M9", 58.892, 28.0], ["M9", 58.892, 62.0], ["M9", 58.892, 66.0], ["M9", 58.892, 70.0], ["M9", 58.892, 74.0], ["M9", 58.892, 78.0], ["M9", 58.892, 112.0], ["M9", 58.892, 116.0], ["M9", 58.892, 120.0], ["M9", 58.892, 124.0], ["M9", 58.892, 128.0], ["M9", 58.892, 162.0], ["M9", 58.892, 166.0], ["M9", 58.892, 170.0], ["M9", 58.892, 174.0], ["M9", 58.892, 178.0], ["M9", 108.044, 12.0], ["M9", 108.044, 16.0], ["M9", 108.044, 20.0], ["M9", 108.044, 24.0], ["M9", 108.044, 28.0], ["M9", 108.044, 62.0], ["M9", 108.044, 66.0], ["M9", 108.044, 70.0], ["M9", 108.044, 74.0], ["M9", 108.044, 78.0], ["M9", 108.044, 112.0], ["M9", 108.044, 116.0], ["M9", 108.044, 120.0], ["M9", 108.044, 124.0], ["M9", 108.044, 128.0], ["M9", 108.044, 162.0], ["M9", 108.044, 166.0], ["M9", 108.044, 170.0], ["M9", 108.044, 174.0], ["M9", 108.044, 178.0], ["M9", 157.196, 12.0], ["M9", 157.196, 16.0], ["M9", 157.196, 20.0], ["M9", 157.196, 24.0], ["M9", 157.196, 28.0], ["M9", 157.196, 62.0], ["M9", 157.196, 66.0], ["M9", 157.196, 70.0], ["M9", 157.196, 74.0], ["M9", 157.196, 78.0], ["M9", 157.196, 112.0], ["M9", 157.196, 116.0], ["M9", 157.196, 120.0], ["M9", 157.196, 124.0], ["M9", 157.196, 128.0], ["M9", 157.196, 162.0], ["M9", 157.196, 166.0], ["M9", 157.196, 170.0], ["M9", 157.196, 174.0], ["M9", 157.196, 178.0], ["M9", 206.348, 12.0], ["M9", 206.348, 16.0], ["M9", 206.348, 20.0], ["M9", 206.348, 24.0], ["M9", 206.348, 28.0], ["M9", 206.348, 62.0], ["M9", 206.348, 66.0], ["M9", 206.348, 70.0], ["M9", 206.348, 74.0], ["M9", 206.348, 78.0], ["M9", 206.348, 112.0], ["M9", 206.348, 116.0], ["M9", 206.348, 120.0], ["M9", 206.348, 124.0], ["M9", 206.348, 128.0], ["M9", 206.348, 162.0], ["M9", 206.348, 166.0], ["M9", 206.348, 170.0], ["M9", 206.348, 174.0], ["M9", 206.348, 178.0], ["M9", 255.500, 12.0], ["M9", 255.500, 16.0], ["M9", 255.500, 20.0], ["M9", 255.500, 24.0], ["M9", 255.500, 28.0], ["M9", 255.500, 62.0], ["M9", 255.500, 66.0], ["M9", 255.500, 70.0], ["M9", 255.500, 74.0], ["M9", 255.500, 78.0], ["M9", 255.500, 112.0], ["M9", 255.500, 116.0], ["M9", 255.500, 120.0], ["M9", 255.500, 124.0], ["M9", 255.500, 128.0], ["M9", 255.500, 162.0], ["M9", 255.500, 166.0], ["M9", 255.500, 170.0], ["M9", 255.500, 174.0], ["M9", 255.500, 178.0], ["M9", 304.652, 12.0], ["M9", 304.652, 16.0], ["M9", 304.652, 20.0], ["M9", 304.652, 24.0], ["M9", 304.652, 28.0], ["M9", 304.652, 62.0], ["M9", 304.652, 66.0], ["M9", 304.652, 70.0], ["M9", 304.652, 74.0], ["M9", 304.652, 78.0], ["M9", 304.652, 112.0], ["M9", 304.652, 116.0], ["M9", 304.652, 120.0], ["M9", 304.652, 124.0], ["M9", 304.652, 128.0], ["M9", 304.652, 162.0], ["M9", 304.652, 166.0], ["M9", 304.652, 170.0], ["M9", 304.652, 174.0], ["M9", 304.652, 178.0]]
-sources.VSS = [["M9", 6.540, 37.0], ["M9", 6.540, 41.0], ["M9", 6.540, 45.0], ["M9", 6.540, 49.0], ["M9", 6.540, 53.0], ["M9", 6.540, 87.0], ["M9", 6.540, 91.0], ["M9", 6.540, 95.0], ["M9", 6.540, 99.0], ["M9", 6.540, 103.0], ["M9", 6.540, 137.0], ["M9", 6.540, 141.0], ["M9", 6.540, 145.0], ["M9", 6.540, 149.0], ["M9", 6.540, 153.0], ["M9", 6.540, 187.0], ["M9", 6.540, 191.0], ["M9", 6.540, 195.0], ["M9", 6.540, 199.0], ["M9", 6.540, 203.0], ["M9", 55.692, 37.0], ["M9", 55.692, 41.0], ["M9", 55.692, 45.0], ["M9", 55.692, 49.0], ["M9", 55.692, 53.0], ["M9", 55.692, 87.0], ["M9", 55.692, 91.0], ["M9", 55.692, 95.0], ["M9", 55.692, 99.0], ["M9", 55.692, 103.0], ["M9", 55.692, 137.0], ["M9", 55.692, 141.0], ["M9", 55.692, 145.0], ["M9", 55.692, 149.0], ["M9", 55.692, 153.0], ["M9", 55.692, 187.0], ["M9", 55.692, 191.0], ["M9", 55.692, 195.0], ["M9", 55.692, 199.0], ["M9", 55.692, 203.0], ["M9", 104.844, 37.0], ["M9", 104.844, 41.0], ["M9", 104.844, 45.0], ["M9", 104.844, 49.0], ["M9", 104.844, 53.0], ["M9", 104.844, 87.0], ["M9", 104.844, 91.0], ["M9", 104.844, 95.0], ["M9", 104.844, 99.0], ["M9", 104.844, 103.0], ["M9", 104.844, 137.0], ["M9", 104.844, 141.0], ["M9", 104.844, 145.0], ["M9", 104.844, 149.0], ["M9", 104.844, 153.0], ["M9", 104.844, 187.0], ["M9", 104.844, 191.0], ["M9", 104.844, 195.0], ["M9", 104.844, 199.0], ["M9", 104.844, 203.0], ["M9", 153.996, 37.0], ["M9", 153.996, 41.0], ["M9", 153.996, 45.0], ["M9", 153.996, 49.0], ["M9", 153.996, 53.0], ["M9", 153.996, 87.0], ["M9", 153.996, 91.0], ["M9", 153.996, 95.0], ["M9", 153.996, 99.0], ["M9", 153.996, 103.0], ["M9", 153.996, 137.0], ["M9", 153.996, 141.0], ["M9", 153.996, 145.0], ["M9", 153.996, 149.0], ["M9", 153.996, 153.0], ["M9", 153.996, 187.0], ["M9", 153.996, 191.0], ["M9", 153.996, 195.0], ["M9", 153.996, 199.0], ["M9", 153.996, 203.0], ["M9", 203.148, 37.0], ["M9", 203.148, 41.0], ["M9", 203.148, 45.0], ["M9", 203.148, 49.0], ["M9", 203.148, 53.0], ["M9", 203.148, 87.0], ["M9", 203.148, 91.0], ["M9", 203.148, 95.0], ["M9", 203.148, 99.0], ["M9", 203.148, 103.0], ["M9", 203.148, 137.0], ["M9", 203.148, 141.0], ["M9", 203.148, 145.0], ["M9", 203.148, 149.0], ["M9", 203.148, 153.0], ["M9", 203.148, 187.0], ["M9", 203.148, 191.0], ["M9", 203.148, 195.0], ["M9", 203.148, 199.0], ["M9", 203.148, 203.0], ["M9", 252.300, 37.0], ["M9", 252.300, 41.0], ["M9", 252.300, 45.0], ["M9", 252.300, 49.0], ["M9", 252.300, 53.0], ["M9", 252.300, 87.0], ["M9", 252.300, 91.0], ["M9", 252.300, 95.0], ["M9", 252.300, 99.0], ["M9", 252.300, 103.0], ["M9", 252.300, 137.0], ["M9", 252.300, 141.0], ["M9", 252.300, 145.0], ["M9", 252.300, 149.0], ["M9", 252.300, 153.0], ["M9", 252.300, 187.0], ["M9", 252.300, 191.0], ["M9", 252.300, 195.0], ["M9", 252.300, 199.0], ["M9", 252.300, 203.0], ["M9", 301.452, 37.0], ["M9", 301.452, 41.0], ["M9", 301.452, 45.0], ["M9", 301.452, 49.0], ["M9", 301.452, 53.0], ["M9", 301.452, 87.0], ["M9", 301.452, 91.0], ["M9", 301.452, 95.0], ["M9", 301.452, 99.0], ["M9", 301.452, 103.0], ["M9", 301.452, 137.0], ["M9", 301.452, 141.0], ["M9", 301.452, 145.0], ["M9", 301.452, 149.0], ["M9", 301.452, 153.0], ["M9", 301.452, 187.0], ["M9", 301.452, 191.0], ["M9", 301.452, 195.0], ["M9", 301.452, 199.0], ["M9", 301.452, 203.0]]
+sources.VDD = [["M9", 9.740, 20.38], ["M9", 9.740, 24.38], ["M9", 9.740, 28.38], ["M9", 9.740, 32.38], ["M9", 9.740, 36.38], ["M9", 58.892, 20.38], ["M9", 58.892, 24.38], ["M9", 58.892, 28.38], ["M9", 58.892, 32.38], ["M9", 58.892, 36.38], ["M9", 108.044, 20.38], ["M9", 108.044, 24.38], ["M9", 108.044, 28.38], ["M9", 108.044, 32.38], ["M9", 108.044, 36.38], ["M9", 157.196, 20.38], ["M9", 157.196, 24.38], ["M9", 157.196, 28.38], ["M9", 157.196, 32.38], ["M9", 157.196, 36.38], ["M9", 206.348, 20.38], ["M9", 206.348, 24.38], ["M9", 206.348, 28.38], ["M9", 206.348, 32.38], ["M9", 206.348, 36.38], ["M9", 255.500, 20.38], ["M9", 255.500, 24.38], ["M9", 255.500, 28.38], ["M9", 255.500, 32.38], ["M9", 255.500, 36.38], ["M9", 304.652, 20.38], ["M9", 304.652, 24.38], ["M9", 304.652, 28.38], ["M9", 304.652, 32.38], ["M9", 304.652, 36.38], ["M9", 9.740, 77.40], ["M9", 9.740, 81.40], ["M9", 9.740, 85.40], ["M9", 9.740, 89.40], ["M9", 9.740, 93.40], ["M9", 58.892, 77.40], ["M9", 58.892, 81.40], ["M9", 58.892, 85.40], ["M9", 58.892, 89.40], ["M9", 58.892, 93.40], ["M9", 108.044, 77.40], ["M9", 108.044, 81.40], ["M9", 108.044, 85.40], ["M9", 108.044, 89.40], ["M9", 108.044, 93.40], ["M9", 157.196, 77.40], ["M9", 157.196, 81.40], ["M9", 157.196, 85.40], ["M9", 157.196, 89.40], ["M9", 157.196, 93.40], ["M9", 206.348, 77.40], ["M9", 206.348, 81.40], ["M9", 206.348, 85.40], ["M9", 206.348, 89.40], ["M9", 206.348, 93.40], ["M9", 255.500, 77.40], ["M9", 255.500, 81.40], ["M9", 255.500, 85.40], ["M9", 255.500, 89.40], ["M9", 255.500, 93.40], ["M9", 304.652, 77.40], ["M9", 304.652, 81.40], ["M9", 304.652, 85.40], ["M9", 304.652, 89.40], ["M9", 304.652, 93.40], ["M9", 9.740, 134.43], ["M9", 9.740, 138.43], ["M9", 9.740, 142.43], ["M9", 9.740, 146.43], ["M9", 9.740, 150.43], ["M9", 58.892, 134.43], ["M9", 58.892, 138.43], ["M9", 58.892, 142.43], ["M9", 58.892, 146.43], ["M9", 58.892, 150.43], ["M9", 108.044, 134.43], ["M9", 108.044, 138.43], ["M9", 108.044, 142.43], ["M9", 108.044, 146.43], ["M9", 108.044, 150.43], ["M9", 157.196, 134.43], ["M9", 157.196, 138.43], ["M9", 157.196, 142.43], ["M9", 157.196, 146.43], ["M9", 157.196, 150.43], ["M9", 206.348, 134.43], ["M9", 206.348, 138.43], ["M9", 206.348, 142.43], ["M9", 206.348, 146.43], ["M9", 206.348, 150.43], ["M9", 255.500, 134.43], ["M9", 255.500, 138.43], ["M9", 255.500, 142.43], ["M9", 255.500, 146.43], ["M9", 255.500, 150.43], ["M9", 304.652, 134.43], ["M9", 304.652, 138.43], ["M9", 304.652, 142.43], ["M9", 304.652, 146.43], ["M9", 304.652, 150.43], ["M9", 9.740, 191.26], ["M9", 9.740, 195.26], ["M9", 9.740, 199.26], ["M9", 9.740, 203.26], ["M9", 9.740, 207.26], ["M9", 58.892, 191.26], ["M9", 58.892, 195.26], ["M9", 58.892, 199.26], ["M9", 58.892, 203.26], ["M9", 58.892, 207.26], ["M9", 108.044, 191.26], ["M9", 108.044, 195.26], ["M9", 108.044, 199.26], ["M9", 108.044, 203.26], ["M9", 108.044, 207.26], ["M9", 157.196, 191.26], ["M9", 157.196, 195.26], ["M9", 157.196, 199.26], ["M9", 157.196, 203.26], ["M9", 157.196, 207.26], ["M9", 206.348, 191.26], ["M9", 206.348, 195.26], ["M9", 206.348, 199.26], ["M9", 206.348, 203.26], ["M9", 206.348, 207.26], ["M9", 255.500, 191.26], ["M9", 255.500, 195.26], ["M9", 255.500, 199.26], ["M9", 255.500, 203.26], ["M9", 255.500, 207.26], ["M9", 304.652, 191.26], ["M9", 304.652, 195.26], ["M9", 304.652, 199.26], ["M9", 304.652, 203.26], ["M9", 304.652, 207.26]]
+sources.VSS = [["M9", 31.116, 20.38], ["M9", 31.116, 24.38], ["M9", 31.116, 28.38], ["M9", 31.116, 32.38], ["M9", 31.116, 36.38], ["M9", 80.268, 20.38], ["M9", 80.268, 24.38], ["M9", 80.268, 28.38], ["M9", 80.268, 32.38], ["M9", 80.268, 36.38], ["M9", 129.420, 20.38], ["M9", 129.420, 24.38], ["M9", 129.420, 28.38], ["M9", 129.420, 32.38], ["M9", 129.420, 36.38], ["M9", 178.572, 20.38], ["M9", 178.572, 24.38], ["M9", 178.572, 28.38], ["M9", 178.572, 32.38], ["M9", 178.572, 36.38], ["M9", 227.724, 20.38], ["M9", 227.724, 24.38], ["M9", 227.724, 28.38], ["M9", 227.724, 32.38], ["M9", 227.724, 36.38], ["M9", 276.876, 20.38], ["M9", 276.876, 24.38], ["M9", 276.876, 28.38], ["M9", 276.876, 32.38], ["M9", 276.876, 36.38], ["M9", 31.116, 77.40], ["M9", 31.116, 81.40], ["M9", 31.116, 85.40], ["M9", 31.116, 89.40], ["M9", 31.116, 93.40], ["M9", 80.268, 77.40], ["M9", 80.268, 81.40], ["M9", 80.268, 85.40], ["M9", 80.268, 89.40], ["M9", 80.268, 93.40], ["M9", 129.420, 77.40], ["M9", 129.420, 81.40], ["M9", 129.420, 85.40], ["M9", 129.420, 89.40], ["M9", 129.420, 93.40], ["M9", 178.572, 77.40], ["M9", 178.572, 81.40], ["M9", 178.572, 85.40], ["M9", 178.572, 89.40], ["M9", 178.572, 93.40], ["M9", 227.724, 77.40], ["M9", 227.724, 81.40], ["M9", 227.724, 85.40], ["M9", 227.724, 89.40], ["M9", 227.724, 93.40], ["M9", 276.876, 77.40], ["M9", 276.876, 81.40], ["M9", 276.876, 85.40], ["M9", 276.876, 89.40], ["M9", 276.876, 93.40], ["M9", 31.116, 134.43], ["M9", 31.116, 138.43], ["M9", 31.116, 142.43], ["M9", 31.116, 146.43], ["M9", 31.116, 150.43], ["M9", 80.268, 134.43], ["M9", 80.268, 138.43], ["M9", 80.268, 142.43], ["M9", 80.268, 146.43], ["M9", 80.268, 150.43], ["M9", 129.420, 134.43], ["M9", 129.420, 138.43], ["M9", 129.420, 142.43], ["M9", 129.420, 146.43], ["M9", 129.420, 150.43], ["M9", 178.572, 134.43], ["M9", 178.572, 138.43], ["M9", 178.572, 142.43], ["M9", 178.572, 146.43], ["M9", 178.572, 150.43], ["M9", 227.724, 134.43], ["M9", 227.724, 138.43], ["M9", 227.724, 142.43], ["M9", 227.724, 146.43], ["M9", 227.724, 150.43], ["M9", 276.876, 134.43], ["M9", 276.876, 138.43], ["M9", 276.876, 142.43], ["M9", 276.876, 146.43], ["M9", 276.876, 150.43], ["M9", 31.116, 191.26], ["M9", 31.116, 195.26], ["M9", 31.116, 199.26], ["M9", 31.116, 203.26], ["M9", 31.116, 207.26], ["M9", 80.268, 191.26], ["M9", 80.268, 195.26], ["M9", 80.268, 199.26], ["M9", 80.268, 203.26], ["M9", 80.268, 207.26], ["M9", 129.420, 191.26], ["M9", 129.420, 195.26], ["M9", 129.420, 199.26], ["M9", 129.420, 203.26], ["M9", 129.420, 207.26], ["M9", 178.572, 191.26], ["M9", 178.572, 195.26], ["M9", 178.572, 199.26], ["M9", 178.572, 203.26], ["M9", 178.572, 207.26], ["M9", 227.724, 191.26], ["M9", 227.724, 195.26], ["M9", 227.724, 199.26], ["M9", 227.724, 203.26], ["M9", 227.724, 207.26], ["M9", 276.876, 191.26], ["M9", 276.876, 195.26], ["M9", 276.876, 199.26], ["M9", 276.876, 203.26], ["M9", 276.876, 207.26]]
