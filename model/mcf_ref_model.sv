@@ -6,6 +6,8 @@ class mcf_ref_model;
   localparam int ALTS = 4;                    // words read before or after a window write
   localparam int LOOKAHEAD = 4;               // later accepts searched for a waiting entry
   localparam int FIRE_DELAY = 3;              // accept to dispatch, at least: fire, readout and dispatch registers
+  localparam int RELEASE_AFTER_HOLD = 3;      // accept to partial release, beyond the hold time
+  localparam int DISPATCH_WAIT = 4 * (mcf_pkg::ENTRIES + 8);  // release to dispatch at the port, at most
 
   typedef struct {
     int          port;
@@ -15,6 +17,7 @@ class mcf_ref_model;
     logic [15:0] handle;
     longint      taken;
     int          hold_floor;                 // lowest hold time seen while it was held
+    int          hold_ceiling;               // highest hold time seen while it was held
     int          alt_count [GROUPS];
     logic [3:0]  alt_mask  [GROUPS][ALTS];
     logic [3:0]  alt_vl    [GROUPS][ALTS][4];
@@ -52,6 +55,7 @@ class mcf_ref_model;
   accept_t     accept_log [OUTPUTS][$];
   int          waiting [OUTPUTS][$];          // unmatched accept_log indices
   bit          ambiguous [OUTPUTS];
+  int          named [OUTPUTS];               // dispatches that named each output, paired with accept_log by position
   longint      last_accept [OUTPUTS];
   logic [511:0] credit_log [$];
 
@@ -66,6 +70,7 @@ class mcf_ref_model;
   int          free_longest;
   bit          free_checked;
   int          short_gaps [5];
+  int          longest_wait;
 
   function new();
     slice_id = 0;
@@ -81,8 +86,10 @@ class mcf_ref_model;
     free_longest = 0;
     free_checked = 1'b0;
     short_gaps = '{default: 0};
+    longest_wait = 0;
     for (int o = 0; o < OUTPUTS; o++) begin
       ambiguous[o] = 1'b0;
+      named[o] = 0;
       last_accept[o] = -100;
     end
   endfunction
@@ -104,9 +111,12 @@ class mcf_ref_model;
     hold_time = value;
     if (value < hold_floor)
       hold_floor = value;
-    foreach (live[handle])
+    foreach (live[handle]) begin
       if (records[live[handle]].hold_floor > value)
         records[live[handle]].hold_floor = value;
+      if (records[live[handle]].hold_ceiling < value)
+        records[live[handle]].hold_ceiling = value;
+    end
   endfunction
 
   static function int word_key(int quadrant, int macro, int address);
@@ -230,6 +240,7 @@ class mcf_ref_model;
     entry.handle = handle;
     entry.taken = now;
     entry.hold_floor = hold_time;
+    entry.hold_ceiling = hold_time;
     entry.fired = '0;
     entry.partials = 0;
     entry.partial_at = -1;
@@ -432,6 +443,7 @@ class mcf_ref_model;
       int log_index;
       if (!mask[o] || records[index].fired[o])
         continue;
+      check_accept_order(index, o, now);
       slot = match_accept(index, o, now, sure);
       if (slot < 0) begin
         fail($sformatf("t=%0d handle %h: output %0d fired with no accept that the descriptor could own (mask %h, expected %h)",
@@ -440,6 +452,7 @@ class mcf_ref_model;
       end
       log_index = waiting[o][slot];
       waiting[o].delete(slot);
+      check_dispatch_wait(index, o, accept_log[o][log_index].at, now);
       if (waiting[o].size() == 0)
         ambiguous[o] = 1'b0;
       accept_log[o][log_index].owner = index;
@@ -488,6 +501,37 @@ class mcf_ref_model;
     end
   endfunction
 
+  // ACCEPT ORDER
+  // An output link pairs its accepts with the dispatches that name it by
+  // position alone, so the n-th dispatch naming an output must carry the
+  // descriptor that the output's n-th accept took, on that descriptor's VL.
+  function void check_accept_order(int index, int output_id, longint now);
+    accept_t paired;
+    if (named[output_id] >= accept_log[output_id].size()) begin
+      fail($sformatf("t=%0d handle %h: output %0d named by more dispatches than it has accepts", now,
+                     records[index].handle, output_id));
+      return;
+    end
+    paired = accept_log[output_id][named[output_id]];
+    dr22_dispatch_in_accept_order : assert (paired.at > records[index].taken + 1 && paired.at <= now - FIRE_DELAY &&
+                                            may_want(index, output_id, paired.vl))
+    else fail($sformatf("t=%0d handle %h: dispatch %0d naming output %0d pairs with its accept at t=%0d on VL %0d, which the descriptor cannot own",
+                        now, records[index].handle, named[output_id], output_id, paired.at, paired.vl));
+    named[output_id]++;
+  endfunction
+
+  // An accepted output is fired by a release at most the hold time and three
+  // cycles after its accept, and the release is dispatched within DISPATCH_WAIT.
+  function void check_dispatch_wait(int index, int output_id, longint accepted_at, longint now);
+    longint bound;
+    bound = records[index].hold_ceiling + RELEASE_AFTER_HOLD + DISPATCH_WAIT;
+    if (now - accepted_at > longest_wait)
+      longest_wait = now - accepted_at;
+    dr22_dispatch_wait_bounded : assert (now - accepted_at <= bound)
+    else fail($sformatf("t=%0d handle %h: output %0d accepted at t=%0d waited %0d cycles for its dispatch, over %0d",
+                        now, records[index].handle, output_id, accepted_at, now - accepted_at, bound));
+  endfunction
+
   // CORE RESET
   function void core_reset();
     foreach (live[handle])
@@ -496,6 +540,7 @@ class mcf_ref_model;
     for (int o = 0; o < OUTPUTS; o++) begin
       waiting[o].delete();
       ambiguous[o] = 1'b0;
+      named[o] = accept_log[o].size();
     end
     taken_count = 0;
     last_count = 0;

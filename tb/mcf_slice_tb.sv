@@ -2335,6 +2335,138 @@ module mcf_slice_tb;
     check_counts("random", 1'b0);
   endtask
 
+  // Sends one descriptor on an idle link while other links send too, and returns its record.
+  task automatic send_on_link(int port, logic [15:0] mlid, output int index);
+    int first;
+    int waited;
+    first = model.records.size();
+    script[port].push_back({4'd0, mlid});
+    index = -1;
+    waited = 0;
+    while (index < 0 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+      for (int i = first; i < model.records.size(); i++)
+        if (model.records[i].port == port)
+          index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("link %0d did not take its descriptor", port));
+      index = first;
+    end
+  endtask
+
+  // DISPATCH ORDER ON ONE OUTPUT
+  // Descriptor E (link 2) needs outputs X and Y, and Y has no credit. X takes
+  // E on VL 0, E's hold timer expires and its partial release frees X. X then
+  // takes F (link 3, VL 1 on X), which needs X alone and so is released as
+  // last. Background traffic on the other links keeps last releases waiting
+  // for the dispatch in most cycles. Link X pairs accepts and dispatches by
+  // position, so E's dispatch naming X must come before F's, and E's partial
+  // dispatch must not wait for Y's credit to return.
+  task automatic test_dispatch_order();
+    localparam int OUTPUT_X = 40;
+    localparam int OUTPUT_Y = 9;
+    localparam int LINK_E = 2;
+    localparam int LINK_F = 3;
+    localparam int HOLD = 8;
+    localparam int TRIALS = 4;
+    localparam int CREDIT_OFF = 250;
+    localparam logic [15:0] MLID_E = 16'hC6E0;
+    localparam logic [15:0] MLID_F = 16'hC6E1;
+    logic [63:0] avoid;
+    logic [15:0] mlids [$];
+    logic [PORTS-1:0] background;
+    int passed_by_f;
+
+    start_slice(0, HOLD);
+    set_mask(MLID_E, (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y));
+    set_mask(MLID_F, 64'(1) << OUTPUT_X);
+    for (int q = 0; q < 4; q++) begin
+      logic [63:0] word_e;
+      logic [63:0] word_f;
+      word_e = random_vl_word(0);
+      word_f = random_vl_word(0);
+      if (OUTPUT_X / 16 == q) begin
+        word_e[4 * (OUTPUT_X % 16) +: 4] = 4'd0;
+        word_f[4 * (OUTPUT_X % 16) +: 4] = 4'd1;
+      end
+      set_vl_word(q, LINK_E, 0, word_e);
+      set_vl_word(q, LINK_F, 0, word_f);
+    end
+
+    // Background: masks of two to four outputs that avoid X, Y and every ingress port
+    avoid = 64'hFFFF | (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y);
+    for (int r = 0; r < 16; r++)
+      for (int n = 0; n < 16; n++) begin
+        logic [15:0] mlid;
+        mlid = {4'hC, 8'(8'h10 + r), n[3:0]};
+        set_mask(mlid, random_mask(2, 4, avoid));
+        mlids.push_back(mlid);
+      end
+    background = ~((PORTS'(1) << LINK_E) | (PORTS'(1) << LINK_F));
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      if (background[p]) begin
+        for (int q = 0; q < 4; q++)
+          set_vl_word(q, p, 0, random_vl_word(0));
+        foreach (mlids[i])
+          pool_add(p, mlids[i], 4'd0);
+      end
+    table_flush();
+
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(64'(1) << OUTPUT_Y);
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    enable();
+    gen_on = background;
+    core_cycles(300);
+
+    passed_by_f = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int e_index;
+      int f_index;
+      int waited;
+      longint e_named;
+      longint f_named;
+      send_on_link(LINK_E, MLID_E, e_index);
+      waited = 0;
+      while (!out_accept[OUTPUT_X] && waited < 200) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!out_accept[OUTPUT_X] || out_accept_vl[OUTPUT_X*VL_BITS +: VL_BITS] != 3'd0)
+        fail($sformatf("dispatch order %0d: output %0d did not take E on VL 0", trial, OUTPUT_X));
+      send_on_link(LINK_F, MLID_F, f_index);
+      core_cycles(CREDIT_OFF);
+      credit_target = '1;
+      wait_done(e_index, 400, "dispatch order E");
+      wait_done(f_index, 400, "dispatch order F");
+      credit_target = credit_without(64'(1) << OUTPUT_Y);
+
+      e_named = model.records[e_index].partials > 0 && model.records[e_index].partial_mask[OUTPUT_X] ?
+                model.records[e_index].partial_at : model.records[e_index].last_at;
+      f_named = model.records[f_index].last_at;
+      $display("dispatch order %0d: output %0d named for E at t=%0d (partials %0d) and for F at t=%0d", trial, OUTPUT_X,
+               e_named, model.records[e_index].partials, f_named);
+      if (f_named < e_named)
+        passed_by_f++;
+      dr22_first_accept_first_dispatch : assert (e_named < f_named)
+      else fail($sformatf("dispatch order %0d: output %0d took E then F, but F was dispatched to it first", trial,
+                          OUTPUT_X));
+      dr22_partial_without_credit : assert (model.records[e_index].partials > 0 &&
+                                            model.records[e_index].partial_at < model.records[e_index].last_at - CREDIT_OFF / 2)
+      else fail($sformatf("dispatch order %0d: E's partial dispatch waited for Y's credit (partial at t=%0d, last at t=%0d)",
+                          trial, model.records[e_index].partial_at, model.records[e_index].last_at));
+      core_cycles(50);
+    end
+    $display("dispatch order: F passed E on output %0d in %0d of %0d trials", OUTPUT_X, passed_by_f, TRIALS);
+    credit_mode = CREDIT_ALL;
+    drain("dispatch order");
+    check_counts("dispatch order", 1'b0);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2359,6 +2491,7 @@ module mcf_slice_tb;
       "entry_reuse": test_entry_reuse();
       "registers": test_registers();
       "random": test_random();
+      "dispatch_order": test_dispatch_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2392,6 +2525,7 @@ module mcf_slice_tb;
              model.records.size(), model.accept_count, errors);
     $display("accepts of one output 2, 3 and 4 cycles apart: %0d %0d %0d", model.short_gaps[2], model.short_gaps[3],
              model.short_gaps[4]);
+    $display("FIGURE longest_accept_to_dispatch_cycles %0d", model.longest_wait);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
