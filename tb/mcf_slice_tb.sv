@@ -2363,7 +2363,9 @@ module mcf_slice_tb;
   // last. Background traffic on the other links keeps last releases waiting
   // for the dispatch in most cycles. Link X pairs accepts and dispatches by
   // position, so E's dispatch naming X must come before F's, and E's partial
-  // dispatch must not wait for Y's credit to return.
+  // dispatch must not wait for Y's credit to return. A depth threshold of 1
+  // puts every queue in class 3, so E and F are not held back behind the
+  // background's deeper queues.
   task automatic test_dispatch_order();
     localparam int OUTPUT_X = 40;
     localparam int OUTPUT_Y = 9;
@@ -2380,6 +2382,7 @@ module mcf_slice_tb;
     int passed_by_f;
 
     start_slice(0, HOLD);
+    reg_write(GRADE, 32'h0020_1001);
     set_mask(MLID_E, (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y));
     set_mask(MLID_F, 64'(1) << OUTPUT_X);
     for (int q = 0; q < 4; q++) begin
@@ -2465,6 +2468,7 @@ module mcf_slice_tb;
     credit_mode = CREDIT_ALL;
     drain("dispatch order");
     check_counts("dispatch order", 1'b0);
+    reg_write(GRADE, GRADE_RESET);
   endtask
 
   // MAIN
