@@ -11,7 +11,7 @@ run of the testbench on the RTL.
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. Every testbench
 run named below passes on the RTL at commit fcf355a in the sign-off
-command's bench check. Assertions named ``dr*`` are in the testbench or
+command's bench check, except those of DR-22, which is open. Assertions named ``dr*`` are in the testbench or
 its reference model. "Planned" marks a check that has not run yet.
 
 .. list-table::
@@ -220,6 +220,27 @@ its reference model. "Planned" marks a check that has not run yet.
      - The record and the comment state what is built. Every channel is
        under 12 um.
      - the floorplan check (channels)
+
+   * - DR-22
+     - Review of the dispatch order. Entry E needs outputs X and Y, X takes
+       E on VL 0 and Y has no credit. E's partial release frees X, which
+       takes F on VL 1. F needs X alone, so its last release passes E's
+       waiting partial. Link X pairs accepts and dispatches by position and
+       sends both packets on the wrong VL. Under a last release a cycle,
+       E's partial waits until Y's credit returns.
+     - serious
+     - Open. Tried: each output's fires kept in fire order in the quadrant,
+       the readout naming an output only for the entry at the head and
+       putting the entry back for the rest, one round robin over all
+       waiting entries, and accepts stopped while seven fires wait. Every
+       dispatch then followed accept order, the longest accept to dispatch
+       was 92 cycles, but partial dispatches took 5% of the slots and the
+       workload gave 0.956 descriptors and 0.950 releases a cycle. Stopping
+       an output from its fire until its readout gave 0.62 to 0.74 in the
+       cycle model, and was not built.
+     - ``dispatch_order`` (review run, fails in 4 of 4 trials), and in
+       every run ``dr22_dispatch_in_accept_order`` and
+       ``dr22_dispatch_wait_bounded``, which fail in 9 of the 12 runs
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel

@@ -92,6 +92,12 @@ the highest class, and among those the first at or after its pointer in
 entry order. The pointer moves to the entry after the accepted one on an
 accept and at no other time.
 
+An accept carries a VL but no handle, and a dispatch carries a handle but
+no VL, so an output link pairs them by position alone. The dispatches that
+name output o must therefore come in the order of o's accepts: the n-th
+dispatch whose ``disp_mask`` has bit o carries the descriptor that o's n-th
+accept took, and that accept's VL is the descriptor's VL for o.
+
 Dispatch
 --------
 
@@ -116,6 +122,16 @@ gets exactly one dispatch with ``disp_last``, which comes after all its
 other dispatches, and whose mask may be empty. A partial dispatch never
 has an empty mask. When several released entries wait, last releases are
 dispatched before partial ones, each kind in round-robin order of entry.
+
+Every accepted output is named by a dispatch at most ``HOLD_TIME`` + 3 +
+4 x (``ENTRIES`` + 8) cycles after its accept, 171 cycles at the reset
+hold time, whatever the credit of the descriptor's other outputs. The
+first term is the latest partial release that fires it, and the second the
+wait for the dispatch.
+
+The RTL misses this rule and the accept order of "Output links", because a
+partial dispatch can wait behind last releases until its own last release
+comes ("Cotinga-MCF design review", DR-22).
 
 Release rules
 -------------
