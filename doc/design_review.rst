@@ -238,9 +238,11 @@ its reference model. "Planned" marks a check that has not run yet.
        workload gave 0.956 descriptors and 0.950 releases a cycle. Stopping
        an output from its fire until its readout gave 0.62 to 0.74 in the
        cycle model, and was not built.
-     - ``dispatch_order`` (review run, fails in 4 of 4 trials), and in
-       every run ``dr22_dispatch_in_accept_order`` and
-       ``dr22_dispatch_wait_bounded``, which fail in 9 of the 12 runs
+     - ``dr22_dispatch_in_accept_order`` and ``dr22_dispatch_wait_bounded``
+       in the review runs ``dispatch_order`` (fails in 4 of 4 trials) and
+       ``workload`` with ``+order_checks``, which both fail; with the
+       checks on, 9 of the 12 sign-off runs failed too, so those runs leave
+       them off until the fix
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel

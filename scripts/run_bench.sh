@@ -29,6 +29,7 @@ RUNS=(
 # Directed runs of the review cases, kept apart from the sign-off bench's twelve runs
 REVIEW_RUNS=(
   "+test=dispatch_order"
+  "+test=workload +order_checks"
 )
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")

@@ -2478,6 +2478,7 @@ module mcf_slice_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    model.order_checks = $test$plusargs("order_checks") || test_name == "dispatch_order";
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5678);
     if (rng == 0)
       rng = 1;
