@@ -77,10 +77,16 @@ What the chip provides
   187-track pitch (11.968 um) from 6 tracks inside the west edge, 34.13%
   of the M7 tracks. The rest of M7 belongs to the slice, which also
   places its M7 power straps there.
-- Bumps over the slice that feed its M9 power grid. The slice's grid
-  uses M8 and M9 for power, and its 3% drop limit is shared as 2.0% from
-  the M9 bump sources down to the partitions and 1.0% in each partition.
-  The drop in the bumps and the package is outside that budget.
+- Bumps over the slice that feed its M9 power grid, in four rows level
+  with the quadrants' centres (y 28.4, 85.3, 142.3 and 199.3 um from the
+  south edge, in both revisions). Along a row, VDD and VSS bumps of 16 um
+  pads alternate on the M9 strap pairs, about 25 um apart, so each rail
+  has a bump about every 49 um. The points that the drop analysis feeds
+  are listed under ``[power]`` in the top's sign-off configuration,
+  written by ``scripts/bump_sources.py``. The slice's grid uses M8 and M9
+  for power, and its 3% drop limit is shared as 2.0% from the M9 bump
+  sources down to the partitions and 1.0% in each partition. The drop in
+  the bumps and the package is outside that budget.
 - In ``shift`` mode, both clock ports at 10 ns, ``scan_en`` at 1, and
   twelve chains on ``scan_in`` and ``scan_out``.
 

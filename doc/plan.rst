@@ -366,14 +366,21 @@ Layers and power
   need 27 stripes, one in the middle of every 187 tracks (11.968 um),
   1,728 tracks or 34.13%. Half a free band stays at each edge for the
   straps over the port buffers.
-- M6 and M8 both run east to west, so the top places sparse vertical M7
-  power straps in the gaps between the reserved stripes to reach the
+- M6 and M8 both run east to west, so the top places vertical M7 power
+  straps in the gaps between the reserved stripes to reach the
   partitions' M6 supply pins. They count against the top's two thirds of
-  M7. The power grid script places one VDD and VSS pair in every other
-  gap and one in each half band at the west and east edges.
+  M7. M7 allows no wire wider than 0.64 um, so every free band holds two
+  VDD and VSS pairs of 0.6 um straps, 3.6 um of its 7.9 um, and each half
+  band at the west and east edges holds one pair (run T12).
+- M8 and M9 carry no signals at the top. M8 has a 2 um strap of each rail
+  every 6 um, and M9 a 2 um strap of each rail every 24.576 um.
 - The 3% static drop limit is shared as 1.0% for each partition's own
-  grid (M1 to M6) and 2.0% for the top's (M7 to M9), fed from an array of
-  bump sources on M9.
+  grid (M1 to M6) and 2.0% for the top's (M7 to M9), fed from bumps on
+  M9. The sign-off drop analysis draws each partition's current at its
+  centre, so the bumps stand in rows level with the quadrants' centres
+  (y 28.4, 85.3, 142.3 and 199.3 um), with VDD and VSS bumps alternating
+  along each row about 25 um apart (see the integration notes). Rows
+  50 um apart, not aligned with the quadrants, read 2.45% (run T11).
 
 Routing across the top
 ~~~~~~~~~~~~~~~~~~~~~~
