@@ -11,6 +11,15 @@ set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_l
 
 # Sign-off also times hold at TT, which this session does not load: revision B met hold at FF
 # by 1.1 ps and missed it at TT by 0.7 ps on a port into a scan input, so hold keeps 5 ps here.
+# Both modes hold scan_en by case analysis, so the repair below passes its nets by, and on the
+# routes they grew past the slew limit that global routing's repair had kept (T12: 343 ps against
+# 320 on a branch into the top's registers). A first round repairs only limits, with scan_en free
+# and setup aimed a period low, so it changes nothing else.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -rounds 1 -skip_hold \
+  -setup_margin -1205 -design_args {-slew_margin 10}
+set_case_analysis 0 [get_ports scan_en]
+
 repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -setup_margin 0 -hold_margin 5
 check_placement -verbose
 global_connect
