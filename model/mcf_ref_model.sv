@@ -50,6 +50,7 @@ class mcf_ref_model;
   record_t     records [$];
   int          live [int];                    // handle to record index
   accept_t     accept_log [OUTPUTS][$];
+  int          flow_members [int][$];         // flow key to record indices, in the order taken
   int          waiting [OUTPUTS][$];          // unmatched accept_log indices
   bit          ambiguous [OUTPUTS];
   longint      last_accept [OUTPUTS];
@@ -66,6 +67,7 @@ class mcf_ref_model;
   int          free_longest;
   bit          free_checked;
   int          short_gaps [5];
+  longint      order_pairs;
 
   function new();
     slice_id = 0;
@@ -81,6 +83,7 @@ class mcf_ref_model;
     free_longest = 0;
     free_checked = 1'b0;
     short_gaps = '{default: 0};
+    order_pairs = 0;
     for (int o = 0; o < OUTPUTS; o++) begin
       ambiguous[o] = 1'b0;
       last_accept[o] = -100;
@@ -142,6 +145,11 @@ class mcf_ref_model;
 
   function bit in_range(logic [15:0] mlid);
     return mlid[15:12] == 4'hC;
+  endfunction
+
+  // A flow is the descriptors of one link with one MLID and SL.
+  function int flow_key(int index);
+    return {records[index].port[3:0], records[index].mlid, records[index].sl};
   endfunction
 
   function void group_choice(int index, int group, logic [63:0] mask_word, logic [63:0] vl_word,
@@ -247,6 +255,7 @@ class mcf_ref_model;
     records.push_back(entry);
     index = records.size() - 1;
     live[handle] = index;
+    flow_members[flow_key(index)].push_back(index);
     taken_count++;
 
     port_sl = {port[3:0], sl};
@@ -399,6 +408,29 @@ class mcf_ref_model;
     records[index].alt_count[g] = kept;
   endfunction
 
+  // ORDER WITHIN A FLOW
+  // Each output takes the descriptors of one flow in the order the link
+  // took them. Accepts of one flow share a VL, so the check compares only
+  // accepts whose owner was certain.
+  function void check_flow_order(int index, int output_id);
+    int key;
+    key = flow_key(index);
+    foreach (flow_members[key][i]) begin
+      int other;
+      other = flow_members[key][i];
+      if (other == index || records[other].lost || records[index].lost ||
+          !records[other].accept_sure[output_id] || records[other].accept_at[output_id] < 0)
+        continue;
+      order_pairs++;
+      dr19_flow_order_at_output : assert ((records[other].taken < records[index].taken) ==
+                                          (records[other].accept_at[output_id] < records[index].accept_at[output_id]))
+      else fail($sformatf("output %0d accepted handle %h (taken at t=%0d) at t=%0d and handle %h (taken at t=%0d) at t=%0d, against the order of their flow (link %0d, MLID %h, SL %0d)",
+                          output_id, records[other].handle, records[other].taken, records[other].accept_at[output_id],
+                          records[index].handle, records[index].taken, records[index].accept_at[output_id],
+                          records[index].port, records[index].mlid, records[index].sl));
+    end
+  endfunction
+
   // DISPATCH
   function void dispatch(bit last, logic [15:0] handle, logic [12:0] length, logic [5:0] ingress,
                          logic [63:0] mask, longint now);
@@ -447,6 +479,8 @@ class mcf_ref_model;
       records[index].accept_at[o] = accept_log[o][log_index].at;
       records[index].accept_sure[o] = sure;
       narrow(index, o, accept_log[o][log_index].vl);
+      if (sure)
+        check_flow_order(index, o);
     end
     records[index].fired |= mask;
 

@@ -2286,6 +2286,170 @@ module mcf_slice_tb;
     end
   endtask
 
+  // ORDER WITHIN A FLOW
+  // Credit on one output until it has accepted count times, then none.
+  task automatic let_go(int output_id, int count, string what);
+    int seen;
+    int waited;
+    seen = 0;
+    waited = 0;
+    credit_target[output_id*VLS +: VLS] = '1;
+    while (seen < count && waited < 100 * count) begin
+      core_cycles(1);
+      waited++;
+      if (out_accept[output_id])
+        seen++;
+    end
+    credit_target[output_id*VLS +: VLS] = '0;
+    if (seen < count)
+      fail($sformatf("%s: output %0d accepted %0d of %0d times", what, output_id, seen, count));
+  endtask
+
+  function automatic int latest_record(int port, logic [15:0] mlid);
+    for (int i = model.records.size() - 1; i >= 0; i--)
+      if (model.records[i].port == port && model.records[i].mlid == mlid)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int fired_of(int first, int second, int output_id);
+    return int'(model.records[first].fired[output_id]) + int'(model.records[second].fired[output_id]);
+  endfunction
+
+  // The output gets credit for one accept at a time and each accept is
+  // dispatched before the next, so the bench knows which descriptor it took.
+  task automatic expect_flow_order(int output_id, int first, int second, string what);
+    int taken_first;
+    taken_first = -1;
+    for (int n = 0; n < 2; n++) begin
+      int waited;
+      let_go(output_id, 1, what);
+      waited = 0;
+      while (fired_of(first, second, output_id) <= n && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (fired_of(first, second, output_id) <= n)
+        fail($sformatf("%s: accept %0d of output %0d was not dispatched", what, n, output_id));
+      else if (n == 0)
+        taken_first = model.records[first].fired[output_id] ? first : second;
+    end
+    $display("%s: output %0d took handle %h first, then %h", what, output_id, model.records[taken_first].handle,
+             model.records[taken_first == first ? second : first].handle);
+    if (taken_first != first)
+      fail($sformatf("%s: output %0d took handle %h before handle %h, which link %0d took first with the same MLID and SL",
+                     what, output_id, model.records[second].handle, model.records[first].handle,
+                     model.records[first].port));
+  endtask
+
+  // Link 3 sends P1 and then P2 with one MLID and SL, to output 20 without
+  // credit. Thirty-two blockers of link 4 hold every entry on output 1 and
+  // are let go one at a time, so each freed entry goes to the queue that the
+  // grades name. With a threshold of 3 and both shares at 255, a queue is of
+  // class 0 while another queue holds a descriptor and of class 3 from a
+  // depth of 3. Fillers on links 5 to 9 take entries 0 to 4, P1 takes entry 5
+  // in class 0 ahead of link 4's descriptor, and P2 takes entry 6 in class 3
+  // once two more wait behind it. Output 20 then has both requests, and its
+  // class rule alone would take P2 first.
+  //
+  // With equal classes, output 21 first accepts a descriptor in entry 5,
+  // which leaves its pointer at 6. P1 and P2 of a second flow then take
+  // entries 5 and 6 in class 2, and round robin alone would take P2 first.
+  task automatic test_flow_order();
+    localparam int LINK = 3;
+    localparam int BLOCK_LINK = 4;
+    localparam int BLOCK_OUTPUT = 1;
+    localparam int FILL_OUTPUT = 2;
+    localparam int CLASS_OUTPUT = 20;
+    localparam int POINTER_OUTPUT = 21;
+    localparam logic [15:0] BLOCK_MLID = 16'hC6F0;
+    localparam logic [15:0] FLOW_MLID = 16'hC6F1;
+    localparam logic [15:0] FILL_MLID = 16'hC6F2;
+    localparam logic [15:0] MARK_MLID = 16'hC6F3;
+    localparam logic [15:0] PAIR_MLID = 16'hC6F4;
+    int first;
+    int second;
+    int mark;
+    bit busy;
+
+    start_slice(0, 8);
+    set_mask(BLOCK_MLID, 64'(1) << BLOCK_OUTPUT);
+    set_mask(FLOW_MLID, 64'(1) << CLASS_OUTPUT);
+    set_mask(FILL_MLID, 64'(1) << FILL_OUTPUT);
+    set_mask(MARK_MLID, 64'(1) << POINTER_OUTPUT);
+    set_mask(PAIR_MLID, 64'(1) << POINTER_OUTPUT);
+    set_vl_word(0, BLOCK_LINK, 15, {16{4'd7}});
+    for (int p = LINK; p <= 9; p++)
+      for (int q = 0; q < 2; q++)
+        set_vl_word(q, p, 0, random_vl_word(0));
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without((64'(1) << BLOCK_OUTPUT) | (64'(1) << FILL_OUTPUT) | (64'(1) << CLASS_OUTPUT) |
+                                   (64'(1) << POINTER_OUTPUT));
+    reg_write(GRADE, 32'h0);
+    enable();
+
+    // Blockers on every entry
+    for (int n = 0; n < ENTRIES; n++)
+      script[BLOCK_LINK].push_back({4'd15, BLOCK_MLID});
+    while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
+      core_cycles(1);
+    core_cycles(20);
+
+    // P1, the fillers and link 4's descriptor
+    reg_write(GRADE, 32'h00FF_FF03);
+    script[LINK].push_back({4'd0, FLOW_MLID});
+    script[BLOCK_LINK].push_back({4'd0, FILL_MLID});
+    for (int p = 5; p <= 9; p++)
+      script[p].push_back({4'd0, FILL_MLID});
+    do begin
+      core_cycles(1);
+      busy = desc_valid != '0;
+      for (int p = 0; p < PORTS; p++)
+        if (script[p].size() > 0)
+          busy = 1'b1;
+    end while (busy);
+    first = latest_record(LINK, FLOW_MLID);
+    core_cycles(10);
+    let_go(BLOCK_OUTPUT, 6, "flow order");
+    core_cycles(40);
+
+    // P2 and two more behind it
+    send_one(LINK, FLOW_MLID, 4'd0, second);
+    script[LINK].push_back({4'd0, FILL_MLID});
+    script[LINK].push_back({4'd0, FILL_MLID});
+    while (script[LINK].size() > 0 || desc_valid[LINK])
+      core_cycles(1);
+    core_cycles(10);
+    let_go(BLOCK_OUTPUT, 1, "flow order");
+    core_cycles(40);
+    expect_flow_order(CLASS_OUTPUT, first, second, "flow order, classes 0 and 3");
+    credit_mode = CREDIT_ALL;
+    drain("flow order, classes");
+    reg_write(GRADE, GRADE_RESET);
+
+    // Equal classes, output 21's pointer at entry 6
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without((64'(1) << BLOCK_OUTPUT) | (64'(1) << POINTER_OUTPUT));
+    for (int n = 0; n < 5; n++)
+      script[BLOCK_LINK].push_back({4'd15, BLOCK_MLID});
+    while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
+      core_cycles(1);
+    core_cycles(20);
+    send_one(7, MARK_MLID, 4'd0, mark);
+    core_cycles(10);
+    let_go(POINTER_OUTPUT, 1, "flow order");
+    wait_done(mark, 100, "flow order");
+    core_cycles(20);
+    send_one(LINK, PAIR_MLID, 4'd0, first);
+    core_cycles(20);
+    send_one(LINK, PAIR_MLID, 4'd0, second);
+    core_cycles(20);
+    expect_flow_order(POINTER_OUTPUT, first, second, "flow order, pointer at the second");
+    credit_mode = CREDIT_ALL;
+    drain("flow order, pointer");
+  endtask
+
   // CONSTRAINED RANDOM
   task automatic test_random();
     int unsigned slice;
@@ -2359,6 +2523,7 @@ module mcf_slice_tb;
       "entry_reuse": test_entry_reuse();
       "registers": test_registers();
       "random": test_random();
+      "flow_order": test_flow_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2392,6 +2557,7 @@ module mcf_slice_tb;
              model.records.size(), model.accept_count, errors);
     $display("accepts of one output 2, 3 and 4 cycles apart: %0d %0d %0d", model.short_gaps[2], model.short_gaps[3],
              model.short_gaps[4]);
+    $display("flow order: %0d pairs of one flow compared at an output", model.order_pairs);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
