@@ -1217,10 +1217,10 @@ module mcf_slice_tb;
     credit_mode = CREDIT_DIRECT;
     credit_target = '0;
     enable();
-    written = 'x;
+    written = '0;
     for (int n = 0; n < ENTRIES; n++) begin
       classes[n] = grades[n][3:0] == 0 ? 3 : 2;
-      if (grades[n] !== written)
+      if (n == 0 || grades[n] != written)
         reg_write(GRADE, grades[n]);
       written = grades[n];
       send_one(LINK, MLID, 4'(n % VLS), index);
