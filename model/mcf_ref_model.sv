@@ -571,15 +571,33 @@ class mcf_ref_model;
                        accept_log[o][waiting[o][i]].at, accept_log[o][waiting[o][i]].vl));
   endfunction
 
+  // A descriptor that an older one of its flow may still hold back. The older
+  // one counts from its take until a few cycles after its last dispatch,
+  // when its entry is back on the free list.
+  function bit may_follow(int index);
+    int key;
+    key = flow_key(index);
+    foreach (flow_members[key][i]) begin
+      int other;
+      other = flow_members[key][i];
+      if (records[other].taken < records[index].taken &&
+          (records[other].last_at < 0 || records[other].last_at + 3 >= records[index].taken))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // ACCEPT TO FREE
   // Only the ports are seen, so an entry's release is inferred. When the last
   // release of X follows its completing accept at sample t, each output that
   // held X is free from sample t+5. If the entry that the output accepts next,
   // or one of the few after it, had already been accepted elsewhere by sample
   // t+5 (so its lookup was done) with credit on its VL at samples t+3 and t+4,
-  // the output must accept again by sample t+6. Only accepts whose owner was
-  // certain are used. An output whose next requester was not yet looked up,
-  // or a partial release, which has no port-visible start, is not measured.
+  // the output must accept again by sample t+6. An entry that may follow an
+  // older one of its flow counts only with an accept in the output's own
+  // quadrant, where that shows it no longer waits. Only accepts whose owner
+  // was certain are used. An output whose next requester was not yet looked
+  // up, or a partial release, which has no port-visible start, is not measured.
   function void check_free_times();
     if (free_checked)
       return;
@@ -612,6 +630,7 @@ class mcf_ref_model;
         int position;
         longint next_at;
         bit waits;
+        bit follows;
         if (!records[x].last_mask[o])
           continue;
         position = -1;
@@ -638,8 +657,9 @@ class mcf_ref_model;
           if (y < 0 || !accept_log[o][i].sure)
             continue;
           looked_up = -1;
+          follows = may_follow(y);
           for (int p = 0; p < OUTPUTS; p++)
-            if (records[y].accept_sure[p] && records[y].accept_at[p] >= 0 &&
+            if ((!follows || p / 16 == o / 16) && records[y].accept_sure[p] && records[y].accept_at[p] >= 0 &&
                 (looked_up < 0 || records[y].accept_at[p] < looked_up))
               looked_up = records[y].accept_at[p];
           if (looked_up >= 0 && looked_up <= complete + 5 &&

@@ -1193,7 +1193,8 @@ module mcf_slice_tb;
   // output. Its class is set by the GRADE written before it: a threshold of 0
   // gives class 3, and a threshold of 2, 4 or 8 with both shares 0 gives
   // class 2 to a queue of one. Its SL sets its VL, which differs between entries that an
-  // output takes one after the other.
+  // output takes one after the other. Each has an MLID of its own, so no two
+  // are of one flow and only class and round robin set the order.
   task automatic every_output_pass(logic [31:0] grades [ENTRIES], bit pauses, string what);
     localparam int LINK = 6;
     localparam int HOLD = 8;
@@ -1205,7 +1206,8 @@ module mcf_slice_tb;
     int index;
 
     start_slice(0, HOLD);
-    set_mask(MLID, '1);
+    for (int n = 0; n < ENTRIES; n++)
+      set_mask(MLID + 16'(n), '1);
     for (int q = 0; q < 4; q++)
       for (int sl = 0; sl < VLS; sl++) begin
         logic [63:0] word;
@@ -1223,7 +1225,7 @@ module mcf_slice_tb;
       if (n == 0 || grades[n] != written)
         reg_write(GRADE, grades[n]);
       written = grades[n];
-      send_one(LINK, MLID, 4'(n % VLS), index);
+      send_one(LINK, MLID + 16'(n), 4'(n % VLS), index);
     end
     core_cycles(20);
 
@@ -1322,7 +1324,8 @@ module mcf_slice_tb;
   // name. The depths stand still between allocations for longer than the
   // classes lag, so the order and each allocation's class follow from the
   // grading rules alone. Every other output then takes the entries by class
-  // and round robin, which shows both.
+  // and round robin, which shows both. The descriptors of one link have
+  // MLIDs of their own, so no two are of one flow.
   task automatic graded_allocation(int counts [PORTS], int threshold, int share_low, int share_high);
     localparam int BLOCK_LINK = 0;
     localparam int BLOCK_OUTPUT = 1;
@@ -1345,7 +1348,8 @@ module mcf_slice_tb;
 
     start_slice(0, HOLD);
     set_mask(BLOCK_MLID, 64'(1) << BLOCK_OUTPUT);
-    set_mask(MLID, OUTPUTS_USED);
+    for (int k = 0; k < QUEUE_SLOTS; k++)
+      set_mask(MLID + 16'(k), OUTPUTS_USED);
     set_vl_word(BLOCK_OUTPUT / 16, BLOCK_LINK, 15, {16{4'(BLOCK_VL)}});
     for (int p = 0; p < PORTS; p++)
       if (counts[p] > 0)
@@ -1370,7 +1374,7 @@ module mcf_slice_tb;
     total = 0;
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < counts[p]; k++)
-        script[p].push_back({4'd0, MLID});
+        script[p].push_back({4'd0, MLID + 16'(k)});
       total += counts[p];
     end
     do begin
