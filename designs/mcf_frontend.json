@@ -9,6 +9,7 @@
     "rtl/fe_grade.sv",
     "rtl/fe_dequeue.sv",
     "rtl/fe_entry_alloc.sv",
+    "rtl/fe_flow_tail.sv",
     "rtl/mcf_frontend.sv"
   ],
   "inc": [],

@@ -35,6 +35,7 @@
       "rtl/fe_grade.sv",
       "rtl/fe_dequeue.sv",
       "rtl/fe_entry_alloc.sv",
+      "rtl/fe_flow_tail.sv",
       "rtl/mcf_frontend.sv",
       "rtl/top_reset.sv",
       "rtl/top_combine.sv",

@@ -10,6 +10,7 @@
     "rtl/fe_grade.sv",
     "rtl/fe_dequeue.sv",
     "rtl/fe_entry_alloc.sv",
+    "rtl/fe_flow_tail.sv",
     "rtl/mcf_frontend.sv",
     "rtl/mcf_ram_256x64.sv",
     "rtl/qd_lookup.sv",

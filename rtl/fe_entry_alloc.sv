@@ -13,14 +13,14 @@ module fe_entry_alloc
 
   // ENTRY RETURN
   input  logic                  free_valid,
-  input  logic [ENTRY_BITS-1:0] free_entry
+  input  logic [ENTRY_BITS-1:0] free_entry,
+  output logic [ENTRIES-1:0]    returned      // back on the free list at the next edge
 );
 
   logic [ENTRIES-1:0]    free_q;
   logic [ENTRIES-1:0]    phase_q;
   logic [ENTRIES-1:0]    lowest;
   logic [ENTRIES-1:0]    taken;
-  logic [ENTRIES-1:0]    returned;
   logic                  free_valid_q;
   logic [ENTRY_BITS-1:0] free_entry_q;
 

@@ -28,6 +28,8 @@ module mcf_frontend
   output logic [CLASS_BITS-1:0]                alloc_class,
   output logic [HANDLE_BITS-1:0]               alloc_handle,
   output logic [LENGTH_BITS-1:0]               alloc_length,
+  output logic                                 alloc_pred_valid,
+  output logic [ENTRY_BITS-1:0]                alloc_pred,
 
   // ENTRY RETURN
   input  logic                                 free_valid,
@@ -64,6 +66,7 @@ module mcf_frontend
   logic                                 entry_available;
   logic [ENTRY_BITS-1:0]                entry_number;
   logic                                 entry_phase;
+  logic [ENTRIES-1:0]                   entry_returned;
 
   // RESET
   always_ff @(posedge core_clk) begin
@@ -173,7 +176,23 @@ module mcf_frontend
     .entry      (entry_number),
     .phase      (entry_phase),
     .free_valid (free_valid),
-    .free_entry (free_entry)
+    .free_entry (free_entry),
+    .returned   (entry_returned)
+  );
+
+  // FLOWS
+  fe_flow_tail u_flow_tail (
+    .clk              (core_clk),
+    .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
+    .alloc_valid      (alloc_valid),
+    .alloc_entry      (alloc_entry),
+    .alloc_mlid       (alloc_mlid),
+    .alloc_sl         (alloc_sl),
+    .alloc_port       (alloc_port),
+    .returned         (entry_returned),
+    .alloc_pred_valid (alloc_pred_valid),
+    .alloc_pred       (alloc_pred)
   );
 
 endmodule

@@ -18,6 +18,8 @@ module mcf_quadrant
   input  logic [SL_BITS-1:0]                   alloc_sl,
   input  logic [PORT_BITS-1:0]                 alloc_port,
   input  logic [CLASS_BITS-1:0]                alloc_class,
+  input  logic                                 alloc_pred_valid,
+  input  logic [ENTRY_BITS-1:0]                alloc_pred,
 
   // RELEASE AND STATUS
   input  logic [ENTRIES-1:0]                   rel_fire,
@@ -56,8 +58,11 @@ module mcf_quadrant
   logic [CLASS_BITS-1:0]                               write_class;
   logic [QUAD_OUTPUTS-1:0]                             write_pending;
   logic [QUAD_OUTPUTS-1:0][VL_BITS-1:0]                write_vl;
+  logic                                                write_pred_valid;
+  logic [ENTRY_BITS-1:0]                               write_pred;
 
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                pending;
+  logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                requesting;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                accepted;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0][VL_BITS-1:0]   vl;
   logic [ENTRIES-1:0][2**CLASS_BITS-1:1]               class_at_least;
@@ -84,66 +89,73 @@ module mcf_quadrant
 
   // LOOKUP
   qd_lookup u_lookup (
-    .clk           (core_clk),
-    .rst_n         (rst_n_q),
-    .scan_en       (scan_en),
-    .alloc_valid   (alloc_valid),
-    .alloc_entry   (alloc_entry),
-    .alloc_phase   (alloc_phase),
-    .alloc_mlid    (alloc_mlid),
-    .alloc_sl      (alloc_sl),
-    .alloc_port    (alloc_port),
-    .alloc_class   (alloc_class),
-    .cfg_slice_id  (cfg_slice_id),
-    .cfg_quad_id   (cfg_quad_id),
-    .cfg_tbl_valid (cfg_tbl_valid),
-    .cfg_tbl_write (cfg_tbl_write),
-    .cfg_tbl_macro (cfg_tbl_macro),
-    .cfg_tbl_addr  (cfg_tbl_addr),
-    .cfg_tbl_wdata (cfg_tbl_wdata),
-    .cfg_tbl_ack   (cfg_tbl_ack),
-    .cfg_tbl_rdata (cfg_tbl_rdata),
-    .write_valid   (write_valid),
-    .write_entry   (write_entry),
-    .write_phase   (write_phase),
-    .write_class   (write_class),
-    .write_pending (write_pending),
-    .write_vl      (write_vl)
+    .clk              (core_clk),
+    .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
+    .alloc_valid      (alloc_valid),
+    .alloc_entry      (alloc_entry),
+    .alloc_phase      (alloc_phase),
+    .alloc_mlid       (alloc_mlid),
+    .alloc_sl         (alloc_sl),
+    .alloc_port       (alloc_port),
+    .alloc_class      (alloc_class),
+    .alloc_pred_valid (alloc_pred_valid),
+    .alloc_pred       (alloc_pred),
+    .cfg_slice_id     (cfg_slice_id),
+    .cfg_quad_id      (cfg_quad_id),
+    .cfg_tbl_valid    (cfg_tbl_valid),
+    .cfg_tbl_write    (cfg_tbl_write),
+    .cfg_tbl_macro    (cfg_tbl_macro),
+    .cfg_tbl_addr     (cfg_tbl_addr),
+    .cfg_tbl_wdata    (cfg_tbl_wdata),
+    .cfg_tbl_ack      (cfg_tbl_ack),
+    .cfg_tbl_rdata    (cfg_tbl_rdata),
+    .write_valid      (write_valid),
+    .write_entry      (write_entry),
+    .write_phase      (write_phase),
+    .write_class      (write_class),
+    .write_pending    (write_pending),
+    .write_vl         (write_vl),
+    .write_pred_valid (write_pred_valid),
+    .write_pred       (write_pred)
   );
 
   // ENTRY TABLE
   qd_entry_table u_entry_table (
-    .clk            (core_clk),
-    .rst_n          (rst_n_q),
-    .scan_en        (scan_en),
-    .write_valid    (write_valid),
-    .write_entry    (write_entry),
-    .write_phase    (write_phase),
-    .write_class    (write_class),
-    .write_pending  (write_pending),
-    .write_vl       (write_vl),
-    .grant          (grant),
-    .rel_fire       (rel_fire),
-    .rel_last       (rel_last),
-    .released       (released),
-    .release_free   (release_free),
-    .release_clear  (release_clear),
-    .pending        (pending),
-    .accepted       (accepted),
-    .vl             (vl),
-    .class_at_least (class_at_least),
-    .phase          (phase)
+    .clk              (core_clk),
+    .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
+    .write_valid      (write_valid),
+    .write_entry      (write_entry),
+    .write_phase      (write_phase),
+    .write_class      (write_class),
+    .write_pending    (write_pending),
+    .write_vl         (write_vl),
+    .write_pred_valid (write_pred_valid),
+    .write_pred       (write_pred),
+    .grant            (grant),
+    .rel_fire         (rel_fire),
+    .rel_last         (rel_last),
+    .released         (released),
+    .release_free     (release_free),
+    .release_clear    (release_clear),
+    .pending          (pending),
+    .requesting       (requesting),
+    .accepted         (accepted),
+    .vl               (vl),
+    .class_at_least   (class_at_least),
+    .phase            (phase)
   );
 
   // ARBITERS
   for (genvar o = 0; o < QUAD_OUTPUTS; o++) begin : g_output
-    logic [ENTRIES-1:0]              column_pending;
+    logic [ENTRIES-1:0]              column_requesting;
     logic [ENTRIES-1:0][VL_BITS-1:0] column_vl;
     logic [ENTRIES-1:0]              column_accepted;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        column_pending[e] = pending[e][o];
+        column_requesting[e] = requesting[e][o];
         column_vl[e] = vl[e][o];
         column_accepted[e] = accepted[e][o];
       end
@@ -156,7 +168,7 @@ module mcf_quadrant
       .credit         (out_credit[o*VLS +: VLS]),
       .accept         (out_accept[o]),
       .accept_vl      (out_accept_vl[o*VL_BITS +: VL_BITS]),
-      .pending        (column_pending),
+      .pending        (column_requesting),
       .vl             (column_vl),
       .class_at_least (class_at_least),
       .grant          (grant[o]),

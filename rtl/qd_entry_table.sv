@@ -13,6 +13,8 @@ module qd_entry_table
   input  logic [CLASS_BITS-1:0]                                write_class,
   input  logic [QUAD_OUTPUTS-1:0]                              write_pending,
   input  logic [QUAD_OUTPUTS-1:0][VL_BITS-1:0]                 write_vl,
+  input  logic                                                 write_pred_valid,
+  input  logic [ENTRY_BITS-1:0]                                write_pred,
 
   // ACCEPTS
   input  logic [QUAD_OUTPUTS-1:0][ENTRIES-1:0]                 grant,
@@ -26,6 +28,7 @@ module qd_entry_table
 
   // TABLE
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                 pending,
+  output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                 requesting,     // pending and not waiting
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0]                 accepted,
   output logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0][VL_BITS-1:0]    vl,
   output logic [ENTRIES-1:0][2**CLASS_BITS-1:1]                class_at_least,
@@ -35,6 +38,9 @@ module qd_entry_table
   logic [ENTRIES-1:0]                   last_q;
   logic [ENTRIES-1:0]                   ends;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0] grant_row;
+  logic [ENTRIES-1:0]                   busy;
+  logic [ENTRIES-1:0]                   waiting;
+  logic                                 write_waiting;
 
   // RELEASE REGISTERS
   always_ff @(posedge clk) begin
@@ -75,11 +81,25 @@ module qd_entry_table
     end
   end
 
+  // ORDER WITHIN A FLOW
+  // An entry waits while the entry that it follows still has a pending bit here. Entries of one
+  // flow have the same mask, so the outputs take them in the order of allocation. The entry
+  // followed was allocated earlier and cannot be freed while it is pending, so its row is
+  // never rewritten under a waiting entry.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      busy[e] = |pending[e];
+    end
+  end
+
+  assign write_waiting = write_pred_valid & busy[write_pred];
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                                 row_write;
     logic                                 row_clk;
     logic [QUAD_OUTPUTS-1:0][VL_BITS-1:0] row_vl;
     logic [2**CLASS_BITS-1:1]             row_class_at_least;
+    logic [ENTRY_BITS-1:0]                row_pred;
 
     assign row_write = write_valid & (write_entry == ENTRY_BITS'(e));
 
@@ -109,6 +129,7 @@ module qd_entry_table
 
     always_ff @(posedge row_clk) begin
       row_vl <= write_vl;
+      row_pred <= write_pred;
       for (int c = 1; c < 2**CLASS_BITS; c++) begin
         row_class_at_least[c] <= write_class >= CLASS_BITS'(c);
       end
@@ -117,11 +138,27 @@ module qd_entry_table
     assign vl[e] = row_vl;
     assign class_at_least[e] = row_class_at_least;
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[e] <= 1'b0;
+      end else if (row_write) begin
+        waiting[e] <= write_waiting;
+      end else begin
+        waiting[e] <= waiting[e] & busy[row_pred];
+      end
+    end
+
+    assign requesting[e] = pending[e] & ~{QUAD_OUTPUTS{waiting[e]}};
+
     // CHECKS
     lookup_into_empty_row : assert property (@(posedge clk) disable iff (!rst_n)
       row_write |-> (pending[e] == '0) && (accepted[e] == '0));
     last_release_done : assert property (@(posedge clk) disable iff (!rst_n)
       ends[e] |-> pending[e] == '0);
+    no_grant_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+      waiting[e] |-> grant_row[e] == '0);
+    follows_another : assert property (@(posedge clk) disable iff (!rst_n)
+      row_write && write_pred_valid |-> write_pred != ENTRY_BITS'(e));
   end
 
   // CHECKS

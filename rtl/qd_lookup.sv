@@ -14,6 +14,8 @@ module qd_lookup
   input  logic [SL_BITS-1:0]                   alloc_sl,
   input  logic [PORT_BITS-1:0]                 alloc_port,
   input  logic [CLASS_BITS-1:0]                alloc_class,
+  input  logic                                 alloc_pred_valid,   // a cycle after its allocation
+  input  logic [ENTRY_BITS-1:0]                alloc_pred,
 
   // CONFIGURATION
   input  logic [1:0]                           cfg_slice_id,
@@ -33,6 +35,8 @@ module qd_lookup
   output logic [ENTRY_BITS-1:0]                write_entry,
   output logic                                 write_phase,
   output logic [CLASS_BITS-1:0]                write_class,
+  output logic                                 write_pred_valid,
+  output logic [ENTRY_BITS-1:0]                write_pred,
   output logic [QUAD_OUTPUTS-1:0]              write_pending,
   output logic [QUAD_OUTPUTS-1:0][VL_BITS-1:0] write_vl
 );
@@ -81,6 +85,8 @@ module qd_lookup
   logic [CLASS_BITS-1:0]                look_class_q;
   logic [NIBBLE_BITS-1:0]               look_nibble_q;
   logic [QUAD_OUTPUTS-1:0]              look_keep_q;
+  logic                                 pred_valid_q;
+  logic [ENTRY_BITS-1:0]                pred_q;
 
   // ALLOCATION REGISTERS
   always_ff @(posedge clk) begin
@@ -201,10 +207,27 @@ module qd_lookup
     end
   end
 
+  // PREDECESSOR REGISTERS
+  // The predecessor arrives a cycle after its allocation, so its port register lines up with the
+  // lookup registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_valid_q <= 1'b0;
+    end else begin
+      pred_valid_q <= alloc_pred_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pred_q <= alloc_pred;
+  end
+
   assign write_valid = look_valid_q;
   assign write_entry = look_entry_q;
   assign write_phase = look_phase_q;
   assign write_class = look_class_q;
+  assign write_pred_valid = pred_valid_q;
+  assign write_pred = pred_q;
 
   // WINDOW RESPONSE
   always_ff @(posedge clk) begin
@@ -244,6 +267,7 @@ module qd_lookup
 
   // CHECKS
   window_alone : assert property (@(posedge clk) disable iff (!rst_n) window_wait_q |-> !alloc_valid_q);
+  pred_with_lookup : assert property (@(posedge clk) disable iff (!rst_n) pred_valid_q |-> look_valid_q);
   window_one_command : assert property (@(posedge clk) disable iff (!rst_n)
     cfg_tbl_valid |-> !window_wait_q && !window_done_q);
 

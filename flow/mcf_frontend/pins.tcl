@@ -18,7 +18,8 @@ spread_pins $links west [expr {$height - 1.0}] 1.0 {M4 M6}
 # ALLOCATION ON THE EAST EDGE
 # Above the register file, toward the quadrants and the combine logic.
 set allocation {}
-foreach bus {alloc_valid alloc_entry alloc_phase alloc_class alloc_port alloc_sl alloc_mlid alloc_handle alloc_length cfg_hold_ack} {
+foreach bus {alloc_valid alloc_entry alloc_phase alloc_class alloc_port alloc_sl alloc_mlid alloc_handle alloc_length
+             alloc_pred_valid alloc_pred cfg_hold_ack} {
   lappend allocation {*}[port_bits $bus]
 }
 spread_pins $allocation east [expr {$height - 2.0}] [expr {$regfile_top + 4.0}] {M4 M6}

@@ -20,7 +20,7 @@ spread_pins $links east [expr {$height - 1.0}] 1.0 {M4 M6}
 set west {}
 foreach bus {cfg_tbl_valid cfg_tbl_write cfg_tbl_macro cfg_tbl_addr cfg_tbl_wdata cfg_tbl_ack cfg_tbl_rdata
              cfg_slice_id cfg_quad_id
-             alloc_valid alloc_entry alloc_phase alloc_mlid alloc_sl alloc_port alloc_class
+             alloc_valid alloc_entry alloc_phase alloc_mlid alloc_sl alloc_port alloc_class alloc_pred_valid alloc_pred
              rel_fire rel_last stat_done stat_held stat_phase fire_valid fire_entry fire_mask
              rst_n core_clk scan_en scan_in scan_out} {
   lappend west {*}[port_bits $bus]

@@ -12,6 +12,7 @@ RTL := $(ROOT)/rtl/mcf_pkg.sv \
        $(ROOT)/rtl/fe_grade.sv \
        $(ROOT)/rtl/fe_dequeue.sv \
        $(ROOT)/rtl/fe_entry_alloc.sv \
+       $(ROOT)/rtl/fe_flow_tail.sv \
        $(ROOT)/rtl/mcf_frontend.sv \
        $(ROOT)/model/macros/fakeregfile_128x64.sv
 

@@ -27,6 +27,8 @@ module tb_frontend;
   logic [CLASS_BITS-1:0]           alloc_class;
   logic [HANDLE_BITS-1:0]          alloc_handle;
   logic [LENGTH_BITS-1:0]          alloc_length;
+  logic                            alloc_pred_valid;
+  logic [ENTRY_BITS-1:0]           alloc_pred;
   logic                            free_valid;
   logic [ENTRY_BITS-1:0]           free_entry;
   logic                            cfg_enable;

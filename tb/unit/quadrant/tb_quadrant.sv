@@ -19,6 +19,8 @@ module tb_quadrant;
   logic [SL_BITS-1:0]                alloc_sl = '0;
   logic [PORT_BITS-1:0]              alloc_port = '0;
   logic [CLASS_BITS-1:0]             alloc_class = '0;
+  logic                              alloc_pred_valid = 1'b0;
+  logic [ENTRY_BITS-1:0]             alloc_pred = '0;
   logic [N-1:0]                      rel_fire = '0;
   logic [N-1:0]                      rel_last = '0;
   logic [N-1:0]                      stat_done;
