@@ -6,12 +6,15 @@ started. The review worked concrete cases through the plan, recomputed
 its budgets with small cycle models, and reported only faults that it
 could show with a failing case. Each finding below led to the change in
 the plan given in its fix column. DR-14 came later, from the first whole
-run of the testbench on the RTL.
+run of the testbench on the RTL. DR-19 came from a later review of the
+plan against the requirements, after the RTL freeze.
 
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. Every testbench
 run named below passes on the RTL at commit fcf355a in the sign-off
-command's bench check. Assertions named ``dr*`` are in the testbench or
+command's bench check, except DR-19's run, which needs the RTL of its fix. The
+run ``flow_order`` is in the review set (``make test-review``), apart
+from the sign-off bench's twelve runs. Assertions named ``dr*`` are in the testbench or
 its reference model. "Planned" marks a check that has not run yet.
 
 .. list-table::
@@ -220,6 +223,24 @@ its reference model. "Planned" marks a check that has not run yet.
      - The record and the comment state what is built. Every channel is
        under 12 um.
      - the floorplan check (channels)
+   * - DR-19
+     - Link 3 sends P1 and then P2 with one MLID and SL. P1 is graded
+       class 0 and takes entry 5, link 3's queue then grows, and P2 is
+       graded class 3 and takes entry 6. Output 20 has no credit, so both
+       wait there, and when the credit returns the class rule takes P2
+       first. With equal classes a pointer standing at entry 6 does the
+       same. The packets of one flow must stay in order at each output,
+       and neither the reference model nor the protocol models checked
+       order.
+     - serious
+     - The front end sends with each allocation the newest held entry of
+       the same flow (``alloc_pred``), and a quadrant keeps an entry's
+       requests down while that entry still has a pending bit there. The
+       order can still be lost across a rewrite of the flow's table
+       words, as the interface specification states.
+     - ``flow_order`` (both cases), which failed on the RTL before the
+       fix, ``dr19_flow_order_at_output`` on every run, and
+       ``make test-review-bad``
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel
@@ -242,3 +263,5 @@ Any later change to the architecture gets the same review before design
 work on it starts, and its findings are added to this table. ``ENTRIES``
 moved from 24 to 32 within its accepted range (16 to 32), so it needed no
 architecture review.
+The fix of DR-19 adds ports to the allocation bus and changes which
+entries request an output. It has not had that review yet.

@@ -66,9 +66,9 @@ descriptor in its skid stage and eight in its queue. The slice writes one
 descriptor a cycle from the skid stages into the queues, so a link can
 transfer at most every second cycle, and a link whose queue is full stops.
 
-Dispatches of one link's descriptors can come in any order, since each
-output takes entries by class and round robin, so a testbench matches
-them by handle.
+Dispatches of one link's descriptors can come in any order, since the
+outputs take entries of different flows by class and round robin and last
+releases are dispatched first, so a testbench matches them by handle.
 
 Output links
 ------------
@@ -91,6 +91,25 @@ Each output arbiter takes, among the entries that request it, the entry of
 the highest class, and among those the first at or after its pointer in
 entry order. The pointer moves to the entry after the accepted one on an
 accept and at no other time.
+
+A flow is the descriptors that one link sends with one MLID and SL. Every
+output takes the descriptors of a flow in the order in which the link took
+them, whatever their classes and entries. An entry follows the newest
+entry of its flow that is still held when it is allocated, if there is
+one. It requests no output of quadrant q while the entry that it follows
+still waits to be accepted by an output of quadrant q, and it can be
+accepted there from the second cycle after the last of those accepts.
+Descriptors of one flow have the same mask, so at every output they are
+accepted in the link's order. A descriptor whose MLID is outside 0xC000 to
+0xCFFF has an empty mask and belongs to no flow.
+
+The order within a flow can be lost only while descriptors of the flow are
+held across a rewrite of a mask word of its MLID or of its SL-to-VL word,
+or across a change of ``SLICE_ID``. The descriptors can then have
+different masks, and one whose mask names no output of quadrant q does
+not hold the next descriptor of its flow back there. The order between
+two descriptors of a flow at output o still holds when every descriptor of
+the flow taken between them names some output of o's quadrant.
 
 Dispatch
 --------
@@ -247,6 +266,9 @@ Several links valid for one enqueue slot               round robin over the full
 Several queues for one allocation                      highest class, then round robin
 Several entries request one output                     highest class, then round robin from the
                                                        output's pointer
+Entries of one flow wait for one output                the order in which the link took them
+Rewrite of a flow's table words while it is held       order kept unless a descriptor between two
+                                                       names no output of the quadrant
 Release and accept of one entry in one cycle           the accept waits for the entry's next release
 Partial and last release of one entry in one cycle     the last release is taken
 Partial release waiting and the last one comes         one last dispatch carries every fired output
@@ -277,6 +299,14 @@ Allocation (front end to quadrants and top)
   after reset, so its first allocation carries phase 1. The front end
   allocates only an entry that ``free_*`` has returned (all are free after
   reset) and takes the lowest-numbered free entry.
+
+  ``alloc_pred_valid`` and ``alloc_pred`` follow each ``alloc_valid``
+  pulse by one cycle. They name the entry that the new one follows, the
+  newest held entry of the same flow, with the same ``alloc_port``,
+  ``alloc_sl`` and ``alloc_mlid`` and both MLIDs in range. An entry stays
+  in its flow from its allocation until ``free_*`` returns it. A quadrant
+  keeps the new entry's requests down while the entry named still has an
+  output there waiting to accept it (see "Output links").
 
 Status (quadrant to top)
   ``stat_done[e]``, ``stat_held[e]`` and ``stat_phase[e]`` are registered

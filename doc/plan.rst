@@ -129,6 +129,12 @@ Front end
   reads its head and drives ``alloc_*``, one allocation a cycle.
 - ``fe_entry_alloc``: the free list of ``ENTRIES`` and the phase bit of
   each entry, toggled at each allocation.
+- ``fe_flow_tail``: the flow of each held entry (port, SL and MLID bits
+  11:0) and a bit for the newest entry of each flow. In the cycle after
+  ``alloc_*`` is registered the new descriptor's flow is compared with
+  every newest entry, the match goes out on ``alloc_pred`` and the new
+  entry becomes the newest. An entry returned on ``free_*`` leaves its
+  flow.
 
 A queue counts as non-empty for the dequeue only from the cycle after
 its descriptor is written, so the dequeue never reads an address in the
@@ -143,11 +149,17 @@ Quadrant
   are read at E(a+2). Their data is combined into the request row and
   written to the entry table at E(a+3). An out-of-range MLID gives an
   empty row, and the ingress port's output and every output with a VL of
-  8 to 15 are cleared here.
+  8 to 15 are cleared here. The predecessor, driven a cycle after the
+  allocation, is registered at E(a+2) for the same write.
 - ``qd_entry_table``: per entry and output, the pending bit, the accepted
-  bit and the 3-bit VL.
-- ``qd_arbiter`` (16 copies): requests are pending bits qualified by the
-  registered credit flag of their VL. Each arbiter takes the highest
+  bit and the 3-bit VL, and per entry its predecessor and a wait bit. The
+  lookup write sets the wait bit when the predecessor still has a pending
+  bit in the quadrant, and it clears one edge after the predecessor has
+  none. ``stat_done`` is taken from the pending bits alone.
+- ``qd_arbiter`` (16 copies): requests are the pending bits of entries
+  that do not wait, qualified by the registered credit flag of their VL,
+  and the wait bit comes from a flop beside the pending bit, so it adds
+  nothing to the release path. Each arbiter takes the highest
   class, then round robin from a pointer that moves only on an accept,
   and decides in one cycle. An accepted output is held until a release
   frees it. A per-output freed bit is registered at the release input,
@@ -235,6 +247,9 @@ accepts of one output can come two cycles apart, the first partial
 release is registered at E(a + ``HOLD_TIME`` + 3), ``rel_*`` and
 ``fire_*`` must have equal latency, and every partial release fires an
 output when ``HOLD_TIME`` is 5 or more.
+
+Neither model has flows, so the order within a flow is checked by the
+testbench alone (see "Order within a flow" below).
 
 Memories
 --------
@@ -588,6 +603,39 @@ Both pointers reset to entry 0.
 - An entry has at most one bit set, so the bitmaps never overflow.
 - A partial readout that returns an empty mask is dropped, so that cycle
   has no dispatch. ``free_*`` goes out with the last dispatch.
+
+Order within a flow
+~~~~~~~~~~~~~~~~~~~
+
+An InfiniBand switch must keep the packets of one flow in order at each
+output, and class and round robin alone can pass an older descriptor of a
+flow with a newer one. The rule is given in "Cotinga-MCF interface",
+section "Output links". We keep it with a chain of entries:
+
+- The front end names, with each allocation, the newest held entry of
+  the same flow. The flow is compared exactly, because a false match
+  would chain an entry behind one whose mask can differ, and the chain
+  then no longer orders the flow.
+- The flow comes from the register file's read data, which arrives late
+  in the cycle, so the compare takes the cycle after ``alloc_*`` is
+  registered and ``alloc_pred`` follows the allocation by one cycle. The
+  quadrant needs it only for the lookup write at E(a+3).
+- A quadrant holds one wait bit per entry, not one per output. Entries of
+  one flow have the same mask and VLs, so an entry that waits until its
+  predecessor has no pending bit in the quadrant is accepted after it at
+  every output. By induction the whole flow is in order. A wait bit per
+  output would need a 32-way select of a pending row for each of 512
+  bits.
+- The predecessor is older and is never freed while it has a pending
+  bit, so its row is not rewritten under a waiting entry, and the wait
+  bit clears long before the predecessor could be reused. If it is freed
+  before the new entry's lookup, its row has no pending bit, and its next
+  allocation comes after the new entry's, so no entry ever waits on a
+  younger one.
+- The cost is a wait of the whole quadrant. A newer descriptor of a flow
+  can take no output of a quadrant until the older one has been accepted
+  by all of its outputs there. Only several held descriptors of one flow
+  meet this, so the workload's rate does not change.
 
 Registers and table window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
