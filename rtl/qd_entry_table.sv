@@ -35,11 +35,14 @@ module qd_entry_table
   output logic [ENTRIES-1:0]                                   phase
 );
 
+  localparam int WAIT_COPIES = 4;
+  localparam int COPY_OUTPUTS = QUAD_OUTPUTS / WAIT_COPIES;
+
   logic [ENTRIES-1:0]                   last_q;
   logic [ENTRIES-1:0]                   ends;
   logic [ENTRIES-1:0][QUAD_OUTPUTS-1:0] grant_row;
   logic [ENTRIES-1:0]                   busy;
-  logic [ENTRIES-1:0]                   waiting;
+  logic [ENTRIES-1:0][WAIT_COPIES-1:0]  waiting;       // one copy per four arbiters
   logic                                 write_waiting;
 
   // RELEASE REGISTERS
@@ -85,7 +88,8 @@ module qd_entry_table
   // An entry waits while the entry that it follows still has a pending bit here. Entries of one
   // flow have the same mask, so the outputs take them in the order of allocation. The entry
   // followed was allocated earlier and cannot be freed while it is pending, so its row is
-  // never rewritten under a waiting entry.
+  // never rewritten under a waiting entry. The wait bit is kept in one copy per four arbiters:
+  // a single copy, loaded by all sixteen, started the latest path at synthesis.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       busy[e] = |pending[e];
@@ -140,15 +144,19 @@ module qd_entry_table
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        waiting[e] <= 1'b0;
+        waiting[e] <= '0;
       end else if (row_write) begin
-        waiting[e] <= write_waiting;
+        waiting[e] <= {WAIT_COPIES{write_waiting}};
       end else begin
-        waiting[e] <= waiting[e] & busy[row_pred];
+        waiting[e] <= waiting[e] & {WAIT_COPIES{busy[row_pred]}};
       end
     end
 
-    assign requesting[e] = pending[e] & ~{QUAD_OUTPUTS{waiting[e]}};
+    always_comb begin
+      for (int o = 0; o < QUAD_OUTPUTS; o++) begin
+        requesting[e][o] = pending[e][o] & ~waiting[e][o / COPY_OUTPUTS];
+      end
+    end
 
     // CHECKS
     lookup_into_empty_row : assert property (@(posedge clk) disable iff (!rst_n)
@@ -156,7 +164,9 @@ module qd_entry_table
     last_release_done : assert property (@(posedge clk) disable iff (!rst_n)
       ends[e] |-> pending[e] == '0);
     no_grant_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
-      waiting[e] |-> grant_row[e] == '0);
+      |waiting[e] |-> grant_row[e] == '0);
+    wait_copies_equal : assert property (@(posedge clk) disable iff (!rst_n)
+      waiting[e] == '0 || waiting[e] == '1);
     follows_another : assert property (@(posedge clk) disable iff (!rst_n)
       row_write && write_pred_valid |-> write_pred != ENTRY_BITS'(e));
   end
