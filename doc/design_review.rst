@@ -239,8 +239,9 @@ its reference model. "Planned" marks a check that has not run yet.
        order can still be lost across a rewrite of the flow's table
        words, as the interface specification states.
      - ``flow_order`` (both cases), which failed on the RTL before the
-       fix, ``dr19_flow_order_at_output`` on every run, and
-       ``make test-review-bad``
+       fix, ``dr19_flow_order_at_output`` on every run,
+       ``make test-review-bad``, and the flow order model (order and
+       every entry returned)
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel

@@ -248,8 +248,12 @@ release is registered at E(a + ``HOLD_TIME`` + 3), ``rel_*`` and
 ``fire_*`` must have equal latency, and every partial release fires an
 output when ``HOLD_TIME`` is 5 or more.
 
-Neither model has flows, so the order within a flow is checked by the
-testbench alone (see "Order within a flow" below).
+A third Murphi model, ``flow_order``, has the front end's flow compare,
+the lookup pipeline and one quadrant's wait bits and arbiters with three
+entries, two flows and two outputs. It checks that no output takes a flow
+out of order and that every entry can be returned, so no entry waits on a
+younger one (see "Order within a flow" below). It passes with about
+380,000 states in under a minute.
 
 Memories
 --------

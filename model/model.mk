@@ -1,10 +1,10 @@
 # PROTOCOL AND PERFORMANCE MODELS
-# make model          both Murphi models, their deliberate faults and the performance table
+# make model          the Murphi models, their deliberate faults and the performance table
 # make model-results  rewrite model/results.rst after a change to the performance model
 
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
-MODEL_NAMES := release_messages release_pipeline
+MODEL_NAMES := release_messages release_pipeline flow_order
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off
 
 # The message model proves liveness. The pipeline model's liveness proof runs
