@@ -640,6 +640,17 @@ section "Output links". We keep it with a chain of entries:
   can take no output of a quadrant until the older one has been accepted
   by all of its outputs there. Only several held descriptors of one flow
   meet this, so the workload's rate does not change.
+- The wait bit is kept in one copy per four arbiters. A single copy,
+  loaded by all sixteen, started the quadrant's latest path at synthesis.
+
+At synthesis the front end grows from 3,913 to 5,893 cells (cell area
+917 to 1,268, 38% more), almost all of it the 32 stored flows of 20
+bits, and the quadrant from 25,717 to 26,703 cells (2% more area). The
+quadrant's latest path is again the release path, with 1 ps to spare
+against 2 ps before. The front end's outline was sized for 54% with the
+old cells, so it needs about a quarter more core area before it is
+placed again. That is not built yet, and the figures in "Levels" and
+"Areas" are those of the runs named there.
 
 Registers and table window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
