@@ -12,10 +12,11 @@ plan against the requirements, after the RTL freeze.
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. Every testbench
 run named below passes on the RTL at commit fcf355a in the sign-off
-command's bench check, except DR-19's run, which needs the RTL of its fix. The
-run ``flow_order`` is in the review set (``make test-review``), apart
-from the sign-off bench's twelve runs. Assertions named ``dr*`` are in the testbench or
-its reference model. "Planned" marks a check that has not run yet.
+command's bench check, except DR-19's, which needs the RTL of its fix.
+Its run ``flow_order`` is in the review set (``make test-review``), apart
+from the sign-off bench's twelve runs. Assertions named ``dr*`` are in
+the testbench or its reference model. "Planned" marks a check that has
+not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -264,5 +265,6 @@ Any later change to the architecture gets the same review before design
 work on it starts, and its findings are added to this table. ``ENTRIES``
 moved from 24 to 32 within its accepted range (16 to 32), so it needed no
 architecture review.
+
 The fix of DR-19 adds ports to the allocation bus and changes which
 entries request an output. It has not had that review yet.
