@@ -6,13 +6,18 @@ started. The review worked concrete cases through the plan, recomputed
 its budgets with small cycle models, and reported only faults that it
 could show with a failing case. Each finding below led to the change in
 the plan given in its fix column. DR-14 came later, from the first whole
-run of the testbench on the RTL.
+run of the testbench on the RTL. DR-19 came from a later review of the
+plan against the requirements, after the RTL freeze.
 
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. Every testbench
 run named below passes on the RTL at commit fcf355a in the sign-off
-command's bench check, except those of DR-22, which is open. Assertions named ``dr*`` are in the testbench or
-its reference model. "Planned" marks a check that has not run yet.
+command's bench check, except DR-19's, which needs the RTL of its fix,
+and DR-22's, which is open. The runs of DR-19 to DR-21 are in the review
+set (``make test-review``) and those of DR-22 in the open set (``make
+test-open``), apart from the sign-off bench's twelve runs. Assertions
+named ``dr*`` are in the testbench or its reference model. "Planned" marks
+a check that has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +225,25 @@ its reference model. "Planned" marks a check that has not run yet.
      - The record and the comment state what is built. Every channel is
        under 12 um.
      - the floorplan check (channels)
+   * - DR-19
+     - Link 3 sends P1 and then P2 with one MLID and SL. P1 is graded
+       class 0 and takes entry 5, link 3's queue then grows, and P2 is
+       graded class 3 and takes entry 6. Output 20 has no credit, so both
+       wait there, and when the credit returns the class rule takes P2
+       first. With equal classes a pointer standing at entry 6 does the
+       same. The packets of one flow must stay in order at each output,
+       and neither the reference model nor the protocol models checked
+       order.
+     - serious
+     - The front end sends with each allocation the newest held entry of
+       the same flow (``alloc_pred``), and a quadrant keeps an entry's
+       requests down while that entry still has a pending bit there. The
+       order can still be lost across a rewrite of the flow's table
+       words, as the interface specification states.
+     - ``flow_order`` (both cases), which failed on the RTL before the
+       fix, ``dr19_flow_order_at_output`` on every run,
+       ``make test-review-bad``, and the flow order model (order and
+       every entry returned)
 
    * - DR-22
      - Review of the dispatch order. Entry E needs outputs X and Y, X takes
@@ -239,8 +263,9 @@ its reference model. "Planned" marks a check that has not run yet.
        an output from its fire until its readout gave 0.62 to 0.74 in the
        cycle model, and was not built.
      - ``dr22_dispatch_in_accept_order`` and ``dr22_dispatch_wait_bounded``
-       in the review runs ``dispatch_order`` (fails in 4 of 4 trials) and
-       ``workload`` with ``+order_checks``, which both fail; with the
+       in the open runs (``make test-open``) ``dispatch_order`` (fails in
+       4 of 4 trials) and ``workload`` with ``+order_checks``, which both
+       fail; with the
        checks on, 9 of the 12 sign-off runs failed too, so those runs leave
        them off until the fix
 
@@ -265,3 +290,6 @@ Any later change to the architecture gets the same review before design
 work on it starts, and its findings are added to this table. ``ENTRIES``
 moved from 24 to 32 within its accepted range (16 to 32), so it needed no
 architecture review.
+
+The fix of DR-19 adds ports to the allocation bus and changes which
+entries request an output. It has not had that review yet.

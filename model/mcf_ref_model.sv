@@ -53,6 +53,7 @@ class mcf_ref_model;
   record_t     records [$];
   int          live [int];                    // handle to record index
   accept_t     accept_log [OUTPUTS][$];
+  int          flow_members [int][$];         // flow key to record indices, in the order taken
   int          waiting [OUTPUTS][$];          // unmatched accept_log indices
   bit          ambiguous [OUTPUTS];
   int          named [OUTPUTS];               // dispatches that named each output, paired with accept_log by position
@@ -72,6 +73,7 @@ class mcf_ref_model;
   int          short_gaps [5];
   int          longest_wait;
   bit          order_checks;                  // judge dispatch order and wait (DR-22, open)
+  longint      order_pairs;
 
   function new();
     slice_id = 0;
@@ -89,6 +91,7 @@ class mcf_ref_model;
     short_gaps = '{default: 0};
     longest_wait = 0;
     order_checks = 1'b0;
+    order_pairs = 0;
     for (int o = 0; o < OUTPUTS; o++) begin
       ambiguous[o] = 1'b0;
       named[o] = 0;
@@ -154,6 +157,11 @@ class mcf_ref_model;
 
   function bit in_range(logic [15:0] mlid);
     return mlid[15:12] == 4'hC;
+  endfunction
+
+  // A flow is the descriptors of one link with one MLID and SL.
+  function int flow_key(int index);
+    return {records[index].port[3:0], records[index].mlid, records[index].sl};
   endfunction
 
   function void group_choice(int index, int group, logic [63:0] mask_word, logic [63:0] vl_word,
@@ -260,6 +268,7 @@ class mcf_ref_model;
     records.push_back(entry);
     index = records.size() - 1;
     live[handle] = index;
+    flow_members[flow_key(index)].push_back(index);
     taken_count++;
 
     port_sl = {port[3:0], sl};
@@ -412,6 +421,29 @@ class mcf_ref_model;
     records[index].alt_count[g] = kept;
   endfunction
 
+  // ORDER WITHIN A FLOW
+  // Each output takes the descriptors of one flow in the order the link
+  // took them. Accepts of one flow share a VL, so the check compares only
+  // accepts whose owner was certain.
+  function void check_flow_order(int index, int output_id);
+    int key;
+    key = flow_key(index);
+    foreach (flow_members[key][i]) begin
+      int other;
+      other = flow_members[key][i];
+      if (other == index || records[other].lost || records[index].lost ||
+          !records[other].accept_sure[output_id] || records[other].accept_at[output_id] < 0)
+        continue;
+      order_pairs++;
+      dr19_flow_order_at_output : assert ((records[other].taken < records[index].taken) ==
+                                          (records[other].accept_at[output_id] < records[index].accept_at[output_id]))
+      else fail($sformatf("output %0d accepted handle %h (taken at t=%0d) at t=%0d and handle %h (taken at t=%0d) at t=%0d, against the order of their flow (link %0d, MLID %h, SL %0d)",
+                          output_id, records[other].handle, records[other].taken, records[other].accept_at[output_id],
+                          records[index].handle, records[index].taken, records[index].accept_at[output_id],
+                          records[index].port, records[index].mlid, records[index].sl));
+    end
+  endfunction
+
   // DISPATCH
   function void dispatch(bit last, logic [15:0] handle, logic [12:0] length, logic [5:0] ingress,
                          logic [63:0] mask, longint now);
@@ -462,6 +494,8 @@ class mcf_ref_model;
       records[index].accept_at[o] = accept_log[o][log_index].at;
       records[index].accept_sure[o] = sure;
       narrow(index, o, accept_log[o][log_index].vl);
+      if (sure)
+        check_flow_order(index, o);
     end
     records[index].fired |= mask;
 
@@ -592,15 +626,33 @@ class mcf_ref_model;
                        accept_log[o][waiting[o][i]].at, accept_log[o][waiting[o][i]].vl));
   endfunction
 
+  // A descriptor that an older one of its flow may still hold back. The older
+  // one counts from its take until a few cycles after its last dispatch,
+  // when its entry is back on the free list.
+  function bit may_follow(int index);
+    int key;
+    key = flow_key(index);
+    foreach (flow_members[key][i]) begin
+      int other;
+      other = flow_members[key][i];
+      if (records[other].taken < records[index].taken &&
+          (records[other].last_at < 0 || records[other].last_at + 3 >= records[index].taken))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // ACCEPT TO FREE
   // Only the ports are seen, so an entry's release is inferred. When the last
   // release of X follows its completing accept at sample t, each output that
   // held X is free from sample t+5. If the entry that the output accepts next,
   // or one of the few after it, had already been accepted elsewhere by sample
   // t+5 (so its lookup was done) with credit on its VL at samples t+3 and t+4,
-  // the output must accept again by sample t+6. Only accepts whose owner was
-  // certain are used. An output whose next requester was not yet looked up,
-  // or a partial release, which has no port-visible start, is not measured.
+  // the output must accept again by sample t+6. An entry that may follow an
+  // older one of its flow counts only with an accept in the output's own
+  // quadrant, where that shows it no longer waits. Only accepts whose owner
+  // was certain are used. An output whose next requester was not yet looked
+  // up, or a partial release, which has no port-visible start, is not measured.
   function void check_free_times();
     if (free_checked)
       return;
@@ -633,6 +685,7 @@ class mcf_ref_model;
         int position;
         longint next_at;
         bit waits;
+        bit follows;
         if (!records[x].last_mask[o])
           continue;
         position = -1;
@@ -659,8 +712,9 @@ class mcf_ref_model;
           if (y < 0 || !accept_log[o][i].sure)
             continue;
           looked_up = -1;
+          follows = may_follow(y);
           for (int p = 0; p < OUTPUTS; p++)
-            if (records[y].accept_sure[p] && records[y].accept_at[p] >= 0 &&
+            if ((!follows || p / 16 == o / 16) && records[y].accept_sure[p] && records[y].accept_at[p] >= 0 &&
                 (looked_up < 0 || records[y].accept_at[p] < looked_up))
               looked_up = records[y].accept_at[p];
           if (looked_up >= 0 && looked_up <= complete + 5 &&
