@@ -3,10 +3,12 @@
 #   scripts/run_bench.sh              all runs
 #   scripts/run_bench.sh hold_min     runs whose plusargs contain the word
 #   RUN_SET=review scripts/run_bench.sh   the directed runs of the review cases
+#   RTL_DIR=dir BENCH_BUILD=dir ...       a copy of the RTL, built in its own folder
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb
+BUILD=${BENCH_BUILD:-build/tb}
+RTL_DIR=${RTL_DIR:-rtl}
 THREADS=2
 PERIOD_NS=1.205
 ICG_MODEL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -28,12 +30,13 @@ RUNS=(
 
 # Directed runs of the review cases, kept apart from the sign-off bench's twelve runs
 REVIEW_RUNS=(
+  "+test=credit_partial"
 )
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")
 fi
 
-RTL=(rtl/mcf_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mcf_pkg.sv$'))
+RTL=($RTL_DIR/mcf_pkg.sv $(ls $RTL_DIR/*.sv | grep -v "^$RTL_DIR/mcf_pkg.sv$"))
 FILES=("${RTL[@]}" model/macros/*.sv "$ICG_MODEL" model/mcf_ref_model.sv tb/mcf_slice_tb.sv)
 
 # BENCH_QUICK=1 builds without optimization, for editing the bench

@@ -30,6 +30,7 @@ module mcf_slice_tb;
   localparam int CREDIT_ALL = 0;
   localparam int CREDIT_RANDOM = 1;
   localparam int CREDIT_DIRECT = 2;
+  localparam int CREDIT_LINK = 3;
   localparam int LENGTH_KB = 0;
   localparam int LENGTH_RANDOM = 1;
 
@@ -154,6 +155,16 @@ module mcf_slice_tb;
   int credit_flip_per_cycle;
   logic [OUTPUTS-1:0] outputs_off;
 
+  // Link credit: packets each output link can still take on each VL
+  int link_room [OUTPUTS][VLS];
+  int link_capacity;
+  int link_return_low;                        // cycles from an accept to its credit's return
+  int link_return_high;
+  longint link_return_at [$];
+  int link_return_flag [$];
+  longint link_accepts;
+  longint link_overruns;
+
   // Accept order of each output, as entries and the VLs that name them
   int order_entry [OUTPUTS][$];
   int order_vl [OUTPUTS][$];
@@ -275,6 +286,11 @@ module mcf_slice_tb;
     credit_target = '1;
     credit_flip_per_cycle = 0;
     outputs_off = '0;
+    link_capacity = 1;
+    link_return_low = 20;
+    link_return_high = 20;
+    link_accepts = 0;
+    link_overruns = 0;
     shadow_slice = 0;
     shadow_lo = '0;
     shadow_hi = '0;
@@ -439,6 +455,34 @@ module mcf_slice_tb;
         desc_valid[p] <= 1'b0;
     end
 
+    // Link credit
+    // The link takes each accept off its count on the edge that samples it and drives the
+    // new flag from that edge on. An accept on a VL with a count of 0 overruns the link.
+    if (credit_mode == CREDIT_LINK) begin
+      for (int o = 0; o < OUTPUTS; o++)
+        if (out_accept[o]) begin
+          int vl;
+          vl = out_accept_vl[o*VL_BITS +: VL_BITS];
+          link_accepts++;
+          if (link_room[o][vl] == 0) begin
+            link_overruns++;
+            fail($sformatf("output %0d accepted on VL %0d with no credit left at the link", o, vl));
+          end
+          else begin
+            link_room[o][vl]--;
+            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+            link_return_flag.push_back(o * VLS + vl);
+          end
+        end
+      for (int i = link_return_at.size() - 1; i >= 0; i--)
+        if (link_return_at[i] <= cycle) begin
+          if (link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS] < link_capacity)
+            link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS]++;
+          link_return_at.delete(i);
+          link_return_flag.delete(i);
+        end
+    end
+
     // Credit driver
     case (credit_mode)
       CREDIT_ALL: credit_next = '1;
@@ -453,6 +497,10 @@ module mcf_slice_tb;
           if (outputs_off[o])
             credit_next[o*VLS +: VLS] = '0;
       end
+      CREDIT_LINK:
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int v = 0; v < VLS; v++)
+            credit_next[o*VLS + v] = link_room[o][v] > 0;
       default: credit_next = credit_target;
     endcase
     out_credit <= credit_next;
@@ -1768,6 +1816,166 @@ module mcf_slice_tb;
     check_counts("credit drop", 1'b0);
   endtask
 
+  // CREDIT FOR ONE PACKET AROUND PARTIAL RELEASES
+  function automatic void link_fill();
+    link_return_at.delete();
+    link_return_flag.delete();
+    for (int o = 0; o < OUTPUTS; o++)
+      for (int v = 0; v < VLS; v++)
+        link_room[o][v] = link_capacity;
+  endfunction
+
+  task automatic link_settle();
+    int waited;
+    waited = 0;
+    while (link_return_at.size() > 0 && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(4);
+  endtask
+
+  // Entry E requests outputs Y and X, then F and G request X alone, F on E's VL
+  // of X and G on another. Entries are 0, 1 and 2 and X is a fresh output with
+  // its pointer at 0, so X takes E first. Y accepts E at once, which fixes E's
+  // partial release. X gets one credit on each VL so that it accepts E from three
+  // cycles before the release reaches the quadrant's input to three after. An
+  // accept on that edge or the one before fires with the release, and X is free
+  // again two cycles later, while the link's flag for E's VL has only just fallen.
+  task automatic credit_partial_sweep();
+    localparam int HOLD = 8;
+    localparam int LINK_EF = 3;
+    localparam int LINK_G = 4;
+    localparam int VL_EF = 2;
+    localparam int VL_G = 5;
+    localparam int Y = 9;
+    int xs [7] = '{20, 25, 37, 42, 50, 55, 61};
+    logic [63:0] mask;
+    int windows;
+
+    start_slice(0, HOLD);
+    for (int k = 0; k < 7; k++) begin
+      mask = '0;
+      mask[Y] = 1'b1;
+      mask[xs[k]] = 1'b1;
+      set_mask(16'hC650 + 16'(k), mask);
+      mask = '0;
+      mask[xs[k]] = 1'b1;
+      set_mask(16'hC660 + 16'(k), mask);
+      set_mask(16'hC670 + 16'(k), mask);
+    end
+    for (int q = 0; q < 4; q++) begin
+      set_vl_word(q, LINK_EF, 0, {16{4'(VL_EF)}});
+      set_vl_word(q, LINK_G, 0, {16{4'(VL_G)}});
+    end
+    table_flush();
+    link_capacity = 1;
+    link_return_low = 40;
+    link_return_high = 40;
+    link_fill();
+    foreach (xs[k]) begin
+      link_room[xs[k]][VL_EF] = 0;
+      link_room[xs[k]][VL_G] = 0;
+    end
+    credit_mode = CREDIT_LINK;
+    enable();
+    core_cycles(4);
+
+    windows = 0;
+    for (int k = 0; k < 7; k++) begin
+      int x;
+      int offset;
+      int e;
+      int f;
+      int g;
+      longint first;
+      longint arrival;
+      longint grant;
+      longint x_e;
+      longint x_f;
+      longint x_g;
+      bit fired;
+      x = xs[k];
+      offset = k - 3;
+      send_one(LINK_EF, 16'hC650 + 16'(k), 4'd0, e);
+      send_one(LINK_EF, 16'hC660 + 16'(k), 4'd0, f);
+      send_one(LINK_G, 16'hC670 + 16'(k), 4'd0, g);
+      while (!out_accept[Y] && cycle < model.records[e].taken + 100)
+        core_cycles(1);
+      if (!out_accept[Y])
+        fail($sformatf("credit sweep %0d: output %0d did not accept", offset, Y));
+      first = cycle;
+
+      // Y's accept was registered on the edge before the sample first, so the
+      // release reaches the quadrant's input on the edge first + HOLD + 3.
+      arrival = first + HOLD + 3;
+      grant = arrival + offset;
+      run_until(grant - 2);
+      link_room[x][VL_EF] = 1;
+      link_room[x][VL_G] = 1;
+      wait_done(e, 300, "credit sweep");
+      wait_done(f, 300, "credit sweep");
+      wait_done(g, 300, "credit sweep");
+
+      x_e = model.records[e].accept_at[x];
+      x_f = model.records[f].accept_at[x];
+      x_g = model.records[g].accept_at[x];
+      fired = model.records[e].partials > 0 && model.records[e].partial_mask[x];
+      $display("credit sweep: output %0d accepts E %0d cycles after the release reaches the quadrant, G %0d and F %0d cycles after E, %s E's partial release",
+               x, x_e - 1 - arrival, x_g - x_e, x_f - x_e, fired ? "fired with" : "not in");
+      if (x_e - 1 != grant)
+        fail($sformatf("credit sweep %0d: output %0d accepted E at sample %0d, expected %0d", offset, x, x_e, grant + 1));
+      if (offset == -1 || offset == 0) begin
+        windows++;
+        dr20_freed_after_partial : assert (fired && x_g == x_e + 2)
+        else fail($sformatf("credit sweep %0d: E fired %b, G accepted %0d cycles after E, expected 2", offset, fired,
+                            x_g - x_e));
+      end
+      dr20_credit_returned_first : assert (x_f >= x_e + link_return_low + 3)
+      else fail($sformatf("credit sweep %0d: F accepted %0d cycles after E on the same VL, before its credit returned",
+                          offset, x_f - x_e));
+      link_settle();
+    end
+    if (windows != 2)
+      fail("credit sweep: the two accepts that fire with a release were not both reached");
+    drain("credit sweep");
+  endtask
+
+  // Every link sends at full rate to masks of two to six outputs, each output on
+  // one VL for every link, so entries contend for each output on the same VL.
+  // Each link takes one packet per VL and returns its credit 8 to 40 cycles
+  // after the accept, so entries wait and are partly released at HOLD_TIME 8.
+  task automatic credit_partial_contention();
+    start_slice(1, 8);
+    build_traffic(4, 2, 6, 1, 0, 1'b1);
+    table_flush();
+    link_capacity = 1;
+    link_return_low = 8;
+    link_return_high = 40;
+    link_fill();
+    credit_mode = CREDIT_LINK;
+    valid_percent = 100;
+    length_mode = LENGTH_RANDOM;
+    gen_on = '1;
+    core_cycles(4000);
+    gen_on = '0;
+    drain("credit contention");
+    check_counts("credit contention", 1'b0);
+    if (model.partial_count < 200)
+      fail($sformatf("credit contention: only %0d partial dispatches", model.partial_count));
+    $display("credit contention: %0d descriptors, %0d partial dispatches, %0d accepts at the links, %0d on a VL without credit",
+             model.taken_count, model.partial_count, link_accepts, link_overruns);
+  endtask
+
+  task automatic test_credit_partial();
+    credit_partial_sweep();
+    credit_partial_contention();
+    link_settle();
+    credit_mode = CREDIT_ALL;
+    $display("FIGURE link_accepts %0d", link_accepts);
+    $display("FIGURE link_overruns %0d", link_overruns);
+  endtask
+
   // EMPTY AND OUT-OF-RANGE MASKS
   task automatic test_edge_masks();
     logic [15:0] normal;
@@ -2352,6 +2560,7 @@ module mcf_slice_tb;
       "wide_masks": test_wide_masks();
       "hold_min": test_hold_min();
       "credit_drop": test_credit_drop();
+      "credit_partial": test_credit_partial();
       "edge_masks": test_edge_masks();
       "table_traffic": test_table_traffic();
       "core_reset": test_core_reset();
