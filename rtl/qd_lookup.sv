@@ -246,5 +246,7 @@ module qd_lookup
   window_alone : assert property (@(posedge clk) disable iff (!rst_n) window_wait_q |-> !alloc_valid_q);
   window_one_command : assert property (@(posedge clk) disable iff (!rst_n)
     cfg_tbl_valid |-> !window_wait_q && !window_done_q);
+  window_without_allocation : assert property (@(posedge clk) disable iff (!rst_n)
+    (cfg_tbl_valid || window_wait_q || window_done_q || ack_q) |-> !alloc_valid);
 
 endmodule

@@ -31,6 +31,7 @@ RUNS=(
 # Directed runs of the review cases, kept apart from the sign-off bench's twelve runs
 REVIEW_RUNS=(
   "+test=credit_partial"
+  "+test=window_full_rate"
 )
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")

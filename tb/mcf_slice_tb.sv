@@ -2110,6 +2110,107 @@ module mcf_slice_tb;
     check_counts("table traffic", 1'b0);
   endtask
 
+  // TABLE WINDOW AT FULL RATE
+  // Every link is valid in every cycle while the window reads, writes back and
+  // reads again a word of each quadrant in turn, on the words that the
+  // lookups use. The write-back stores the word just read, so the masks do not
+  // change. Afterwards every entry must be free again: with no credit anywhere,
+  // exactly ENTRIES of ENTRIES + 1 new descriptors are allocated.
+  task automatic test_window_full_rate();
+    localparam int ROUNDS = 10;
+    logic [7:0] rows [$];
+    logic [31:0] data;
+    logic [31:0] descs;
+    logic [31:0] lasts;
+    logic [1:0] response;
+    longint taken_before;
+    longint started;
+    int commands;
+
+    start_slice(1, -1);
+    build_traffic(4, 2, 4, 1, 0, 1'b1, 1'b1);
+    table_flush();
+    for (int p = 0; p < PORTS; p++)
+      rows.push_back(pool[p][p][11:4]);
+    credit_mode = CREDIT_ALL;
+    length_mode = LENGTH_KB;
+    valid_percent = 100;
+    enable();
+    gen_on = '1;
+    core_cycles(200);
+
+    taken_before = model.taken_count;
+    started = cycle;
+    commands = 0;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int q = 0; q < 4; q++) begin
+        int macro;
+        int address;
+        int key;
+        logic [63:0] word;
+        macro = (round + q) % 5;
+        address = macro == MAP_MACRO ? {4'(round + q), 4'd0} : rows[(round * 4 + q) % rows.size()];
+        key = mcf_ref_model::word_key(q, macro, address);
+        table_select(q, macro, address);
+        axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("window read q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        model.table_write_begin(q, macro, address, image[key]);
+        axil_write(TABLE_CMD, 32'd2, 4'hF, response);
+        model.table_write_end(q, macro, address, response === OKAY);
+        if (response !== OKAY)
+          fail($sformatf("window write q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("window read q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        commands += 3;
+        reg_read(TABLE_DATA_LO, word[31:0]);
+        reg_read(TABLE_DATA_HI, word[63:32]);
+        shadow_lo = word[31:0];
+        shadow_hi = word[63:32];
+        if (word !== image[key])
+          fail($sformatf("window q%0d m%0d a%0h in traffic reads %h, expected %h", q, macro, address, word,
+                         image[key]));
+      end
+    $display("window at full rate: %0d table commands in %0d cycles, %0d descriptors taken meanwhile", commands,
+             cycle - started, model.taken_count - taken_before);
+    if (model.taken_count - taken_before < (cycle - started) / 4)
+      fail("window at full rate: the links were not kept busy during the window accesses");
+    drain("window at full rate");
+    check_counts("window at full rate", 1'b0);
+    reg_read(DESC_COUNT, descs);
+    reg_read(LAST_COUNT, lasts);
+    dr21_every_allocation_ends : assert (descs == lasts && model.last_count == model.taken_count)
+    else fail($sformatf("window at full rate: DESC_COUNT %0d, LAST_COUNT %0d, %0d taken, %0d last dispatches", descs,
+                        lasts, model.taken_count, model.last_count));
+
+    // Every entry free again
+    credit_mode = CREDIT_DIRECT;
+    credit_target = '0;
+    core_cycles(4);
+    for (int n = 0; n <= ENTRIES; n++)
+      script[n % PORTS].push_back(pool[n % PORTS][0]);
+    for (int waited = 0; waited < 400 && (desc_valid != '0 || script[0].size() > 0 || script[1].size() > 0); waited++)
+      core_cycles(1);
+    core_cycles(100);
+    reg_read(DESC_COUNT, data);
+    dr21_entries_returned : assert (data == descs + ENTRIES)
+    else fail($sformatf("window at full rate: %0d of %0d descriptors allocated with no credit, expected %0d",
+                        data - descs, ENTRIES + 1, ENTRIES));
+    credit_mode = CREDIT_ALL;
+    drain("window at full rate, entries");
+    check_counts("window at full rate, entries", 1'b0);
+    reg_read(DESC_COUNT, descs);
+    reg_read(LAST_COUNT, lasts);
+    if (descs != lasts)
+      fail($sformatf("window at full rate: DESC_COUNT %0d, LAST_COUNT %0d after the last drain", descs, lasts));
+    for (int i = 0; i < 20; i++) begin
+      if (disp_valid || out_accept != '0)
+        fail("window at full rate: the slice is not idle after the drain");
+      core_cycles(1);
+    end
+  endtask
+
   // CORE RESET
   // The edge on which the core logic is first reset cannot be seen at the
   // ports, so it is found from the outputs. Link 15 is kept idle with an
@@ -2563,6 +2664,7 @@ module mcf_slice_tb;
       "credit_partial": test_credit_partial();
       "edge_masks": test_edge_masks();
       "table_traffic": test_table_traffic();
+      "window_full_rate": test_window_full_rate();
       "core_reset": test_core_reset();
       "csr_reset": test_csr_reset();
       "entry_reuse": test_entry_reuse();
