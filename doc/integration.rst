@@ -70,8 +70,9 @@ What the chip provides
   least eight edges of its own clock with the clock running.
 - A crossbar scheduler that takes a dispatch every cycle, since the
   dispatch link has no ready.
-- Output links that can take one more accept on a VL after they drop its
-  credit flag.
+- Output links that lower a VL's credit flag on the edge that samples
+  the accept taking its last credit, and that can take one more accept on
+  a VL after they lower its flag for any other reason.
 - Routing for its crossbar buses only in the reserved M7 stripes over the
   slice: 27 stripes of 64 tracks (4.096 um), one in the middle of each
   187-track pitch (11.968 um) from 6 tracks inside the west edge, 34.13%

@@ -74,9 +74,20 @@ Output links
 ------------
 
 Output ``o`` (0 to 63) has eight credit flags, one per virtual lane (VL),
-at ``out_credit[o*8 + vl]``. The slice raises a request for output o only
-for a VL whose flag was 1 on the previous edge, so the slice can raise one more accept
-on a VL after its flag drops.
+at ``out_credit[o*8 + vl]``. A flag is 1 while the link can take another
+packet on that VL. The link samples ``out_accept`` on every edge, and when
+an accept takes the last credit of its VL, the flag must be 0 from the
+next cycle on, so it falls on the edge that samples the accept. A link
+that lowers the flag later must be able to take one more packet on that
+VL for each cycle of delay.
+
+The slice raises a request for output o in a cycle only for a VL whose
+flag was 1 on the previous edge. It raises none for the VL of an accept
+that output o showed in the previous cycle, because the flag registered
+on that edge predates the accept. A link that follows the rule above is
+never sent more accepts than it has credit for. A flag that falls for
+any other reason can still be followed by one accept on its VL, shown in
+the cycle after it falls.
 
 ``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
 ``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
@@ -85,7 +96,8 @@ the entry is released. Two accepts of one output are at least two
 cycles apart, and at least five when the entry's release was decided on
 the first of them (the accept-to-release loop). An output that accepts
 while a partial release of its entry is on its way fires with it and can
-accept again two to four cycles later.
+accept again two to four cycles later on another VL, or three to four
+cycles later on the same VL.
 
 Each output arbiter takes, among the entries that request it, the entry of
 the highest class, and among those the first at or after its pointer in

@@ -147,7 +147,9 @@ Quadrant
 - ``qd_entry_table``: per entry and output, the pending bit, the accepted
   bit and the 3-bit VL.
 - ``qd_arbiter`` (16 copies): requests are pending bits qualified by the
-  registered credit flag of their VL. Each arbiter takes the highest
+  registered credit flag of their VL. The flag of the VL accepted in the
+  cycle before is masked at that register, because the link lowers it
+  only on the edge that samples the accept. Each arbiter takes the highest
   class, then round robin from a pointer that moves only on an accept,
   and decides in one cycle. An accepted output is held until a release
   frees it. A per-output freed bit is registered at the release input,

@@ -53,6 +53,7 @@ class mcf_ref_model;
   int          waiting [OUTPUTS][$];          // unmatched accept_log indices
   bit          ambiguous [OUTPUTS];
   longint      last_accept [OUTPUTS];
+  int          last_accept_vl [OUTPUTS];
   logic [511:0] credit_log [$];
 
   // COUNTS AND RESULTS
@@ -84,6 +85,7 @@ class mcf_ref_model;
     for (int o = 0; o < OUTPUTS; o++) begin
       ambiguous[o] = 1'b0;
       last_accept[o] = -100;
+      last_accept_vl[o] = -1;
     end
   endfunction
 
@@ -321,6 +323,8 @@ class mcf_ref_model;
 
   // An accept seen at sample s was decided in the cycle before, from the flag
   // registered on the edge before that, which the bench drove into sample s-2.
+  // That register drops the VL of an accept seen at sample s-2, because a link
+  // lowers the flag only after it has sampled the accept.
   function void accept(int output_id, int vl, longint now);
     accept_t item;
     int possible;
@@ -336,7 +340,11 @@ class mcf_ref_model;
       short_gaps[now - last_accept[output_id]]++;
     if (now - last_accept[output_id] < 2)
       fail($sformatf("t=%0d output %0d accepted on consecutive cycles", now, output_id));
+    if (now - last_accept[output_id] == 2 && vl == last_accept_vl[output_id])
+      fail($sformatf("t=%0d output %0d accepted on VL %0d two cycles after an accept on the same VL", now,
+                     output_id, vl));
     last_accept[output_id] = now;
+    last_accept_vl[output_id] = vl;
 
     item.at = now;
     item.vl = vl;

@@ -26,6 +26,7 @@ module qd_arbiter
   localparam int CLASSES = 2**CLASS_BITS;
 
   logic [VLS-1:0]                  credit_q;
+  logic [VLS-1:0]                  spent;
   logic                            held_q;
   logic [ENTRY_BITS-1:0]           pointer_q;
   logic                            accept_q;
@@ -49,8 +50,17 @@ module qd_arbiter
   logic [VL_BITS-1:0]              accept_vl_next;
 
   // CREDIT REGISTER
+  // The link lowers a flag on the edge that samples the accept, so the flag registered on
+  // that edge is stale. The accepted VL is masked there, since a partial release can free the
+  // output for the next cycle. The mask comes from flops and adds one gate on the pin's path.
+  always_comb begin
+    for (int v = 0; v < VLS; v++) begin
+      spent[v] = accept_q & (accept_vl_q == VL_BITS'(v));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    credit_q <= credit;
+    credit_q <= credit & ~spent;
   end
 
   // ELIGIBLE ENTRIES
@@ -166,5 +176,7 @@ module qd_arbiter
   grant_found : assert property (@(posedge clk) disable iff (!rst_n) granted == wrap_any);
   accept_from_grant : assert property (@(posedge clk) disable iff (!rst_n) accept_q |-> $past(granted));
   grant_when_free : assert property (@(posedge clk) disable iff (!rst_n) granted |-> !held_q);
+  grant_not_spent : assert property (@(posedge clk) disable iff (!rst_n)
+    (granted && $past(accept_q)) |-> accept_vl_next != $past(accept_vl_q));
 
 endmodule

@@ -165,9 +165,12 @@ module mcf_slice_tb;
   longint link_accepts;
   longint link_overruns;
 
-  // Accept order of each output, as entries and the VLs that name them
-  int order_entry [OUTPUTS][$];
-  int order_vl [OUTPUTS][$];
+  // Entries each output has still to accept, with their classes and the VLs that name them
+  bit order_waiting [OUTPUTS][ENTRIES];
+  int order_class [OUTPUTS][ENTRIES];
+  int order_vl [OUTPUTS][ENTRIES];
+  int order_count [OUTPUTS];
+  int order_pointer [OUTPUTS];
   int out_pointer [OUTPUTS];                  // arbiter pointers as the bench knows them
 
   // Registers as the bench knows them
@@ -1125,30 +1128,36 @@ module mcf_slice_tb;
   // moves past each accepted entry.
   function automatic void expect_order(int output_id, int classes [ENTRIES], bit requests [ENTRIES],
                                        int vls [ENTRIES]);
-    bit waiting [ENTRIES];
-    int pointer;
-    waiting = requests;
-    pointer = out_pointer[output_id];
-    order_entry[output_id].delete();
-    order_vl[output_id].delete();
-    forever begin
-      int top;
-      int pick;
-      top = -1;
-      for (int n = 0; n < ENTRIES; n++)
-        if (waiting[n] && classes[n] > top)
-          top = classes[n];
-      if (top < 0)
-        break;
-      pick = -1;
-      for (int step = 0; step < ENTRIES && pick < 0; step++)
-        if (waiting[(pointer + step) % ENTRIES] && classes[(pointer + step) % ENTRIES] == top)
-          pick = (pointer + step) % ENTRIES;
-      waiting[pick] = 1'b0;
-      pointer = (pick + 1) % ENTRIES;
-      order_entry[output_id].push_back(pick);
-      order_vl[output_id].push_back(vls[pick]);
+    order_count[output_id] = 0;
+    order_pointer[output_id] = out_pointer[output_id];
+    for (int n = 0; n < ENTRIES; n++) begin
+      order_waiting[output_id][n] = requests[n];
+      order_class[output_id][n] = classes[n];
+      order_vl[output_id][n] = vls[n];
+      order_count[output_id] += int'(requests[n]);
     end
+  endfunction
+
+  // Takes the output's next entry, passing over those on skip_vl, or returns -1.
+  function automatic int next_order(int output_id, int skip_vl);
+    int top;
+    int pick;
+    top = -1;
+    for (int n = 0; n < ENTRIES; n++)
+      if (order_waiting[output_id][n] && order_vl[output_id][n] != skip_vl && order_class[output_id][n] > top)
+        top = order_class[output_id][n];
+    if (top < 0)
+      return -1;
+    pick = -1;
+    for (int step = 0; step < ENTRIES && pick < 0; step++) begin
+      int n;
+      n = (order_pointer[output_id] + step) % ENTRIES;
+      if (order_waiting[output_id][n] && order_vl[output_id][n] != skip_vl && order_class[output_id][n] == top)
+        pick = n;
+    end
+    order_waiting[output_id][pick] = 1'b0;
+    order_pointer[output_id] = (pick + 1) % ENTRIES;
+    return pick;
   endfunction
 
   // Credit returns to one output every other cycle, so the outputs take the
@@ -1156,10 +1165,13 @@ module mcf_slice_tb;
   // credit for up to 18 cycles after some of its accepts, which keeps the
   // outputs out of step, so most entries are freed by their hold timers. An
   // output must accept again at most HOLD_TIME + 6 cycles after its last
-  // accept or after its credit returns, whichever is later.
+  // accept or after its credit returns, whichever is later. An accept two
+  // cycles after the one before was decided while the arbiter masked that
+  // accept's VL, so the entries on that VL are passed over for it.
   task automatic check_orders(logic [OUTPUTS-1:0] outputs, int hold, bit pauses, string what);
     int seen [OUTPUTS];
     longint previous [OUTPUTS];
+    int previous_vl [OUTPUTS];
     longint credited [OUTPUTS];
     int paused_until [OUTPUTS];
     longint longest;
@@ -1171,6 +1183,7 @@ module mcf_slice_tb;
     for (int o = 0; o < OUTPUTS; o++) begin
       seen[o] = 0;
       previous[o] = -1;
+      previous_vl[o] = -1;
       credited[o] = -1;
       paused_until[o] = -1;
       if (outputs[o])
@@ -1201,11 +1214,14 @@ module mcf_slice_tb;
         if (!outputs[o])
           continue;
         if (out_accept[o]) begin
-          if (seen[o] >= order_vl[o].size())
-            fail($sformatf("%s: output %0d accepted more than %0d entries", what, o, order_vl[o].size()));
-          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'(order_vl[o][seen[o]]))
+          int pick;
+          pick = next_order(o, previous[o] >= 0 && last_edge() - previous[o] == 2 ? previous_vl[o] : -1);
+          if (pick < 0)
+            fail($sformatf("%s: output %0d accepted more than %0d entries, or one on the VL it had just accepted", what,
+                           o, order_count[o]));
+          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'(order_vl[o][pick]))
             fail($sformatf("%s: accept %0d of output %0d on VL %0d, expected entry %0d (VL %0d)", what, seen[o], o,
-                           out_accept_vl[o*VL_BITS +: VL_BITS], order_entry[o][seen[o]], order_vl[o][seen[o]]));
+                           out_accept_vl[o*VL_BITS +: VL_BITS], pick, order_vl[o][pick]));
           if (previous[o] >= 0) begin
             longint due;
             due = previous[o] + hold + 6;
@@ -1218,21 +1234,22 @@ module mcf_slice_tb;
                              o, last_edge() - previous[o]));
           end
           previous[o] = last_edge();
+          previous_vl[o] = out_accept_vl[o*VL_BITS +: VL_BITS];
           seen[o]++;
-          if (pauses && seen[o] < order_vl[o].size() && (o * 5 + seen[o] * 3) % 4 != 0) begin
+          if (pauses && seen[o] < order_count[o] && (o * 5 + seen[o] * 3) % 4 != 0) begin
             credit_target[o*VLS +: VLS] = '0;
             paused_until[o] = waited + (o * 5 + seen[o] * 3) % 4 * 6;
           end
         end
-        if (seen[o] < order_vl[o].size())
+        if (seen[o] < order_count[o])
           complete = 1'b0;
       end
     end
     if (!complete)
       fail($sformatf("%s: not every output accepted every entry", what));
     for (int o = 0; o < OUTPUTS; o++)
-      if (outputs[o] && order_entry[o].size() > 0)
-        out_pointer[o] = (order_entry[o][order_entry[o].size() - 1] + 1) % ENTRIES;
+      if (outputs[o] && order_count[o] > 0)
+        out_pointer[o] = order_pointer[o];
     $display("%s: every output took its entries in order, at most %0d cycles apart with credit, %0d partial dispatches",
              what, longest, model.partial_count);
   endtask

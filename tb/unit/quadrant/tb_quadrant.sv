@@ -97,6 +97,12 @@ module tb_quadrant;
     int                   grant [Q];
     logic [N-1:0][Q-1:0]  pend_n, acc_n, fired_n;
     logic [Q-1:0]         held_n;
+    logic [Q-1:0]         spent;
+    logic [Q-1:0][2:0]    spent_vl;
+
+    // the credit register drops the VL of the accept shown in the cycle ending now
+    spent = m_accept;
+    spent_vl = m_accept_vl;
 
     if (!m_rst_q) begin
       s1_valid = 1'b0;
@@ -203,7 +209,10 @@ module tb_quadrant;
     s1_port = alloc_port;
     m_last = rel_last;
     m_read_entry = fire_entry;
-    for (int o = 0; o < Q; o++) m_credit[o] = out_credit[o*VLS +: VLS];
+    for (int o = 0; o < Q; o++) begin
+      m_credit[o] = out_credit[o*VLS +: VLS];
+      if (spent[o]) m_credit[o][spent_vl[o]] = 1'b0;
+    end
     m_checking = m_rst_q;
     m_rst_q = rst_n;
   end
