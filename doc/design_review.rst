@@ -6,13 +6,17 @@ started. The review worked concrete cases through the plan, recomputed
 its budgets with small cycle models, and reported only faults that it
 could show with a failing case. Each finding below led to the change in
 the plan given in its fix column. DR-14 came later, from the first whole
-run of the testbench on the RTL.
+run of the testbench on the RTL. DR-20 and DR-21 are later cases, each
+worked through the RTL with a directed run.
 
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. Every testbench
 run named below passes on the RTL at commit fcf355a in the sign-off
 command's bench check. Assertions named ``dr*`` are in the testbench or
-its reference model. "Planned" marks a check that has not run yet.
+its reference model. "Planned" marks a check that has not run yet. The
+runs ``credit_partial`` and ``window_full_rate`` belong to the review set
+(``make test-review``), not to the sign-off bench, and pass from commit
+1a6b746.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +224,48 @@ its reference model. "Planned" marks a check that has not run yet.
      - The record and the comment state what is built. Every channel is
        under 12 um.
      - the floorplan check (channels)
+   * - DR-20
+     - Output X has room for one packet on VL 2 and accepts entry E on
+       the edge on which E's partial release reaches the quadrant, or
+       the edge before. X fires with the release and is free two cycles
+       after its accept. The link lowers the flag on the edge that
+       samples the accept, but the arbiter registered the old flag on
+       that same edge, so X accepts entry F on VL 2 next and the link
+       gets two packets for one credit. After a last release the output
+       stays held for five cycles, which hid the fault, and the workload
+       has credit on every VL.
+     - serious
+     - Fixed (commit 1a6b746). The arbiter's credit register drops the VL of
+       the accept shown in the cycle before, with a mask from flops one
+       gate ahead of the flop. The output is held in that cycle unless a
+       partial release freed it, so nothing is lost otherwise. The
+       specification states when a link must lower a flag.
+     - ``credit_partial``: the link model counts credit per VL and fails
+       on an overrun, ``dr20_freed_after_partial`` and
+       ``dr20_credit_returned_first`` with the accept swept across the
+       release, then contention with one packet of credit. Before the
+       fix 2 of 7 sweep points and 41 of 3,911 accepts overran. The
+       reference model rejects a second accept on one VL two cycles
+       after the first in every run
+   * - DR-21
+     - The front end allocates every cycle, and a table window read
+       reaches quadrant 2 together with allocation A. If the access took
+       the macros, A would be lost, its entry would never report done or
+       be freed, and repeated accesses would use up the hold table.
+     - none
+     - No fault. The top starts an access only after ``cfg_hold_ack``,
+       which the front end gives once it has stopped with no allocation
+       left in its pipeline, and the quadrant also defers an access
+       behind a lookup. The quadrant now asserts that no allocation
+       arrives from a window command to its acknowledge.
+     - ``window_full_rate``: 120 table commands while every link is valid
+       in every cycle, then one last dispatch per descriptor,
+       ``DESC_COUNT`` equal to ``LAST_COUNT`` and all entries allocated
+       again (``dr21_every_allocation_ends``,
+       ``dr21_entries_returned``, ``window_without_allocation``). ``make
+       test-review-bad`` sees it fail without the wait on
+       ``cfg_hold_ack``, and on wrong masks when the quadrant's deferral
+       is removed as well
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel
