@@ -159,7 +159,9 @@ Quadrant
 - ``qd_arbiter`` (16 copies): requests are the pending bits of entries
   that do not wait, qualified by the registered credit flag of their VL,
   and the wait bit comes from a flop beside the pending bit, so it adds
-  nothing to the release path. Each arbiter takes the highest
+  nothing to the release path. The flag of the VL accepted in the cycle
+  before is masked at the credit register, because the link lowers it
+  only on the edge that samples the accept. Each arbiter takes the highest
   class, then round robin from a pointer that moves only on an accept,
   and decides in one cycle. An accepted output is held until a release
   frees it. A per-output freed bit is registered at the release input,

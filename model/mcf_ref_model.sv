@@ -58,6 +58,7 @@ class mcf_ref_model;
   bit          ambiguous [OUTPUTS];
   int          named [OUTPUTS];               // dispatches that named each output, paired with accept_log by position
   longint      last_accept [OUTPUTS];
+  int          last_accept_vl [OUTPUTS];
   logic [511:0] credit_log [$];
 
   // COUNTS AND RESULTS
@@ -96,6 +97,7 @@ class mcf_ref_model;
       ambiguous[o] = 1'b0;
       named[o] = 0;
       last_accept[o] = -100;
+      last_accept_vl[o] = -1;
     end
   endfunction
 
@@ -343,6 +345,8 @@ class mcf_ref_model;
 
   // An accept seen at sample s was decided in the cycle before, from the flag
   // registered on the edge before that, which the bench drove into sample s-2.
+  // That register drops the VL of an accept seen at sample s-2, because a link
+  // lowers the flag only after it has sampled the accept.
   function void accept(int output_id, int vl, longint now);
     accept_t item;
     int possible;
@@ -358,7 +362,11 @@ class mcf_ref_model;
       short_gaps[now - last_accept[output_id]]++;
     if (now - last_accept[output_id] < 2)
       fail($sformatf("t=%0d output %0d accepted on consecutive cycles", now, output_id));
+    if (now - last_accept[output_id] == 2 && vl == last_accept_vl[output_id])
+      fail($sformatf("t=%0d output %0d accepted on VL %0d two cycles after an accept on the same VL", now,
+                     output_id, vl));
     last_accept[output_id] = now;
+    last_accept_vl[output_id] = vl;
 
     item.at = now;
     item.vl = vl;

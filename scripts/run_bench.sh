@@ -31,6 +31,8 @@ RUNS=(
 # Directed runs of the review cases, kept apart from the sign-off bench's twelve runs
 REVIEW_RUNS=(
   "+test=flow_order"
+  "+test=credit_partial"
+  "+test=window_full_rate"
 )
 
 # Directed runs of review cases that the design still misses, listed as open

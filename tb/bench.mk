@@ -3,7 +3,7 @@
 # make test-rtl RUN=hold_min  the runs whose plusargs name it
 # make test-review            the directed runs of the review cases
 # make test-open              the runs of review cases that the design still misses (DR-22)
-# make test-review-bad        the flow order run must fail on the case in tests/cases/
+# make test-review-bad        review runs on copies of the RTL edited by the cases of tests/cases
 
 .PHONY: test-rtl test-review test-open test-review-bad
 test-rtl:
@@ -15,20 +15,27 @@ test-review:
 test-open:
 	RUN_SET=open scripts/run_bench.sh $(RUN)
 
-# A copy of the RTL with the edits of tests/cases/flow_order_unwaited.sed, in which an entry
-# requests while it waits for the entry before it in its flow.
+# Each review run must fail on a copy of the RTL edited by a case of tests/cases/:
+# flow_order_unwaited.sed lets an entry request while it waits for the entry before it in its
+# flow, which the flow order check must catch; window_no_hold.sed starts table accesses without
+# the front end's hold, which the quadrant's assertion must catch, and window_no_guard.sed also
+# lets them meet lookups on the macros, which the reference model must catch.
 REVIEW_BAD := $(BUILD)/review_bad
-REVIEW_BAD_FILE := rtl/qd_entry_table.sv
+
+# $(call review_bad,CASE,RUN,EXPECTED), one recipe: RUN on the RTL edited by CASE.sed fails with EXPECTED
+define review_bad
+	@rm -rf $(REVIEW_BAD)/$(1) && mkdir -p $(REVIEW_BAD)/$(1)/rtl
+	@for file in rtl/*.sv; do sed -f tests/cases/$(1).sed $$file > $(REVIEW_BAD)/$(1)/$$file; done
+	@! diff -rq rtl $(REVIEW_BAD)/$(1)/rtl > /dev/null || { echo "test-review-bad: $(1) changed nothing"; exit 1; }
+	@if RTL_DIR=$(REVIEW_BAD)/$(1)/rtl BENCH_BUILD=$(REVIEW_BAD)/$(1)/tb RUN_SET=review \
+	    scripts/run_bench.sh $(2) > $(REVIEW_BAD)/$(1).log 2>&1; then \
+	  echo "test-review-bad: $(2) passed on $(1)"; exit 1; fi
+	@grep -m 1 "$(3)" "$(REVIEW_BAD)/$(1)/tb/test=$(2).log" \
+	  || { echo "test-review-bad: no \"$(3)\" on $(1)"; exit 1; }
+	@echo "test-review-bad: $(2) fails on $(1), as it must"
+endef
 
 test-review-bad:
-	@rm -rf $(REVIEW_BAD) && mkdir -p $(REVIEW_BAD)/rtl
-	@cp rtl/*.sv $(REVIEW_BAD)/rtl/
-	@sed -f tests/cases/flow_order_unwaited.sed $(REVIEW_BAD_FILE) > $(REVIEW_BAD)/$(REVIEW_BAD_FILE)
-	@! cmp -s $(REVIEW_BAD_FILE) $(REVIEW_BAD)/$(REVIEW_BAD_FILE) || { echo "test-review-bad: the case changed nothing"; exit 1; }
-	@if RTL_DIR=$(REVIEW_BAD)/rtl BENCH_BUILD=$(REVIEW_BAD)/tb RUN_SET=review scripts/run_bench.sh flow_order \
-	    > $(REVIEW_BAD)/bench.log 2>&1; then \
-	  echo "test-review-bad: the flow order run passed a slice that reorders a flow"; exit 1; fi
-	@grep -q "against the order of their flow" $(REVIEW_BAD)/tb/test=flow_order.log \
-	  || { echo "test-review-bad: no order failure found"; tail $(REVIEW_BAD)/bench.log; exit 1; }
-	@grep -m 1 "against the order of their flow" $(REVIEW_BAD)/tb/test=flow_order.log
-	@echo "test-review-bad: the flow order check fails on the unordered copy, as it must"
+	$(call review_bad,flow_order_unwaited,flow_order,against the order of their flow)
+	$(call review_bad,window_no_hold,window_full_rate,window_without_allocation)
+	$(call review_bad,window_no_guard,window_full_rate,ERROR model)

@@ -30,6 +30,7 @@ module mcf_slice_tb;
   localparam int CREDIT_ALL = 0;
   localparam int CREDIT_RANDOM = 1;
   localparam int CREDIT_DIRECT = 2;
+  localparam int CREDIT_LINK = 3;
   localparam int LENGTH_KB = 0;
   localparam int LENGTH_RANDOM = 1;
 
@@ -154,9 +155,22 @@ module mcf_slice_tb;
   int credit_flip_per_cycle;
   logic [OUTPUTS-1:0] outputs_off;
 
-  // Accept order of each output, as entries and the VLs that name them
-  int order_entry [OUTPUTS][$];
-  int order_vl [OUTPUTS][$];
+  // Link credit: packets each output link can still take on each VL
+  int link_room [OUTPUTS][VLS];
+  int link_capacity;
+  int link_return_low;                        // cycles from an accept to its credit's return
+  int link_return_high;
+  longint link_return_at [$];
+  int link_return_flag [$];
+  longint link_accepts;
+  longint link_overruns;
+
+  // Entries each output has still to accept, with their classes and the VLs that name them
+  bit order_waiting [OUTPUTS][ENTRIES];
+  int order_class [OUTPUTS][ENTRIES];
+  int order_vl [OUTPUTS][ENTRIES];
+  int order_count [OUTPUTS];
+  int order_pointer [OUTPUTS];
   int out_pointer [OUTPUTS];                  // arbiter pointers as the bench knows them
 
   // Registers as the bench knows them
@@ -275,6 +289,11 @@ module mcf_slice_tb;
     credit_target = '1;
     credit_flip_per_cycle = 0;
     outputs_off = '0;
+    link_capacity = 1;
+    link_return_low = 20;
+    link_return_high = 20;
+    link_accepts = 0;
+    link_overruns = 0;
     shadow_slice = 0;
     shadow_lo = '0;
     shadow_hi = '0;
@@ -439,6 +458,34 @@ module mcf_slice_tb;
         desc_valid[p] <= 1'b0;
     end
 
+    // Link credit
+    // The link takes each accept off its count on the edge that samples it and drives the
+    // new flag from that edge on. An accept on a VL with a count of 0 overruns the link.
+    if (credit_mode == CREDIT_LINK) begin
+      for (int o = 0; o < OUTPUTS; o++)
+        if (out_accept[o]) begin
+          int vl;
+          vl = out_accept_vl[o*VL_BITS +: VL_BITS];
+          link_accepts++;
+          if (link_room[o][vl] == 0) begin
+            link_overruns++;
+            fail($sformatf("output %0d accepted on VL %0d with no credit left at the link", o, vl));
+          end
+          else begin
+            link_room[o][vl]--;
+            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+            link_return_flag.push_back(o * VLS + vl);
+          end
+        end
+      for (int i = link_return_at.size() - 1; i >= 0; i--)
+        if (link_return_at[i] <= cycle) begin
+          if (link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS] < link_capacity)
+            link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS]++;
+          link_return_at.delete(i);
+          link_return_flag.delete(i);
+        end
+    end
+
     // Credit driver
     case (credit_mode)
       CREDIT_ALL: credit_next = '1;
@@ -453,6 +500,10 @@ module mcf_slice_tb;
           if (outputs_off[o])
             credit_next[o*VLS +: VLS] = '0;
       end
+      CREDIT_LINK:
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int v = 0; v < VLS; v++)
+            credit_next[o*VLS + v] = link_room[o][v] > 0;
       default: credit_next = credit_target;
     endcase
     out_credit <= credit_next;
@@ -1077,30 +1128,36 @@ module mcf_slice_tb;
   // moves past each accepted entry.
   function automatic void expect_order(int output_id, int classes [ENTRIES], bit requests [ENTRIES],
                                        int vls [ENTRIES]);
-    bit waiting [ENTRIES];
-    int pointer;
-    waiting = requests;
-    pointer = out_pointer[output_id];
-    order_entry[output_id].delete();
-    order_vl[output_id].delete();
-    forever begin
-      int top;
-      int pick;
-      top = -1;
-      for (int n = 0; n < ENTRIES; n++)
-        if (waiting[n] && classes[n] > top)
-          top = classes[n];
-      if (top < 0)
-        break;
-      pick = -1;
-      for (int step = 0; step < ENTRIES && pick < 0; step++)
-        if (waiting[(pointer + step) % ENTRIES] && classes[(pointer + step) % ENTRIES] == top)
-          pick = (pointer + step) % ENTRIES;
-      waiting[pick] = 1'b0;
-      pointer = (pick + 1) % ENTRIES;
-      order_entry[output_id].push_back(pick);
-      order_vl[output_id].push_back(vls[pick]);
+    order_count[output_id] = 0;
+    order_pointer[output_id] = out_pointer[output_id];
+    for (int n = 0; n < ENTRIES; n++) begin
+      order_waiting[output_id][n] = requests[n];
+      order_class[output_id][n] = classes[n];
+      order_vl[output_id][n] = vls[n];
+      order_count[output_id] += int'(requests[n]);
     end
+  endfunction
+
+  // Takes the output's next entry, passing over those on skip_vl, or returns -1.
+  function automatic int next_order(int output_id, int skip_vl);
+    int top;
+    int pick;
+    top = -1;
+    for (int n = 0; n < ENTRIES; n++)
+      if (order_waiting[output_id][n] && order_vl[output_id][n] != skip_vl && order_class[output_id][n] > top)
+        top = order_class[output_id][n];
+    if (top < 0)
+      return -1;
+    pick = -1;
+    for (int step = 0; step < ENTRIES && pick < 0; step++) begin
+      int n;
+      n = (order_pointer[output_id] + step) % ENTRIES;
+      if (order_waiting[output_id][n] && order_vl[output_id][n] != skip_vl && order_class[output_id][n] == top)
+        pick = n;
+    end
+    order_waiting[output_id][pick] = 1'b0;
+    order_pointer[output_id] = (pick + 1) % ENTRIES;
+    return pick;
   endfunction
 
   // Credit returns to one output every other cycle, so the outputs take the
@@ -1108,10 +1165,13 @@ module mcf_slice_tb;
   // credit for up to 18 cycles after some of its accepts, which keeps the
   // outputs out of step, so most entries are freed by their hold timers. An
   // output must accept again at most HOLD_TIME + 6 cycles after its last
-  // accept or after its credit returns, whichever is later.
+  // accept or after its credit returns, whichever is later. An accept two
+  // cycles after the one before was decided while the arbiter masked that
+  // accept's VL, so the entries on that VL are passed over for it.
   task automatic check_orders(logic [OUTPUTS-1:0] outputs, int hold, bit pauses, string what);
     int seen [OUTPUTS];
     longint previous [OUTPUTS];
+    int previous_vl [OUTPUTS];
     longint credited [OUTPUTS];
     int paused_until [OUTPUTS];
     longint longest;
@@ -1123,6 +1183,7 @@ module mcf_slice_tb;
     for (int o = 0; o < OUTPUTS; o++) begin
       seen[o] = 0;
       previous[o] = -1;
+      previous_vl[o] = -1;
       credited[o] = -1;
       paused_until[o] = -1;
       if (outputs[o])
@@ -1153,11 +1214,14 @@ module mcf_slice_tb;
         if (!outputs[o])
           continue;
         if (out_accept[o]) begin
-          if (seen[o] >= order_vl[o].size())
-            fail($sformatf("%s: output %0d accepted more than %0d entries", what, o, order_vl[o].size()));
-          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'(order_vl[o][seen[o]]))
+          int pick;
+          pick = next_order(o, previous[o] >= 0 && last_edge() - previous[o] == 2 ? previous_vl[o] : -1);
+          if (pick < 0)
+            fail($sformatf("%s: output %0d accepted more than %0d entries, or one on the VL it had just accepted", what,
+                           o, order_count[o]));
+          else if (out_accept_vl[o*VL_BITS +: VL_BITS] != VL_BITS'(order_vl[o][pick]))
             fail($sformatf("%s: accept %0d of output %0d on VL %0d, expected entry %0d (VL %0d)", what, seen[o], o,
-                           out_accept_vl[o*VL_BITS +: VL_BITS], order_entry[o][seen[o]], order_vl[o][seen[o]]));
+                           out_accept_vl[o*VL_BITS +: VL_BITS], pick, order_vl[o][pick]));
           if (previous[o] >= 0) begin
             longint due;
             due = previous[o] + hold + 6;
@@ -1170,21 +1234,22 @@ module mcf_slice_tb;
                              o, last_edge() - previous[o]));
           end
           previous[o] = last_edge();
+          previous_vl[o] = out_accept_vl[o*VL_BITS +: VL_BITS];
           seen[o]++;
-          if (pauses && seen[o] < order_vl[o].size() && (o * 5 + seen[o] * 3) % 4 != 0) begin
+          if (pauses && seen[o] < order_count[o] && (o * 5 + seen[o] * 3) % 4 != 0) begin
             credit_target[o*VLS +: VLS] = '0;
             paused_until[o] = waited + (o * 5 + seen[o] * 3) % 4 * 6;
           end
         end
-        if (seen[o] < order_vl[o].size())
+        if (seen[o] < order_count[o])
           complete = 1'b0;
       end
     end
     if (!complete)
       fail($sformatf("%s: not every output accepted every entry", what));
     for (int o = 0; o < OUTPUTS; o++)
-      if (outputs[o] && order_entry[o].size() > 0)
-        out_pointer[o] = (order_entry[o][order_entry[o].size() - 1] + 1) % ENTRIES;
+      if (outputs[o] && order_count[o] > 0)
+        out_pointer[o] = order_pointer[o];
     $display("%s: every output took its entries in order, at most %0d cycles apart with credit, %0d partial dispatches",
              what, longest, model.partial_count);
   endtask
@@ -1772,6 +1837,166 @@ module mcf_slice_tb;
     check_counts("credit drop", 1'b0);
   endtask
 
+  // CREDIT FOR ONE PACKET AROUND PARTIAL RELEASES
+  function automatic void link_fill();
+    link_return_at.delete();
+    link_return_flag.delete();
+    for (int o = 0; o < OUTPUTS; o++)
+      for (int v = 0; v < VLS; v++)
+        link_room[o][v] = link_capacity;
+  endfunction
+
+  task automatic link_settle();
+    int waited;
+    waited = 0;
+    while (link_return_at.size() > 0 && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(4);
+  endtask
+
+  // Entry E requests outputs Y and X, then F and G request X alone, F on E's VL
+  // of X and G on another. Entries are 0, 1 and 2 and X is a fresh output with
+  // its pointer at 0, so X takes E first. Y accepts E at once, which fixes E's
+  // partial release. X gets one credit on each VL so that it accepts E from three
+  // cycles before the release reaches the quadrant's input to three after. An
+  // accept on that edge or the one before fires with the release, and X is free
+  // again two cycles later, while the link's flag for E's VL has only just fallen.
+  task automatic credit_partial_sweep();
+    localparam int HOLD = 8;
+    localparam int LINK_EF = 3;
+    localparam int LINK_G = 4;
+    localparam int VL_EF = 2;
+    localparam int VL_G = 5;
+    localparam int Y = 9;
+    int xs [7] = '{20, 25, 37, 42, 50, 55, 61};
+    logic [63:0] mask;
+    int windows;
+
+    start_slice(0, HOLD);
+    for (int k = 0; k < 7; k++) begin
+      mask = '0;
+      mask[Y] = 1'b1;
+      mask[xs[k]] = 1'b1;
+      set_mask(16'hC650 + 16'(k), mask);
+      mask = '0;
+      mask[xs[k]] = 1'b1;
+      set_mask(16'hC660 + 16'(k), mask);
+      set_mask(16'hC670 + 16'(k), mask);
+    end
+    for (int q = 0; q < 4; q++) begin
+      set_vl_word(q, LINK_EF, 0, {16{4'(VL_EF)}});
+      set_vl_word(q, LINK_G, 0, {16{4'(VL_G)}});
+    end
+    table_flush();
+    link_capacity = 1;
+    link_return_low = 40;
+    link_return_high = 40;
+    link_fill();
+    foreach (xs[k]) begin
+      link_room[xs[k]][VL_EF] = 0;
+      link_room[xs[k]][VL_G] = 0;
+    end
+    credit_mode = CREDIT_LINK;
+    enable();
+    core_cycles(4);
+
+    windows = 0;
+    for (int k = 0; k < 7; k++) begin
+      int x;
+      int offset;
+      int e;
+      int f;
+      int g;
+      longint first;
+      longint arrival;
+      longint grant;
+      longint x_e;
+      longint x_f;
+      longint x_g;
+      bit fired;
+      x = xs[k];
+      offset = k - 3;
+      send_one(LINK_EF, 16'hC650 + 16'(k), 4'd0, e);
+      send_one(LINK_EF, 16'hC660 + 16'(k), 4'd0, f);
+      send_one(LINK_G, 16'hC670 + 16'(k), 4'd0, g);
+      while (!out_accept[Y] && cycle < model.records[e].taken + 100)
+        core_cycles(1);
+      if (!out_accept[Y])
+        fail($sformatf("credit sweep %0d: output %0d did not accept", offset, Y));
+      first = cycle;
+
+      // Y's accept was registered on the edge before the sample first, so the
+      // release reaches the quadrant's input on the edge first + HOLD + 3.
+      arrival = first + HOLD + 3;
+      grant = arrival + offset;
+      run_until(grant - 2);
+      link_room[x][VL_EF] = 1;
+      link_room[x][VL_G] = 1;
+      wait_done(e, 300, "credit sweep");
+      wait_done(f, 300, "credit sweep");
+      wait_done(g, 300, "credit sweep");
+
+      x_e = model.records[e].accept_at[x];
+      x_f = model.records[f].accept_at[x];
+      x_g = model.records[g].accept_at[x];
+      fired = model.records[e].partials > 0 && model.records[e].partial_mask[x];
+      $display("credit sweep: output %0d accepts E %0d cycles after the release reaches the quadrant, G %0d and F %0d cycles after E, %s E's partial release",
+               x, x_e - 1 - arrival, x_g - x_e, x_f - x_e, fired ? "fired with" : "not in");
+      if (x_e - 1 != grant)
+        fail($sformatf("credit sweep %0d: output %0d accepted E at sample %0d, expected %0d", offset, x, x_e, grant + 1));
+      if (offset == -1 || offset == 0) begin
+        windows++;
+        dr20_freed_after_partial : assert (fired && x_g == x_e + 2)
+        else fail($sformatf("credit sweep %0d: E fired %b, G accepted %0d cycles after E, expected 2", offset, fired,
+                            x_g - x_e));
+      end
+      dr20_credit_returned_first : assert (x_f >= x_e + link_return_low + 3)
+      else fail($sformatf("credit sweep %0d: F accepted %0d cycles after E on the same VL, before its credit returned",
+                          offset, x_f - x_e));
+      link_settle();
+    end
+    if (windows != 2)
+      fail("credit sweep: the two accepts that fire with a release were not both reached");
+    drain("credit sweep");
+  endtask
+
+  // Every link sends at full rate to masks of two to six outputs, each output on
+  // one VL for every link, so entries contend for each output on the same VL.
+  // Each link takes one packet per VL and returns its credit 8 to 40 cycles
+  // after the accept, so entries wait and are partly released at HOLD_TIME 8.
+  task automatic credit_partial_contention();
+    start_slice(1, 8);
+    build_traffic(4, 2, 6, 1, 0, 1'b1);
+    table_flush();
+    link_capacity = 1;
+    link_return_low = 8;
+    link_return_high = 40;
+    link_fill();
+    credit_mode = CREDIT_LINK;
+    valid_percent = 100;
+    length_mode = LENGTH_RANDOM;
+    gen_on = '1;
+    core_cycles(4000);
+    gen_on = '0;
+    drain("credit contention");
+    check_counts("credit contention", 1'b0);
+    if (model.partial_count < 200)
+      fail($sformatf("credit contention: only %0d partial dispatches", model.partial_count));
+    $display("credit contention: %0d descriptors, %0d partial dispatches, %0d accepts at the links, %0d on a VL without credit",
+             model.taken_count, model.partial_count, link_accepts, link_overruns);
+  endtask
+
+  task automatic test_credit_partial();
+    credit_partial_sweep();
+    credit_partial_contention();
+    link_settle();
+    credit_mode = CREDIT_ALL;
+    $display("FIGURE link_accepts %0d", link_accepts);
+    $display("FIGURE link_overruns %0d", link_overruns);
+  endtask
+
   // EMPTY AND OUT-OF-RANGE MASKS
   task automatic test_edge_masks();
     logic [15:0] normal;
@@ -1904,6 +2129,107 @@ module mcf_slice_tb;
     core_cycles(300);
     drain("table traffic");
     check_counts("table traffic", 1'b0);
+  endtask
+
+  // TABLE WINDOW AT FULL RATE
+  // Every link is valid in every cycle while the window reads, writes back and
+  // reads again a word of each quadrant in turn, on the words that the
+  // lookups use. The write-back stores the word just read, so the masks do not
+  // change. Afterwards every entry must be free again: with no credit anywhere,
+  // exactly ENTRIES of ENTRIES + 1 new descriptors are allocated.
+  task automatic test_window_full_rate();
+    localparam int ROUNDS = 10;
+    logic [7:0] rows [$];
+    logic [31:0] data;
+    logic [31:0] descs;
+    logic [31:0] lasts;
+    logic [1:0] response;
+    longint taken_before;
+    longint started;
+    int commands;
+
+    start_slice(1, -1);
+    build_traffic(4, 2, 4, 1, 0, 1'b1, 1'b1);
+    table_flush();
+    for (int p = 0; p < PORTS; p++)
+      rows.push_back(pool[p][p][11:4]);
+    credit_mode = CREDIT_ALL;
+    length_mode = LENGTH_KB;
+    valid_percent = 100;
+    enable();
+    gen_on = '1;
+    core_cycles(200);
+
+    taken_before = model.taken_count;
+    started = cycle;
+    commands = 0;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int q = 0; q < 4; q++) begin
+        int macro;
+        int address;
+        int key;
+        logic [63:0] word;
+        macro = (round + q) % 5;
+        address = macro == MAP_MACRO ? {4'(round + q), 4'd0} : rows[(round * 4 + q) % rows.size()];
+        key = mcf_ref_model::word_key(q, macro, address);
+        table_select(q, macro, address);
+        axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("window read q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        model.table_write_begin(q, macro, address, image[key]);
+        axil_write(TABLE_CMD, 32'd2, 4'hF, response);
+        model.table_write_end(q, macro, address, response === OKAY);
+        if (response !== OKAY)
+          fail($sformatf("window write q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        axil_write(TABLE_CMD, 32'd1, 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("window read q%0d m%0d a%0h in traffic: response %b", q, macro, address, response));
+        commands += 3;
+        reg_read(TABLE_DATA_LO, word[31:0]);
+        reg_read(TABLE_DATA_HI, word[63:32]);
+        shadow_lo = word[31:0];
+        shadow_hi = word[63:32];
+        if (word !== image[key])
+          fail($sformatf("window q%0d m%0d a%0h in traffic reads %h, expected %h", q, macro, address, word,
+                         image[key]));
+      end
+    $display("window at full rate: %0d table commands in %0d cycles, %0d descriptors taken meanwhile", commands,
+             cycle - started, model.taken_count - taken_before);
+    if (model.taken_count - taken_before < (cycle - started) / 4)
+      fail("window at full rate: the links were not kept busy during the window accesses");
+    drain("window at full rate");
+    check_counts("window at full rate", 1'b0);
+    reg_read(DESC_COUNT, descs);
+    reg_read(LAST_COUNT, lasts);
+    dr21_every_allocation_ends : assert (descs == lasts && model.last_count == model.taken_count)
+    else fail($sformatf("window at full rate: DESC_COUNT %0d, LAST_COUNT %0d, %0d taken, %0d last dispatches", descs,
+                        lasts, model.taken_count, model.last_count));
+
+    // Every entry free again
+    credit_mode = CREDIT_DIRECT;
+    credit_target = '0;
+    core_cycles(4);
+    for (int n = 0; n <= ENTRIES; n++)
+      script[n % PORTS].push_back(pool[n % PORTS][0]);
+    for (int waited = 0; waited < 400 && (desc_valid != '0 || script[0].size() > 0 || script[1].size() > 0); waited++)
+      core_cycles(1);
+    core_cycles(100);
+    reg_read(DESC_COUNT, data);
+    dr21_entries_returned : assert (data == descs + ENTRIES)
+    else fail($sformatf("window at full rate: %0d of %0d descriptors allocated with no credit, expected %0d",
+                        data - descs, ENTRIES + 1, ENTRIES));
+    credit_mode = CREDIT_ALL;
+    drain("window at full rate, entries");
+    check_counts("window at full rate, entries", 1'b0);
+    reg_read(DESC_COUNT, descs);
+    reg_read(LAST_COUNT, lasts);
+    if (descs != lasts)
+      fail($sformatf("window at full rate: DESC_COUNT %0d, LAST_COUNT %0d after the last drain", descs, lasts));
+    for (int i = 0; i < 20; i++) begin
+      if (disp_valid || out_accept != '0)
+        fail("window at full rate: the slice is not idle after the drain");
+      core_cycles(1);
+    end
   endtask
 
   // CORE RESET
@@ -2657,8 +2983,10 @@ module mcf_slice_tb;
       "wide_masks": test_wide_masks();
       "hold_min": test_hold_min();
       "credit_drop": test_credit_drop();
+      "credit_partial": test_credit_partial();
       "edge_masks": test_edge_masks();
       "table_traffic": test_table_traffic();
+      "window_full_rate": test_window_full_rate();
       "core_reset": test_core_reset();
       "csr_reset": test_csr_reset();
       "entry_reuse": test_entry_reuse();
