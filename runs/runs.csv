@@ -123,3 +123,5 @@ t10,mcf_slice-b,route,15.2,0.0,8.5,0,0,1844.5,13029,d9c3a1a
 t10,mcf_slice-b,final,65.3,0.0,8.7,0,0,1844.5,13029,d9c3a1a
 t11,mcf_slice-a,final,25.8,0.0,8.6,0,0,1863.6,13563,2d9d243
 t11,mcf_slice-b,final,62.6,0.0,9.2,0,0,1848.9,13165,2d9d243
+r18,mcf_quadrant,final,35.8,0.0,5.8,0,0,7614.9,30732,266e072
+r18,mcf_frontend,final,57.4,0.0,6.2,0,289,1651.8,9001,266e072
