@@ -12,7 +12,7 @@ at four threads, in a build of their own.
 Figure (flow)                     Quadrant          Front end
 ================================  ================  ================
 Cells after synthesis             26,804 (25,717)   5,893 (3,913)
-Registers                         4,174 (3,880)     1,927 (about 1,300)
+Registers                         4,174 (3,880)     1,927 (1,249)
 Outline (um)                      271.674 x 52.92   46.602 x 59.4
                                   (265.626)         (33.804)
 Utilization at the floorplan      52.19%            53.86%
