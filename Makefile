@@ -216,7 +216,8 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 # CONTINUOUS INTEGRATION
 # The function part runs the sign-off command's lock, design, bench, coverage and mutant checks on the top,
-# whose bench also tests the partitions where they stand, and the lock and design checks of each partition.
+# whose bench also tests the partitions where they stand, the lock and design checks of each partition,
+# and the directed runs of the review cases.
 # The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -225,6 +226,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run signoff/mcf_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(BUILD)/ci/mcf_slice
 	$(foreach level,$(PARTITIONS),signoff run signoff/$(level).toml --only lock,design --out $(BUILD)/ci/$(level) &&) true
+	BENCH_QUICK=1 $(MAKE) test-review
 
 ci-layout: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad landing-bad
 
