@@ -16,11 +16,13 @@ detailed_placement
 # core_clk reaches the top's flops, its clock gates and the clock pins of the five partitions.
 # The partitions' timing views give their own insertion delay (max_clock_tree_path), which the
 # builder balances against, so the top's flops are clocked level with the partitions' flops.
-# csr_clk gets a tree of its own for the AXI slave.
+# csr_clk gets a tree of its own for the AXI slave. A sink cluster spans at most
+# clock_cluster_diameter: one that reached 30 um down the channel beside the front end left two
+# dispatch flops with 113 ps of clock slew at TT against 60 (T12).
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_max_diameter $clock_cluster_diameter
 
 # CSR CLOCK BALANCE
 # csr_clk's own tree is a few buffers deep, while core_clk's depth is set by the partitions'

@@ -55,6 +55,9 @@ set asynchronous_inputs {core_rst_n csr_rst_n}
 set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "a"}]
 set revision_b_cut 0.05
 
+# CLOCK TREE
+set clock_cluster_diameter 20.0
+
 # CLOCK BALANCE
 # csr_clk is delayed at its root in steps of about one buffer until it is within a step of core_clk.
 set csr_balance_buffer BUFx4_ASAP7_75t_L
