@@ -19,9 +19,23 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# EVERY PORT (core_clk)
+# PORTS
+# Every port is timed against the clock of its domain, as in functional mode: the AXI4-Lite
+# slave's against csr_clk and the rest against core_clk. Timed against core_clk, the slave's
+# outputs missed hold by 9.2 ps in flat timing at FF, since csr_clk reaches the CSR block
+# about 60 ps before core_clk's mean arrival (T12).
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max 4000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set csr [at_mean_arrival csr_clk]
+set core_inputs [get_ports {desc_valid* desc_mlid* desc_sl* desc_length* desc_handle* out_credit* scan_en scan_in* core_rst_n csr_rst_n}]
+set core_outputs [get_ports {desc_ready* out_accept* disp_* scan_out*}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set axi_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr* axil_rready}]
+set axi_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid axil_rdata* axil_rresp*}]
+set_input_delay {*}$csr -max 4000 $axi_inputs
+set_input_delay {*}$csr -min 0 $axi_inputs
+set_output_delay {*}$csr -max 4000 $axi_outputs
+set_output_delay {*}$csr -min 0 $axi_outputs
