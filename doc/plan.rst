@@ -532,6 +532,25 @@ At the top the partitions take 58,235.7 um2 of the core. The top's own
 cells fill about 9.6% of what is left (1,870 um2 of 19,536 um2 in
 revision A).
 
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later review of the plan found two faults that directed runs then
+showed in the frozen RTL, and the RTL was changed for them:
+
+- DR-19: packets of one flow could leave an output out of order. The
+  front end sends each entry's predecessor in its flow on ``alloc_pred``,
+  and a quadrant holds an entry's requests back while the predecessor
+  still waits there (commit c747559).
+- DR-20: an output freed early by a partial release could spend one
+  credit twice. The arbiter masks the credit of the VL it accepted in the
+  cycle before (commit 1a6b746).
+
+With them the front end grows to 46.602 x 59.4 um at 54% and the quadrant
+to 271.674 x 52.92 um at 52% (run R18), and the top's die to 343.0 um
+wide. The outlines above hold for the frozen RTL and its signed-off
+layouts; those of the changed RTL join the goals once it is signed off.
+
 Decisions
 ---------
 

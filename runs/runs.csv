@@ -125,3 +125,7 @@ t11,mcf_slice-a,final,25.8,0.0,8.6,0,0,1863.6,13563,2d9d243
 t11,mcf_slice-b,final,62.6,0.0,9.2,0,0,1848.9,13165,2d9d243
 r18,mcf_quadrant,final,35.8,0.0,5.8,0,0,7614.9,30732,266e072
 r18,mcf_frontend,final,57.4,0.0,6.2,0,289,1651.8,9001,266e072
+t12,mcf_slice-a,final,48.8,0.0,9.0,0,0,1867.6,13516,d589b12
+t12,mcf_slice-b,final,31.2,0.0,7.5,0,0,1881.6,13456,d589b12
+t13,mcf_slice-a,final,89.8,0.0,8.3,0,0,1863.7,13353,71262c2
+t13,mcf_slice-b,final,13.9,0.0,6.8,0,0,1875.6,13447,71262c2
