@@ -56,19 +56,19 @@ mcf_slice-a,bench_wide_descriptors_per_cycle,0.2554
 mcf_slice-a,bench_wide_dispatches_per_cycle,0.957
 mcf_slice-a,bench_wide_partial_release_share,0.7316
 mcf_slice-a,bench_wide_releases_per_cycle,0.2568
-mcf_slice-a,cell_area_um2,1863.67
+mcf_slice-a,cell_area_um2,1863.56
 mcf_slice-a,core_area_um2,77772.1
 mcf_slice-a,die_area_um2,78382.1
 mcf_slice-a,excepted_endpoints,8
 mcf_slice-a,exceptions,4
-mcf_slice-a,hold_slack_ns,0.008362
+mcf_slice-a,hold_slack_ns,0.006382
 mcf_slice-a,max_delays_ns,1.205
 mcf_slice-a,period_ns,1.205
-mcf_slice-a,power_mw,70.0175
-mcf_slice-a,setup_slack_ns,0.055274
+mcf_slice-a,power_mw,70.1099
+mcf_slice-a,setup_slack_ns,0.108853
 mcf_slice-a,synth_cells,8287
 mcf_slice-a,timed_endpoints,15340
-mcf_slice-a,wire_length_um,327974
+mcf_slice-a,wire_length_um,334777
 mcf_slice-b,bench_accept_to_free_observations,1778
 mcf_slice-b,bench_cycles,22239
 mcf_slice-b,bench_descriptors_per_cycle,1
@@ -80,16 +80,16 @@ mcf_slice-b,bench_wide_descriptors_per_cycle,0.2554
 mcf_slice-b,bench_wide_dispatches_per_cycle,0.957
 mcf_slice-b,bench_wide_partial_release_share,0.7316
 mcf_slice-b,bench_wide_releases_per_cycle,0.2568
-mcf_slice-b,cell_area_um2,1848.98
+mcf_slice-b,cell_area_um2,1875.47
 mcf_slice-b,core_area_um2,73848.6
 mcf_slice-b,die_area_um2,74463
 mcf_slice-b,excepted_endpoints,8
 mcf_slice-b,exceptions,4
-mcf_slice-b,hold_slack_ns,0.0091
+mcf_slice-b,hold_slack_ns,0.006568
 mcf_slice-b,max_delays_ns,1.205
 mcf_slice-b,period_ns,1.205
-mcf_slice-b,power_mw,69.9803
-mcf_slice-b,setup_slack_ns,0.089622
+mcf_slice-b,power_mw,70.1504
+mcf_slice-b,setup_slack_ns,0.038429
 mcf_slice-b,synth_cells,8287
 mcf_slice-b,timed_endpoints,15340
-mcf_slice-b,wire_length_um,315029
+mcf_slice-b,wire_length_um,336611
