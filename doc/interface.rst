@@ -69,6 +69,7 @@ transfer at most every second cycle, and a link whose queue is full stops.
 Dispatches of one link's descriptors can come in any order, since the
 outputs take entries of different flows by class and round robin and last
 releases are dispatched first, so a testbench matches them by handle.
+Only the descriptors of one flow keep their order (below).
 
 Output links
 ------------
@@ -89,8 +90,9 @@ never sent more accepts than it has credit for. A flag that falls for
 any other reason can still be followed by one accept on its VL, shown in
 the cycle after it falls.
 
-``out_accept[o]`` is a one-cycle pulse when output o accepts an entry, and
-``out_accept_vl[o*3 +: 3]`` gives that entry's VL in the same cycle. After
+``out_accept[o]`` is a one-cycle pulse when output o accepts an entry.
+``out_accept_vl[o*3 +: 3]`` gives that entry's VL and
+``out_accept_entry[o*5 +: 5]`` its hold-table entry in the same cycle. After
 an accept, output o is held by that entry and raises no other accept until
 the entry is released. Two accepts of one output are at least two
 cycles apart, and at least five when the entry's release was decided on
@@ -122,11 +124,26 @@ different masks, and one whose mask names no output of quadrant q does
 not hold the next descriptor of its flow back there. The order between
 two descriptors of a flow at output o still holds when every descriptor of
 the flow taken between them names some output of o's quadrant.
-An accept carries a VL but no handle, and a dispatch carries a handle but
-no VL, so an output link pairs them by position alone. The dispatches that
-name output o must therefore come in the order of o's accepts: the n-th
-dispatch whose ``disp_mask`` has bit o carries the descriptor that o's n-th
-accept took, and that accept's VL is the descriptor's VL for o.
+An accept carries a VL and an entry but no handle, and a dispatch carries
+a handle and the same entry (``disp_entry``) but no VL. Output link o pairs
+them by entry: the dispatch whose ``disp_mask`` has bit o and whose
+``disp_entry`` is t carries the descriptor that o's accept of entry t took,
+and that accept's VL is the descriptor's VL for o. The link therefore keeps
+one VL for each entry number. An entry number comes back on an accept of
+output o only after the dispatch that named o for the entry's previous
+descriptor, because an entry is reused only after its last dispatch. The
+next accept of an entry, at any output, comes at least six cycles after
+its last dispatch, so the chip must pair a dispatch at the link within
+five cycles of its edge at the slice's pins. Dispatches of different flows
+that name o can come in any order.
+
+The link's pairing state belongs to the slice's core domain. Accepts and
+dispatches pair as usual until the core reset acts (section "Clocks and
+resets"). When ``core_rst_n`` rises at the end of the reset, every output
+link must drop the accepts that it holds and that no dispatch has named,
+and give back the credit that they took. Their descriptors are lost with
+the reset, and an accept after the reset never pairs with a dispatch from
+before it.
 
 Dispatch
 --------
@@ -142,6 +159,7 @@ Port                Width  Meaning
 ``disp_handle``     16     the descriptor's handle
 ``disp_length``     13     the descriptor's length
 ``disp_ingress``    6      global ingress port, ``16 * SLICE_ID + p``
+``disp_entry``      5      hold-table entry, as on the outputs' accepts
 ``disp_mask``       64     outputs that fire with this dispatch
 ==================  =====  ======================================================
 
@@ -150,18 +168,36 @@ its lookup mask minus its ingress port and minus the outputs whose VL is 8
 or more. Only a dispatch with ``disp_last`` frees a buffer. A descriptor
 gets exactly one dispatch with ``disp_last``, which comes after all its
 other dispatches, and whose mask may be empty. A partial dispatch never
-has an empty mask. When several released entries wait, last releases are
-dispatched before partial ones, each kind in round-robin order of entry.
+has an empty mask.
+
+When several released entries wait, the dispatch takes one a cycle in this
+order:
+
+1. a release of an entry that another waiting entry follows in its flow,
+2. an aged partial release,
+3. a last release,
+4. a partial release.
+
+The first, second and fourth kinds share one round-robin pointer and the
+third has its own. Each pointer moves to the entry after the one taken.
+A partial release that waits merges with the entry's later releases, so
+one dispatch carries the outputs of all of them. A counter ticks once
+every 16 cycles from the core reset, and a waiting partial release is
+aged at the third tick after it joined the waiting entries, 33 to 48
+cycles later. A merged release keeps the age of the first.
+
+An entry is not dispatched while the entry that it follows in its flow
+(section "Output links") has a release waiting, and that release is then
+dispatched first. The top keeps the entry followed only while that
+entry's last release has not been taken for dispatch. At every output the
+dispatches of one flow therefore come in the order of the output's
+accepts.
 
 Every accepted output is named by a dispatch at most ``HOLD_TIME`` + 3 +
 4 x (``ENTRIES`` + 8) cycles after its accept, 171 cycles at the reset
 hold time, whatever the credit of the descriptor's other outputs. The
 first term is the latest partial release that fires it, and the second the
 wait for the dispatch.
-
-The RTL misses this rule and the accept order of "Output links", because a
-partial dispatch can wait behind last releases until its own last release
-comes ("Cotinga-MCF design review", DR-22).
 
 Release rules
 -------------
@@ -302,12 +338,15 @@ Partial release waiting and the last one comes         one last dispatch carries
 Second partial release while a partial dispatch waits  one dispatch carries both
 Partial readout that comes back empty                  a cycle with no dispatch
 Several entries ready to release in one cycle          all release in that cycle
-Several released entries waiting for dispatch          last before partial, round robin within each
+Several released entries waiting for dispatch          a followed entry of a flow, then aged partial,
+                                                       then last, then partial (section "Dispatch")
+Entry waiting while its flow's predecessor waits       the predecessor's release is dispatched first
 Window access and lookup of the same MLID              ordered by allocation, as above
 AXI write and read in one cycle                        the write is taken first
 Core reset during a window access                      the access completes with SLVERR
 Core reset during traffic                              no transfer completes from the edge on which
-                                                       the reset acts; descriptors held are lost
+                                                       the reset acts; descriptors held are lost and
+                                                       the links drop their unpaired accepts
 CSR reset during an AXI transfer                       the transfer ends without a response
 =====================================================  =============================================
 

@@ -624,17 +624,71 @@ Dispatch order
 Released entries wait in two ``ENTRIES``-bit bitmaps, one for last
 releases and one for partial releases. Any number of entries can be
 set in one cycle, which a FIFO could not take. Each cycle the dispatch
-takes a last release if there is one, else a partial one, round robin
-within each kind from its own pointer, which moves past the entry taken.
-Both pointers reset to entry 0.
+takes, in this order, a release that holds back a later entry of its
+flow, an aged partial release, a last release or a partial one. Last
+releases have their own round-robin pointer and the other kinds share
+one. Each pointer moves past the entry taken, and both reset to entry 0.
 
 - A second release of an entry whose bit is already set merges into the
   waiting dispatch, since the fired bits accumulate in the quadrants.
 - A last release clears the entry's partial bit, and the one last
   dispatch carries every fired output.
 - An entry has at most one bit set, so the bitmaps never overflow.
+- A partial release is aged at the third tick of a free-running 16-cycle
+  counter after it joined, 33 to 48 cycles later. A 2-bit count per entry
+  and the 4-bit counter bound the wait that last releases alone would
+  leave unbounded.
+- An entry is skipped while the entry it follows in its flow has a bit
+  set, and that entry is then taken first, so the skip lasts a few cycles
+  however the predecessor's other outputs take credit. The front end's
+  ``alloc_pred`` is kept per entry and dropped once the predecessor's last
+  release has been taken for dispatch. The front end can still name an
+  entry whose last release was taken in the cycles before its return, so
+  a predecessor already taken is not kept. Kept, it would be the entry's
+  next descriptor, which can follow the waiting entry in the same flow,
+  and the two would wait for each other.
 - A partial readout that returns an empty mask is dropped, so that cycle
   has no dispatch. ``free_*`` goes out with the last dispatch.
+
+Pairing accepts with dispatches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An output link must send each packet on the VL that its accept took. The
+accept carries no handle, so either the dispatches that name an output
+come in its accept order, or accept and dispatch carry a tag. We measured
+the ordered designs in the cycle model before building them (32 entries,
+masks of two to four outputs, every link valid, three seeds, 16,384
+cycles; the model's table "Dispatch designs" has every figure).
+
+- Ordered dispatch must give a partial release its own dispatch whenever
+  another entry's release names one of its outputs before its own last
+  release comes. The best ordered design (records in release order, a
+  waiting partial merged into its entry's last release unless another
+  entry has taken one of its outputs) kept every output's order, but
+  2.9 to 3.4% of the dispatch cycles went to partial dispatches, and the
+  slice took 0.973 to 0.977 descriptors and 0.965 to 0.970 last releases
+  a cycle. Waiting for the other entry's release rather than its accept
+  needed four more cycles before any release could be dispatched and gave
+  0.948 to 0.953. The design with per-output fire queues, built on the
+  RTL, gave 0.956 ("Cotinga-MCF design review", DR-22).
+- With 32 groups the ordered dispatch fell to 0.85 to 0.88, against 0.96
+  with last releases first.
+- The share of partial dispatches is over the 2% that the bound leaves,
+  so we took the tag: each accept carries its entry (``out_accept_entry``,
+  5 bits an output) and each dispatch the same entry (``disp_entry``). The
+  dispatch keeps last releases first, so partial releases merge, and the
+  cycle model gives 1.000 descriptors and 0.999 last releases a cycle
+  with 0.02% partial dispatches and a longest accept to dispatch of 47
+  cycles.
+- The cost is 320 pins on the east edge (17 a output instead of 12) and
+  5 on the south edge, and a table of 32 VLs in each output link, which
+  the chip's link design takes over. The quadrant registers the entry with
+  the accept, 80 flops.
+- The order of a flow at an output still needs the dispatches in accept
+  order. Entries of one flow have the same mask and the quadrant accepts
+  them in order, so the dispatch need only hold an entry back while its
+  predecessor has a release waiting. A predecessor's waiting partial is
+  then dispatched at the latest once it has aged.
 
 Order within a flow
 ~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,25 @@ def bits(mask):
 
 
 class Slice:
-    def __init__(self, entries, hold_time, mask_sizes, seed, groups=0, return_latency=0):
+    def __init__(self, entries, hold_time, mask_sizes, seed, groups=0, return_latency=0,
+                 dispatch="last_first", offered=1.0):
+        # DISPATCH DESIGN
+        # last_first: last releases before partial ones, partial releases aged after three
+        # 16-cycle ticks, accepts and dispatches paired by entry. ordered: records in release
+        # order, a waiting partial merged into its entry's last release unless another entry
+        # takes one of its outputs first. ordered_at_release: the same, with the partial sent
+        # ahead only at the other entry's release, seen four cycles later.
+        self.dispatch = dispatch
+        ordered = dispatch != "last_first"
+        at_release = dispatch == "ordered_at_release"
+        self.offered = offered
+        self.partial_since = [0] * entries
+        self.source = [0] * PORTS
+        self.source_peak = 0
+        self.at_release = at_release
+        self.delay = 4 if at_release else 0
+        self.go_events = deque()
+        self.ordered = ordered
         self.entries = entries
         self.hold_time = hold_time
         self.mask_sizes = mask_sizes
@@ -65,12 +83,29 @@ class Slice:
         self.pointer = [0] * OUTPUTS
         self.held = [0] * entries              # outputs held by each entry
         self.fired = [0] * entries
-        self.stat = [(True, False, 0)] * entries
+        self.fired_p = [0] * entries
+        self.fired_l = [0] * entries
+        self.rel_input_last = 0
+        self.rel_last = 0
+        self.alloc_serial = [0] * entries
+        self.serial = 0
+        self.accept_queue = [deque() for _ in range(OUTPUTS)]
+        self.order_errors = 0
+        self.longest_wait = 0
+        self.p_wait = [False] * entries
+        self.p_go = [False] * entries
+        self.p_key = [0] * entries
+        self.p_since = [0] * entries
+        self.l_wait = [False] * entries
+        self.l_key = [0] * entries
+        self.merges = 0
+        self.stalled_partials = 0
+        self.stat = [(True, False, 0, False, False)] * entries
         self.rel_input_fire = 0
         self.read_input = None
 
         # TOP
-        self.stat_input = [(True, False, 0)] * entries
+        self.stat_input = [(True, False, 0, False, False)] * entries
         self.state = [IDLE] * entries
         self.phase = [0] * entries
         self.timer = [0] * entries             # 0 while stopped
@@ -169,31 +204,70 @@ class Slice:
         for e in range(entries):
             if self.state[e] != ACTIVE:
                 continue
-            done, held, phase = self.stat_input[e]
+            done, held, phase, taken, over = self.stat_input[e]
             match = phase == self.phase[e]
             any_held = match and held and self.ignore[e] == 0
             if match and done:
                 release_last |= 1 << e
-            elif self.timer[e] == self.hold_time and any_held:
+            elif self.timer[e] == self.hold_time and any_held and not self.p_wait[e]:
                 release_partial |= 1 << e
 
         # DISPATCH SELECTION
         request = None
-        if self.last_bits:
-            e = self.first_at(self.last_bits, self.last_pointer)
-            request = (e, True)
-        elif self.partial_bits:
-            e = self.first_at(self.partial_bits, self.partial_pointer)
-            request = (e, False)
+        old = [e for e in bits(self.partial_bits) if (n + 1) // 16 - (self.partial_since[e] + 1) // 16 >= 3]
+        if not self.ordered and old:
+            e = min(old, key=lambda e: (self.partial_since[e], e))
+            request = (e, False, True)
+        elif not self.ordered:
+            if self.last_bits:
+                e = self.first_at(self.last_bits, self.last_pointer)
+                request = (e, True, True)
+            elif self.partial_bits:
+                e = self.first_at(self.partial_bits, self.partial_pointer)
+                request = (e, False, True)
+        else:
+            while self.go_events and self.go_events[0][0] <= n:
+                _, e, key = self.go_events.popleft()
+                if self.p_wait[e] and not self.p_go[e]:
+                    self.p_go[e] = True
+                    self.p_key[e] = key
+            for e in range(entries):
+                if self.p_wait[e] and not self.p_go[e]:
+                    if self.stat_input[e][3] and not self.at_release:
+                        self.p_go[e] = True
+                        self.p_key[e] = (n, 0)
+            candidates = []
+            for e in range(entries):
+                if self.at_release and self.l_wait[e] and self.p_wait[e] and not self.p_go[e] and n >= self.l_key[e][0] + self.delay:
+                    self.p_wait[e] = False
+                    if self.measuring:
+                        self.merges += 1
+                if self.p_wait[e] and self.p_go[e]:
+                    candidates.append((self.p_key[e], (e - self.last_pointer) % entries, e, False, False))
+                elif self.l_wait[e] and not self.p_wait[e] and n >= self.l_key[e][0] + self.delay:
+                    candidates.append((self.l_key[e], (e - self.last_pointer) % entries, e, True, True))
+            if candidates:
+                _, _, e, last, both = min(candidates)
+                request = (e, last, both)
+            else:
+                waiting = [(self.p_since[e], e) for e in range(entries) if self.p_wait[e] and n >= self.p_since[e] + self.delay]
+                if waiting:
+                    request = (min(waiting)[1], False, False)
 
         # READOUT ANSWER AND DISPATCH
         answer = None
         if self.read_input is not None:
-            e, last = self.read_input
-            answer = (e, last, self.fired[e])
+            e, last, both = self.read_input
+            answer = (e, last, self.fired_p[e] | (self.fired_l[e] if both else 0))
         next_free = -1
         if self.read_return is not None:
             e, last, mask = self.read_return
+            for o in bits(mask):
+                serial, accepted = self.accept_queue[o].popleft()
+                if serial != self.alloc_serial[e]:
+                    self.order_errors += 1
+                if self.measuring:
+                    self.longest_wait = max(self.longest_wait, n - accepted)
             if last:
                 self.state[e] = IDLE
                 next_free = e
@@ -210,6 +284,8 @@ class Slice:
                 e = (self.free & -self.free).bit_length() - 1
                 self.free &= ~(1 << e)
                 self.fe_phase[e] ^= 1
+                self.alloc_serial[e] = self.serial
+                self.serial += 1
                 next_alloc = (e, self.fe_phase[e], grade, self.queue[port].popleft())
                 self.dequeue_pointer = (port + 1) % PORTS
         self.return_delay.append(self.free_out)
@@ -224,7 +300,12 @@ class Slice:
                 enqueued = port
                 break
         for port in range(PORTS):
-            if self.skid[port] is None:
+            if self.offered < 1.0 and self.random.random() < self.offered / PORTS:
+                self.source[port] += 1
+                self.source_peak = max(self.source_peak, self.source[port])
+            if self.skid[port] is None and (self.offered >= 1.0 or self.source[port] > 0):
+                if self.offered < 1.0:
+                    self.source[port] -= 1
                 self.skid[port] = self.new_descriptor(port)
                 if self.measuring:
                     self.transfers += 1
@@ -235,7 +316,11 @@ class Slice:
         self.depth = [len(q) for q in self.queue]
 
         # STATUS
-        next_stat = [(self.row_valid[e] and self.pending[e] == 0, self.held[e] != 0, self.row_phase[e])
+        column = 0
+        for e in range(entries):
+            column |= self.fired_p[e]
+        next_stat = [(self.row_valid[e] and self.pending[e] == 0, self.held[e] != 0, self.row_phase[e],
+                      any(self.holder[o] >= 0 for o in bits(self.fired_p[e])), (self.held[e] & column) != 0)
                      for e in range(entries)]
 
         # TOP ENTRIES
@@ -247,14 +332,14 @@ class Slice:
                     if self.measuring:
                         self.last_releases += 1
                 elif release_partial >> e & 1:
-                    self.timer[e] = 1
+                    self.timer[e] = 0 if self.ordered else 1
                     if self.measuring:
                         self.partial_releases += 1
                 elif self.timer[e]:
                     self.timer[e] = 0 if self.timer[e] == self.hold_time else self.timer[e] + 1
                 else:
-                    done, held, phase = self.stat_input[e]
-                    if phase == self.phase[e] and held and self.ignore[e] == 0:
+                    done, held, phase, taken, over = self.stat_input[e]
+                    if phase == self.phase[e] and held and self.ignore[e] == 0 and not self.p_wait[e]:
                         self.timer[e] = 1
             if (release_last | release_partial) >> e & 1:
                 self.ignore[e] = IGNORE_CYCLES
@@ -269,8 +354,27 @@ class Slice:
             self.ignore[e] = 0
 
         # DISPATCH BITS
-        if request is not None:
-            e, last = request
+        if request is not None and self.ordered:
+            e, last, both = request
+            if both:
+                self.l_wait[e] = False
+            else:
+                self.p_wait[e] = False
+                self.p_go[e] = False
+            self.last_pointer = (e + 1) % entries
+        for e in bits(release_partial if self.ordered else 0):
+            self.p_wait[e] = True
+            self.p_go[e] = False
+            self.p_since[e] = n
+        for e in bits(release_last if self.ordered else 0):
+            self.l_wait[e] = True
+            self.l_key[e] = (n, 1)
+            if not self.at_release and self.p_wait[e] and not self.p_go[e]:
+                self.p_wait[e] = False
+                if self.measuring:
+                    self.merges += 1
+        if request is not None and not self.ordered:
+            e, last, both = request
             if last:
                 self.last_bits &= ~(1 << e)
                 self.partial_bits &= ~(1 << e)
@@ -278,15 +382,29 @@ class Slice:
             else:
                 self.partial_bits &= ~(1 << e)
                 self.partial_pointer = (e + 1) % entries
+        for e in bits(release_partial & ~self.partial_bits):
+            self.partial_since[e] = n
+        if self.measuring and not self.ordered:
+            self.merges += bin((release_partial | release_last) & self.partial_bits).count("1")
         self.last_bits |= release_last
         self.partial_bits |= release_partial
 
         # QUADRANT TABLES
         if self.read_input is not None:
-            self.fired[self.read_input[0]] = 0
+            e, last, both = self.read_input
+            self.fired_p[e] = 0
+            if both:
+                self.fired_l[e] = 0
         for o in fire:
             e = self.holder[o]
-            self.fired[e] |= 1 << o
+            if self.at_release:
+                for other in range(entries):
+                    if other != e and self.fired_p[other] >> o & 1:
+                        self.go_events.append((n + 2, other, (n - 2, 0)))
+            if self.ordered and not self.rel_input_last >> e & 1:
+                self.fired_p[e] |= 1 << o
+            else:
+                self.fired_l[e] |= 1 << o
             self.held[e] &= ~(1 << o)
             self.holder[o] = -1
             if not self.freed[o]:
@@ -300,13 +418,14 @@ class Slice:
             self.held[e] |= 1 << o
             self.pointer[o] = (e + 1) % entries
             self.accept_cycle[o] = n
+            self.accept_queue[o].append((self.alloc_serial[e], n))
             if self.pending[e] == 0:
                 self.complete_cycle[e] = n
             next_freed[o] = False
         self.freed = next_freed
         if self.lookup_data is not None:
             e, phase, grade, mask = self.lookup_data
-            assert not self.held[e] and not self.fired[e] and not self.pending[e]
+            assert not self.held[e] and not self.fired_p[e] and not self.fired_l[e] and not self.pending[e]
             self.row_phase[e] = phase
             self.row_class[e] = grade
             self.pending[e] = mask
@@ -323,6 +442,8 @@ class Slice:
         self.stat_input = self.stat
         self.stat = next_stat
         self.rel_input_fire = self.rel_fire
+        self.rel_input_last = self.rel_last
+        self.rel_last = release_last
         self.rel_fire = release_last | release_partial
         self.lookup_data = self.lookup_input
         self.lookup_input = self.alloc
@@ -356,6 +477,12 @@ class Slice:
             "partial_dispatches": self.partial_dispatches / measured,
             "longest_hold": self.longest_hold,
             "longest_complete_to_free": self.longest_complete_to_free,
+            "order_errors": self.order_errors,
+            "source_peak": self.source_peak,
+            "source_end": sum(self.source),
+            "longest_wait": self.longest_wait,
+            "merges": self.merges / measured,
+            "partial_releases": self.partial_releases / measured,
         }
 
 
@@ -372,6 +499,52 @@ GROUP_ENTRY_COUNTS = (24, 32)
 GROUP_HOLD_TIMES = (8, 12)
 GROUP_COUNTS = (0, 32, 256)
 RETURN_LATENCY = 3
+
+
+# Dispatch designs at the design's size, with fresh masks and with 32 groups
+DISPATCH_DESIGNS = ("last_first", "ordered", "ordered_at_release")
+DESIGN_CYCLES = 16384
+# Line rate of 1 KB packets: 16 links, one descriptor every 16.4 cycles each
+LINE_RATE = 16 / 16.4
+
+
+def run_design(job):
+    dispatch, groups, offered, seed, warmup, measured = job
+    figures = Slice(32, 8, NARROW, seed, groups, RETURN_LATENCY if groups else 0, dispatch, offered).run(
+        warmup, measured)
+    return job, figures
+
+
+def design_table(results):
+    table = {}
+    for (dispatch, groups, offered, _, _, _), figures in results:
+        table.setdefault((dispatch, groups, offered), []).append(figures)
+    header = ("design", "masks", "offered", "descriptors", "last releases", "partial releases",
+              "merged", "partial dispatches", "out of order", "accept to dispatch", "backlog")
+    cells = [header]
+    for dispatch in DISPATCH_DESIGNS:
+        for groups in (0, 32):
+            for offered in (1.0, LINE_RATE):
+                runs = table.get((dispatch, groups, offered))
+                if not runs:
+                    continue
+                cells.append((
+                    dispatch.replace("_", " "), "random" if groups == 0 else "%d groups" % groups,
+                    "all" if offered >= 1.0 else "%.3f" % offered,
+                    "%.3f" % min(r["descriptors_per_cycle"] for r in runs),
+                    "%.3f" % min(r["releases_per_cycle"] for r in runs),
+                    "%.3f" % (sum(r["partial_releases"] for r in runs) / len(runs)),
+                    "%.3f" % (sum(r["merges"] for r in runs) / len(runs)),
+                    "%.4f" % (sum(r["partial_dispatches"] for r in runs) / len(runs)),
+                    str(max(r["order_errors"] for r in runs)),
+                    str(max(r["longest_wait"] for r in runs)),
+                    str(max(r["source_end"] for r in runs))))
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in cells[1:]]
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def run_one(job):
@@ -458,10 +631,15 @@ def main():
                   for entries in GROUP_ENTRY_COUNTS for hold_time in GROUP_HOLD_TIMES
                   for groups in GROUP_COUNTS for seed in range(args.seeds)]
 
+    design_jobs = [(dispatch, groups, offered, seed + 1, args.warmup, DESIGN_CYCLES)
+                   for dispatch in DISPATCH_DESIGNS for groups in (0, 32) for offered in (1.0, LINE_RATE)
+                   for seed in range(args.seeds)]
+
     start = time.time()
     with multiprocessing.Pool(args.processes) as pool:
         results = pool.map(run_one, jobs, chunksize=1)
         group_results = pool.map(run_group, group_jobs, chunksize=1)
+        design_results = pool.map(run_design, design_jobs, chunksize=1)
     elapsed = time.time() - start
 
     narrow = summarize(results, NARROW)
@@ -470,13 +648,14 @@ def main():
         command="python3 model/mcf_model.py --output model/results.rst",
         seeds=args.seeds, warmup=args.warmup, cycles=args.cycles,
         narrow=rst_table(narrow), wide=rst_table(wide), latency=RETURN_LATENCY,
-        groups=group_table(group_results))
+        groups=group_table(group_results), designs=design_table(design_results),
+        design_cycles=DESIGN_CYCLES)
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text)
     else:
         sys.stdout.write(text)
-    print("%d runs in %.0f s" % (len(jobs) + len(group_jobs), elapsed), file=sys.stderr)
+    print("%d runs in %.0f s" % (len(jobs) + len(group_jobs) + len(design_jobs), elapsed), file=sys.stderr)
 
     # A model that cannot reach the bound at the design's size is a failure.
     planned = [r for r in narrow if r[0] == 32 and r[1] == 8]
@@ -515,6 +694,21 @@ drawn either anew for each descriptor (random) or from a fixed set of
 groups, and {latency} more cycles on the entry return, nearer the RTL's.
 
 {groups}
+
+Dispatch designs
+----------------
+
+32 entries, a hold of 8 and masks of two to four outputs, over
+{design_cycles} cycles. Offered is the descriptors a cycle that the links
+offer, all of them valid in every cycle or at the line rate of 1 KB
+packets. The rates are the lowest of the seeds; partial releases, merged
+partial releases and partial dispatches are means a cycle; out of order
+counts the dispatches that an output link pairing by position would
+have taken for another descriptor; accept to dispatch is the longest, in
+cycles; backlog is the most descriptors waiting at the links at the end.
+Flows are not modelled, so the flow rule of the dispatch is not here.
+
+{designs}
 """
 
 if __name__ == "__main__":

@@ -37,6 +37,7 @@ module mcf_quadrant
   input  logic [QUAD_OUTPUTS*VLS-1:0]          out_credit,
   output logic [QUAD_OUTPUTS-1:0]              out_accept,
   output logic [QUAD_OUTPUTS*VL_BITS-1:0]      out_accept_vl,
+  output logic [QUAD_OUTPUTS*ENTRY_BITS-1:0]   out_accept_entry,
 
   // CONFIGURATION AND TABLE WINDOW
   input  logic [1:0]                           cfg_slice_id,
@@ -168,6 +169,7 @@ module mcf_quadrant
       .credit         (out_credit[o*VLS +: VLS]),
       .accept         (out_accept[o]),
       .accept_vl      (out_accept_vl[o*VL_BITS +: VL_BITS]),
+      .accept_entry   (out_accept_entry[o*ENTRY_BITS +: ENTRY_BITS]),
       .pending        (column_requesting),
       .vl             (column_vl),
       .class_at_least (class_at_least),

@@ -27,6 +27,7 @@ module mcf_slice
   input  logic [OUTPUTS*VLS-1:0]               out_credit,
   output logic [OUTPUTS-1:0]                   out_accept,
   output logic [OUTPUTS*VL_BITS-1:0]           out_accept_vl,
+  output logic [OUTPUTS*ENTRY_BITS-1:0]        out_accept_entry,
 
   // DISPATCH
   output logic                                 disp_valid,
@@ -34,6 +35,7 @@ module mcf_slice
   output logic [HANDLE_BITS-1:0]               disp_handle,
   output logic [LENGTH_BITS-1:0]               disp_length,
   output logic [INGRESS_BITS-1:0]              disp_ingress,
+  output logic [ENTRY_BITS-1:0]                disp_entry,
   output logic [OUTPUTS-1:0]                   disp_mask,
 
   // AXI4-LITE
@@ -187,6 +189,7 @@ module mcf_slice
     .out_credit       (out_credit[0*QUAD_OUTPUTS*VLS+:QUAD_OUTPUTS*VLS]),
     .out_accept       (out_accept[0*QUAD_OUTPUTS+:QUAD_OUTPUTS]),
     .out_accept_vl    (out_accept_vl[0*QUAD_OUTPUTS*VL_BITS+:QUAD_OUTPUTS*VL_BITS]),
+    .out_accept_entry (out_accept_entry[0*QUAD_OUTPUTS*ENTRY_BITS+:QUAD_OUTPUTS*ENTRY_BITS]),
     .cfg_slice_id     (cfg_slice_id),
     .cfg_quad_id      (2'd0),
     .cfg_tbl_valid    (cfg_tbl_valid[0]),
@@ -224,6 +227,7 @@ module mcf_slice
     .out_credit       (out_credit[1*QUAD_OUTPUTS*VLS+:QUAD_OUTPUTS*VLS]),
     .out_accept       (out_accept[1*QUAD_OUTPUTS+:QUAD_OUTPUTS]),
     .out_accept_vl    (out_accept_vl[1*QUAD_OUTPUTS*VL_BITS+:QUAD_OUTPUTS*VL_BITS]),
+    .out_accept_entry (out_accept_entry[1*QUAD_OUTPUTS*ENTRY_BITS+:QUAD_OUTPUTS*ENTRY_BITS]),
     .cfg_slice_id     (cfg_slice_id),
     .cfg_quad_id      (2'd1),
     .cfg_tbl_valid    (cfg_tbl_valid[1]),
@@ -261,6 +265,7 @@ module mcf_slice
     .out_credit       (out_credit[2*QUAD_OUTPUTS*VLS+:QUAD_OUTPUTS*VLS]),
     .out_accept       (out_accept[2*QUAD_OUTPUTS+:QUAD_OUTPUTS]),
     .out_accept_vl    (out_accept_vl[2*QUAD_OUTPUTS*VL_BITS+:QUAD_OUTPUTS*VL_BITS]),
+    .out_accept_entry (out_accept_entry[2*QUAD_OUTPUTS*ENTRY_BITS+:QUAD_OUTPUTS*ENTRY_BITS]),
     .cfg_slice_id     (cfg_slice_id),
     .cfg_quad_id      (2'd2),
     .cfg_tbl_valid    (cfg_tbl_valid[2]),
@@ -298,6 +303,7 @@ module mcf_slice
     .out_credit       (out_credit[3*QUAD_OUTPUTS*VLS+:QUAD_OUTPUTS*VLS]),
     .out_accept       (out_accept[3*QUAD_OUTPUTS+:QUAD_OUTPUTS]),
     .out_accept_vl    (out_accept_vl[3*QUAD_OUTPUTS*VL_BITS+:QUAD_OUTPUTS*VL_BITS]),
+    .out_accept_entry (out_accept_entry[3*QUAD_OUTPUTS*ENTRY_BITS+:QUAD_OUTPUTS*ENTRY_BITS]),
     .cfg_slice_id     (cfg_slice_id),
     .cfg_quad_id      (2'd3),
     .cfg_tbl_valid    (cfg_tbl_valid[3]),
@@ -335,25 +341,30 @@ module mcf_slice
 
   // DISPATCH
   top_dispatch u_dispatch (
-    .core_clk     (core_clk),
-    .rst_n        (dispatch_rst_n),
-    .rel_fire     (rel_fire),
-    .rel_last     (rel_last),
-    .entry_handle (entry_handle),
-    .entry_length (entry_length),
-    .entry_port   (entry_port),
-    .cfg_slice_id (cfg_slice_id),
-    .fire_valid   (fire_valid),
-    .fire_entry   (fire_entry),
-    .fire_mask    (fire_mask),
-    .free_valid   (free_valid),
-    .free_entry   (free_entry),
-    .disp_valid   (disp_valid),
-    .disp_last    (disp_last),
-    .disp_handle  (disp_handle),
-    .disp_length  (disp_length),
-    .disp_ingress (disp_ingress),
-    .disp_mask    (disp_mask)
+    .core_clk         (core_clk),
+    .rst_n            (dispatch_rst_n),
+    .rel_fire         (rel_fire),
+    .rel_last         (rel_last),
+    .alloc_valid      (alloc_valid),
+    .alloc_entry      (alloc_entry),
+    .alloc_pred_valid (alloc_pred_valid),
+    .alloc_pred       (alloc_pred),
+    .entry_handle     (entry_handle),
+    .entry_length     (entry_length),
+    .entry_port       (entry_port),
+    .cfg_slice_id     (cfg_slice_id),
+    .fire_valid       (fire_valid),
+    .fire_entry       (fire_entry),
+    .fire_mask        (fire_mask),
+    .free_valid       (free_valid),
+    .free_entry       (free_entry),
+    .disp_valid       (disp_valid),
+    .disp_last        (disp_last),
+    .disp_handle      (disp_handle),
+    .disp_length      (disp_length),
+    .disp_ingress     (disp_ingress),
+    .disp_entry       (disp_entry),
+    .disp_mask        (disp_mask)
   );
 
   // REGISTERS

@@ -10,6 +10,7 @@ module qd_arbiter
   input  logic [VLS-1:0]                       credit,
   output logic                                 accept,
   output logic [VL_BITS-1:0]                   accept_vl,
+  output logic [ENTRY_BITS-1:0]                accept_entry,
 
   // ENTRY TABLE COLUMN
   input  logic [ENTRIES-1:0]                   pending,
@@ -31,6 +32,7 @@ module qd_arbiter
   logic [ENTRY_BITS-1:0]           pointer_q;
   logic                            accept_q;
   logic [VL_BITS-1:0]              accept_vl_q;
+  logic [ENTRY_BITS-1:0]           accept_entry_q;
 
   logic [ENTRIES-1:0][VLS-1:0]     eligible;
   logic [ENTRIES-1:0]              request;
@@ -48,6 +50,9 @@ module qd_arbiter
   logic [VL_BITS-1:0]              pointer_vl;
   logic [VL_BITS-1:0]              wrap_vl;
   logic [VL_BITS-1:0]              accept_vl_next;
+  logic [ENTRY_BITS-1:0]           pointer_entry;
+  logic [ENTRY_BITS-1:0]           wrap_entry;
+  logic [ENTRY_BITS-1:0]           accept_entry_next;
 
   // CREDIT REGISTER
   // The link lowers a flag on the edge that samples the accept, so the flag registered on
@@ -128,20 +133,25 @@ module qd_arbiter
     wrap_after = '0;
     pointer_vl = '0;
     wrap_vl = '0;
+    pointer_entry = '0;
+    wrap_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (pointer_first[e]) begin
         pointer_after = pointer_after | ENTRY_BITS'((e + 1) % ENTRIES);
         pointer_vl = pointer_vl | vl[e];
+        pointer_entry = pointer_entry | ENTRY_BITS'(e);
       end
       if (wrap_first[e]) begin
         wrap_after = wrap_after | ENTRY_BITS'((e + 1) % ENTRIES);
         wrap_vl = wrap_vl | vl[e];
+        wrap_entry = wrap_entry | ENTRY_BITS'(e);
       end
     end
   end
 
   assign pointer_next = pointer_any ? pointer_after : wrap_after;
   assign accept_vl_next = pointer_any ? pointer_vl : wrap_vl;
+  assign accept_entry_next = pointer_any ? pointer_entry : wrap_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,6 +169,7 @@ module qd_arbiter
 
   always_ff @(posedge clk) begin
     accept_vl_q <= accept_vl_next;
+    accept_entry_q <= accept_entry_next;
   end
 
   // OUTPUTS
@@ -167,6 +178,7 @@ module qd_arbiter
   // output budget leaves no room for a gate behind it.
   assign accept = accept_q;
   assign accept_vl = accept_vl_q;
+  assign accept_entry = accept_entry_q;
   assign held = held_q;
 
   // CHECKS
@@ -176,6 +188,8 @@ module qd_arbiter
   grant_found : assert property (@(posedge clk) disable iff (!rst_n) granted == wrap_any);
   accept_from_grant : assert property (@(posedge clk) disable iff (!rst_n) accept_q |-> $past(granted));
   grant_when_free : assert property (@(posedge clk) disable iff (!rst_n) granted |-> !held_q);
+  entry_of_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    granted |-> grant[accept_entry_next]);
   grant_not_spent : assert property (@(posedge clk) disable iff (!rst_n)
     (granted && $past(accept_q)) |-> accept_vl_next != $past(accept_vl_q));
 

@@ -9,6 +9,12 @@ module top_dispatch
   input  logic [ENTRIES-1:0]                        rel_fire,
   input  logic [ENTRIES-1:0]                        rel_last,
 
+  // ALLOCATION
+  input  logic                                      alloc_valid,
+  input  logic [ENTRY_BITS-1:0]                     alloc_entry,
+  input  logic                                      alloc_pred_valid,   // a cycle after its allocation
+  input  logic [ENTRY_BITS-1:0]                     alloc_pred,
+
   // DESCRIPTOR FIELDS
   input  logic [ENTRIES-1:0][HANDLE_BITS-1:0]       entry_handle,
   input  logic [ENTRIES-1:0][LENGTH_BITS-1:0]       entry_length,
@@ -30,6 +36,7 @@ module top_dispatch
   output logic [HANDLE_BITS-1:0]                    disp_handle,
   output logic [LENGTH_BITS-1:0]                    disp_length,
   output logic [INGRESS_BITS-1:0]                   disp_ingress,
+  output logic [ENTRY_BITS-1:0]                     disp_entry,
   output logic [OUTPUTS-1:0]                        disp_mask
 );
 
@@ -40,6 +47,24 @@ module top_dispatch
   logic [ENTRY_BITS-1:0]                 last_pointer;
   logic [ENTRY_BITS-1:0]                 partial_pointer;
   logic [ENTRIES-1:0]                    request;
+  logic                                  alloc_valid_q;
+  logic [ENTRY_BITS-1:0]                 alloc_entry_q;
+  logic [ENTRIES-1:0]                    finished;
+  logic [ENTRIES-1:0]                    pred_valid;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0]    pred;
+  logic [ENTRIES-1:0]                    blocked;
+  logic [ENTRIES-1:0]                    forced;
+  logic [ENTRIES-1:0]                    forced_request;
+  logic [ENTRIES-1:0]                    last_taken;
+  logic [3:0]                            tick_count;
+  logic                                  tick;
+  logic [ENTRIES-1:0][1:0]               age;
+  logic [ENTRIES-1:0]                    aged;
+  logic [ENTRIES-1:0]                    aged_request;
+  logic [ENTRIES-1:0]                    last_request;
+  logic [ENTRIES-1:0]                    partial_request;
+  logic                                  choose_partial;
+  logic                                  last_kind;
   logic [ENTRY_BITS-1:0]                 pointer;
   logic [ENTRIES-1:0]                    upper;
   logic [ENTRIES-1:0]                    candidate;
@@ -67,15 +92,39 @@ module top_dispatch
   // CHOICE
   // Releases registered on the last edge join the waiting entries at once, so the readout
   // goes out one edge after the release, the earliest that sees every output it fired.
-  // Last releases go before partial ones, each kind in round robin from its own pointer.
+  // An entry waits while its flow's predecessor has a release waiting, and that predecessor then
+  // goes first. Aged partial releases go next, then last releases, then partial ones. Forced
+  // and aged releases share the partial pointer, last releases have their own.
   assign waiting = pending | rel_fire;
   assign waiting_last = pending_last | rel_last;
 
   always_comb begin
-    choose_last = |(waiting & waiting_last);
-    request = choose_last ? (waiting & waiting_last) : (waiting & ~waiting_last);
-    pointer = choose_last ? last_pointer : partial_pointer;
-    choose_valid = |waiting;
+    forced = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      blocked[e] = pred_valid[e] & waiting[pred[e]] & waiting[e];
+      forced[pred[e]] = forced[pred[e]] | blocked[e];
+    end
+  end
+
+  assign forced_request = waiting & forced & ~blocked;
+  assign aged_request = waiting & ~waiting_last & aged & ~blocked;
+  assign last_request = waiting & waiting_last & ~blocked;
+  assign partial_request = waiting & ~waiting_last & ~blocked;
+
+  always_comb begin
+    choose_partial = |(forced_request | aged_request);
+    last_kind = !choose_partial && (|last_request);
+    if (|forced_request) begin
+      request = forced_request;
+    end else if (choose_partial) begin
+      request = aged_request;
+    end else if (last_kind) begin
+      request = last_request;
+    end else begin
+      request = partial_request;
+    end
+    pointer = last_kind ? last_pointer : partial_pointer;
+    choose_valid = |request;
 
     for (int e = 0; e < ENTRIES; e++) begin
       upper[e] = request[e] && (32'(e) >= 32'(pointer));
@@ -93,6 +142,9 @@ module top_dispatch
     for (int e = 0; e < ENTRIES; e++) begin
       choose_mask[e] = choose_valid && (choose_entry == ENTRY_BITS'(e));
     end
+
+    // A forced release can be a last one.
+    choose_last = |(choose_mask & waiting_last);
   end
 
   // RELEASED ENTRIES
@@ -111,10 +163,92 @@ module top_dispatch
     if (!rst_n) begin
       last_pointer <= '0;
       partial_pointer <= '0;
-    end else if (choose_valid && choose_last) begin
+    end else if (choose_valid && last_kind) begin
       last_pointer <= choose_entry + ENTRY_BITS'(1);
     end else if (choose_valid) begin
       partial_pointer <= choose_entry + ENTRY_BITS'(1);
+    end
+  end
+
+  // PARTIAL AGE
+  // A waiting partial release counts ticks of a free-running 16-cycle counter and is aged at the
+  // third, 33 to 48 cycles after it joined. Last releases alone would let it wait without bound.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else begin
+      tick_count <= tick_count + 4'd1;
+    end
+  end
+
+  assign tick = tick_count == 4'd15;
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!rst_n || !pending[e] || pending_last[e] || choose_mask[e]) begin
+        age[e] <= '0;
+      end else if (tick && age[e] != 2'd3) begin
+        age[e] <= age[e] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      aged[e] = age[e] == 2'd3;
+    end
+  end
+
+  // FLOW PREDECESSORS
+  // alloc_pred comes a cycle after its allocation. A predecessor whose last release has already
+  // been taken is not kept, since its entry can be allocated again to a newer descriptor.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      alloc_valid_q <= 1'b0;
+    end else begin
+      alloc_valid_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    alloc_entry_q <= alloc_entry;
+  end
+
+  assign last_taken = choose_mask & {ENTRIES{choose_last}};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      finished <= '1;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (last_taken[e]) begin
+          finished[e] <= 1'b1;
+        end else if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
+          finished[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pred_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
+          pred_valid[e] <= alloc_pred_valid && !finished[alloc_pred] && !last_taken[alloc_pred];
+        end else if (last_taken[pred[e]]) begin
+          pred_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
+        pred[e] <= alloc_pred;
+      end
     end
   end
 
@@ -178,6 +312,7 @@ module top_dispatch
     disp_handle <= out_handle;
     disp_length <= out_length;
     disp_ingress <= {cfg_slice_id, out_port};
+    disp_entry <= out_entry;
     disp_mask <= fire_mask_q;
     free_entry <= out_entry;
   end
@@ -205,6 +340,12 @@ module top_dispatch
 
   a_partial_not_empty: assert property (@(posedge core_clk) disable iff (!rst_n)
     (disp_valid_q && !disp_last_q) |-> (disp_mask != '0));
+
+  a_not_own_predecessor: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (alloc_valid_q && alloc_pred_valid) |-> alloc_pred != alloc_entry_q);
+
+  a_blocked_not_taken: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (choose_mask & blocked) == '0);
 
   a_free_with_last: assert property (@(posedge core_clk) disable iff (!rst_n)
     free_valid |-> disp_valid_q);
