@@ -7,7 +7,7 @@ accept, and sends one dispatch a cycle to the crossbar scheduler. This note
 gives what is seen at the ports and registers of ``mcf_slice``, and the
 contract between the levels. A testbench written from it must be able to
 predict every dispatch. All sizes come from the package ``mcf_pkg``
-(``ENTRIES`` hold-table entries, 32 at present).
+(``ENTRIES`` hold-table entries, 28 at present).
 
 Clocks and resets
 -----------------

@@ -495,7 +495,7 @@ NARROW = (2, 4)
 WIDE = (8, 32)
 
 # Group count against the RTL's longer entry return, at the sizes that were run on the RTL
-GROUP_ENTRY_COUNTS = (24, 32)
+GROUP_ENTRY_COUNTS = (24, 28, 32)
 GROUP_HOLD_TIMES = (8, 12)
 GROUP_COUNTS = (0, 32, 256)
 RETURN_LATENCY = 3
@@ -503,6 +503,7 @@ RETURN_LATENCY = 3
 
 # Dispatch designs at the design's size, with fresh masks and with 32 groups
 DISPATCH_DESIGNS = ("last_first", "ordered", "ordered_at_release")
+DESIGN_ENTRIES = 28
 DESIGN_CYCLES = 16384
 # Line rate of 1 KB packets: 16 links, one descriptor every 16.4 cycles each
 LINE_RATE = 16 / 16.4
@@ -510,7 +511,7 @@ LINE_RATE = 16 / 16.4
 
 def run_design(job):
     dispatch, groups, offered, seed, warmup, measured = job
-    figures = Slice(32, 8, NARROW, seed, groups, RETURN_LATENCY if groups else 0, dispatch, offered).run(
+    figures = Slice(DESIGN_ENTRIES, 8, NARROW, seed, groups, RETURN_LATENCY if groups else 0, dispatch, offered).run(
         warmup, measured)
     return job, figures
 
@@ -649,7 +650,7 @@ def main():
         seeds=args.seeds, warmup=args.warmup, cycles=args.cycles,
         narrow=rst_table(narrow), wide=rst_table(wide), latency=RETURN_LATENCY,
         groups=group_table(group_results), designs=design_table(design_results),
-        design_cycles=DESIGN_CYCLES)
+        design_cycles=DESIGN_CYCLES, design_entries=DESIGN_ENTRIES)
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text)
@@ -658,9 +659,9 @@ def main():
     print("%d runs in %.0f s" % (len(jobs) + len(group_jobs) + len(design_jobs), elapsed), file=sys.stderr)
 
     # A model that cannot reach the bound at the design's size is a failure.
-    planned = [r for r in narrow if r[0] == 32 and r[1] == 8]
+    planned = [r for r in narrow if r[0] == DESIGN_ENTRIES and r[1] == 8]
     if not planned or planned[0][2] < 0.98 or planned[0][3] < 0.98:
-        print("FAIL: 32 entries with a hold time of 8 below 0.98", file=sys.stderr)
+        print("FAIL: %d entries with a hold time of 8 below 0.98" % DESIGN_ENTRIES, file=sys.stderr)
         return 1
     return 0
 
@@ -698,8 +699,8 @@ groups, and {latency} more cycles on the entry return, nearer the RTL's.
 Dispatch designs
 ----------------
 
-32 entries, a hold of 8 and masks of two to four outputs, over
-{design_cycles} cycles. Offered is the descriptors a cycle that the links
+A hold of 8 and masks of two to four outputs, over {design_cycles}
+cycles, at {design_entries} entries. Offered is the descriptors a cycle that the links
 offer, all of them valid in every cycle or at the line rate of 1 KB
 packets. The rates are the lowest of the seeds; partial releases, merged
 partial releases and partial dispatches are means a cycle; out of order

@@ -2,7 +2,7 @@
 package mcf_pkg;
 
   // SIZING
-  localparam int ENTRIES = 32;                     // hold-table entries, 16 to 32
+  localparam int ENTRIES = 28;                     // hold-table entries, 16 to 32
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   // PORTS AND OUTPUTS

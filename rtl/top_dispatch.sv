@@ -53,6 +53,10 @@ module top_dispatch
   logic [ENTRIES-1:0]                    pred_valid;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0]    pred;
   logic [ENTRIES-1:0]                    blocked;
+  logic [ENTRIES-1:0]                    follower_valid;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0]    follower;
+  logic                                  keep_pred;
+  logic [ENTRIES-1:0]                    allocated;
   logic [ENTRIES-1:0]                    forced;
   logic [ENTRIES-1:0]                    forced_request;
   logic [ENTRIES-1:0]                    last_taken;
@@ -98,11 +102,14 @@ module top_dispatch
   assign waiting = pending | rel_fire;
   assign waiting_last = pending_last | rel_last;
 
+  // An entry is followed by at most one entry of its flow, so the top keeps the follower of each
+  // entry as well as the predecessor, and a forced release needs a select, not a search.
   always_comb begin
-    forced = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       blocked[e] = pred_valid[e] & waiting[pred[e]] & waiting[e];
-      forced[pred[e]] = forced[pred[e]] | blocked[e];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      forced[e] = follower_valid[e] & blocked[follower[e]];
     end
   end
 
@@ -216,17 +223,19 @@ module top_dispatch
 
   assign last_taken = choose_mask & {ENTRIES{choose_last}};
 
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocated[e] = alloc_valid_q && (alloc_entry_q == ENTRY_BITS'(e));
+    end
+  end
+
+  assign keep_pred = alloc_pred_valid && !finished[alloc_pred] && !(choose_last && choose_entry == alloc_pred);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       finished <= '1;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (last_taken[e]) begin
-          finished[e] <= 1'b1;
-        end else if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
-          finished[e] <= 1'b0;
-        end
-      end
+      finished <= (finished | last_taken) & ~allocated;
     end
   end
 
@@ -235,9 +244,9 @@ module top_dispatch
       pred_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
-          pred_valid[e] <= alloc_pred_valid && !finished[alloc_pred] && !last_taken[alloc_pred];
-        end else if (last_taken[pred[e]]) begin
+        if (allocated[e]) begin
+          pred_valid[e] <= keep_pred;
+        end else if (choose_last && choose_entry == pred[e]) begin
           pred_valid[e] <= 1'b0;
         end
       end
@@ -246,8 +255,31 @@ module top_dispatch
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc_valid_q && alloc_entry_q == ENTRY_BITS'(e)) begin
+      if (allocated[e]) begin
         pred[e] <= alloc_pred;
+      end
+    end
+  end
+
+  // The follower is dropped with the entry's last release or the follower's next allocation.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      follower_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_valid_q && keep_pred && alloc_pred == ENTRY_BITS'(e)) begin
+          follower_valid[e] <= 1'b1;
+        end else if (last_taken[e] || (alloc_valid_q && alloc_entry_q == follower[e])) begin
+          follower_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid_q && keep_pred && alloc_pred == ENTRY_BITS'(e)) begin
+        follower[e] <= alloc_entry_q;
       end
     end
   end
@@ -343,6 +375,12 @@ module top_dispatch
 
   a_not_own_predecessor: assert property (@(posedge core_clk) disable iff (!rst_n)
     (alloc_valid_q && alloc_pred_valid) |-> alloc_pred != alloc_entry_q);
+
+  a_one_follower: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (alloc_valid_q && keep_pred) |-> !follower_valid[alloc_pred]);
+
+  a_forced_waiting: assert property (@(posedge core_clk) disable iff (!rst_n)
+    forced == (forced & waiting));
 
   a_blocked_not_taken: assert property (@(posedge core_clk) disable iff (!rst_n)
     (choose_mask & blocked) == '0);
