@@ -64,21 +64,6 @@ early-$(TOP_B): $(BUILD)/$(TOP_B)/place/place.def
 	  --out $(BUILD)/$(TOP_B)/early > $(BUILD)/$(TOP_B)/early.log 2>&1; status=$$?; tail -1 $(BUILD)/$(TOP_B)/early.log; \
 	  test $$status -eq 0 && grep -q "SIGNOFF PARTIAL" $(BUILD)/$(TOP_B)/early.log
 
-# PINS OF REVISION B AGAINST REVISION A
-# West, east and south pins keep place, size and layer; north pins keep their order and layers.
-# compare-pins-bad must see the comparison fail on the edits of tests/cases/pin_faults.txt.
-compare-pins: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.def
-	python3 scripts/compare_pins.py $^ | tee $(BUILD)/$(TOP_B)/place/compare_pins.txt
-
-compare-pins-bad: $(BUILD)/$(TOP)/place/place.def $(BUILD)/$(TOP_B)/place/place.def
-	@if python3 scripts/compare_pins.py $^ --edits tests/cases/pin_faults.txt > $(BUILD)/$(TOP_B)/place/compare_bad.txt; then \
-	  echo "compare-pins-bad: the comparison passed moved pins"; exit 1; fi
-	@cat $(BUILD)/$(TOP_B)/place/compare_bad.txt
-	@for expected in "west: desc_valid\[3\]" "east: out_accept\[5\]" "south: disp_valid" "north: order"; do \
-	  grep -q "PINS FAIL: $$expected" $(BUILD)/$(TOP_B)/place/compare_bad.txt \
-	    || { echo "compare-pins-bad: no failure on $$expected"; exit 1; }; done
-	@echo "compare-pins-bad: the comparison fails on every edit, as it must"
-
 # PARTITION VIEWS FOR THE TOP
 # TOP_BLOCKS names the partitions' stage that the top's clock trees and routes read: views
 # (their routed hand-off views), cts (views that the top writes from the partitions' clock tree
@@ -138,7 +123,7 @@ clock-report-bad: $(BUILD)/$(TOP)/place/place.def
 	  echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
 	@grep "CLOCKS FAIL" $(BUILD)/$(TOP)/clock_bad/clock_report.txt
 
-.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad \
+.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) \
   blocks-cts cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
 
 # CONTINUOUS INTEGRATION

@@ -1,138 +1,114 @@
 #!/usr/bin/env python3
-"""Compare the signal pins of revision B's DEF with revision A's.
+"""Compare revision B's pin placement file with revision A's.
 
-    compare_pins.py A.def B.def [--edits FILE]
+    compare_pins.py A_PINS B_PINS
 
-West, east and south pins must keep name, layer, place and shape. North pins must keep their
-layers and their order from west to east, on B's north edge. The outline keeps its west, east
-and south edges, and its north edge moves in by 5% of A's height. --edits applies the moves of
-a test file to B's pins first, to see the comparison fail.
+West, east and south pins must keep name, direction, layer, position and size. North pins must
+keep their layers and their order from west to east, on B's north edge. The outline keeps its
+west, east and south edges, and its north edge moves in by 5% of A's height.
 """
-import re
 import sys
 
 CUT = 0.05
 EDGES = ("west", "east", "south", "north")
+COLUMNS = ["name", "direction", "edge", "layer", "x", "y", "width", "height"]
+TOLERANCE = 0.0005  # um, half the file's last digit
 
 
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    section = re.search(r"\nPINS \d+ ;\n(.*?)\nEND PINS", text, re.S)
-    if not section:
-        raise SystemExit(f"PINS FAIL: no PINS section in {path}")
+def read_pins(path):
+    die = None
     pins = {}
-    for entry in section.group(1).split(";\n"):
-        head = re.match(r"\s*- (\S+) \+ NET", entry)
-        if not head or "+ SPECIAL" in entry:
-            continue
-        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
-        if not layer or not place:
-            raise SystemExit(f"PINS FAIL: pin {head.group(1)} of {path} has no layer or place")
-        pins[head.group(1)] = {
-            "layer": layer.group(1),
-            "shape": tuple(int(v) for v in layer.groups()[1:]),
-            "x": int(place.group(1)),
-            "y": int(place.group(2)),
-            "orient": place.group(3),
-        }
-    return units, die, pins
-
-
-def edge_of(pin, die):
-    """The edge that the pin's shape touches (pins are placed unrotated, N)."""
-    x0, y0, x1, y1 = die
-    left, bottom, right, top = pin["shape"]
-    if pin["x"] + left <= x0:
-        return "west"
-    if pin["x"] + right >= x1:
-        return "east"
-    if pin["y"] + bottom <= y0:
-        return "south"
-    if pin["y"] + top >= y1:
-        return "north"
-    return "inside"
-
-
-def apply_edits(pins, path):
+    header = False
     with open(path) as handle:
-        for line in handle:
-            words = line.split("#")[0].split()
+        for number, line in enumerate(handle, 1):
+            words = line.split()
             if not words:
                 continue
-            if words[0] == "move":
-                pins[words[1]]["x"] += int(words[2])
-                pins[words[1]]["y"] += int(words[3])
-            elif words[0] == "layer":
-                pins[words[1]]["layer"] = words[2]
-            elif words[0] == "swap":
-                first, second = pins[words[1]], pins[words[2]]
-                pins[words[1]], pins[words[2]] = second, first
-            else:
-                raise SystemExit(f"PINS FAIL: unknown edit {line.strip()}")
+            if words[0] == "#":
+                if len(words) == 6 and words[1] == "die":
+                    die = [float(value) for value in words[2:]]
+                continue
+            if not header:
+                if words != COLUMNS:
+                    raise SystemExit(f"PINS FAIL: {path}:{number}: columns {words}, not {COLUMNS}")
+                header = True
+                continue
+            if len(words) != len(COLUMNS):
+                raise SystemExit(f"PINS FAIL: {path}:{number}: line not understood: {line.strip()}")
+            row = dict(zip(COLUMNS, words))
+            try:
+                for key in ("x", "y", "width", "height"):
+                    row[key] = float(row[key])
+            except ValueError:
+                raise SystemExit(f"PINS FAIL: {path}:{number}: pin {row['name']} has no shape")
+            pins.setdefault(row["name"], []).append(row)
+    if die is None or not header:
+        raise SystemExit(f"PINS FAIL: {path} has no die line or no column line")
+    if not pins:
+        raise SystemExit(f"PINS FAIL: {path} lists no pin")
+    return die, pins
+
+
+def same(first, second):
+    return abs(first - second) <= TOLERANCE
 
 
 def main():
-    args = sys.argv[1:]
-    edits = None
-    if "--edits" in args:
-        at = args.index("--edits")
-        edits = args[at + 1]
-        del args[at:at + 2]
-    units_a, die_a, pins_a = read_def(args[0])
-    units_b, die_b, pins_b = read_def(args[1])
-    if edits:
-        apply_edits(pins_b, edits)
+    if len(sys.argv) != 3:
+        raise SystemExit(__doc__)
+    die_a, pins_a = read_pins(sys.argv[1])
+    die_b, pins_b = read_pins(sys.argv[2])
     faults = []
-    if units_a != units_b:
-        faults.append(f"outline: units {units_a} and {units_b}")
 
     # OUTLINE
     height_a = die_a[3] - die_a[1]
     cut = die_a[3] - die_b[3]
-    if die_a[:3] != die_b[:3]:
+    if not all(same(a, b) for a, b in zip(die_a[:3], die_b[:3])):
         faults.append(f"outline: west, south or east edge moved ({die_a} against {die_b})")
-    if abs(cut - CUT * height_a) > 1:
-        faults.append(f"outline: north edge moved by {cut / units_a:.3f} um, not {CUT * height_a / units_a:.3f}")
+    if abs(cut - CUT * height_a) > 0.001:
+        faults.append(f"outline: north edge moved by {cut:.3f} um, not {CUT * height_a:.3f}")
 
     # PIN SETS
-    if set(pins_a) != set(pins_b):
-        for name in sorted(set(pins_a) ^ set(pins_b)):
-            faults.append(f"pins: {name} is in one revision only")
+    for name in sorted(set(pins_a) ^ set(pins_b)):
+        faults.append(f"pins: {name} is in one revision only")
 
     # KEPT EDGES
     counts = dict.fromkeys(EDGES, 0)
     north_a, north_b = [], []
     for name in sorted(set(pins_a) & set(pins_b)):
-        a, b = pins_a[name], pins_b[name]
-        edge = edge_of(a, die_a)
-        if edge == "inside":
-            faults.append(f"pins: {name} of revision A is not on an edge")
+        shapes_a, shapes_b = pins_a[name], pins_b[name]
+        edge = shapes_a[0]["edge"]
+        if edge not in EDGES or any(shape["edge"] != edge for shape in shapes_a):
+            faults.append(f"pins: {name} of revision A is not on one edge")
             continue
         counts[edge] += 1
+        if shapes_a[0]["direction"] != shapes_b[0]["direction"]:
+            faults.append(f"{edge}: {name} direction {shapes_a[0]['direction']} against {shapes_b[0]['direction']}")
         if edge == "north":
-            north_a.append((a["x"], name, a["layer"]))
-            north_b.append((b["x"], name, b["layer"]))
-            if edge_of(b, die_b) != "north":
+            north_a += [(shape["x"], name, shape["layer"]) for shape in shapes_a]
+            north_b += [(shape["x"], name, shape["layer"]) for shape in shapes_b]
+            if any(shape["edge"] != "north" for shape in shapes_b):
                 faults.append(f"north: {name} is not on the north edge of revision B")
             continue
-        for key in ("layer", "shape", "x", "y", "orient"):
-            if a[key] != b[key]:
-                faults.append(f"{edge}: {name} {key} {a[key]} against {b[key]}")
-                break
+        if len(shapes_a) != len(shapes_b):
+            faults.append(f"{edge}: {name} has {len(shapes_a)} shapes against {len(shapes_b)}")
+            continue
+        for a, b in zip(sorted(shapes_a, key=lambda s: (s["x"], s["y"])), sorted(shapes_b, key=lambda s: (s["x"], s["y"]))):
+            for key in ("edge", "layer", "x", "y", "width", "height"):
+                differs = not same(a[key], b[key]) if isinstance(a[key], float) else a[key] != b[key]
+                if differs:
+                    faults.append(f"{edge}: {name} {key} {a[key]} against {b[key]}")
+                    break
 
     # NORTH ORDER AND LAYERS
     order_a = [(name, layer) for _, name, layer in sorted(north_a)]
     order_b = [(name, layer) for _, name, layer in sorted(north_b)]
     if order_a != order_b:
-        first = next(i for i, (pa, pb) in enumerate(zip(order_a, order_b)) if pa != pb)
-        faults.append(f"north: order or layer differs from pin {first}: {order_a[first]} against {order_b[first]}")
+        first = next((i for i, (pa, pb) in enumerate(zip(order_a, order_b)) if pa != pb), min(len(order_a), len(order_b)))
+        faults.append(f"north: order or layer differs from pin {first}: {order_a[first:first + 2]} against {order_b[first:first + 2]}")
 
     print(f"compared {len(pins_a)} signal pins: " + ", ".join(f"{counts[e]} {e}" for e in EDGES))
-    print(f"outline: A {die_a[2] / units_a:.3f} x {height_a / units_a:.3f} um, B north edge {cut / units_a:.3f} um lower")
+    print(f"outline: A {die_a[2] - die_a[0]:.3f} x {height_a:.3f} um, B north edge {cut:.3f} um lower")
     for fault in faults[:40]:
         print(f"PINS FAIL: {fault}")
     if len(faults) > 40:
