@@ -79,5 +79,51 @@ compare-pins-bad: $(PLACED_PINS)
 	    || { echo "compare-pins-bad: no failure on $(PIN_FAULT_$(case)) in $(case)"; exit 1; }; } &&) true
 	@echo "compare-pins-bad: the comparison fails on every case, as it must"
 
-.PHONY: handoff compare-pins compare-pins-route compare-pins-bad
+# TIMING VIEW AGAINST FLAT TIMING
+# A wrapper around the top's Liberty view is timed at SS and FF with the functional limits, and
+# its port paths are compared with flat timing of the same layout under the port budgets. Like the
+# flat timing, these targets time what the flow has built and never build it.
+MODEL_CHECK := $(HANDOFF)/model
+MODEL_CORNERS := slow fast
+MODEL_LIMITS := signoff/mcf_slice.limits.toml
 
+# $(call model_sessions,LEVEL,VIEW_DIR,OUTDIR): the wrapper and its sessions, one shell command
+model_sessions = python3 scripts/model_wrapper.py $(2)/mcf_slice_slow.lib $(MODEL_LIMITS) $(3) \
+  $(foreach corner,$(MODEL_CORNERS),&& LEVEL=mcf_slice CORNER=$(corner) MODEL_DIR=$(3) VIEW=$(2)/mcf_slice_$(corner).lib \
+    LIBS="$(FLAT_LIBS_$(corner))" $(call layout,scripts/model_check.tcl,$(3)/view_$(corner).log))
+
+# The flat sessions' own verdict belongs to flat-timing-LEVEL; here only their port paths are read.
+define model_level
+model-check-$(1): THREADS = $$(FLAT_THREADS)
+model-check-$(1):
+	@rm -rf $(MODEL_CHECK)/$(1) && mkdir -p $(MODEL_CHECK)/$(1)/flat
+	$(foreach corner,$(MODEL_CORNERS),$$(call flat_session,$(BUILD)/$(1),$(BUILD),$(MODEL_CHECK)/$(1)/flat,func,$(corner)) \
+	  || grep "^FLAT " $(MODEL_CHECK)/$(1)/flat/func_$(corner).log;)
+	$$(call model_sessions,$(1),$(BUILD)/$(1)/views,$(MODEL_CHECK)/$(1))
+	python3 scripts/model_compare.py $(MODEL_LIMITS) $(MODEL_CHECK)/$(1)/report.txt $(MODEL_CHECK)/$(1)/flat \
+	  $(MODEL_CHECK)/$(1) $(MODEL_CORNERS) | tail -1
+
+.PHONY: model-check-$(1)
+endef
+$(eval $(call model_level,mcf_slice))
+$(eval $(call model_level,mcf_slice_b))
+
+# model-check-bad must see the check fail on revision A's view with the arcs that
+# tests/cases/model_fast_output.awk makes faster, against flat timing of the layout.
+MODEL_BAD := $(MODEL_CHECK)/bad
+model-check-bad: THREADS = $(FLAT_THREADS)
+model-check-bad:
+	@rm -rf $(MODEL_BAD) && mkdir -p $(MODEL_BAD)/view $(MODEL_BAD)/flat
+	@$(foreach corner,$(MODEL_CORNERS),awk -f tests/cases/model_fast_output.awk $(BUILD)/mcf_slice/views/mcf_slice_$(corner).lib \
+	  > $(MODEL_BAD)/view/mcf_slice_$(corner).lib && ! cmp -s $(BUILD)/mcf_slice/views/mcf_slice_$(corner).lib \
+	  $(MODEL_BAD)/view/mcf_slice_$(corner).lib || { echo "model-check-bad: the case changed nothing"; exit 1; };)
+	@$(foreach corner,$(MODEL_CORNERS),$(call flat_session,$(BUILD)/mcf_slice,$(BUILD),$(MODEL_BAD)/flat,func,$(corner)) \
+	  || grep "^FLAT " $(MODEL_BAD)/flat/func_$(corner).log;)
+	@{ $(call model_sessions,mcf_slice,$(MODEL_BAD)/view,$(MODEL_BAD)); } > $(MODEL_BAD)/wrapper.log
+	@if python3 scripts/model_compare.py $(MODEL_LIMITS) $(MODEL_BAD)/report.txt $(MODEL_BAD)/flat $(MODEL_BAD) \
+	    $(MODEL_CORNERS) > /dev/null; then echo "model-check-bad: the check passed a view faster than the layout"; exit 1; fi
+	@grep -E "MODEL FAIL: .* disp_valid" $(MODEL_BAD)/report.txt \
+	  || { echo "model-check-bad: no failure on disp_valid"; exit 1; }
+	@echo "model-check-bad: the check fails on the faster view, as it must"
+
+.PHONY: handoff compare-pins compare-pins-route compare-pins-bad model-check-bad

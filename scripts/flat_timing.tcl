@@ -287,6 +287,11 @@ foreach check {setup hold} side {max min} {
   note "$mode $corner $check worst region: $worst_class"
 }
 
+# PORT PATHS
+# The worst path through each port, which the timing model check compares with the top's Liberty view.
+source scripts/port_paths.tcl
+write_port_paths $report_dir/ports_$tag.txt
+
 # AGAINST EACH LEVEL ALONE
 # The top alone times the partitions by their Liberty views, so it sees no path that starts and
 # ends in one partition; those are left out of its comparison. A partition alone is compared on
