@@ -20,12 +20,15 @@ $(addprefix $(BUILD)/$(1)/views/,$(2).gds $(2).v $(2).spef $(foreach corner,$(VI
 	@test -f $$@
 
 # ASAP7 has one set of extraction rules, so the SPEF of every corner is the one extraction.
-# The constraints are written from the routed database, with the budgets' reference pins resolved.
-$(HANDOFF)/$(1)/SHA256SUMS: $(BUILD)/$(1)/views/$(2).lef flow/handoff_pins.tcl flow/handoff_sdc.tcl \
+# The top's abstract leaves M7 open in the reserved stripes. The constraints are written from the
+# routed database, with the budgets' reference pins resolved.
+$(HANDOFF)/$(1)/SHA256SUMS: $(BUILD)/$(1)/views/$(2).lef flow/handoff_pins.tcl flow/handoff_sdc.tcl flow/handoff_abstract.py \
   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc
 	@rm -rf $$(@D) && mkdir -p $$(@D)/logs
 	@echo "hand-off views of $(1)"
-	cp $(addprefix $(BUILD)/$(1)/views/,$(2).gds $(2).lef $(2).v $(foreach corner,$(VIEW_CORNERS),$(2)_$(corner).lib)) $$(@D)/
+	cp $(addprefix $(BUILD)/$(1)/views/,$(2).gds $(2).v $(foreach corner,$(VIEW_CORNERS),$(2)_$(corner).lib)) $$(@D)/
+	$(if $(filter mcf_slice,$(2)),python3 flow/handoff_abstract.py $(BUILD)/$(1)/views/$(2).lef $(BUILD)/$(1)/eco/eco.def \
+	  > $$(@D)/$(2).lef,cp $(BUILD)/$(1)/views/$(2).lef $$(@D)/)
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/views/$(2).spef $$(@D)/$(2)_$(corner).spef &&) true
 	$(foreach mode,func shift,LEVEL=$(2) FROM_DB=$(3) BLOCK_DIR=$(BUILD) SPEF=$(BUILD)/$(1)/views/$(2).spef \
 	  LAYOUT_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" SDC=constraints/$(2)_$(mode).sdc SDC_OUT=$$(@D)/$(2)_$(mode).sdc \
