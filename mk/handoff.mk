@@ -130,3 +130,40 @@ model-check-bad:
 	@echo "model-check-bad: the check fails on the faster view, as it must"
 
 .PHONY: handoff compare-pins compare-pins-route compare-pins-bad model-check-bad
+
+# WHOLE SIGN-OFF
+# Every level and both revisions are rebuilt to GDS, ECOs included, with their hand-off views.
+# Then the sign-off command runs on each level, one run at a time, and after it the project's
+# own checks. Each prints one verdict line, with its log under build/signoff_all, and the target
+# fails if any of them fails. make -n signoff prints every command instead.
+SIGNOFF_ALL := $(BUILD)/signoff_all
+SIGNOFF_LEVELS := signoff-mcf_quadrant signoff-mcf_frontend signoff-mcf_slice signoff-mcf_slice_b
+OWN_CHECKS := flat-timing-mcf_slice flat-timing-mcf_slice_b scan-check x-check \
+  check-mcf_quadrant check-mcf_frontend check-mcf_slice check-mcf_slice_b \
+  check-clock-mcf_quadrant check-clock-mcf_frontend clocks-mcf_slice clocks-mcf_slice_b \
+  check-power-mcf_quadrant check-power-mcf_frontend compare-pins-route model-check-mcf_slice model-check-mcf_slice_b
+# Options for the make of each check alone, such as -o FILE to time a copied layout without rebuilding it
+CHECK_MAKEFLAGS ?=
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+signoff:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff-checks
+
+# The verdicts alone, on what is built
+signoff-checks:
+	@mkdir -p $(SIGNOFF_ALL)
+ifeq ($(DRY_RUN),n)
+	$(foreach target,$(SIGNOFF_LEVELS) $(OWN_CHECKS),$(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(target);)
+else
+	@failed=0; for target in $(SIGNOFF_LEVELS) $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $$target > $(SIGNOFF_ALL)/$$target.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  detail=$$(grep -v '^make' $(SIGNOFF_ALL)/$$target.log | grep -E 'PASS|FAIL|insertion .* skew' | tail -1); \
+	  [ -n "$$detail" ] || detail=$$(tail -1 $(SIGNOFF_ALL)/$$target.log); \
+	  printf "signoff: %-26s %s  (%s)\n" $$target $$verdict "$$detail"; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) $(OWN_CHECKS)) failed"; test $$failed -eq 0
+endif
+
+.PHONY: signoff signoff-checks
