@@ -129,7 +129,15 @@ model-check-bad:
 	  || { echo "model-check-bad: no failure on disp_valid"; exit 1; }
 	@echo "model-check-bad: the check fails on the faster view, as it must"
 
-.PHONY: handoff compare-pins compare-pins-route compare-pins-bad model-check-bad
+# INTEGRATION TABLES
+# The layout tables of the integration notes, from the hand-off views, the routed layouts and
+# the timing view checks of what build/ holds; RUN names the run that built them.
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the run of the layouts, RUN=..."; exit 1; }
+	python3 scripts/integration_tables.py $(RUN) $(BUILD) $(TECH_LEF) > doc/integration_layout.rst.new
+	mv doc/integration_layout.rst.new doc/integration_layout.rst
+
+.PHONY: handoff compare-pins compare-pins-route compare-pins-bad model-check-bad integration-tables
 
 # WHOLE SIGN-OFF
 # Every level and both revisions are rebuilt to GDS, ECOs included, with their hand-off views.
