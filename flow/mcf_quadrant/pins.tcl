@@ -4,13 +4,14 @@ set die_box [$block getDieArea]
 set height [expr {[$die_box dy] / double($dbu)}]
 
 # OUTPUT LINKS ON THE EAST EDGE
-# Output 0 at the north; each output's credit flags, accept and accepted VL lie together,
+# Output 0 at the north; each output's credit flags, accept, accepted VL and entry lie together,
 # level with the die's pins for the same output.
 set links {}
 for {set output 0} {$output < 16} {incr output} {
   for {set vl 0} {$vl < 8} {incr vl} { lappend links "out_credit\[[expr {$output * 8 + $vl}]\]" }
   lappend links "out_accept\[$output\]"
   for {set bit 0} {$bit < 3} {incr bit} { lappend links "out_accept_vl\[[expr {$output * 3 + $bit}]\]" }
+  for {set bit 0} {$bit < 5} {incr bit} { lappend links "out_accept_entry\[[expr {$output * 5 + $bit}]\]" }
 }
 spread_pins $links east [expr {$height - 1.0}] 1.0 {M4 M6}
 

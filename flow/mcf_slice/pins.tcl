@@ -40,7 +40,7 @@ pins_level_with_partitions out_* east
 # The front end covers the west column's south edge, so the dispatch pins sit on M5 in the
 # channel between it and u_quad3, and their wires run north in the channel to the logic.
 set dispatch {}
-foreach bus {disp_valid disp_last disp_handle disp_length disp_ingress disp_mask} {
+foreach bus {disp_valid disp_last disp_handle disp_length disp_ingress disp_entry disp_mask} {
   lappend dispatch {*}[port_bits $bus]
 }
 spread_pins $dispatch south [expr {$frontend_x + $frontend_width + 0.5}] [expr {$quadrant_x - 0.5}] {M5}
