@@ -1,8 +1,9 @@
 # OUTLINE
 set target_utilization 0.54
-# At 118 um of height the front end was 17.6 um wide, and the 16:1 enqueue multiplexer into
-# the register file could not be routed across it; half the height doubles the width.
-set block_height 59.4
+# The height sets the width, and with it the top's west column. About 1,200 nets cross the
+# front end from north to south, so at 81 um of height or more (34.4 um wide) global routing
+# overflowed, and at 72.9 um it warned of crowding (R19). 252 rows give 40.77 um.
+set block_height 68.04
 set core_margin 0.54
 
 set top_layer $partition_top_layer

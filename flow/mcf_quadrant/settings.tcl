@@ -1,7 +1,9 @@
 # OUTLINE
 set target_utilization 0.52
-# Four quadrants stacked on the east edge of the top, with its other columns, give an outline of about 1.3:1.
-set block_height 52.92
+# Four quadrants stacked on the east edge of the top, with its other columns, give an outline of
+# about 1.3:1. At 209 rows revision A stays at 1.25 or more and revision B at 1.35 or less
+# while the quadrant's cells grow by up to 6%.
+set block_height 56.43
 set core_margin 0.54
 
 # MACROS
