@@ -46,6 +46,16 @@ check-reservation-bad: $(BUILD)/$(TOP)/place/place.def
 	  || { echo "check-reservation-bad: no failure on the reservation"; exit 1; }
 	@echo "check-reservation-bad: the check fails on the short reservation, as it must"
 
+# check-ratio-bad must see the check fail on an outline far wider than 1.3:1.
+check-ratio-bad: $(BUILD)/$(TOP)/place/place.def
+	@if LEVEL=$(TOP) BUILD=$(BUILD) CHECK_PATCH=tests/cases/wide_outline.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(TOP)/place/check_ratio_bad.log 2>&1; then \
+	  echo "check-ratio-bad: the check passed an outline of 1.42:1"; exit 1; fi
+	@grep -E "^(check: outline|CHECK FAIL: outline)" $(BUILD)/$(TOP)/place/check_ratio_bad.log
+	@grep -q "^CHECK FAIL: outline: ratio 1.42.* is outside 1.25 to 1.35" $(BUILD)/$(TOP)/place/check_ratio_bad.log \
+	  || { echo "check-ratio-bad: no failure on the outline's ratio"; exit 1; }
+	@echo "check-ratio-bad: the check fails on the wide outline, as it must"
+
 # check-csr-bad must see the check fail on a CSR cell placed outside its region.
 check-csr-bad: $(BUILD)/$(TOP)/place/place.def
 	@if LEVEL=$(TOP) BUILD=$(BUILD) CHECK_PATCH=tests/cases/csr_outside.tcl \
@@ -138,14 +148,14 @@ clock-report-bad: $(BUILD)/$(TOP)/place/place.def
 	  echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
 	@grep "CLOCKS FAIL" $(BUILD)/$(TOP)/clock_bad/clock_report.txt
 
-.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad \
+.PHONY: floorplan-$(TOP_B) place-$(TOP_B) check-$(TOP_B) check-reservation-bad check-ratio-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad \
   blocks-cts cts-$(TOP) cts-$(TOP_B) clocks-$(TOP) clocks-$(TOP_B) clock-report-bad
 
 # CONTINUOUS INTEGRATION
 # Revision B is held to the same floorplan targets and early sign-off as revision A, and its
-# pins are compared with revision A's. The floorplan check must also fail on a short M7 reservation
-# and on a CSR cell outside its region.
-ci-layout: check-$(TOP_B) check-reservation-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad
+# pins are compared with revision A's. The floorplan check must also fail on a short M7 reservation,
+# on an outline far from 1.3:1 and on a CSR cell outside its region.
+ci-layout: check-$(TOP_B) check-reservation-bad check-ratio-bad check-csr-bad early-$(TOP_B) compare-pins compare-pins-bad
 
 # ROUTING
 # Global route with repair at both corners, then the partitions' detailed route, antennas

@@ -17,6 +17,8 @@ set utilization_tolerance 1.0
 set channel_limit 12.0
 set slvt_limit 32.0
 set north_strip_least 16.0
+set ratio_least 1.25
+set ratio_most 1.35
 set csr_height_least 25.0
 set revision_b_share 0.05
 set top_layer [dict create mcf_quadrant M6 mcf_frontend M6 mcf_slice M7]
@@ -246,8 +248,13 @@ if {$level eq "mcf_slice"} {
       fail "CSR region: [llength $outside] cells of u_csr outside it, such as [lindex $outside 0]"
     }
   }
+  # OUTLINE
+  # About 1.3:1 in both revisions. Revision B is 5% less tall, so revision A sits low in the band.
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  note "outline [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, ratio [format %.2f $ratio]"
+  note "outline [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, ratio [format %.4f $ratio]"
+  if {$ratio < $ratio_least || $ratio > $ratio_most} {
+    fail "outline: ratio [format %.4f $ratio] is outside $ratio_least to $ratio_most"
+  }
 
   # Output pins of each quadrant level with the die's pins for the same outputs.
   set off 0
