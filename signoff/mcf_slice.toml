@@ -80,7 +80,7 @@ module = "top_csr_regs"
 text = ["end else if (register_write) begin"]
 reason = "the configuration flops clock only through u_config_gate, enabled in reset, on a register write and on a table load, so no functional edge reaches them with all three at 0; the gate opens otherwise only with scan_en at 1, where the scan flops take their chain"
 
-# Bumps on the M9 straps, from scripts/bump_sources.py on the placed DEF; the same points serve both revisions.
+# Bumps on the M9 straps, from scripts/bump_sources.py on revision A's placed DEF; the same points serve both revisions.
 [power]
-sources.VDD = [["M9", 9.740, 20.38], ["M9", 9.740, 24.38], ["M9", 9.740, 28.38], ["M9", 9.740, 32.38], ["M9", 9.740, 36.38], ["M9", 58.892, 20.38], ["M9", 58.892, 24.38], ["M9", 58.892, 28.38], ["M9", 58.892, 32.38], ["M9", 58.892, 36.38], ["M9", 108.044, 20.38], ["M9", 108.044, 24.38], ["M9", 108.044, 28.38], ["M9", 108.044, 32.38], ["M9", 108.044, 36.38], ["M9", 157.196, 20.38], ["M9", 157.196, 24.38], ["M9", 157.196, 28.38], ["M9", 157.196, 32.38], ["M9", 157.196, 36.38], ["M9", 206.348, 20.38], ["M9", 206.348, 24.38], ["M9", 206.348, 28.38], ["M9", 206.348, 32.38], ["M9", 206.348, 36.38], ["M9", 255.500, 20.38], ["M9", 255.500, 24.38], ["M9", 255.500, 28.38], ["M9", 255.500, 32.38], ["M9", 255.500, 36.38], ["M9", 304.652, 20.38], ["M9", 304.652, 24.38], ["M9", 304.652, 28.38], ["M9", 304.652, 32.38], ["M9", 304.652, 36.38], ["M9", 9.740, 77.40], ["M9", 9.740, 81.40], ["M9", 9.740, 85.40], ["M9", 9.740, 89.40], ["M9", 9.740, 93.40], ["M9", 58.892, 77.40], ["M9", 58.892, 81.40], ["M9", 58.892, 85.40], ["M9", 58.892, 89.40], ["M9", 58.892, 93.40], ["M9", 108.044, 77.40], ["M9", 108.044, 81.40], ["M9", 108.044, 85.40], ["M9", 108.044, 89.40], ["M9", 108.044, 93.40], ["M9", 157.196, 77.40], ["M9", 157.196, 81.40], ["M9", 157.196, 85.40], ["M9", 157.196, 89.40], ["M9", 157.196, 93.40], ["M9", 206.348, 77.40], ["M9", 206.348, 81.40], ["M9", 206.348, 85.40], ["M9", 206.348, 89.40], ["M9", 206.348, 93.40], ["M9", 255.500, 77.40], ["M9", 255.500, 81.40], ["M9", 255.500, 85.40], ["M9", 255.500, 89.40], ["M9", 255.500, 93.40], ["M9", 304.652, 77.40], ["M9", 304.652, 81.40], ["M9", 304.652, 85.40], ["M9", 304.652, 89.40], ["M9", 304.652, 93.40], ["M9", 9.740, 134.43], ["M9", 9.740, 138.43], ["M9", 9.740, 142.43], ["M9", 9.740, 146.43], ["M9", 9.740, 150.43], ["M9", 58.892, 134.43], ["M9", 58.892, 138.43], ["M9", 58.892, 142.43], ["M9", 58.892, 146.43], ["M9", 58.892, 150.43], ["M9", 108.044, 134.43], ["M9", 108.044, 138.43], ["M9", 108.044, 142.43], ["M9", 108.044, 146.43], ["M9", 108.044, 150.43], ["M9", 157.196, 134.43], ["M9", 157.196, 138.43], ["M9", 157.196, 142.43], ["M9", 157.196, 146.43], ["M9", 157.196, 150.43], ["M9", 206.348, 134.43], ["M9", 206.348, 138.43], ["M9", 206.348, 142.43], ["M9", 206.348, 146.43], ["M9", 206.348, 150.43], ["M9", 255.500, 134.43], ["M9", 255.500, 138.43], ["M9", 255.500, 142.43], ["M9", 255.500, 146.43], ["M9", 255.500, 150.43], ["M9", 304.652, 134.43], ["M9", 304.652, 138.43], ["M9", 304.652, 142.43], ["M9", 304.652, 146.43], ["M9", 304.652, 150.43], ["M9", 9.740, 191.26], ["M9", 9.740, 195.26], ["M9", 9.740, 199.26], ["M9", 9.740, 203.26], ["M9", 9.740, 207.26], ["M9", 58.892, 191.26], ["M9", 58.892, 195.26], ["M9", 58.892, 199.26], ["M9", 58.892, 203.26], ["M9", 58.892, 207.26], ["M9", 108.044, 191.26], ["M9", 108.044, 195.26], ["M9", 108.044, 199.26], ["M9", 108.044, 203.26], ["M9", 108.044, 207.26], ["M9", 157.196, 191.26], ["M9", 157.196, 195.26], ["M9", 157.196, 199.26], ["M9", 157.196, 203.26], ["M9", 157.196, 207.26], ["M9", 206.348, 191.26], ["M9", 206.348, 195.26], ["M9", 206.348, 199.26], ["M9", 206.348, 203.26], ["M9", 206.348, 207.26], ["M9", 255.500, 191.26], ["M9", 255.500, 195.26], ["M9", 255.500, 199.26], ["M9", 255.500, 203.26], ["M9", 255.500, 207.26], ["M9", 304.652, 191.26], ["M9", 304.652, 195.26], ["M9", 304.652, 199.26], ["M9", 304.652, 203.26], ["M9", 304.652, 207.26]]
-sources.VSS = [["M9", 31.116, 20.38], ["M9", 31.116, 24.38], ["M9", 31.116, 28.38], ["M9", 31.116, 32.38], ["M9", 31.116, 36.38], ["M9", 80.268, 20.38], ["M9", 80.268, 24.38], ["M9", 80.268, 28.38], ["M9", 80.268, 32.38], ["M9", 80.268, 36.38], ["M9", 129.420, 20.38], ["M9", 129.420, 24.38], ["M9", 129.420, 28.38], ["M9", 129.420, 32.38], ["M9", 129.420, 36.38], ["M9", 178.572, 20.38], ["M9", 178.572, 24.38], ["M9", 178.572, 28.38], ["M9", 178.572, 32.38], ["M9", 178.572, 36.38], ["M9", 227.724, 20.38], ["M9", 227.724, 24.38], ["M9", 227.724, 28.38], ["M9", 227.724, 32.38], ["M9", 227.724, 36.38], ["M9", 276.876, 20.38], ["M9", 276.876, 24.38], ["M9", 276.876, 28.38], ["M9", 276.876, 32.38], ["M9", 276.876, 36.38], ["M9", 31.116, 77.40], ["M9", 31.116, 81.40], ["M9", 31.116, 85.40], ["M9", 31.116, 89.40], ["M9", 31.116, 93.40], ["M9", 80.268, 77.40], ["M9", 80.268, 81.40], ["M9", 80.268, 85.40], ["M9", 80.268, 89.40], ["M9", 80.268, 93.40], ["M9", 129.420, 77.40], ["M9", 129.420, 81.40], ["M9", 129.420, 85.40], ["M9", 129.420, 89.40], ["M9", 129.420, 93.40], ["M9", 178.572, 77.40], ["M9", 178.572, 81.40], ["M9", 178.572, 85.40], ["M9", 178.572, 89.40], ["M9", 178.572, 93.40], ["M9", 227.724, 77.40], ["M9", 227.724, 81.40], ["M9", 227.724, 85.40], ["M9", 227.724, 89.40], ["M9", 227.724, 93.40], ["M9", 276.876, 77.40], ["M9", 276.876, 81.40], ["M9", 276.876, 85.40], ["M9", 276.876, 89.40], ["M9", 276.876, 93.40], ["M9", 31.116, 134.43], ["M9", 31.116, 138.43], ["M9", 31.116, 142.43], ["M9", 31.116, 146.43], ["M9", 31.116, 150.43], ["M9", 80.268, 134.43], ["M9", 80.268, 138.43], ["M9", 80.268, 142.43], ["M9", 80.268, 146.43], ["M9", 80.268, 150.43], ["M9", 129.420, 134.43], ["M9", 129.420, 138.43], ["M9", 129.420, 142.43], ["M9", 129.420, 146.43], ["M9", 129.420, 150.43], ["M9", 178.572, 134.43], ["M9", 178.572, 138.43], ["M9", 178.572, 142.43], ["M9", 178.572, 146.43], ["M9", 178.572, 150.43], ["M9", 227.724, 134.43], ["M9", 227.724, 138.43], ["M9", 227.724, 142.43], ["M9", 227.724, 146.43], ["M9", 227.724, 150.43], ["M9", 276.876, 134.43], ["M9", 276.876, 138.43], ["M9", 276.876, 142.43], ["M9", 276.876, 146.43], ["M9", 276.876, 150.43], ["M9", 31.116, 191.26], ["M9", 31.116, 195.26], ["M9", 31.116, 199.26], ["M9", 31.116, 203.26], ["M9", 31.116, 207.26], ["M9", 80.268, 191.26], ["M9", 80.268, 195.26], ["M9", 80.268, 199.26], ["M9", 80.268, 203.26], ["M9", 80.268, 207.26], ["M9", 129.420, 191.26], ["M9", 129.420, 195.26], ["M9", 129.420, 199.26], ["M9", 129.420, 203.26], ["M9", 129.420, 207.26], ["M9", 178.572, 191.26], ["M9", 178.572, 195.26], ["M9", 178.572, 199.26], ["M9", 178.572, 203.26], ["M9", 178.572, 207.26], ["M9", 227.724, 191.26], ["M9", 227.724, 195.26], ["M9", 227.724, 199.26], ["M9", 227.724, 203.26], ["M9", 227.724, 207.26], ["M9", 276.876, 191.26], ["M9", 276.876, 195.26], ["M9", 276.876, 199.26], ["M9", 276.876, 203.26], ["M9", 276.876, 207.26]]
+sources.VDD = [["M9", 9.740, 22.13], ["M9", 9.740, 26.13], ["M9", 9.740, 30.13], ["M9", 9.740, 34.13], ["M9", 9.740, 38.13], ["M9", 58.892, 22.13], ["M9", 58.892, 26.13], ["M9", 58.892, 30.13], ["M9", 58.892, 34.13], ["M9", 58.892, 38.13], ["M9", 108.044, 22.13], ["M9", 108.044, 26.13], ["M9", 108.044, 30.13], ["M9", 108.044, 34.13], ["M9", 108.044, 38.13], ["M9", 157.196, 22.13], ["M9", 157.196, 26.13], ["M9", 157.196, 30.13], ["M9", 157.196, 34.13], ["M9", 157.196, 38.13], ["M9", 206.348, 22.13], ["M9", 206.348, 26.13], ["M9", 206.348, 30.13], ["M9", 206.348, 34.13], ["M9", 206.348, 38.13], ["M9", 255.500, 22.13], ["M9", 255.500, 26.13], ["M9", 255.500, 30.13], ["M9", 255.500, 34.13], ["M9", 255.500, 38.13], ["M9", 304.652, 22.13], ["M9", 304.652, 26.13], ["M9", 304.652, 30.13], ["M9", 304.652, 34.13], ["M9", 304.652, 38.13], ["M9", 9.740, 82.61], ["M9", 9.740, 86.61], ["M9", 9.740, 90.61], ["M9", 9.740, 94.61], ["M9", 9.740, 98.61], ["M9", 58.892, 82.61], ["M9", 58.892, 86.61], ["M9", 58.892, 90.61], ["M9", 58.892, 94.61], ["M9", 58.892, 98.61], ["M9", 108.044, 82.61], ["M9", 108.044, 86.61], ["M9", 108.044, 90.61], ["M9", 108.044, 94.61], ["M9", 108.044, 98.61], ["M9", 157.196, 82.61], ["M9", 157.196, 86.61], ["M9", 157.196, 90.61], ["M9", 157.196, 94.61], ["M9", 157.196, 98.61], ["M9", 206.348, 82.61], ["M9", 206.348, 86.61], ["M9", 206.348, 90.61], ["M9", 206.348, 94.61], ["M9", 206.348, 98.61], ["M9", 255.500, 82.61], ["M9", 255.500, 86.61], ["M9", 255.500, 90.61], ["M9", 255.500, 94.61], ["M9", 255.500, 98.61], ["M9", 304.652, 82.61], ["M9", 304.652, 86.61], ["M9", 304.652, 90.61], ["M9", 304.652, 94.61], ["M9", 304.652, 98.61], ["M9", 9.740, 143.09], ["M9", 9.740, 147.09], ["M9", 9.740, 151.09], ["M9", 9.740, 155.09], ["M9", 9.740, 159.09], ["M9", 58.892, 143.09], ["M9", 58.892, 147.09], ["M9", 58.892, 151.09], ["M9", 58.892, 155.09], ["M9", 58.892, 159.09], ["M9", 108.044, 143.09], ["M9", 108.044, 147.09], ["M9", 108.044, 151.09], ["M9", 108.044, 155.09], ["M9", 108.044, 159.09], ["M9", 157.196, 143.09], ["M9", 157.196, 147.09], ["M9", 157.196, 151.09], ["M9", 157.196, 155.09], ["M9", 157.196, 159.09], ["M9", 206.348, 143.09], ["M9", 206.348, 147.09], ["M9", 206.348, 151.09], ["M9", 206.348, 155.09], ["M9", 206.348, 159.09], ["M9", 255.500, 143.09], ["M9", 255.500, 147.09], ["M9", 255.500, 151.09], ["M9", 255.500, 155.09], ["M9", 255.500, 159.09], ["M9", 304.652, 143.09], ["M9", 304.652, 147.09], ["M9", 304.652, 151.09], ["M9", 304.652, 155.09], ["M9", 304.652, 159.09], ["M9", 9.740, 203.58], ["M9", 9.740, 207.58], ["M9", 9.740, 211.58], ["M9", 9.740, 215.58], ["M9", 9.740, 219.58], ["M9", 58.892, 203.58], ["M9", 58.892, 207.58], ["M9", 58.892, 211.58], ["M9", 58.892, 215.58], ["M9", 58.892, 219.58], ["M9", 108.044, 203.58], ["M9", 108.044, 207.58], ["M9", 108.044, 211.58], ["M9", 108.044, 215.58], ["M9", 108.044, 219.58], ["M9", 157.196, 203.58], ["M9", 157.196, 207.58], ["M9", 157.196, 211.58], ["M9", 157.196, 215.58], ["M9", 157.196, 219.58], ["M9", 206.348, 203.58], ["M9", 206.348, 207.58], ["M9", 206.348, 211.58], ["M9", 206.348, 215.58], ["M9", 206.348, 219.58], ["M9", 255.500, 203.58], ["M9", 255.500, 207.58], ["M9", 255.500, 211.58], ["M9", 255.500, 215.58], ["M9", 255.500, 219.58], ["M9", 304.652, 203.58], ["M9", 304.652, 207.58], ["M9", 304.652, 211.58], ["M9", 304.652, 215.58], ["M9", 304.652, 219.58]]
+sources.VSS = [["M9", 31.116, 22.13], ["M9", 31.116, 26.13], ["M9", 31.116, 30.13], ["M9", 31.116, 34.13], ["M9", 31.116, 38.13], ["M9", 80.268, 22.13], ["M9", 80.268, 26.13], ["M9", 80.268, 30.13], ["M9", 80.268, 34.13], ["M9", 80.268, 38.13], ["M9", 129.420, 22.13], ["M9", 129.420, 26.13], ["M9", 129.420, 30.13], ["M9", 129.420, 34.13], ["M9", 129.420, 38.13], ["M9", 178.572, 22.13], ["M9", 178.572, 26.13], ["M9", 178.572, 30.13], ["M9", 178.572, 34.13], ["M9", 178.572, 38.13], ["M9", 227.724, 22.13], ["M9", 227.724, 26.13], ["M9", 227.724, 30.13], ["M9", 227.724, 34.13], ["M9", 227.724, 38.13], ["M9", 276.876, 22.13], ["M9", 276.876, 26.13], ["M9", 276.876, 30.13], ["M9", 276.876, 34.13], ["M9", 276.876, 38.13], ["M9", 31.116, 82.61], ["M9", 31.116, 86.61], ["M9", 31.116, 90.61], ["M9", 31.116, 94.61], ["M9", 31.116, 98.61], ["M9", 80.268, 82.61], ["M9", 80.268, 86.61], ["M9", 80.268, 90.61], ["M9", 80.268, 94.61], ["M9", 80.268, 98.61], ["M9", 129.420, 82.61], ["M9", 129.420, 86.61], ["M9", 129.420, 90.61], ["M9", 129.420, 94.61], ["M9", 129.420, 98.61], ["M9", 178.572, 82.61], ["M9", 178.572, 86.61], ["M9", 178.572, 90.61], ["M9", 178.572, 94.61], ["M9", 178.572, 98.61], ["M9", 227.724, 82.61], ["M9", 227.724, 86.61], ["M9", 227.724, 90.61], ["M9", 227.724, 94.61], ["M9", 227.724, 98.61], ["M9", 276.876, 82.61], ["M9", 276.876, 86.61], ["M9", 276.876, 90.61], ["M9", 276.876, 94.61], ["M9", 276.876, 98.61], ["M9", 31.116, 143.09], ["M9", 31.116, 147.09], ["M9", 31.116, 151.09], ["M9", 31.116, 155.09], ["M9", 31.116, 159.09], ["M9", 80.268, 143.09], ["M9", 80.268, 147.09], ["M9", 80.268, 151.09], ["M9", 80.268, 155.09], ["M9", 80.268, 159.09], ["M9", 129.420, 143.09], ["M9", 129.420, 147.09], ["M9", 129.420, 151.09], ["M9", 129.420, 155.09], ["M9", 129.420, 159.09], ["M9", 178.572, 143.09], ["M9", 178.572, 147.09], ["M9", 178.572, 151.09], ["M9", 178.572, 155.09], ["M9", 178.572, 159.09], ["M9", 227.724, 143.09], ["M9", 227.724, 147.09], ["M9", 227.724, 151.09], ["M9", 227.724, 155.09], ["M9", 227.724, 159.09], ["M9", 276.876, 143.09], ["M9", 276.876, 147.09], ["M9", 276.876, 151.09], ["M9", 276.876, 155.09], ["M9", 276.876, 159.09], ["M9", 31.116, 203.58], ["M9", 31.116, 207.58], ["M9", 31.116, 211.58], ["M9", 31.116, 215.58], ["M9", 31.116, 219.58], ["M9", 80.268, 203.58], ["M9", 80.268, 207.58], ["M9", 80.268, 211.58], ["M9", 80.268, 215.58], ["M9", 80.268, 219.58], ["M9", 129.420, 203.58], ["M9", 129.420, 207.58], ["M9", 129.420, 211.58], ["M9", 129.420, 215.58], ["M9", 129.420, 219.58], ["M9", 178.572, 203.58], ["M9", 178.572, 207.58], ["M9", 178.572, 211.58], ["M9", 178.572, 215.58], ["M9", 178.572, 219.58], ["M9", 227.724, 203.58], ["M9", 227.724, 207.58], ["M9", 227.724, 211.58], ["M9", 227.724, 215.58], ["M9", 227.724, 219.58], ["M9", 276.876, 203.58], ["M9", 276.876, 207.58], ["M9", 276.876, 211.58], ["M9", 276.876, 215.58], ["M9", 276.876, 219.58]]
