@@ -89,3 +89,7 @@ min = 0.98
 [[goal]]
 figure = "bench_releases_per_cycle"
 min = 0.98
+
+[[goal]]
+figure = "die_area_um2"
+max = 84000
