@@ -129,3 +129,11 @@ t12,mcf_slice-a,final,48.8,0.0,9.0,0,0,1867.6,13516,d589b12
 t12,mcf_slice-b,final,31.2,0.0,7.5,0,0,1881.6,13456,d589b12
 t13,mcf_slice-a,final,89.8,0.0,8.3,0,0,1863.7,13353,71262c2
 t13,mcf_slice-b,final,13.9,0.0,6.8,0,0,1875.6,13447,71262c2
+r19,mcf_quadrant,place,46.3,0.0,0.0,n/a,n/a,7413.7,28695,7dcf37e
+r19,mcf_quadrant,cts,27.8,0.0,5.8,n/a,n/a,7551.1,29995,7dcf37e
+r19,mcf_quadrant,groute,13.5,0.0,11.6,0,n/a,7645.1,30969,7dcf37e
+r19,mcf_quadrant,final,22.7,0.0,4.2,0,0,7645.1,30969,7dcf37e
+r19,mcf_frontend,place,78.9,0.0,-42.3,n/a,n/a,1429.2,6289,7dcf37e
+r19,mcf_frontend,cts,66.1,0.0,-26.8,n/a,n/a,1637.7,8825,7dcf37e
+r19,mcf_frontend,groute,26.0,0.0,8.1,0,n/a,1659.2,9025,7dcf37e
+r19,mcf_frontend,final,40.1,0.0,8.9,0,0,1659.2,9025,7dcf37e
