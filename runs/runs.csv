@@ -137,3 +137,13 @@ r19,mcf_frontend,place,78.9,0.0,-42.3,n/a,n/a,1429.2,6289,7dcf37e
 r19,mcf_frontend,cts,66.1,0.0,-26.8,n/a,n/a,1637.7,8825,7dcf37e
 r19,mcf_frontend,groute,26.0,0.0,8.1,0,n/a,1659.2,9025,7dcf37e
 r19,mcf_frontend,final,40.1,0.0,8.9,0,0,1659.2,9025,7dcf37e
+t14,mcf_slice-a,place,76.1,0.0,-3.7,n/a,n/a,1637.5,10463,7dcf37e
+t14,mcf_slice-a,cts,46.7,0.0,8.1,n/a,n/a,1792.2,12703,7dcf37e
+t14,mcf_slice-a,groute,6.6,0.0,3.7,0,n/a,1863.6,13543,7dcf37e
+t14,mcf_slice-a,route,-101.0,-2782.3,6.7,0,0,1863.6,13543,7dcf37e
+t14,mcf_slice-a,final,10.6,0.0,7.5,0,0,1863.7,13545,7dcf37e
+t14,mcf_slice-b,place,62.5,0.0,-3.7,n/a,n/a,1638.3,10501,7dcf37e
+t14,mcf_slice-b,cts,35.6,0.0,8.2,n/a,n/a,1791.3,12360,7dcf37e
+t14,mcf_slice-b,groute,-33.8,-62.1,5.4,0,n/a,1881.6,13605,7dcf37e
+t14,mcf_slice-b,route,-48.4,-98.7,8.2,0,0,1881.6,13605,7dcf37e
+t14,mcf_slice-b,final,14.6,0.0,6.1,0,0,1882.9,13620,7dcf37e
