@@ -299,8 +299,10 @@ Floorplan
 
 The partitions' sizes follow from their cells and the utilization
 targets, and the outline follows from the partitions (see "Areas"). The
-figures below are in um, with the origin at the south-west corner, as
-placed in run T08.
+outline's width lies between 1.25 and 1.35 times its height in both
+revisions. Revision B is 5% less tall, so revision A sits near the bottom
+of that band. The figures below are in um, with the origin at the
+south-west corner, as placed in run T08.
 
 ======================  =============================  =============================
 Region                  Revision A                     Revision B
@@ -546,10 +548,41 @@ showed in the frozen RTL, and the RTL was changed for them:
   credit twice. The arbiter masks the credit of the VL it accepted in the
   cycle before (commit 1a6b746).
 
-With them the front end grows to 46.602 x 59.4 um at 54% and the quadrant
-to 271.674 x 52.92 um at 52% (run R18), and the top's die to 343.0 um
-wide. The outlines above hold for the frozen RTL and its signed-off
-layouts; those of the changed RTL join the goals once it is signed off.
+With them the front end needs half as much cell area again and the
+quadrant 2% more. At the old heights the front end grew to 46.602 um wide
+and the top's die to 343.0 um, a ratio of 1.42 (run R18), so both
+partitions were reshaped (runs R19, T14):
+
+==============  ===================  ==========  ===================
+Level           Die (um)             Die (um2)   At the floorplan
+==============  ===================  ==========  ===================
+Quadrant        254.556 x 56.43      14,364.6    52.18% utilization
+Front end       40.770 x 68.04       2,774.0     53.89% utilization
+Top, A          320.112 x 255.96     81,935.9    ratio 1.251
+Top, B          320.112 x 243.162    77,839.1    ratio 1.316
+==============  ===================  ==========  ===================
+
+- The top is 7 + 40.77 + 11.5 + 254.556 + 6 = 319.8 um wide, 320.112 um
+  on the 0.432 um grid. The quadrants repeat every 60.48 um, so the height
+  is 2 + 3 x 60.48 + 56.43 + 16 = 255.87 um, 255.96 um on the row grid.
+- About 1,200 nets cross the front end from north to south at mid height
+  (the enqueue multiplexer, the stored flows and the allocation), at every
+  height tried, so the front end's width sets what global routing can
+  carry. At 81 um of height (34.4 um wide) and more it overflowed, and at
+  68.04 um (252 rows) the detailed route closes (run R19).
+- The register file stands where its pin column falls midway between two
+  M5 tracks. With a track over the column the router landed vias on the
+  pins whose M4 reached the macro's own supply rails (289 violations in
+  R18).
+- Each 1% more quadrant cell area (37 um2) widens the quadrant by about
+  1.3 um and raises the ratio by 0.005. A fix of DR-22 in the quadrant is
+  expected to add 4 to 5%. Up to 6% more, the ratio stays within its band
+  in both revisions (revision B reaches 1.348) and the top under its
+  84,000 um2 goal (83,926 um2). Beyond about 6.2% the quadrant must grow
+  taller.
+
+The outlines of the frozen RTL above stand for its signed-off layouts. The
+new ones are laid out in runs R19 and T14 but not signed off.
 
 Decisions
 ---------

@@ -94,11 +94,11 @@ Cells after routing                 9,001            9,025            30,732    
 
 Setup and hold come from the flow's extraction after routing. The die area
 goals are 2,900 um2 for the front end and 15,100 um2 for the quadrant.
-Every floorplan and scan check passed on both partitions, and early
-sign-off passed on both placements.
+Every floorplan and scan check passed on both partitions, early sign-off
+passed on both placements, and both placed netlists were proved equal to
+their RTL (``make equiv-mcf_quadrant``, ``make equiv-mcf_frontend``).
 
-Not run: the partitions' whole sign-off and the equivalence of their
-netlists. The quadrant's hold at FF is +4.2 ps in the flow, under the
+Not run: the partitions' whole sign-off. The quadrant's hold at FF is +4.2 ps in the flow, under the
 8 ps that the repair aims for, and sign-off read R17's partitions 4 to 6 ps
 worse than the flow. Its die-facing credit inputs carry up to four hold
 cells, about 150 ps at SS, which sets the top's worst path (T14).
