@@ -75,11 +75,11 @@ What the chip provides
   a VL after they lower its flag for any other reason.
 - Routing for its crossbar buses only in the reserved M7 stripes over the
   slice: 27 stripes of 64 tracks (4.096 um), one in the middle of each
-  187-track pitch (11.968 um) from 6 tracks inside the west edge, 34.13%
-  of the M7 tracks. The rest of M7 belongs to the slice, which also
-  places its M7 power straps there.
+  185-track pitch (11.84 um) from 3 tracks inside the west edge, 34.55%
+  of the M7 tracks of the 320.112 um outline (run T14). The rest of M7
+  belongs to the slice, which also places its M7 power straps there.
 - Bumps over the slice that feed its M9 power grid, in four rows level
-  with the quadrants' centres (y 28.4, 85.3, 142.3 and 199.3 um from the
+  with the quadrants' centres (y 30.1, 90.6, 151.1 and 211.6 um from the
   south edge, in both revisions). Along a row, VDD and VSS bumps of 16 um
   pads alternate on the M9 strap pairs, about 25 um apart, so each rail
   has a bump about every 49 um. The points that the drop analysis feeds

@@ -570,6 +570,9 @@ Top, B          320.112 x 243.162    77,839.1    ratio 1.316
   height tried, so the front end's width sets what global routing can
   carry. At 81 um of height (34.4 um wide) and more it overflowed, and at
   68.04 um (252 rows) the detailed route closes (run R19).
+- The M7 reservation follows the width: 5,001.8 tracks take 27 stripes
+  every 185 tracks (11.84 um), 1,728 tracks or 34.55%. The bump rows follow
+  the quadrants' centres to y = 30.1, 90.6, 151.1 and 211.6 um.
 - The register file stands where its pin column falls midway between two
   M5 tracks. With a track over the column the router landed vias on the
   pins whose M4 reached the macro's own supply rails (289 violations in
