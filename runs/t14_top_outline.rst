@@ -99,5 +99,9 @@ routed tops lie in the CSR block (``csr_wdata`` to the table window
 registers) in both revisions. T13 ended at +89.8 ps (A) and +13.9 ps (B).
 
 Not run: the sign-off command's whole run of either revision, flat timing
-across the levels, the top's views and GDS, and the IR drop on the new bump
-rows.
+across the levels, and the top's views and GDS. The drop on the new bump
+rows was tried (``signoff run --only ir``) and stopped at once, since it
+reads each partition's drop from its whole sign-off run::
+
+    ERROR ir           0 of 1 items passed, 322 s
+            error run: macro.report: there is no file build/mcf_quadrant/signoff/report.json
