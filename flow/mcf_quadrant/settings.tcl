@@ -1,9 +1,9 @@
 # OUTLINE
 set target_utilization 0.52
 # Four quadrants stacked on the east edge of the top, with its other columns, give an outline of
-# about 1.3:1. At 209 rows revision A stays at 1.25 or more and revision B at 1.35 or less
-# while the quadrant's cells grow by up to 6%.
-set block_height 56.43
+# about 1.3:1. At 28 entries and 202 rows revision A is at 1.27 and revision B at 1.34, inside
+# 1.25 to 1.35 for quadrant cells from 4% fewer to 2.5% more.
+set block_height 54.54
 set core_margin 0.54
 
 # MACROS
