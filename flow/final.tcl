@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # by the routing stage, so the parasitics are kept despite them.
 extract_parasitics -ext_model_file $::env(RC_RULES) -allow_connection_faults
 write_spef $stage_dir/$level.spef
-read_spef $stage_dir/$level.spef
+source flow/parasitics.tcl
+read_parasitics $stage_dir/$level.spef
 
 # CLOCK TREE
 report_clock_skew > $stage_dir/clock_skew.txt

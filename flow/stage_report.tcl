@@ -9,7 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  source flow/parasitics.tcl
+  read_parasitics $::env(SPEF)
 } else {
   set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
   estimate_parasitics -placement

@@ -12,7 +12,7 @@ RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 define partition_stages
 # CLOCK TREE
-$(call stamp_rule,$(1),cts,$(BUILD)/$(1)/place/place.def $(FLOW_COMMON) flow/cts.tcl flow/hold_shift.tcl flow/summary.tcl $(FLOW_SDC_$(1)) $(SHIFT_SDC_$(1)),$(BUILD)/$(1)/place/place.def)
+$(call stamp_rule,$(1),cts,$(BUILD)/$(1)/place/place.def $(FLOW_COMMON) flow/$(1)/settings.tcl flow/cts.tcl flow/hold_shift.tcl flow/summary.tcl $(FLOW_SDC_$(1)) $(SHIFT_SDC_$(1)),$(BUILD)/$(1)/place/place.def)
 
 $(BUILD)/$(1)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
 	@mkdir -p $$(@D)
@@ -28,7 +28,7 @@ $(BUILD)/$(1)/cts/cts.def: $(BUILD)/$(1)/cts.stamp
 	@cat $(BUILD)/$(1)/cts/summary_func.txt $(BUILD)/$(1)/cts/summary_shift.txt
 
 # GLOBAL ROUTE
-$(call stamp_rule,$(1),groute,$(BUILD)/$(1)/cts/cts.def $(FLOW_COMMON) flow/groute.tcl flow/summary.tcl $(FLOW_SDC_$(1)),$(BUILD)/$(1)/cts/cts.def)
+$(call stamp_rule,$(1),groute,$(BUILD)/$(1)/cts/cts.def $(FLOW_COMMON) flow/$(1)/settings.tcl flow/groute.tcl flow/summary.tcl $(FLOW_SDC_$(1)),$(BUILD)/$(1)/cts/cts.def)
 
 $(BUILD)/$(1)/groute/groute.def: $(BUILD)/$(1)/groute.stamp
 	@mkdir -p $$(@D)
@@ -39,7 +39,7 @@ $(BUILD)/$(1)/groute/groute.def: $(BUILD)/$(1)/groute.stamp
 	@cat $(BUILD)/$(1)/groute/summary_func.txt
 
 # DETAILED ROUTE AND FILL
-$(call stamp_rule,$(1),route,$(BUILD)/$(1)/groute/groute.def $(FLOW_COMMON) flow/droute.tcl $(FLOW_SDC_$(1)),$(BUILD)/$(1)/groute/groute.def)
+$(call stamp_rule,$(1),route,$(BUILD)/$(1)/groute/groute.def $(FLOW_COMMON) flow/$(1)/settings.tcl flow/droute.tcl $(FLOW_SDC_$(1)),$(BUILD)/$(1)/groute/groute.def)
 
 $(BUILD)/$(1)/route/route.def: $(BUILD)/$(1)/route.stamp
 	@mkdir -p $$(@D)
@@ -48,7 +48,7 @@ $(BUILD)/$(1)/route/route.def: $(BUILD)/$(1)/route.stamp
 	  SDC=$(FLOW_SDC_$(1)) $(CORNER_LIBS) $$(call layout,flow/droute.tcl,$(BUILD)/$(1)/route/route.log)
 
 # PARASITICS, FINAL TIMING AND GDS
-$(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/route/route.def flow/final.tcl flow/summary.tcl flow/gds.py
+$(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/route/route.def flow/final.tcl flow/parasitics.tcl flow/summary.tcl flow/gds.py
 	@mkdir -p $$(@D)
 	@echo "parasitics, timing and GDS of $(1)"
 	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/final FROM_DB=$(BUILD)/$(1)/route/route.odb SDC=$(FLOW_SDC_$(1)) RC_RULES=$(RC_RULES) \

@@ -174,7 +174,7 @@ $(2)/eco/eco.def: $(2)/route/route.def flow/route_repair_top.tcl
 	  $$(call layout,flow/route_repair_top.tcl,$$(@D)/eco.log)
 
 # Parasitics and timing of the routed top at both corners
-$(2)/final/$(TOP).spef: $(2)/eco/eco.def flow/final.tcl flow/summary.tcl
+$(2)/final/$(TOP).spef: $(2)/eco/eco.def flow/final.tcl flow/parasitics.tcl flow/summary.tcl
 	@mkdir -p $$(@D)
 	@echo "parasitics and timing of $(1)"
 	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/eco/eco.odb RC_RULES=$(RC_RULES) \

@@ -17,3 +17,8 @@ set scan_chains {
 
 # ASYNCHRONOUS INPUTS
 set asynchronous_inputs {}
+
+# TIMING REPAIR
+# The routed front end read its worst hold at FF 3.6 ps under the repair's margin, on the
+# inputs from the die's pins, so it repairs to 15 ps to keep 5 ps in flat timing.
+set hold_margin 15

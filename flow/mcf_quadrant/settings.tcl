@@ -34,3 +34,8 @@ set asynchronous_inputs {}
 # Over the table macros only M6 runs east to west, so the quadrant cannot afford the usual
 # quarter of its tracks held back from global routing.
 set route_adjustment 0.10
+
+# TIMING REPAIR
+# The routed quadrant kept its hold at FF near the repair's margin, and flat timing reads it
+# 4 to 6 ps worse, so it repairs to 12 ps.
+set hold_margin 12
