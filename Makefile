@@ -4,8 +4,8 @@ SHELL := /bin/bash
 
 # Threads of every tool run; pinned so that runs repeat exactly.
 THREADS ?= 4
-# Cores for the sign-off command's own runs in CI.
-CI_CORES ?= 12
+# Cores of the whole CI run, all of them for the sign-off command's own runs.
+CI_CORES ?= $(shell nproc)
 
 .DELETE_ON_ERROR:
 
@@ -221,14 +221,38 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 # The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ci: ci-function ci-layout
+CI_LAYOUT_JOBS ?= 3
 
-ci-function:
+# The two parts run at once, each also into its own log under build/ci. The mutant check is the
+# longest path, so the sign-off command gets every core, and the layout part runs at a lower
+# priority in the cores that the mutant check leaves idle while it reads the RTL and builds its models.
+# $(call ci_part,NAME,COMMAND): one part, its lines marked with its name, then its time and status
+ci_part = ( start=$$(date +%s); $(2) 2>&1; status=$$?; \
+  echo "$(1) part: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status ) \
+  | tee $(BUILD)/ci/$(1).log | sed -u 's/^/$(1): /'
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@( $(call ci_part,function,$(MAKE) --no-print-directory -j 3 -O ci-function) ) & function=$$!; \
+	  $(call ci_part,layout,nice -n 10 $(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) -O ci-layout); layout=$$?; \
+	  wait $$function; function=$$?; \
+	  echo "ci: function part exit $$function, layout part exit $$layout"; \
+	  test $$function -eq 0 && test $$layout -eq 0
+
+ci-function: ci-bench ci-partitions ci-review
+
+ci-bench:
 	signoff run signoff/mcf_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(BUILD)/ci/mcf_slice
-	$(foreach level,$(PARTITIONS),signoff run signoff/$(level).toml --only lock,design --out $(BUILD)/ci/$(level) &&) true
-	BENCH_QUICK=1 $(MAKE) test-review
 
-ci-layout: place equiv-mcf_quadrant $(foreach level,$(LEVELS),check-$(level) early-$(level)) check-bad landing-bad
+ci-partitions:
+	$(foreach level,$(PARTITIONS),signoff run signoff/$(level).toml --only lock,design --out $(BUILD)/ci/$(level) &&) true
+
+ci-review:
+	BENCH_QUICK=1 $(MAKE) --no-print-directory test-review
+
+# Longest paths first: the quadrant's placement feeds the top's, and its early sign-off takes longest.
+ci-layout: early-mcf_quadrant early-mcf_slice early-mcf_frontend equiv-mcf_quadrant \
+  $(foreach level,$(LEVELS),check-$(level)) check-bad landing-bad
 
 # BY STAGE
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -237,7 +261,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
-.PHONY: FORCE synth floorplan place pictures ci ci-function ci-layout check-bad landing-bad \
+.PHONY: FORCE synth floorplan place pictures ci ci-function ci-bench ci-partitions ci-review ci-layout check-bad landing-bad \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     equiv-$(level) check-$(level) early-$(level))
 
