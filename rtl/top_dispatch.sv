@@ -59,7 +59,7 @@ module top_dispatch
   logic [ENTRIES-1:0]                    allocated;
   logic [ENTRIES-1:0]                    forced;
   logic [ENTRIES-1:0]                    forced_request;
-  logic [ENTRIES-1:0]                    last_taken;
+  logic [ENTRIES-1:0]                    last_read;
   logic [3:0]                            tick_count;
   logic                                  tick;
   logic [ENTRIES-1:0][1:0]               age;
@@ -208,7 +208,9 @@ module top_dispatch
 
   // FLOW PREDECESSORS
   // alloc_pred comes a cycle after its allocation. A predecessor whose last release has already
-  // been taken is not kept, since its entry can be allocated again to a newer descriptor.
+  // been taken is not kept, since its entry can be allocated again to a newer descriptor. The
+  // taken last releases are read from the readout registers, a cycle late, to keep the choice
+  // off these paths: one taken in the cycle of the allocation is dropped on the next edge.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       alloc_valid_q <= 1'b0;
@@ -221,7 +223,11 @@ module top_dispatch
     alloc_entry_q <= alloc_entry;
   end
 
-  assign last_taken = choose_mask & {ENTRIES{choose_last}};
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      last_read[e] = fire_valid && fire_last && (fire_entry == ENTRY_BITS'(e));
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -229,13 +235,13 @@ module top_dispatch
     end
   end
 
-  assign keep_pred = alloc_pred_valid && !finished[alloc_pred] && !(choose_last && choose_entry == alloc_pred);
+  assign keep_pred = alloc_pred_valid && !finished[alloc_pred] && !last_read[alloc_pred];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       finished <= '1;
     end else begin
-      finished <= (finished | last_taken) & ~allocated;
+      finished <= (finished | last_read) & ~allocated;
     end
   end
 
@@ -246,7 +252,7 @@ module top_dispatch
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocated[e]) begin
           pred_valid[e] <= keep_pred;
-        end else if (choose_last && choose_entry == pred[e]) begin
+        end else if (fire_valid && fire_last && fire_entry == pred[e]) begin
           pred_valid[e] <= 1'b0;
         end
       end
@@ -269,7 +275,7 @@ module top_dispatch
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_valid_q && keep_pred && alloc_pred == ENTRY_BITS'(e)) begin
           follower_valid[e] <= 1'b1;
-        end else if (last_taken[e] || (alloc_valid_q && alloc_entry_q == follower[e])) begin
+        end else if (last_read[e] || (alloc_valid_q && alloc_entry_q == follower[e])) begin
           follower_valid[e] <= 1'b0;
         end
       end
