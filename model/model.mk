@@ -4,7 +4,7 @@
 
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
-MODEL_NAMES := release_messages release_pipeline flow_order
+MODEL_NAMES := release_messages release_pipeline flow_order dispatch_pairing
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off
 
 # The message model proves liveness. The pipeline model's liveness proof runs
