@@ -3,7 +3,7 @@ const
   OUTPUTS: 2;                          -- one output in each of two quadrants
   FLOWS: 2;                            -- flow f takes VL f at every output
   DOWN_DEPTH: 3;                       -- releases and readouts on their way to the quadrants
-  FAULT: 0;                            -- 0 is the design, 1 to 4 are deliberate faults
+  FAULT: 0;                            -- 0 is the design, 1 to 5 are deliberate faults
 
 type
   entry_t: 0..ENTRIES-1;
@@ -248,6 +248,7 @@ rule "allocate"
 var e: entry_t;
 var p: entry_t;
 var follows: boolean;
+var taken: boolean;
 begin
   for i := ENTRIES - 1 to 0 by -1 do
     if free[i] then e := i; endif;
@@ -281,11 +282,14 @@ begin
     if exists o: out_t do waiting[e][o] endexists then quad_pred[e] := p; endif;
   endif;
 
-  -- A predecessor whose last release was already taken is not kept. With
-  -- fault 1 it is.
+  -- A predecessor whose last release was already taken is not kept. It counts
+  -- as taken until it is allocated again, because the front end names it until
+  -- its return arrives. With fault 1 it is kept, and with fault 5 it counts as
+  -- taken only up to its last dispatch.
   state[e] := T_ACTIVE;
   if follows then
-    if (state[p] != T_TAKEN & state[p] != T_IDLE) | FAULT = 1 then
+    taken := state[p] = T_TAKEN | (state[p] = T_IDLE & FAULT != 5);
+    if !taken | FAULT = 1 then
       pred_valid[e] := true;
       pred[e] := p;
     endif;
