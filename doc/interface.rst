@@ -188,8 +188,10 @@ cycles later. A merged release keeps the age of the first.
 
 An entry is not dispatched while the entry that it follows in its flow
 (section "Output links") has a release waiting, and that release is then
-dispatched first. The top keeps the entry followed only while that
-entry's last release has not been taken for dispatch. At every output the
+dispatched first. The top keeps the entry followed only if that entry's
+last release has not been taken for dispatch since the entry's allocation,
+and drops it when it is, since a returned entry can be allocated again to
+the flow's next descriptor. At every output the
 dispatches of one flow therefore come in the order of the output's
 accepts.
 
