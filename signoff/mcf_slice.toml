@@ -82,5 +82,5 @@ reason = "the configuration flops clock only through u_config_gate, enabled in r
 
 # Bumps on the M9 straps, from scripts/bump_sources.py on revision A's placed DEF; the same points serve both revisions.
 [power]
-sources.VDD = [["M9", 9.740, 22.13], ["M9", 9.740, 26.13], ["M9", 9.740, 30.13], ["M9", 9.740, 34.13], ["M9", 9.740, 38.13], ["M9", 58.892, 22.13], ["M9", 58.892, 26.13], ["M9", 58.892, 30.13], ["M9", 58.892, 34.13], ["M9", 58.892, 38.13], ["M9", 108.044, 22.13], ["M9", 108.044, 26.13], ["M9", 108.044, 30.13], ["M9", 108.044, 34.13], ["M9", 108.044, 38.13], ["M9", 157.196, 22.13], ["M9", 157.196, 26.13], ["M9", 157.196, 30.13], ["M9", 157.196, 34.13], ["M9", 157.196, 38.13], ["M9", 206.348, 22.13], ["M9", 206.348, 26.13], ["M9", 206.348, 30.13], ["M9", 206.348, 34.13], ["M9", 206.348, 38.13], ["M9", 255.500, 22.13], ["M9", 255.500, 26.13], ["M9", 255.500, 30.13], ["M9", 255.500, 34.13], ["M9", 255.500, 38.13], ["M9", 304.652, 22.13], ["M9", 304.652, 26.13], ["M9", 304.652, 30.13], ["M9", 304.652, 34.13], ["M9", 304.652, 38.13], ["M9", 9.740, 82.61], ["M9", 9.740, 86.61], ["M9", 9.740, 90.61], ["M9", 9.740, 94.61], ["M9", 9.740, 98.61], ["M9", 58.892, 82.61], ["M9", 58.892, 86.61], ["M9", 58.892, 90.61], ["M9", 58.892, 94.61], ["M9", 58.892, 98.61], ["M9", 108.044, 82.61], ["M9", 108.044, 86.61], ["M9", 108.044, 90.61], ["M9", 108.044, 94.61], ["M9", 108.044, 98.61], ["M9", 157.196, 82.61], ["M9", 157.196, 86.61], ["M9", 157.196, 90.61], ["M9", 157.196, 94.61], ["M9", 157.196, 98.61], ["M9", 206.348, 82.61], ["M9", 206.348, 86.61], ["M9", 206.348, 90.61], ["M9", 206.348, 94.61], ["M9", 206.348, 98.61], ["M9", 255.500, 82.61], ["M9", 255.500, 86.61], ["M9", 255.500, 90.61], ["M9", 255.500, 94.61], ["M9", 255.500, 98.61], ["M9", 304.652, 82.61], ["M9", 304.652, 86.61], ["M9", 304.652, 90.61], ["M9", 304.652, 94.61], ["M9", 304.652, 98.61], ["M9", 9.740, 143.09], ["M9", 9.740, 147.09], ["M9", 9.740, 151.09], ["M9", 9.740, 155.09], ["M9", 9.740, 159.09], ["M9", 58.892, 143.09], ["M9", 58.892, 147.09], ["M9", 58.892, 151.09], ["M9", 58.892, 155.09], ["M9", 58.892, 159.09], ["M9", 108.044, 143.09], ["M9", 108.044, 147.09], ["M9", 108.044, 151.09], ["M9", 108.044, 155.09], ["M9", 108.044, 159.09], ["M9", 157.196, 143.09], ["M9", 157.196, 147.09], ["M9", 157.196, 151.09], ["M9", 157.196, 155.09], ["M9", 157.196, 159.09], ["M9", 206.348, 143.09], ["M9", 206.348, 147.09], ["M9", 206.348, 151.09], ["M9", 206.348, 155.09], ["M9", 206.348, 159.09], ["M9", 255.500, 143.09], ["M9", 255.500, 147.09], ["M9", 255.500, 151.09], ["M9", 255.500, 155.09], ["M9", 255.500, 159.09], ["M9", 304.652, 143.09], ["M9", 304.652, 147.09], ["M9", 304.652, 151.09], ["M9", 304.652, 155.09], ["M9", 304.652, 159.09], ["M9", 9.740, 203.58], ["M9", 9.740, 207.58], ["M9", 9.740, 211.58], ["M9", 9.740, 215.58], ["M9", 9.740, 219.58], ["M9", 58.892, 203.58], ["M9", 58.892, 207.58], ["M9", 58.892, 211.58], ["M9", 58.892, 215.58], ["M9", 58.892, 219.58], ["M9", 108.044, 203.58], ["M9", 108.044, 207.58], ["M9", 108.044, 211.58], ["M9", 108.044, 215.58], ["M9", 108.044, 219.58], ["M9", 157.196, 203.58], ["M9", 157.196, 207.58], ["M9", 157.196, 211.58], ["M9", 157.196, 215.58], ["M9", 157.196, 219.58], ["M9", 206.348, 203.58], ["M9", 206.348, 207.58], ["M9", 206.348, 211.58], ["M9", 206.348, 215.58], ["M9", 206.348, 219.58], ["M9", 255.500, 203.58], ["M9", 255.500, 207.58], ["M9", 255.500, 211.58], ["M9", 255.500, 215.58], ["M9", 255.500, 219.58], ["M9", 304.652, 203.58], ["M9", 304.652, 207.58], ["M9", 304.652, 211.58], ["M9", 304.652, 215.58], ["M9", 304.652, 219.58]]
-sources.VSS = [["M9", 31.116, 22.13], ["M9", 31.116, 26.13], ["M9", 31.116, 30.13], ["M9", 31.116, 34.13], ["M9", 31.116, 38.13], ["M9", 80.268, 22.13], ["M9", 80.268, 26.13], ["M9", 80.268, 30.13], ["M9", 80.268, 34.13], ["M9", 80.268, 38.13], ["M9", 129.420, 22.13], ["M9", 129.420, 26.13], ["M9", 129.420, 30.13], ["M9", 129.420, 34.13], ["M9", 129.420, 38.13], ["M9", 178.572, 22.13], ["M9", 178.572, 26.13], ["M9", 178.572, 30.13], ["M9", 178.572, 34.13], ["M9", 178.572, 38.13], ["M9", 227.724, 22.13], ["M9", 227.724, 26.13], ["M9", 227.724, 30.13], ["M9", 227.724, 34.13], ["M9", 227.724, 38.13], ["M9", 276.876, 22.13], ["M9", 276.876, 26.13], ["M9", 276.876, 30.13], ["M9", 276.876, 34.13], ["M9", 276.876, 38.13], ["M9", 31.116, 82.61], ["M9", 31.116, 86.61], ["M9", 31.116, 90.61], ["M9", 31.116, 94.61], ["M9", 31.116, 98.61], ["M9", 80.268, 82.61], ["M9", 80.268, 86.61], ["M9", 80.268, 90.61], ["M9", 80.268, 94.61], ["M9", 80.268, 98.61], ["M9", 129.420, 82.61], ["M9", 129.420, 86.61], ["M9", 129.420, 90.61], ["M9", 129.420, 94.61], ["M9", 129.420, 98.61], ["M9", 178.572, 82.61], ["M9", 178.572, 86.61], ["M9", 178.572, 90.61], ["M9", 178.572, 94.61], ["M9", 178.572, 98.61], ["M9", 227.724, 82.61], ["M9", 227.724, 86.61], ["M9", 227.724, 90.61], ["M9", 227.724, 94.61], ["M9", 227.724, 98.61], ["M9", 276.876, 82.61], ["M9", 276.876, 86.61], ["M9", 276.876, 90.61], ["M9", 276.876, 94.61], ["M9", 276.876, 98.61], ["M9", 31.116, 143.09], ["M9", 31.116, 147.09], ["M9", 31.116, 151.09], ["M9", 31.116, 155.09], ["M9", 31.116, 159.09], ["M9", 80.268, 143.09], ["M9", 80.268, 147.09], ["M9", 80.268, 151.09], ["M9", 80.268, 155.09], ["M9", 80.268, 159.09], ["M9", 129.420, 143.09], ["M9", 129.420, 147.09], ["M9", 129.420, 151.09], ["M9", 129.420, 155.09], ["M9", 129.420, 159.09], ["M9", 178.572, 143.09], ["M9", 178.572, 147.09], ["M9", 178.572, 151.09], ["M9", 178.572, 155.09], ["M9", 178.572, 159.09], ["M9", 227.724, 143.09], ["M9", 227.724, 147.09], ["M9", 227.724, 151.09], ["M9", 227.724, 155.09], ["M9", 227.724, 159.09], ["M9", 276.876, 143.09], ["M9", 276.876, 147.09], ["M9", 276.876, 151.09], ["M9", 276.876, 155.09], ["M9", 276.876, 159.09], ["M9", 31.116, 203.58], ["M9", 31.116, 207.58], ["M9", 31.116, 211.58], ["M9", 31.116, 215.58], ["M9", 31.116, 219.58], ["M9", 80.268, 203.58], ["M9", 80.268, 207.58], ["M9", 80.268, 211.58], ["M9", 80.268, 215.58], ["M9", 80.268, 219.58], ["M9", 129.420, 203.58], ["M9", 129.420, 207.58], ["M9", 129.420, 211.58], ["M9", 129.420, 215.58], ["M9", 129.420, 219.58], ["M9", 178.572, 203.58], ["M9", 178.572, 207.58], ["M9", 178.572, 211.58], ["M9", 178.572, 215.58], ["M9", 178.572, 219.58], ["M9", 227.724, 203.58], ["M9", 227.724, 207.58], ["M9", 227.724, 211.58], ["M9", 227.724, 215.58], ["M9", 227.724, 219.58], ["M9", 276.876, 203.58], ["M9", 276.876, 207.58], ["M9", 276.876, 211.58], ["M9", 276.876, 215.58], ["M9", 276.876, 219.58]]
+sources.VDD = [["M9", 9.740, 21.19], ["M9", 9.740, 25.19], ["M9", 9.740, 29.19], ["M9", 9.740, 33.19], ["M9", 9.740, 37.19], ["M9", 58.892, 21.19], ["M9", 58.892, 25.19], ["M9", 58.892, 29.19], ["M9", 58.892, 33.19], ["M9", 58.892, 37.19], ["M9", 108.044, 21.19], ["M9", 108.044, 25.19], ["M9", 108.044, 29.19], ["M9", 108.044, 33.19], ["M9", 108.044, 37.19], ["M9", 157.196, 21.19], ["M9", 157.196, 25.19], ["M9", 157.196, 29.19], ["M9", 157.196, 33.19], ["M9", 157.196, 37.19], ["M9", 206.348, 21.19], ["M9", 206.348, 25.19], ["M9", 206.348, 29.19], ["M9", 206.348, 33.19], ["M9", 206.348, 37.19], ["M9", 255.500, 21.19], ["M9", 255.500, 25.19], ["M9", 255.500, 29.19], ["M9", 255.500, 33.19], ["M9", 255.500, 37.19], ["M9", 304.652, 21.19], ["M9", 304.652, 25.19], ["M9", 304.652, 29.19], ["M9", 304.652, 33.19], ["M9", 304.652, 37.19], ["M9", 9.740, 79.75], ["M9", 9.740, 83.75], ["M9", 9.740, 87.75], ["M9", 9.740, 91.75], ["M9", 9.740, 95.75], ["M9", 58.892, 79.75], ["M9", 58.892, 83.75], ["M9", 58.892, 87.75], ["M9", 58.892, 91.75], ["M9", 58.892, 95.75], ["M9", 108.044, 79.75], ["M9", 108.044, 83.75], ["M9", 108.044, 87.75], ["M9", 108.044, 91.75], ["M9", 108.044, 95.75], ["M9", 157.196, 79.75], ["M9", 157.196, 83.75], ["M9", 157.196, 87.75], ["M9", 157.196, 91.75], ["M9", 157.196, 95.75], ["M9", 206.348, 79.75], ["M9", 206.348, 83.75], ["M9", 206.348, 87.75], ["M9", 206.348, 91.75], ["M9", 206.348, 95.75], ["M9", 255.500, 79.75], ["M9", 255.500, 83.75], ["M9", 255.500, 87.75], ["M9", 255.500, 91.75], ["M9", 255.500, 95.75], ["M9", 304.652, 79.75], ["M9", 304.652, 83.75], ["M9", 304.652, 87.75], ["M9", 304.652, 91.75], ["M9", 304.652, 95.75], ["M9", 9.740, 138.31], ["M9", 9.740, 142.31], ["M9", 9.740, 146.31], ["M9", 9.740, 150.31], ["M9", 9.740, 154.31], ["M9", 58.892, 138.31], ["M9", 58.892, 142.31], ["M9", 58.892, 146.31], ["M9", 58.892, 150.31], ["M9", 58.892, 154.31], ["M9", 108.044, 138.31], ["M9", 108.044, 142.31], ["M9", 108.044, 146.31], ["M9", 108.044, 150.31], ["M9", 108.044, 154.31], ["M9", 157.196, 138.31], ["M9", 157.196, 142.31], ["M9", 157.196, 146.31], ["M9", 157.196, 150.31], ["M9", 157.196, 154.31], ["M9", 206.348, 138.31], ["M9", 206.348, 142.31], ["M9", 206.348, 146.31], ["M9", 206.348, 150.31], ["M9", 206.348, 154.31], ["M9", 255.500, 138.31], ["M9", 255.500, 142.31], ["M9", 255.500, 146.31], ["M9", 255.500, 150.31], ["M9", 255.500, 154.31], ["M9", 304.652, 138.31], ["M9", 304.652, 142.31], ["M9", 304.652, 146.31], ["M9", 304.652, 150.31], ["M9", 304.652, 154.31], ["M9", 9.740, 197.06], ["M9", 9.740, 201.06], ["M9", 9.740, 205.06], ["M9", 9.740, 209.06], ["M9", 9.740, 213.06], ["M9", 58.892, 197.06], ["M9", 58.892, 201.06], ["M9", 58.892, 205.06], ["M9", 58.892, 209.06], ["M9", 58.892, 213.06], ["M9", 108.044, 197.06], ["M9", 108.044, 201.06], ["M9", 108.044, 205.06], ["M9", 108.044, 209.06], ["M9", 108.044, 213.06], ["M9", 157.196, 197.06], ["M9", 157.196, 201.06], ["M9", 157.196, 205.06], ["M9", 157.196, 209.06], ["M9", 157.196, 213.06], ["M9", 206.348, 197.06], ["M9", 206.348, 201.06], ["M9", 206.348, 205.06], ["M9", 206.348, 209.06], ["M9", 206.348, 213.06], ["M9", 255.500, 197.06], ["M9", 255.500, 201.06], ["M9", 255.500, 205.06], ["M9", 255.500, 209.06], ["M9", 255.500, 213.06], ["M9", 304.652, 197.06], ["M9", 304.652, 201.06], ["M9", 304.652, 205.06], ["M9", 304.652, 209.06], ["M9", 304.652, 213.06]]
+sources.VSS = [["M9", 31.116, 21.19], ["M9", 31.116, 25.19], ["M9", 31.116, 29.19], ["M9", 31.116, 33.19], ["M9", 31.116, 37.19], ["M9", 80.268, 21.19], ["M9", 80.268, 25.19], ["M9", 80.268, 29.19], ["M9", 80.268, 33.19], ["M9", 80.268, 37.19], ["M9", 129.420, 21.19], ["M9", 129.420, 25.19], ["M9", 129.420, 29.19], ["M9", 129.420, 33.19], ["M9", 129.420, 37.19], ["M9", 178.572, 21.19], ["M9", 178.572, 25.19], ["M9", 178.572, 29.19], ["M9", 178.572, 33.19], ["M9", 178.572, 37.19], ["M9", 227.724, 21.19], ["M9", 227.724, 25.19], ["M9", 227.724, 29.19], ["M9", 227.724, 33.19], ["M9", 227.724, 37.19], ["M9", 276.876, 21.19], ["M9", 276.876, 25.19], ["M9", 276.876, 29.19], ["M9", 276.876, 33.19], ["M9", 276.876, 37.19], ["M9", 31.116, 79.75], ["M9", 31.116, 83.75], ["M9", 31.116, 87.75], ["M9", 31.116, 91.75], ["M9", 31.116, 95.75], ["M9", 80.268, 79.75], ["M9", 80.268, 83.75], ["M9", 80.268, 87.75], ["M9", 80.268, 91.75], ["M9", 80.268, 95.75], ["M9", 129.420, 79.75], ["M9", 129.420, 83.75], ["M9", 129.420, 87.75], ["M9", 129.420, 91.75], ["M9", 129.420, 95.75], ["M9", 178.572, 79.75], ["M9", 178.572, 83.75], ["M9", 178.572, 87.75], ["M9", 178.572, 91.75], ["M9", 178.572, 95.75], ["M9", 227.724, 79.75], ["M9", 227.724, 83.75], ["M9", 227.724, 87.75], ["M9", 227.724, 91.75], ["M9", 227.724, 95.75], ["M9", 276.876, 79.75], ["M9", 276.876, 83.75], ["M9", 276.876, 87.75], ["M9", 276.876, 91.75], ["M9", 276.876, 95.75], ["M9", 31.116, 138.31], ["M9", 31.116, 142.31], ["M9", 31.116, 146.31], ["M9", 31.116, 150.31], ["M9", 31.116, 154.31], ["M9", 80.268, 138.31], ["M9", 80.268, 142.31], ["M9", 80.268, 146.31], ["M9", 80.268, 150.31], ["M9", 80.268, 154.31], ["M9", 129.420, 138.31], ["M9", 129.420, 142.31], ["M9", 129.420, 146.31], ["M9", 129.420, 150.31], ["M9", 129.420, 154.31], ["M9", 178.572, 138.31], ["M9", 178.572, 142.31], ["M9", 178.572, 146.31], ["M9", 178.572, 150.31], ["M9", 178.572, 154.31], ["M9", 227.724, 138.31], ["M9", 227.724, 142.31], ["M9", 227.724, 146.31], ["M9", 227.724, 150.31], ["M9", 227.724, 154.31], ["M9", 276.876, 138.31], ["M9", 276.876, 142.31], ["M9", 276.876, 146.31], ["M9", 276.876, 150.31], ["M9", 276.876, 154.31], ["M9", 31.116, 197.06], ["M9", 31.116, 201.06], ["M9", 31.116, 205.06], ["M9", 31.116, 209.06], ["M9", 31.116, 213.06], ["M9", 80.268, 197.06], ["M9", 80.268, 201.06], ["M9", 80.268, 205.06], ["M9", 80.268, 209.06], ["M9", 80.268, 213.06], ["M9", 129.420, 197.06], ["M9", 129.420, 201.06], ["M9", 129.420, 205.06], ["M9", 129.420, 209.06], ["M9", 129.420, 213.06], ["M9", 178.572, 197.06], ["M9", 178.572, 201.06], ["M9", 178.572, 205.06], ["M9", 178.572, 209.06], ["M9", 178.572, 213.06], ["M9", 227.724, 197.06], ["M9", 227.724, 201.06], ["M9", 227.724, 205.06], ["M9", 227.724, 209.06], ["M9", 227.724, 213.06], ["M9", 276.876, 197.06], ["M9", 276.876, 201.06], ["M9", 276.876, 205.06], ["M9", 276.876, 209.06], ["M9", 276.876, 213.06]]
