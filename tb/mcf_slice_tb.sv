@@ -24,6 +24,8 @@ module mcf_slice_tb;
   localparam int DRAIN_TIMEOUT = 4000;        // core cycles
   localparam int WORKLOAD_WARMUP = 1024;
   localparam int WORKLOAD_WINDOW = 8192;
+  localparam int LINE_RATE_WARMUP = 1024;
+  localparam int LINE_RATE_WINDOW = 4096;
   localparam int WATCHDOG_CYCLES = 60000;
 
   // PROFILES
@@ -148,6 +150,13 @@ module mcf_slice_tb;
   logic [15:0] next_handle;
   longint last_transfer [PORTS];
   logic [PORTS-1:0] edge_taken;               // transfers on the last edge
+
+  // Offers at line rate: packets that each ingress port has for its link
+  bit line_rate;
+  longint next_offer [PORTS];
+  int offers_waiting [PORTS];
+  int longest_link_queue;
+  longint window_offered;
 
   // Credit
   int credit_mode;
@@ -323,6 +332,13 @@ module mcf_slice_tb;
     for (int p = 0; p < PORTS; p++)
       last_transfer[p] = -10;
     edge_taken = '0;
+    line_rate = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      next_offer[p] = 0;
+      offers_waiting[p] = 0;
+    end
+    longest_link_queue = 0;
+    window_offered = 0;
   end
 
   // CORE MONITOR AND DRIVERS
@@ -334,6 +350,22 @@ module mcf_slice_tb;
     model.credit_sample(cycle, out_credit);
     taken = desc_valid & desc_ready;
     edge_taken = taken;
+
+    // Offers at line rate
+    // Gaps of 16 and 17 cycles in the ratio 3:2 give one packet every 16.4 cycles.
+    if (line_rate)
+      for (int p = 0; p < PORTS; p++) begin
+        if (taken[p] && offers_waiting[p] > 0)
+          offers_waiting[p]--;
+        if (cycle >= next_offer[p]) begin
+          offers_waiting[p]++;
+          next_offer[p] += range(1, 5) <= 2 ? 17 : 16;
+          if (cycle >= measure_from && cycle < measure_to)
+            window_offered++;
+        end
+        if (cycle >= measure_from && cycle < measure_to && offers_waiting[p] > longest_link_queue)
+          longest_link_queue = offers_waiting[p];
+      end
 
     if (judge) begin
       // Transfers
@@ -439,7 +471,8 @@ module mcf_slice_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (desc_valid[p] && !taken[p])
         continue;
-      if (script[p].size() > 0 || (gen_on[p] && pool[p].size() > 0 && range(1, 100) <= valid_percent)) begin
+      if (script[p].size() > 0 ||
+          (gen_on[p] && pool[p].size() > 0 && (line_rate ? offers_waiting[p] > 0 : range(1, 100) <= valid_percent))) begin
         logic [19:0] item;
         logic [12:0] length;
         if (script[p].size() > 0)
@@ -1338,6 +1371,85 @@ module mcf_slice_tb;
     drain("wide masks");
     check_counts("wide masks", 1'b0);
     print_rates("wide_", 2048);
+    line_rate_groups();
+  endtask
+
+  // LINE RATE WITH FEW SHARED GROUPS
+  // Each link offers a 1 KB packet every 16.4 cycles on average, 0.9756 descriptors a cycle in
+  // all, with masks of two to four outputs drawn from 32 groups. A packet that its link has not
+  // yet transferred waits at the ingress port. The slice keeps up when the backlog, at the ports
+  // and in the slice, grows by at most one descriptor a link over the window, and the window's
+  // last dispatches fall short of its offers by at most one a link. The figures bound nothing.
+  task automatic line_rate_groups();
+    int backlog_before;
+    int backlog_after;
+    real offered_rate;
+    real taken_rate;
+    real last_rate;
+    bit kept_up;
+    int busiest;                              // groups that name the most named output
+
+    start_slice(1, -1);
+    build_traffic(2, 2, 4, 1, 0, 1'b1, 1'b1);
+    table_flush();
+
+    // The output that most groups name bounds the rate, since each accept holds an output for
+    // about five cycles.
+    busiest = 0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      int named;
+      named = 0;
+      foreach (pool[0][i])
+        named += int'(image_mask(pool[0][i][15:0])[o]);
+      if (named > busiest)
+        busiest = named;
+    end
+
+    credit_mode = CREDIT_ALL;
+    length_mode = LENGTH_KB;
+    window_taken = 0;
+    window_last = 0;
+    window_partial = 0;
+    window_offered = 0;
+    longest_link_queue = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      offers_waiting[p] = 0;
+      next_offer[p] = cycle + range(0, 16);
+    end
+    measure_from = cycle + 1 + LINE_RATE_WARMUP;
+    measure_to = measure_from + LINE_RATE_WINDOW;
+    line_rate = 1'b1;
+    gen_on = '1;
+
+    run_until(measure_from);
+    backlog_before = model.outstanding();
+    for (int p = 0; p < PORTS; p++)
+      backlog_before += offers_waiting[p];
+    run_until(measure_to);
+    backlog_after = model.outstanding();
+    for (int p = 0; p < PORTS; p++)
+      backlog_after += offers_waiting[p];
+
+    line_rate = 1'b0;
+    gen_on = '0;
+    drain("line rate");
+    check_counts("line rate", 1'b0);
+
+    offered_rate = real'(window_offered) / real'(LINE_RATE_WINDOW);
+    taken_rate = real'(window_taken) / real'(LINE_RATE_WINDOW);
+    last_rate = real'(window_last) / real'(LINE_RATE_WINDOW);
+    kept_up = backlog_after - backlog_before <= PORTS && window_last + PORTS >= window_offered;
+    $display("FIGURE groups32_line_rate_offered_per_cycle %0.4f", offered_rate);
+    $display("FIGURE groups32_line_rate_descriptors_per_cycle %0.4f", taken_rate);
+    $display("FIGURE groups32_line_rate_releases_per_cycle %0.4f", last_rate);
+    $display("FIGURE groups32_line_rate_busiest_output_accepts_per_cycle %0.4f",
+             real'(busiest) / real'(pool[0].size()) * offered_rate);
+    $display("FIGURE groups32_line_rate_longest_link_queue %0d", longest_link_queue);
+    $display("FIGURE groups32_line_rate_backlog_growth %0d", backlog_after - backlog_before);
+    $display("FIGURE groups32_line_rate_kept_up %0d", kept_up);
+    $display("line rate, 32 groups: %0d descriptors offered in %0d cycles, %0d taken, %0d last dispatches, backlog %0d before and %0d after, %s",
+             window_offered, LINE_RATE_WINDOW, window_taken, window_last, backlog_before, backlog_after,
+             kept_up ? "kept up" : "fell behind");
   endtask
 
   // ALLOCATION POINTER FROM RESET
