@@ -4,8 +4,9 @@
 # make test-review            the directed runs of the review cases
 # make test-open              the runs of review cases that the design still misses (DR-22)
 # make test-review-bad        review runs on copies of the RTL edited by the cases of tests/cases
+# make test-bench-bad         bench runs on copies of the RTL edited by the cases of tests/cases
 
-.PHONY: test-rtl test-review test-open test-review-bad
+.PHONY: test-rtl test-review test-open test-review-bad test-bench-bad
 test-rtl:
 	scripts/run_bench.sh $(RUN)
 
@@ -22,12 +23,13 @@ test-open:
 # lets them meet lookups on the macros, which the reference model must catch.
 REVIEW_BAD := $(BUILD)/review_bad
 
-# $(call review_bad,CASE,RUN,EXPECTED), one recipe: RUN on the RTL edited by CASE.sed fails with EXPECTED
+# $(call review_bad,CASE,RUN,EXPECTED[,SET]), one recipe: RUN of the review set, or of SET, on the
+# RTL edited by CASE.sed fails with EXPECTED
 define review_bad
 	@rm -rf $(REVIEW_BAD)/$(1) && mkdir -p $(REVIEW_BAD)/$(1)/rtl
 	@for file in rtl/*.sv; do sed -f tests/cases/$(1).sed $$file > $(REVIEW_BAD)/$(1)/$$file; done
 	@! diff -rq rtl $(REVIEW_BAD)/$(1)/rtl > /dev/null || { echo "test-review-bad: $(1) changed nothing"; exit 1; }
-	@if RTL_DIR=$(REVIEW_BAD)/$(1)/rtl BENCH_BUILD=$(REVIEW_BAD)/$(1)/tb RUN_SET=review \
+	@if RTL_DIR=$(REVIEW_BAD)/$(1)/rtl BENCH_BUILD=$(REVIEW_BAD)/$(1)/tb RUN_SET=$(or $(4),review) \
 	    scripts/run_bench.sh $(2) > $(REVIEW_BAD)/$(1).log 2>&1; then \
 	  echo "test-review-bad: $(2) passed on $(1)"; exit 1; fi
 	@grep -m 1 "$(3)" "$(REVIEW_BAD)/$(1)/tb/test=$(2).log" \
@@ -39,3 +41,8 @@ test-review-bad:
 	$(call review_bad,flow_order_unwaited,flow_order,against the order of their flow)
 	$(call review_bad,window_no_hold,window_full_rate,window_without_allocation)
 	$(call review_bad,window_no_guard,window_full_rate,ERROR model)
+
+# flow_key_flipped.sed inverts one bit of one entry's stored flow, which the flow key test of
+# entry_reuse must catch.
+test-bench-bad:
+	$(call review_bad,flow_key_flipped,entry_reuse,the second and first of flow,bench)

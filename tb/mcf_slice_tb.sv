@@ -2560,6 +2560,7 @@ module mcf_slice_tb;
     enqueue_order(16'hDDDD);
     enqueue_order(16'hAAAA);
     enqueue_order(16'h1108);
+    flow_keys();
   endtask
 
   // REGISTER MAP
@@ -2890,6 +2891,123 @@ module mcf_slice_tb;
     expect_flow_order(POINTER_OUTPUT, first, second, "flow order, pointer at the second");
     credit_mode = CREDIT_ALL;
     drain("flow order, pointer");
+  endtask
+
+  // FLOW KEYS OF THE HELD ENTRIES
+  // A flow's key has 20 bits: the link, the SL and the MLID below its prefix. Flow 0 is the base
+  // and flow n (1 to 15) differs from it in key bit bits[n] alone, so flows one bit apart are
+  // held together and a stored bit that flips or sticks parts a flow or joins two. Each flow
+  // sends P1, held on output X without credit, then P2. The first round keeps blockers on
+  // entries 0 to 15, so the P1s take entries 16 to 31 and the P2s take 0 to 15 once the blockers
+  // have left, with X's pointer at 0. The second round puts the P1s in 0 to 15 and the P2s in 16
+  // to 31, with X's pointer left at 16 by the first round. In both, X meets a P2 before its P1
+  // unless the P2 waits for it, and every entry holds a P1 in one of the rounds. X has credit for
+  // one accept at a time, dispatched before the next, so each accept's descriptor is known.
+  function automatic logic [23:0] flow_variant(int flipped);
+    logic [3:0] link;
+    logic [3:0] sl;
+    logic [11:0] group;
+    link = 4'd5;
+    sl = 4'd0;
+    group = 12'h5A5;
+    if (flipped >= 16)
+      link[flipped - 16] = ~link[flipped - 16];
+    else if (flipped >= 12)
+      sl[flipped - 12] = ~sl[flipped - 12];
+    else if (flipped >= 0)
+      group[flipped] = ~group[flipped];
+    return {link, sl, 4'hC, group};
+  endfunction
+
+  task automatic flow_key_round(int bits [16], bit blocked, string what);
+    localparam int X = 40;
+    localparam int BLOCK_OUTPUT = 24;
+    localparam int BLOCK_LINK = 10;
+    localparam logic [15:0] BLOCK_MLID = 16'hC503;
+    int firsts [16];
+    int seconds [16];
+    int in_order;
+
+    if (blocked) begin
+      for (int n = 0; n < 16; n++)
+        script[BLOCK_LINK].push_back({4'd0, BLOCK_MLID});
+      while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
+        core_cycles(1);
+      core_cycles(20);
+    end
+    for (int n = 0; n < 16; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(bits[n]);
+      send_one(flow[23:20], flow[15:0], flow[19:16], firsts[n]);
+    end
+    core_cycles(20);
+    if (blocked) begin
+      let_go(BLOCK_OUTPUT, 16, what);
+      core_cycles(20);
+    end
+    for (int n = 0; n < 16; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(bits[n]);
+      send_one(flow[23:20], flow[15:0], flow[19:16], seconds[n]);
+    end
+    core_cycles(20);
+
+    // One accept at a time
+    for (int n = 0; n < 32; n++) begin
+      int named;
+      int waited;
+      named = model.named[X];
+      let_go(X, 1, what);
+      waited = 0;
+      while (model.named[X] == named && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+    end
+    in_order = 0;
+    for (int n = 0; n < 16; n++) begin
+      longint first_at;
+      longint second_at;
+      first_at = model.records[firsts[n]].accept_at[X];
+      second_at = model.records[seconds[n]].accept_at[X];
+      in_order += int'(first_at >= 0 && second_at > first_at);
+      dr19_flow_keys_kept : assert (first_at >= 0 && second_at > first_at)
+      else fail($sformatf("%s: output %0d took handle %h at t=%0d and handle %h at t=%0d, the second and first of flow %0d (key bit %0d)",
+                          what, X, model.records[seconds[n]].handle, second_at, model.records[firsts[n]].handle,
+                          first_at, n, bits[n]));
+    end
+    $display("%s: output %0d took %0d of 16 flows in order", what, X, in_order);
+    drain(what);
+  endtask
+
+  task automatic flow_keys();
+    int first_bits [16];
+    int second_bits [16];
+    logic [63:0] word;
+
+    reg_write(GRADE, 32'h0);
+    set_mask(16'hC503, 64'(1) << 24);
+    for (int n = -1; n < 20; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(n);
+      set_mask(flow[15:0], 64'(1) << 40);
+      set_vl_word(2, flow[23:20], flow[19:16], {16{4'd2}});
+    end
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without((64'(1) << 24) | (64'(1) << 40));
+    core_cycles(4);
+
+    first_bits[0] = -1;
+    second_bits[0] = -1;
+    for (int n = 1; n < 16; n++) begin
+      first_bits[n] = n - 1;
+      second_bits[n] = n < 6 ? n + 14 : n - 6;
+    end
+    flow_key_round(first_bits, 1'b1, "flow keys, P1 in entries 16 to 31");
+    flow_key_round(second_bits, 1'b0, "flow keys, P1 in entries 0 to 15");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
   endtask
 
   // CONSTRAINED RANDOM
