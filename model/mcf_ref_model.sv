@@ -6,8 +6,6 @@ class mcf_ref_model;
   localparam int ALTS = 4;                    // words read before or after a window write
   localparam int LOOKAHEAD = 4;               // later accepts searched for a waiting entry
   localparam int FIRE_DELAY = 3;              // accept to dispatch, at least: fire, readout and dispatch registers
-  localparam int RELEASE_AFTER_HOLD = 3;      // accept to partial release, beyond the hold time
-  localparam int DISPATCH_WAIT = 4 * (mcf_pkg::ENTRIES + 8);  // release to dispatch at the port, at most
 
   typedef struct {
     int          port;
@@ -570,11 +568,16 @@ class mcf_ref_model;
     named[output_id]++;
   endfunction
 
-  // An accepted output is fired by a release at most the hold time and three
-  // cycles after its accept, and the release is dispatched within DISPATCH_WAIT.
+  // ACCEPT TO DISPATCH
+  // The bound of the interface specification, section "Dispatch": the latest
+  // partial release that fires an output, then the wait for the dispatch.
+  static function int dispatch_wait_bound(int hold);
+    return hold + 3 + 4 * (mcf_pkg::ENTRIES + 8);
+  endfunction
+
   function void check_dispatch_wait(int index, int output_id, longint accepted_at, longint now);
     longint bound;
-    bound = records[index].hold_ceiling + RELEASE_AFTER_HOLD + DISPATCH_WAIT;
+    bound = dispatch_wait_bound(records[index].hold_ceiling);
     if (now - accepted_at > longest_wait)
       longest_wait = now - accepted_at;
     if (!order_checks)
