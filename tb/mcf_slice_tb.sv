@@ -24,6 +24,8 @@ module mcf_slice_tb;
   localparam int DRAIN_TIMEOUT = 4000;        // core cycles
   localparam int WORKLOAD_WARMUP = 1024;
   localparam int WORKLOAD_WINDOW = 8192;
+  localparam int LINE_RATE_WARMUP = 1024;
+  localparam int LINE_RATE_WINDOW = 4096;
   localparam int WATCHDOG_CYCLES = 60000;
 
   // PROFILES
@@ -148,6 +150,13 @@ module mcf_slice_tb;
   logic [15:0] next_handle;
   longint last_transfer [PORTS];
   logic [PORTS-1:0] edge_taken;               // transfers on the last edge
+
+  // Offers at line rate: packets that each ingress port has for its link
+  bit line_rate;
+  longint next_offer [PORTS];
+  int offers_waiting [PORTS];
+  int longest_link_queue;
+  longint window_offered;
 
   // Credit
   int credit_mode;
@@ -323,6 +332,13 @@ module mcf_slice_tb;
     for (int p = 0; p < PORTS; p++)
       last_transfer[p] = -10;
     edge_taken = '0;
+    line_rate = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      next_offer[p] = 0;
+      offers_waiting[p] = 0;
+    end
+    longest_link_queue = 0;
+    window_offered = 0;
   end
 
   // CORE MONITOR AND DRIVERS
@@ -334,6 +350,22 @@ module mcf_slice_tb;
     model.credit_sample(cycle, out_credit);
     taken = desc_valid & desc_ready;
     edge_taken = taken;
+
+    // Offers at line rate
+    // Gaps of 16 and 17 cycles in the ratio 3:2 give one packet every 16.4 cycles.
+    if (line_rate)
+      for (int p = 0; p < PORTS; p++) begin
+        if (taken[p] && offers_waiting[p] > 0)
+          offers_waiting[p]--;
+        if (cycle >= next_offer[p]) begin
+          offers_waiting[p]++;
+          next_offer[p] += range(1, 5) <= 2 ? 17 : 16;
+          if (cycle >= measure_from && cycle < measure_to)
+            window_offered++;
+        end
+        if (cycle >= measure_from && cycle < measure_to && offers_waiting[p] > longest_link_queue)
+          longest_link_queue = offers_waiting[p];
+      end
 
     if (judge) begin
       // Transfers
@@ -439,7 +471,8 @@ module mcf_slice_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (desc_valid[p] && !taken[p])
         continue;
-      if (script[p].size() > 0 || (gen_on[p] && pool[p].size() > 0 && range(1, 100) <= valid_percent)) begin
+      if (script[p].size() > 0 ||
+          (gen_on[p] && pool[p].size() > 0 && (line_rate ? offers_waiting[p] > 0 : range(1, 100) <= valid_percent))) begin
         logic [19:0] item;
         logic [12:0] length;
         if (script[p].size() > 0)
@@ -1338,6 +1371,85 @@ module mcf_slice_tb;
     drain("wide masks");
     check_counts("wide masks", 1'b0);
     print_rates("wide_", 2048);
+    line_rate_groups();
+  endtask
+
+  // LINE RATE WITH FEW SHARED GROUPS
+  // Each link offers a 1 KB packet every 16.4 cycles on average, 0.9756 descriptors a cycle in
+  // all, with masks of two to four outputs drawn from 32 groups. A packet that its link has not
+  // yet transferred waits at the ingress port. The slice keeps up when the backlog, at the ports
+  // and in the slice, grows by at most one descriptor a link over the window, and the window's
+  // last dispatches fall short of its offers by at most one a link. The figures bound nothing.
+  task automatic line_rate_groups();
+    int backlog_before;
+    int backlog_after;
+    real offered_rate;
+    real taken_rate;
+    real last_rate;
+    bit kept_up;
+    int busiest;                              // groups that name the most named output
+
+    start_slice(1, -1);
+    build_traffic(2, 2, 4, 1, 0, 1'b1, 1'b1);
+    table_flush();
+
+    // The output that most groups name bounds the rate, since each accept holds an output for
+    // about five cycles.
+    busiest = 0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      int named;
+      named = 0;
+      foreach (pool[0][i])
+        named += int'(image_mask(pool[0][i][15:0])[o]);
+      if (named > busiest)
+        busiest = named;
+    end
+
+    credit_mode = CREDIT_ALL;
+    length_mode = LENGTH_KB;
+    window_taken = 0;
+    window_last = 0;
+    window_partial = 0;
+    window_offered = 0;
+    longest_link_queue = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      offers_waiting[p] = 0;
+      next_offer[p] = cycle + range(0, 16);
+    end
+    measure_from = cycle + 1 + LINE_RATE_WARMUP;
+    measure_to = measure_from + LINE_RATE_WINDOW;
+    line_rate = 1'b1;
+    gen_on = '1;
+
+    run_until(measure_from);
+    backlog_before = model.outstanding();
+    for (int p = 0; p < PORTS; p++)
+      backlog_before += offers_waiting[p];
+    run_until(measure_to);
+    backlog_after = model.outstanding();
+    for (int p = 0; p < PORTS; p++)
+      backlog_after += offers_waiting[p];
+
+    line_rate = 1'b0;
+    gen_on = '0;
+    drain("line rate");
+    check_counts("line rate", 1'b0);
+
+    offered_rate = real'(window_offered) / real'(LINE_RATE_WINDOW);
+    taken_rate = real'(window_taken) / real'(LINE_RATE_WINDOW);
+    last_rate = real'(window_last) / real'(LINE_RATE_WINDOW);
+    kept_up = backlog_after - backlog_before <= PORTS && window_last + PORTS >= window_offered;
+    $display("FIGURE groups32_line_rate_offered_per_cycle %0.4f", offered_rate);
+    $display("FIGURE groups32_line_rate_descriptors_per_cycle %0.4f", taken_rate);
+    $display("FIGURE groups32_line_rate_releases_per_cycle %0.4f", last_rate);
+    $display("FIGURE groups32_line_rate_busiest_output_accepts_per_cycle %0.4f",
+             real'(busiest) / real'(pool[0].size()) * offered_rate);
+    $display("FIGURE groups32_line_rate_longest_link_queue %0d", longest_link_queue);
+    $display("FIGURE groups32_line_rate_backlog_growth %0d", backlog_after - backlog_before);
+    $display("FIGURE groups32_line_rate_kept_up %0d", kept_up);
+    $display("line rate, 32 groups: %0d descriptors offered in %0d cycles, %0d taken, %0d last dispatches, backlog %0d before and %0d after, %s",
+             window_offered, LINE_RATE_WINDOW, window_taken, window_last, backlog_before, backlog_after,
+             kept_up ? "kept up" : "fell behind");
   endtask
 
   // ALLOCATION POINTER FROM RESET
@@ -2448,6 +2560,7 @@ module mcf_slice_tb;
     enqueue_order(16'hDDDD);
     enqueue_order(16'hAAAA);
     enqueue_order(16'h1108);
+    flow_keys();
   endtask
 
   // REGISTER MAP
@@ -2778,6 +2891,123 @@ module mcf_slice_tb;
     expect_flow_order(POINTER_OUTPUT, first, second, "flow order, pointer at the second");
     credit_mode = CREDIT_ALL;
     drain("flow order, pointer");
+  endtask
+
+  // FLOW KEYS OF THE HELD ENTRIES
+  // A flow's key has 20 bits: the link, the SL and the MLID below its prefix. Flow 0 is the base
+  // and flow n (1 to 15) differs from it in key bit bits[n] alone, so flows one bit apart are
+  // held together and a stored bit that flips or sticks parts a flow or joins two. Each flow
+  // sends P1, held on output X without credit, then P2. The first round keeps blockers on
+  // entries 0 to 15, so the P1s take entries 16 to 31 and the P2s take 0 to 15 once the blockers
+  // have left, with X's pointer at 0. The second round puts the P1s in 0 to 15 and the P2s in 16
+  // to 31, with X's pointer left at 16 by the first round. In both, X meets a P2 before its P1
+  // unless the P2 waits for it, and every entry holds a P1 in one of the rounds. X has credit for
+  // one accept at a time, dispatched before the next, so each accept's descriptor is known.
+  function automatic logic [23:0] flow_variant(int flipped);
+    logic [3:0] link;
+    logic [3:0] sl;
+    logic [11:0] group;
+    link = 4'd5;
+    sl = 4'd0;
+    group = 12'h5A5;
+    if (flipped >= 16)
+      link[flipped - 16] = ~link[flipped - 16];
+    else if (flipped >= 12)
+      sl[flipped - 12] = ~sl[flipped - 12];
+    else if (flipped >= 0)
+      group[flipped] = ~group[flipped];
+    return {link, sl, 4'hC, group};
+  endfunction
+
+  task automatic flow_key_round(int bits [16], bit blocked, string what);
+    localparam int X = 40;
+    localparam int BLOCK_OUTPUT = 24;
+    localparam int BLOCK_LINK = 10;
+    localparam logic [15:0] BLOCK_MLID = 16'hC503;
+    int firsts [16];
+    int seconds [16];
+    int in_order;
+
+    if (blocked) begin
+      for (int n = 0; n < 16; n++)
+        script[BLOCK_LINK].push_back({4'd0, BLOCK_MLID});
+      while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
+        core_cycles(1);
+      core_cycles(20);
+    end
+    for (int n = 0; n < 16; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(bits[n]);
+      send_one(flow[23:20], flow[15:0], flow[19:16], firsts[n]);
+    end
+    core_cycles(20);
+    if (blocked) begin
+      let_go(BLOCK_OUTPUT, 16, what);
+      core_cycles(20);
+    end
+    for (int n = 0; n < 16; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(bits[n]);
+      send_one(flow[23:20], flow[15:0], flow[19:16], seconds[n]);
+    end
+    core_cycles(20);
+
+    // One accept at a time
+    for (int n = 0; n < 32; n++) begin
+      int named;
+      int waited;
+      named = model.named[X];
+      let_go(X, 1, what);
+      waited = 0;
+      while (model.named[X] == named && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+    end
+    in_order = 0;
+    for (int n = 0; n < 16; n++) begin
+      longint first_at;
+      longint second_at;
+      first_at = model.records[firsts[n]].accept_at[X];
+      second_at = model.records[seconds[n]].accept_at[X];
+      in_order += int'(first_at >= 0 && second_at > first_at);
+      dr19_flow_keys_kept : assert (first_at >= 0 && second_at > first_at)
+      else fail($sformatf("%s: output %0d took handle %h at t=%0d and handle %h at t=%0d, the second and first of flow %0d (key bit %0d)",
+                          what, X, model.records[seconds[n]].handle, second_at, model.records[firsts[n]].handle,
+                          first_at, n, bits[n]));
+    end
+    $display("%s: output %0d took %0d of 16 flows in order", what, X, in_order);
+    drain(what);
+  endtask
+
+  task automatic flow_keys();
+    int first_bits [16];
+    int second_bits [16];
+    logic [63:0] word;
+
+    reg_write(GRADE, 32'h0);
+    set_mask(16'hC503, 64'(1) << 24);
+    for (int n = -1; n < 20; n++) begin
+      logic [23:0] flow;
+      flow = flow_variant(n);
+      set_mask(flow[15:0], 64'(1) << 40);
+      set_vl_word(2, flow[23:20], flow[19:16], {16{4'd2}});
+    end
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without((64'(1) << 24) | (64'(1) << 40));
+    core_cycles(4);
+
+    first_bits[0] = -1;
+    second_bits[0] = -1;
+    for (int n = 1; n < 16; n++) begin
+      first_bits[n] = n - 1;
+      second_bits[n] = n < 6 ? n + 14 : n - 6;
+    end
+    flow_key_round(first_bits, 1'b1, "flow keys, P1 in entries 16 to 31");
+    flow_key_round(second_bits, 1'b0, "flow keys, P1 in entries 0 to 15");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
   endtask
 
   // CONSTRAINED RANDOM
