@@ -7,19 +7,21 @@ its budgets with small cycle models, and reported only faults that it
 could show with a failing case. Each finding below led to the change in
 the plan given in its fix column. DR-14 came later, from the first whole
 run of the testbench on the RTL. DR-19 came from a later review of the
-plan against the requirements, after the RTL freeze, and DR-20 to DR-22
-from the same review, each worked through the RTL with a directed run.
+plan against the requirements, after the first RTL freeze, and DR-20 to
+DR-22 from the same review, each worked through the RTL with a directed
+run. DR-23 to DR-28 came from a third review, of the fixes of DR-19 and
+DR-22, by one reviewer with no part in them, given only the requirements,
+the plan and the interface specification.
 
 Testbench runs are started with ``+test=NAME``, and the protocol models
-are the Murphi models run by ``make model``, which pass. Every testbench
-run named below passes on the RTL at commit fcf355a in the sign-off
-command's bench check, except DR-19's, which needs the RTL of its fix,
-and DR-22's, which is open. The runs of DR-19 to DR-21 (``flow_order``,
-``credit_partial``, ``window_full_rate``) are in the review set (``make
-test-review``) and those of DR-22 in the open set (``make test-open``),
-apart from the sign-off bench's twelve runs. Assertions named ``dr*`` are
-in the testbench or its reference model. "Planned" marks a check that has
-not run yet.
+are the Murphi models run by ``make model``, which pass. The runs of the
+review cases (``flow_order``, ``credit_partial``, ``window_full_rate``,
+``dispatch_order``, ``flow_reuse``, ``flow_wait``, ``flow_out_of_range``)
+are in the review set (``make test-review``), apart from the sign-off
+bench's twelve runs, and ``make test-review-bad`` sees each serious one
+fail on a copy of the RTL without its fix. Assertions named ``dr*`` are in
+the testbench or its reference model, and the dispatch checks of DR-22 are
+on in every run.
 
 .. list-table::
    :header-rows: 1
@@ -298,21 +300,90 @@ not run yet.
        sends both packets on the wrong VL. Under a last release a cycle,
        E's partial waits until Y's credit returns.
      - serious
-     - Open. Tried: each output's fires kept in fire order in the quadrant,
-       the readout naming an output only for the entry at the head and
-       putting the entry back for the rest, one round robin over all
-       waiting entries, and accepts stopped while seven fires wait. Every
-       dispatch then followed accept order, the longest accept to dispatch
-       was 92 cycles, but partial dispatches took 5% of the slots and the
-       workload gave 0.956 descriptors and 0.950 releases a cycle. Stopping
-       an output from its fire until its readout gave 0.62 to 0.74 in the
-       cycle model, and was not built.
-     - ``dr22_dispatch_in_accept_order`` and ``dr22_dispatch_wait_bounded``
-       in the open runs (``make test-open``) ``dispatch_order`` (fails in
-       4 of 4 trials) and ``workload`` with ``+order_checks``, which both
-       fail; with the
-       checks on, 9 of the 12 sign-off runs failed too, so those runs leave
-       them off until the fix
+     - Fixed by pairing on the entry. Three ordered designs kept every
+       output's order and missed the rate: per-output fire queues (built,
+       0.956 descriptors and 0.950 releases a cycle), records in release
+       order with a waiting partial merged unless another entry takes one
+       of its outputs (cycle model, 0.970 and 0.964 at 28 entries, 3.4% of
+       the dispatch cycles on partial dispatches), and the same with the
+       partial sent ahead only at the other entry's release (0.958 and
+       0.954). Each accept now carries its entry (``out_accept_entry``)
+       and each dispatch the entry (``disp_entry``), so the link pairs them
+       by entry and last releases can go first. A partial release ages
+       after three 16-cycle ticks and is then dispatched ahead of last
+       releases, which bounds its wait. The links drop unpaired accepts at
+       the end of a core reset.
+     - ``dispatch_order`` and the entry pairing of the output link model,
+       on in every run (``dr22_dispatch_pairs_by_entry``,
+       ``dr22_dispatch_wait_bounded``); the cycle model's table "Dispatch
+       designs"
+
+   * - DR-23
+     - Third review, of DR-19 and DR-22. An entry's next accept can come
+       about six cycles after its last dispatch, and nothing said by when
+       the link must take the VL of a dispatch, so a link that reads its
+       table later finds the entry's next accept there.
+     - serious
+     - The specification states that an entry's next accept comes at
+       least six cycles after its last dispatch and that the chip must
+       pair a dispatch within five cycles; the integration notes carry it.
+     - ``dr23_reuse_gap`` in every run, with the shortest gap as a figure
+
+   * - DR-24
+     - The front end names a predecessor up to its return, so it can name
+       an entry whose last release the top has already taken. Kept, the
+       entry reused for the flow's next descriptor would follow the entry
+       that follows it, and the two would wait for each other.
+     - serious
+     - The top keeps a predecessor only while its last release has not
+       been taken, as the RTL already did; the specification now says so.
+     - ``flow_reuse``, which ``make test-review-bad`` sees fail when the
+       top keeps every predecessor
+
+   * - DR-25
+     - An entry waits while its predecessor has a release waiting. A
+       predecessor whose other outputs take credit just before each of its
+       dispatches keeps a release waiting almost without a break, so the
+       entry's wait has no bound.
+     - serious
+     - A predecessor that holds back a waiting entry of its flow is
+       dispatched first, ahead of aged and last releases.
+     - ``flow_wait``, with ``dr22_dispatch_wait_bounded``; ``make
+       test-review-bad`` sees it fail without the forced dispatch
+
+   * - DR-26
+     - Accepts and dispatches still pair in the edges between the fall of
+       ``core_rst_n`` and the reset acting, so links that drop unpaired
+       accepts at the fall lose pairs, and the credit of dropped accepts was
+       never given back.
+     - serious
+     - The links drop unpaired accepts when ``core_rst_n`` rises and give
+       back their credit (interface, "Output links").
+     - ``core_reset``, which pairs every accept after the reset
+
+   * - DR-27
+     - A descriptor whose MLID is outside the slice's range could become
+       the newest of a flow, so the next in-range descriptor of the flow
+       would follow it rather than the one before.
+     - serious
+     - None needed: the front end takes out-of-range descriptors out of
+       every flow (interface, "Output links"). The review read only the
+       plan, which did not say so.
+     - ``flow_out_of_range``, which ``make test-review-bad`` sees fail when
+       out-of-range descriptors join a flow
+
+   * - DR-28
+     - Minor findings of the third review: the aging rule was not exact
+       enough to predict dispatches; the table of outcomes missed the
+       dispatch order; "taken" was ambiguous; neither change had been
+       model-checked; the plan's pin count, ratio and front end size were
+       out of date.
+     - minor
+     - Aging, merging and pointers are stated in "Dispatch"; the table of
+       outcomes is updated; a Murphi model of the pairing and the flow rule
+       runs with ``make model``; the plan's floorplan figures are those of
+       the second freeze.
+     - ``make model``; the plan
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel
@@ -336,5 +407,14 @@ work on it starts, and its findings are added to this table. ``ENTRIES``
 moved from 24 to 32 within its accepted range (16 to 32), so it needed no
 architecture review.
 
-The fix of DR-19 adds ports to the allocation bus and changes which
-entries request an output. It has not had that review yet.
+The fixes of DR-19 and DR-22 had that review (the third): one reviewer
+with no part in the design, given only the requirements, the plan and
+the interface specification, worked cases through them and reported
+DR-23 to DR-28. The cases that it found sound are listed in its report:
+back-to-back allocations of one flow, the wait bits' timing, a
+predecessor freed before its successor's lookup, order at one output
+across partial releases and quadrants, merging of partial and last
+releases, table rewrites, throughput against the bound and the round-robin
+pointers. It did not work the credit masking of DR-20, the CSR reset, the
+table window during held flows, timing of the new paths or the placement
+of the new east pins.

@@ -509,83 +509,78 @@ SLVT cells are kept under 32% of each level's cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 44c7dfd, the last change to ``rtl/`` (32
-hold-table entries, ``HOLD_TIME`` reset 8). The first full pass through
-layout and sign-off called for no RTL change: every fix since was in the
-constraints, the flow or the testbench. From the freeze on, CI also runs
-coverage, and an RTL change needs a reason from a report, a review or a
-failing test, given in its commit message and run record.
+The RTL is frozen a second time at commit 0e35819, the last change to
+``rtl/`` (28 hold-table entries, ``HOLD_TIME`` reset 8). The first freeze,
+at commit 44c7dfd with 32 entries, was signed off at every level (runs
+R17 and T13). After it a review of the plan found that packets of one
+flow could leave an output out of order (DR-19), that an output freed
+early could spend one credit twice (DR-20), and that dispatches could pass
+each other at an output whose link pairs them by position (DR-22). The
+RTL changed for all three, and a third review of those changes found the
+cases DR-23 to DR-28 ("Cotinga-MCF design review"). From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+given in its commit message and run record.
 
-The outlines below are the goals on ``die_area_um2`` from the freeze on.
+Cells at synthesis (before scan and layout buffers) at the second freeze:
+
+===========  ==========  ==========  =======================================
+Level        28 entries  32 entries  Note
+===========  ==========  ==========  =======================================
+Quadrant     24,149      27,614      entry table, arbiters, fired rows
+Front end    5,505       5,893       stored flows
+Top          11,753      14,793      at 32 before the dispatch's follower
+                                     table, which took it down by 2,100
+Slice        113,854     131,142     specification about 112,000
+===========  ==========  ==========  =======================================
+
+We took 28 entries: the slice comes nearer the specification's 112,000
+cells, and with every check of the dispatch on, the workload gives 1.000
+descriptors and 0.995 last releases a cycle, over the bound of 0.98. The
+cycle model shows what 28 entries cost with few, shared groups: with 32
+groups it gives 0.925 to 0.937 last releases a cycle against 0.945 to 0.960
+at 32 entries ("Performance model results", tables "Multicast groups" and
+"Dispatch designs"). That weakness (DR-14) stands at either size.
+
+The outlines below are the goals on ``die_area_um2`` at the second freeze.
 Core outlines are 0.54 um inside the die on every side. Utilization counts
-cells, taps and macros (partitions at the top) over the core, at the
-floorplan and after routing (runs R16, T10).
+cells, taps and macros (partitions at the top) over the core after routing
+(runs R20, T15).
 
-==============  ==================  ==================  ==========  ==========  ======================
-Level           Die (um)            Core (um)           Die (um2)   Core (um2)  Utilization
-==============  ==================  ==================  ==========  ==========  ======================
-Quadrant        265.626 x 52.92     264.546 x 51.84     14,056.9    13,714.1    52.17%, routed 54.49%
-Front end       33.804 x 59.4       32.724 x 58.32      2,008.0     1,908.5     53.84%, routed 65.63%
-Top, A          324.0 x 241.92      322.92 x 240.84     78,382.1    77,772.1    76.92%, routed 77.46%
-Top, B          324.0 x 229.824     322.92 x 228.744    74,463.0    73,866.0    81.00%, routed 81.52%
-==============  ==================  ==================  ==========  ==========  ======================
+==============  ==================  ==========  =========  ===========
+Level           Die (um)            Die (um2)   Goal       Utilization
+==============  ==================  ==========  =========  ===========
+Quadrant        251.64 x 54.54      13,724.5    15,100     54.29%
+Front end       38.988 x 68.04      2,652.7     2,900      64.25%
+Top, A          315.36 x 248.4      78,335.4    84,000     77.30%
+Top, B          315.36 x 235.98     74,418.7    84,000     81.38%
+==============  ==================  ==========  =========  ===========
 
-At the top the partitions take 58,235.7 um2 of the core. The top's own
-cells fill about 9.6% of what is left (1,870 um2 of 19,536 um2 in
-revision A).
+Shapes
+~~~~~~
 
-Changes after the freeze
-~~~~~~~~~~~~~~~~~~~~~~~~
+The outline's ratio is 1.27 in revision A and 1.34 in revision B, inside
+the 1.25 to 1.35 that the floorplan check holds.
 
-A later review of the plan found two faults that directed runs then
-showed in the frozen RTL, and the RTL was changed for them:
-
-- DR-19: packets of one flow could leave an output out of order. The
-  front end sends each entry's predecessor in its flow on ``alloc_pred``,
-  and a quadrant holds an entry's requests back while the predecessor
-  still waits there (commit c747559).
-- DR-20: an output freed early by a partial release could spend one
-  credit twice. The arbiter masks the credit of the VL it accepted in the
-  cycle before (commit 1a6b746).
-
-With them the front end needs half as much cell area again and the
-quadrant 2% more. At the old heights the front end grew to 46.602 um wide
-and the top's die to 343.0 um, a ratio of 1.42 (run R18), so both
-partitions were reshaped (runs R19, T14):
-
-==============  ===================  ==========  ===================
-Level           Die (um)             Die (um2)   At the floorplan
-==============  ===================  ==========  ===================
-Quadrant        254.556 x 56.43      14,364.6    52.18% utilization
-Front end       40.770 x 68.04       2,774.0     53.89% utilization
-Top, A          320.112 x 255.96     81,935.9    ratio 1.251
-Top, B          320.112 x 243.162    77,839.1    ratio 1.316
-==============  ===================  ==========  ===================
-
-- The top is 7 + 40.77 + 11.5 + 254.556 + 6 = 319.8 um wide, 320.112 um
-  on the 0.432 um grid. The quadrants repeat every 60.48 um, so the height
-  is 2 + 3 x 60.48 + 56.43 + 16 = 255.87 um, 255.96 um on the row grid.
+- The top is 7 + 38.988 + 11.5 + 251.64 + 6 = 315.1 um wide, 315.36 um on
+  the 0.432 um grid. The quadrants repeat every 58.59 um, so the height is
+  2 + 3 x 58.59 + 54.54 + 16 = 248.3 um, 248.4 um on the row grid.
+- The quadrant is 202 rows tall. At 28 entries its cells take 6% less
+  area than at 32, and the 209 rows first chosen for 32 entries (run R19)
+  would have put revision A at 1.20. Each 1% of quadrant cell area moves
+  the ratio by about 0.005, so the band holds from about 4% fewer to 2.5%
+  more quadrant cells.
 - About 1,200 nets cross the front end from north to south at mid height
   (the enqueue multiplexer, the stored flows and the allocation), at every
   height tried, so the front end's width sets what global routing can
   carry. At 81 um of height (34.4 um wide) and more it overflowed, and at
   68.04 um (252 rows) the detailed route closes (run R19).
-- The M7 reservation follows the width: 5,001.8 tracks take 27 stripes
-  every 185 tracks (11.84 um), 1,728 tracks or 34.55%. The bump rows follow
-  the quadrants' centres to y = 30.1, 90.6, 151.1 and 211.6 um.
 - The register file stands where its pin column falls midway between two
   M5 tracks. With a track over the column the router landed vias on the
   pins whose M4 reached the macro's own supply rails (289 violations in
   R18).
-- Each 1% more quadrant cell area (37 um2) widens the quadrant by about
-  1.3 um and raises the ratio by 0.005. A fix of DR-22 in the quadrant is
-  expected to add 4 to 5%. Up to 6% more, the ratio stays within its band
-  in both revisions (revision B reaches 1.348) and the top under its
-  84,000 um2 goal (83,926 um2). Beyond about 6.2% the quadrant must grow
-  taller.
-
-The outlines of the frozen RTL above stand for its signed-off layouts. The
-new ones are laid out in runs R19 and T14 but not signed off.
+- The M7 reservation follows the width: 26 stripes take 1,664 of 4,927.5
+  tracks, 33.77%. The bump rows follow the quadrants' centres to
+  y = 29.2, 87.8, 146.3 and 205.1 um.
 
 Decisions
 ---------

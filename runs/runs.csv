@@ -147,3 +147,21 @@ t14,mcf_slice-b,cts,35.6,0.0,8.2,n/a,n/a,1791.3,12360,7dcf37e
 t14,mcf_slice-b,groute,-33.8,-62.1,5.4,0,n/a,1881.6,13605,7dcf37e
 t14,mcf_slice-b,route,-48.4,-98.7,8.2,0,0,1881.6,13605,7dcf37e
 t14,mcf_slice-b,final,14.6,0.0,6.1,0,0,1882.9,13620,7dcf37e
+r20,mcf_quadrant,place,59.5,0.0,0.9,n/a,n/a,7025.9,25412,59d66ee
+r20,mcf_quadrant,cts,40.0,0.0,12.0,n/a,n/a,7134.8,26408,59d66ee
+r20,mcf_quadrant,groute,17.9,0.0,12.2,0,n/a,7204.9,27065,59d66ee
+r20,mcf_quadrant,final,50.5,0.0,13.3,0,0,7204.9,27065,59d66ee
+r20,mcf_frontend,place,49.2,0.0,-42.2,n/a,n/a,1363.5,5830,59d66ee
+r20,mcf_frontend,cts,74.6,0.0,-19.9,n/a,n/a,1587.8,8504,59d66ee
+r20,mcf_frontend,groute,37.5,0.0,15.2,0,n/a,1612.7,8809,59d66ee
+r20,mcf_frontend,final,46.1,0.0,12.0,0,0,1612.7,8809,59d66ee
+t15,mcf_slice-a,place,71.3,0.0,-3.7,n/a,n/a,2064.9,14004,0e35819
+t15,mcf_slice-a,cts,38.6,0.0,8.0,n/a,n/a,2236.0,16283,0e35819
+t15,mcf_slice-a,groute,20.6,0.0,10.3,0,n/a,2386.2,18043,0e35819
+t15,mcf_slice-a,route,-18.7,-47.7,9.4,0,0,2386.2,18043,0e35819
+t15,mcf_slice-a,final,29.1,0.0,8.8,0,0,2388.0,18070,0e35819
+t15,mcf_slice-b,place,50.4,0.0,-3.7,n/a,n/a,2063.0,14020,0e35819
+t15,mcf_slice-b,cts,39.8,0.0,8.1,n/a,n/a,2215.3,16180,0e35819
+t15,mcf_slice-b,groute,-26.9,-26.9,1.8,0,n/a,2391.0,18405,0e35819
+t15,mcf_slice-b,route,18.3,0.0,2.9,0,0,2391.0,18405,0e35819
+t15,mcf_slice-b,final,28.9,0.0,7.0,0,0,2392.9,18432,0e35819
