@@ -1492,6 +1492,27 @@ module mcf_slice_tb;
       fail("pointer from reset: link 5 was allocated before link 2");
   endtask
 
+  // Queue depths that add up to ENTRIES. Links give up one descriptor each in turn, from link 15
+  // downward, until the total fits.
+  function automatic void fit_queues(int queued [PORTS], output int counts [PORTS]);
+    int total;
+    int port;
+    counts = queued;
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += counts[p];
+    if (total < ENTRIES)
+      fail($sformatf("graded allocation: %0d descriptors for %0d entries", total, ENTRIES));
+    port = PORTS - 1;
+    while (total > ENTRIES) begin
+      if (counts[port] > 0) begin
+        counts[port]--;
+        total--;
+      end
+      port = (port + PORTS - 1) % PORTS;
+    end
+  endfunction
+
   // GRADES AND ALLOCATION ORDER
   // Blockers on link 0 hold every entry on output 1, which has no credit, so
   // the queues of the test fill without being served. Test descriptors
@@ -1503,7 +1524,7 @@ module mcf_slice_tb;
   // grading rules alone. Every other output then takes the entries by class
   // and round robin, which shows both. The descriptors of one link have
   // MLIDs of their own, so no two are of one flow.
-  task automatic graded_allocation(int counts [PORTS], int threshold, int share_low, int share_high);
+  task automatic graded_allocation(int queued [PORTS], int threshold, int share_low, int share_high);
     localparam int BLOCK_LINK = 0;
     localparam int BLOCK_OUTPUT = 1;
     localparam int BLOCK_VL = 7;
@@ -1511,6 +1532,7 @@ module mcf_slice_tb;
     localparam logic [15:0] BLOCK_MLID = 16'hC3F0;
     localparam logic [15:0] MLID = 16'hC3F1;
     localparam logic [63:0] OUTPUTS_USED = 64'hFFFF_FFFF_0000_0000;
+    int counts [PORTS];
     int depth [PORTS];
     int port_of [ENTRIES];
     int classes [ENTRIES];
@@ -1522,6 +1544,9 @@ module mcf_slice_tb;
     int waited;
     bit busy;
     string text;
+
+    // One descriptor for each entry, so every test descriptor is allocated from a freed blocker
+    fit_queues(queued, counts);
 
     start_slice(0, HOLD);
     set_mask(BLOCK_MLID, 64'(1) << BLOCK_OUTPUT);
@@ -1538,7 +1563,7 @@ module mcf_slice_tb;
     reg_write(GRADE, 32'h0);
     enable();
 
-    // Blockers of class 3 on entries 0 to 31
+    // Blockers of class 3 on every entry
     first = model.records.size();
     for (int n = 0; n < ENTRIES; n++)
       script[BLOCK_LINK].push_back({4'd15, BLOCK_MLID});
@@ -1703,10 +1728,11 @@ module mcf_slice_tb;
 
     pointer_from_reset();
 
-    // Every class, and grades on the edges of both shares. The second round
-    // starts with the pointers of outputs 32 to 63 at 28, so each takes the
-    // class-2 entries above 28 first and must then take 17 and 21 by wrapping
-    // around before any class-1 entry.
+    // Classes 1 and 2 from both shares, with depths for 32 entries cut down
+    // to ENTRIES. The first round leaves the pointers of outputs 32 to 63 at
+    // ENTRIES - 4, so in the second round each takes the class-2 entries above
+    // the pointer first and must then wrap around to those below it before
+    // any class-1 entry.
     graded_allocation('{0, 0, 0, 2, 0, 2, 6, 6, 4, 1, 0, 0, 0, 3, 2, 6}, 7, 20, 57);
     graded_allocation('{0, 8, 0, 1, 0, 4, 3, 0, 6, 0, 0, 0, 0, 0, 4, 6}, 9, 36, 67);
 
