@@ -6,6 +6,8 @@ class mcf_ref_model;
   localparam int ALTS = 4;                    // words read before or after a window write
   localparam int LOOKAHEAD = 4;               // later accepts searched for a waiting entry
   localparam int FIRE_DELAY = 3;              // accept to dispatch, at least: fire, readout and dispatch registers
+  localparam int ENTRIES = mcf_pkg::ENTRIES;
+  localparam int REUSE_GAP = 6;               // last dispatch to the entry's next accept, at least
 
   typedef struct {
     int          port;
@@ -29,12 +31,15 @@ class mcf_ref_model;
     bit          lost;
     longint      accept_at [OUTPUTS];
     bit          accept_sure [OUTPUTS];
+    int          accept_vl [OUTPUTS];
+    int          entry;                      // -1 until a dispatch names it
   } record_t;
 
   typedef struct {
     longint at;
     int     vl;
-    int     owner;                           // record index, -1 until a dispatch names it
+    int     entry;
+    int     owner;                           // record index, -1 until known
     bit     sure;
   } accept_t;
 
@@ -52,9 +57,15 @@ class mcf_ref_model;
   int          live [int];                    // handle to record index
   accept_t     accept_log [OUTPUTS][$];
   int          flow_members [int][$];         // flow key to record indices, in the order taken
-  int          waiting [OUTPUTS][$];          // unmatched accept_log indices
-  bit          ambiguous [OUTPUTS];
-  int          named [OUTPUTS];               // dispatches that named each output, paired with accept_log by position
+  int          named [OUTPUTS];               // dispatches that named each output
+
+  // OUTPUT LINKS
+  // Each link keeps its unpaired accepts by entry number, as accept_log indices.
+  int          link_slot [OUTPUTS][ENTRIES];
+  int          entry_owner [ENTRIES];         // record index that a dispatch has shown, -1 if none
+  longint      entry_last_at [ENTRIES];       // sample of the entry's last dispatch
+  bit          entry_reused [ENTRIES];        // accepted again since that dispatch
+  int          paired_vl [OUTPUTS];           // VLs paired by the latest dispatch, -1 elsewhere
   longint      last_accept [OUTPUTS];
   int          last_accept_vl [OUTPUTS];
   logic [511:0] credit_log [$];
@@ -71,8 +82,11 @@ class mcf_ref_model;
   bit          free_checked;
   int          short_gaps [5];
   int          longest_wait;
-  bit          order_checks;                  // judge dispatch order and wait (DR-22, open)
   longint      order_pairs;
+  longint      flow_dispatch_checks;
+  int          shortest_reuse_gap;
+  longint      reuse_count;
+  longint      dropped_accepts;
 
   function new();
     slice_id = 0;
@@ -89,13 +103,23 @@ class mcf_ref_model;
     free_checked = 1'b0;
     short_gaps = '{default: 0};
     longest_wait = 0;
-    order_checks = 1'b0;
     order_pairs = 0;
+    flow_dispatch_checks = 0;
+    shortest_reuse_gap = -1;
+    reuse_count = 0;
+    dropped_accepts = 0;
     for (int o = 0; o < OUTPUTS; o++) begin
-      ambiguous[o] = 1'b0;
       named[o] = 0;
       last_accept[o] = -100;
       last_accept_vl[o] = -1;
+      paired_vl[o] = -1;
+      for (int t = 0; t < ENTRIES; t++)
+        link_slot[o][t] = -1;
+    end
+    for (int t = 0; t < ENTRIES; t++) begin
+      entry_owner[t] = -1;
+      entry_last_at[t] = -1;
+      entry_reused[t] = 1'b1;
     end
   endfunction
 
@@ -262,13 +286,16 @@ class mcf_ref_model;
     for (int o = 0; o < OUTPUTS; o++) begin
       entry.accept_at[o] = -1;
       entry.accept_sure[o] = 1'b0;
+      entry.accept_vl[o] = -1;
     end
+    entry.entry = -1;
     for (int g = 0; g < GROUPS; g++)
       entry.alt_count[g] = 0;
     records.push_back(entry);
     index = records.size() - 1;
     live[handle] = index;
-    flow_members[flow_key(index)].push_back(index);
+    if (in_range(mlid))
+      flow_members[flow_key(index)].push_back(index);
     taken_count++;
 
     port_sl = {port[3:0], sl};
@@ -345,10 +372,9 @@ class mcf_ref_model;
   // registered on the edge before that, which the bench drove into sample s-2.
   // That register drops the VL of an accept seen at sample s-2, because a link
   // lowers the flag only after it has sampled the accept.
-  function void accept(int output_id, int vl, longint now);
+  function void accept(int output_id, int vl, int entry, longint now);
     accept_t item;
-    int possible;
-    int pending;
+    int owner;
 
     accept_count++;
     if (!credit_at(now - 2, output_id, vl))
@@ -366,49 +392,43 @@ class mcf_ref_model;
     last_accept[output_id] = now;
     last_accept_vl[output_id] = vl;
 
+    if (entry >= ENTRIES) begin
+      fail($sformatf("t=%0d output %0d accepted entry %0d of %0d", now, output_id, entry, ENTRIES));
+      return;
+    end
+
+    // Entry reuse
+    if (!entry_reused[entry]) begin
+      int gap;
+      gap = int'(now - entry_last_at[entry]);
+      entry_reused[entry] = 1'b1;
+      reuse_count++;
+      if (shortest_reuse_gap < 0 || gap < shortest_reuse_gap)
+        shortest_reuse_gap = gap;
+      dr23_reuse_gap : assert (gap >= REUSE_GAP)
+      else fail($sformatf("t=%0d output %0d accepted entry %0d %0d cycles after its last dispatch, under %0d",
+                          now, output_id, entry, gap, REUSE_GAP));
+    end
+
+    // One VL per entry number at each link
+    if (link_slot[output_id][entry] >= 0) begin
+      fail($sformatf("t=%0d output %0d accepted entry %0d while it still holds the entry's accept of t=%0d",
+                     now, output_id, entry, accept_log[output_id][link_slot[output_id][entry]].at));
+      return;
+    end
+    owner = entry_owner[entry];
     item.at = now;
     item.vl = vl;
-    item.owner = -1;
+    item.entry = entry;
+    item.owner = owner;
     item.sure = 1'b0;
     accept_log[output_id].push_back(item);
-    waiting[output_id].push_back(accept_log[output_id].size() - 1);
+    link_slot[output_id][entry] = accept_log[output_id].size() - 1;
 
-    possible = 0;
-    foreach (live[handle]) begin
-      int index;
-      index = live[handle];
-      if (!records[index].fired[output_id] && records[index].accept_at[output_id] < 0 &&
-          records[index].taken < now - 1 && may_want(index, output_id, vl))
-        possible++;
-    end
-    pending = 0;
-    foreach (waiting[output_id][i])
-      if (accept_log[output_id][waiting[output_id][i]].vl == vl)
-        pending++;
-    if (pending > possible)
-      fail($sformatf("t=%0d output %0d VL %0d: %0d accepts wait for dispatch, only %0d held descriptors request it",
-                     now, output_id, vl, pending, possible));
-  endfunction
-
-  function int match_accept(int index, int output_id, longint now, output bit sure);
-    int best;
-    int candidates;
-    best = -1;
-    candidates = 0;
-    foreach (waiting[output_id][i]) begin
-      accept_t item;
-      item = accept_log[output_id][waiting[output_id][i]];
-      if (item.at > records[index].taken + 1 && item.at <= now - FIRE_DELAY &&
-          may_want(index, output_id, item.vl)) begin
-        candidates++;
-        if (best < 0)
-          best = i;
-      end
-    end
-    sure = candidates == 1 && !ambiguous[output_id];
-    if (candidates > 1)
-      ambiguous[output_id] = 1'b1;
-    return best;
+    // A descriptor already seen in this entry must want the output on this VL
+    if (owner >= 0 && (records[owner].fired[output_id] || !may_want(owner, output_id, vl)))
+      fail($sformatf("t=%0d output %0d accepted entry %0d on VL %0d, which handle %h in that entry cannot take",
+                     now, output_id, entry, vl, records[owner].handle));
   endfunction
 
   function void narrow(int index, int output_id, int vl);
@@ -429,8 +449,7 @@ class mcf_ref_model;
 
   // ORDER WITHIN A FLOW
   // Each output takes the descriptors of one flow in the order the link
-  // took them. Accepts of one flow share a VL, so the check compares only
-  // accepts whose owner was certain.
+  // took them, and its link gets their dispatches in that order too.
   function void check_flow_order(int index, int output_id);
     int key;
     key = flow_key(index);
@@ -450,13 +469,71 @@ class mcf_ref_model;
     end
   endfunction
 
+  // Every table word that a descriptor may have read names the output.
+  function bit surely_wants(int index, int output_id);
+    int g;
+    g = output_id / 4;
+    if (records[index].alt_count[g] == 0)
+      return 1'b0;
+    for (int a = 0; a < records[index].alt_count[g]; a++)
+      if (!records[index].alt_mask[g][a][output_id % 4])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function bit surely_in_quadrant(int index, int quadrant);
+    for (int g = 4 * quadrant; g < 4 * quadrant + 4; g++) begin
+      bit every;
+      every = records[index].alt_count[g] > 0;
+      for (int a = 0; a < records[index].alt_count[g]; a++)
+        if (records[index].alt_mask[g][a] == 4'b0)
+          every = 1'b0;
+      if (every)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // An older descriptor of the flow that the output has still to be named for
+  // must come first. The order holds only where every descriptor of the flow
+  // taken between the two names the output's quadrant, as a rewritten table
+  // word can leave one that names none.
+  function void check_flow_dispatch(int index, int output_id, longint now);
+    int key;
+    key = flow_key(index);
+    foreach (flow_members[key][i]) begin
+      int older;
+      bit linked;
+      older = flow_members[key][i];
+      if (records[older].taken >= records[index].taken)
+        break;
+      if (records[older].lost || !surely_wants(older, output_id))
+        continue;
+      flow_dispatch_checks++;
+      if (records[older].fired[output_id])
+        continue;
+      linked = 1'b1;
+      for (int k = i + 1; k < flow_members[key].size() && flow_members[key][k] != index; k++)
+        if (!records[flow_members[key][k]].lost && !surely_in_quadrant(flow_members[key][k], output_id / 16))
+          linked = 1'b0;
+      dr22_flow_dispatch_order : assert (!linked)
+      else fail($sformatf("t=%0d output %0d named for handle %h (taken at t=%0d) before handle %h (taken at t=%0d), the older of their flow (link %0d, MLID %h, SL %0d)",
+                          now, output_id, records[index].handle, records[index].taken, records[older].handle,
+                          records[older].taken, records[index].port, records[index].mlid, records[index].sl));
+    end
+  endfunction
+
   // DISPATCH
-  function void dispatch(bit last, logic [15:0] handle, logic [12:0] length, logic [5:0] ingress,
+  // Output link o pairs a dispatch that names it with its accept of the
+  // dispatch's entry, which must have taken this descriptor on its own VL.
+  function void dispatch(bit last, logic [15:0] handle, logic [12:0] length, logic [5:0] ingress, int entry,
                          logic [63:0] mask, longint now);
     int index;
     logic [63:0] expected;
     string kind;
 
+    for (int o = 0; o < OUTPUTS; o++)
+      paired_vl[o] = -1;
     kind = last ? "last" : "partial";
     if (!live.exists(handle)) begin
       fail($sformatf("t=%0d %s dispatch of handle %h, which no held descriptor has", now, kind, handle));
@@ -477,31 +554,50 @@ class mcf_ref_model;
       fail($sformatf("t=%0d handle %h: outputs %h dispatched twice", now, handle,
                      mask & records[index].fired));
 
+    // Entry of the descriptor
+    if (entry >= ENTRIES) begin
+      fail($sformatf("t=%0d handle %h: dispatch of entry %0d of %0d", now, handle, entry, ENTRIES));
+      return;
+    end
+    if (records[index].entry >= 0 && records[index].entry != entry)
+      fail($sformatf("t=%0d handle %h: dispatch of entry %0d, before of entry %0d", now, handle, entry,
+                     records[index].entry));
+    if (entry_owner[entry] >= 0 && entry_owner[entry] != index)
+      fail($sformatf("t=%0d handle %h: dispatch of entry %0d, which handle %h still holds", now, handle, entry,
+                     records[entry_owner[entry]].handle));
+    records[index].entry = entry;
+    entry_owner[entry] = index;
+
     for (int o = 0; o < OUTPUTS; o++) begin
       int slot;
-      bit sure;
-      int log_index;
+      accept_t paired;
       if (!mask[o] || records[index].fired[o])
         continue;
-      check_accept_order(index, o, now);
-      slot = match_accept(index, o, now, sure);
-      if (slot < 0) begin
-        fail($sformatf("t=%0d handle %h: output %0d fired with no accept that the descriptor could own (mask %h, expected %h)",
-                       now, handle, o, mask, expected));
+      named[o]++;
+      slot = link_slot[o][entry];
+      dr22_dispatch_pairs_by_entry : assert (slot >= 0)
+      else begin
+        fail($sformatf("t=%0d handle %h: dispatch names output %0d for entry %0d, which the output holds no accept of (mask %h, expected %h)",
+                       now, handle, o, entry, mask, expected));
         continue;
       end
-      log_index = waiting[o][slot];
-      waiting[o].delete(slot);
-      check_dispatch_wait(index, o, accept_log[o][log_index].at, now);
-      if (waiting[o].size() == 0)
-        ambiguous[o] = 1'b0;
-      accept_log[o][log_index].owner = index;
-      accept_log[o][log_index].sure = sure;
-      records[index].accept_at[o] = accept_log[o][log_index].at;
-      records[index].accept_sure[o] = sure;
-      narrow(index, o, accept_log[o][log_index].vl);
-      if (sure)
-        check_flow_order(index, o);
+      paired = accept_log[o][slot];
+      dr22_dispatch_pairs_by_entry_vl : assert (paired.at > records[index].taken + 1 && paired.at <= now - FIRE_DELAY &&
+                                                (paired.owner < 0 || paired.owner == index) &&
+                                                may_want(index, o, paired.vl))
+      else fail($sformatf("t=%0d handle %h: dispatch naming output %0d pairs with its accept of entry %0d at t=%0d on VL %0d, which the descriptor (taken at t=%0d) cannot own",
+                          now, handle, o, entry, paired.at, paired.vl, records[index].taken));
+      link_slot[o][entry] = -1;
+      paired_vl[o] = paired.vl;
+      accept_log[o][slot].owner = index;
+      accept_log[o][slot].sure = 1'b1;
+      records[index].accept_at[o] = paired.at;
+      records[index].accept_sure[o] = 1'b1;
+      records[index].accept_vl[o] = paired.vl;
+      check_dispatch_wait(index, o, paired.at, now);
+      narrow(index, o, paired.vl);
+      check_flow_order(index, o);
+      check_flow_dispatch(index, o, now);
     end
     records[index].fired |= mask;
 
@@ -532,6 +628,13 @@ class mcf_ref_model;
       records[index].last_mask = mask;
       live.delete(handle);
       last_count++;
+      entry_owner[entry] = -1;
+      entry_last_at[entry] = now;
+      entry_reused[entry] = 1'b0;
+      for (int o = 0; o < OUTPUTS; o++)
+        if (link_slot[o][entry] >= 0)
+          fail($sformatf("t=%0d handle %h: output %0d still holds its accept of entry %0d at t=%0d after the entry's last dispatch",
+                         now, handle, o, entry, accept_log[o][link_slot[o][entry]].at));
     end
     else begin
       if (records[index].partials == 0) begin
@@ -541,31 +644,6 @@ class mcf_ref_model;
       records[index].partials++;
       partial_count++;
     end
-  endfunction
-
-  // ACCEPT ORDER
-  // An output link pairs its accepts with the dispatches that name it by
-  // position alone, so the n-th dispatch naming an output must carry the
-  // descriptor that the output's n-th accept took, on that descriptor's VL.
-  // The design misses this (DR-22), so only the review runs judge it, with
-  // order_checks set, and the sign-off runs keep their other checks.
-  function void check_accept_order(int index, int output_id, longint now);
-    accept_t paired;
-    if (!order_checks) begin
-      named[output_id]++;
-      return;
-    end
-    if (named[output_id] >= accept_log[output_id].size()) begin
-      fail($sformatf("t=%0d handle %h: output %0d named by more dispatches than it has accepts", now,
-                     records[index].handle, output_id));
-      return;
-    end
-    paired = accept_log[output_id][named[output_id]];
-    dr22_dispatch_in_accept_order : assert (paired.at > records[index].taken + 1 && paired.at <= now - FIRE_DELAY &&
-                                            may_want(index, output_id, paired.vl))
-    else fail($sformatf("t=%0d handle %h: dispatch %0d naming output %0d pairs with its accept at t=%0d on VL %0d, which the descriptor cannot own",
-                        now, records[index].handle, named[output_id], output_id, paired.at, paired.vl));
-    named[output_id]++;
   endfunction
 
   // ACCEPT TO DISPATCH
@@ -580,23 +658,20 @@ class mcf_ref_model;
     bound = dispatch_wait_bound(records[index].hold_ceiling);
     if (now - accepted_at > longest_wait)
       longest_wait = now - accepted_at;
-    if (!order_checks)
-      return;
     dr22_dispatch_wait_bounded : assert (now - accepted_at <= bound)
     else fail($sformatf("t=%0d handle %h: output %0d accepted at t=%0d waited %0d cycles for its dispatch, over %0d",
                         now, records[index].handle, output_id, accepted_at, now - accepted_at, bound));
   endfunction
 
   // CORE RESET
+  // The descriptors are lost when the reset acts. The links keep their
+  // unpaired accepts until core_rst_n rises (drop_unpaired).
   function void core_reset();
     foreach (live[handle])
       records[live[handle]].lost = 1'b1;
     live.delete();
-    for (int o = 0; o < OUTPUTS; o++) begin
-      waiting[o].delete();
-      ambiguous[o] = 1'b0;
-      named[o] = accept_log[o].size();
-    end
+    for (int t = 0; t < ENTRIES; t++)
+      entry_owner[t] = -1;
     taken_count = 0;
     last_count = 0;
     partial_count = 0;
@@ -604,6 +679,18 @@ class mcf_ref_model;
     hold_time = 8;
     if (hold_floor > 8)
       hold_floor = 8;
+  endfunction
+
+  // Unpaired accepts dropped by the links, as output * 8 + VL for the credit they give back
+  function void drop_unpaired(output int flags [$]);
+    flags.delete();
+    for (int o = 0; o < OUTPUTS; o++)
+      for (int t = 0; t < ENTRIES; t++)
+        if (link_slot[o][t] >= 0) begin
+          flags.push_back(o * 8 + accept_log[o][link_slot[o][t]].vl);
+          link_slot[o][t] = -1;
+          dropped_accepts++;
+        end
   endfunction
 
   function int outstanding();
@@ -614,7 +701,8 @@ class mcf_ref_model;
     int count;
     count = 0;
     for (int o = 0; o < OUTPUTS; o++)
-      count += waiting[o].size();
+      for (int t = 0; t < ENTRIES; t++)
+        count += int'(link_slot[o][t] >= 0);
     return count;
   endfunction
 
@@ -632,9 +720,10 @@ class mcf_ref_model;
                      now, handle, records[live[handle]].port, records[live[handle]].taken,
                      records[live[handle]].fired, predicted(live[handle], 0)));
     for (int o = 0; o < OUTPUTS; o++)
-      foreach (waiting[o][i])
-        fail($sformatf("output %0d accept at t=%0d on VL %0d was never dispatched", o,
-                       accept_log[o][waiting[o][i]].at, accept_log[o][waiting[o][i]].vl));
+      for (int t = 0; t < ENTRIES; t++)
+        if (link_slot[o][t] >= 0)
+          fail($sformatf("output %0d accept of entry %0d at t=%0d on VL %0d was never dispatched", o, t,
+                         accept_log[o][link_slot[o][t]].at, accept_log[o][link_slot[o][t]].vl));
   endfunction
 
   // A descriptor that an older one of its flow may still hold back. The older

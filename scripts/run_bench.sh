@@ -3,7 +3,6 @@
 #   scripts/run_bench.sh              all runs
 #   scripts/run_bench.sh hold_min     runs whose plusargs contain the word
 #   RUN_SET=review scripts/run_bench.sh   the directed runs of the review cases
-#   RUN_SET=open scripts/run_bench.sh     the runs of review cases that the design still misses
 #   RTL_DIR=DIR BENCH_BUILD=DIR scripts/run_bench.sh   another copy of the RTL, built apart
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -33,17 +32,10 @@ REVIEW_RUNS=(
   "+test=flow_order"
   "+test=credit_partial"
   "+test=window_full_rate"
-)
-
-# Directed runs of review cases that the design still misses, listed as open
-OPEN_RUNS=(
   "+test=dispatch_order"
-  "+test=workload +order_checks"
 )
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")
-elif [ "${RUN_SET:-bench}" = open ]; then
-  RUNS=("${OPEN_RUNS[@]}")
 fi
 
 RTL_DIR=${RTL_DIR:-rtl}

@@ -2,19 +2,15 @@
 # make test-rtl               every run of the top-level testbench
 # make test-rtl RUN=hold_min  the runs whose plusargs name it
 # make test-review            the directed runs of the review cases
-# make test-open              the runs of review cases that the design still misses (DR-22)
 # make test-review-bad        review runs on copies of the RTL edited by the cases of tests/cases
 # make test-bench-bad         bench runs on copies of the RTL edited by the cases of tests/cases
 
-.PHONY: test-rtl test-review test-open test-review-bad test-bench-bad
+.PHONY: test-rtl test-review test-review-bad test-bench-bad
 test-rtl:
 	scripts/run_bench.sh $(RUN)
 
 test-review:
 	RUN_SET=review scripts/run_bench.sh $(RUN)
-
-test-open:
-	RUN_SET=open scripts/run_bench.sh $(RUN)
 
 # Each review run must fail on a copy of the RTL edited by a case of tests/cases/:
 # flow_order_unwaited.sed lets an entry request while it waits for the entry before it in its

@@ -56,12 +56,14 @@ module mcf_slice_tb;
   logic [OUTPUTS*VLS-1:0] out_credit;
   logic [OUTPUTS-1:0] out_accept;
   logic [OUTPUTS*VL_BITS-1:0] out_accept_vl;
+  logic [OUTPUTS*ENTRY_BITS-1:0] out_accept_entry;
 
   logic disp_valid;
   logic disp_last;
   logic [HANDLE_BITS-1:0] disp_handle;
   logic [LENGTH_BITS-1:0] disp_length;
   logic [INGRESS_BITS-1:0] disp_ingress;
+  logic [ENTRY_BITS-1:0] disp_entry;
   logic [OUTPUTS-1:0] disp_mask;
 
   logic axil_awvalid;
@@ -99,11 +101,13 @@ module mcf_slice_tb;
     .out_credit    (out_credit),
     .out_accept    (out_accept),
     .out_accept_vl (out_accept_vl),
+    .out_accept_entry (out_accept_entry),
     .disp_valid    (disp_valid),
     .disp_last     (disp_last),
     .disp_handle   (disp_handle),
     .disp_length   (disp_length),
     .disp_ingress  (disp_ingress),
+    .disp_entry    (disp_entry),
     .disp_mask     (disp_mask),
     .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),
@@ -388,11 +392,11 @@ module mcf_slice_tb;
       // Accepts
       if (trace_output >= 0) begin
         if (out_accept[trace_output])
-          $display("trace t=%0d output %0d accept vl %0d", cycle, trace_output,
-                   out_accept_vl[trace_output*VL_BITS +: VL_BITS]);
+          $display("trace t=%0d output %0d accept vl %0d entry %0d", cycle, trace_output,
+                   out_accept_vl[trace_output*VL_BITS +: VL_BITS], out_accept_entry[trace_output*ENTRY_BITS +: ENTRY_BITS]);
         if (disp_valid && disp_mask[trace_output])
-          $display("trace t=%0d output %0d dispatch handle %h last %b mask %h", cycle, trace_output, disp_handle,
-                   disp_last, disp_mask);
+          $display("trace t=%0d output %0d dispatch handle %h entry %0d last %b mask %h", cycle, trace_output,
+                   disp_handle, disp_entry, disp_last, disp_mask);
         for (int p = 0; p < PORTS; p++)
           if (taken[p] && model.records.size() > 0 &&
               model.predicted(model.records.size() - 1, 0)[trace_output])
@@ -401,11 +405,13 @@ module mcf_slice_tb;
       end
       for (int o = 0; o < OUTPUTS; o++)
         if (out_accept[o]) begin
+          int entry;
+          entry = out_accept_entry[o*ENTRY_BITS +: ENTRY_BITS];
           accept_count++;
           if (accept_count == 300 && inject == "vl")
-            model.accept(o, (out_accept_vl[o*VL_BITS +: VL_BITS] + 1) % 8, cycle);
+            model.accept(o, (out_accept_vl[o*VL_BITS +: VL_BITS] + 1) % 8, entry, cycle);
           else if (!(accept_count == 300 && inject == "drop"))
-            model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], cycle);
+            model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], entry, cycle);
         end
 
       // Dispatch
@@ -429,7 +435,7 @@ module mcf_slice_tb;
         end
         dr5_ingress_never_in_mask : assert (!disp_mask[disp_ingress])
         else fail($sformatf("dispatch of handle %h names its own ingress port %0d", disp_handle, disp_ingress));
-        model.dispatch(disp_last, handle, length, disp_ingress, mask, cycle);
+        model.dispatch(disp_last, handle, length, disp_ingress, disp_entry, mask, cycle);
         if (cycle >= measure_from && cycle < measure_to) begin
           if (disp_last)
             window_last++;
@@ -1099,6 +1105,11 @@ module mcf_slice_tb;
     $display("FIGURE %sreleases_per_cycle %0.4f", prefix, last_rate);
     $display("FIGURE %spartial_release_share %0.4f", prefix, partial_share);
     $display("FIGURE %sdispatches_per_cycle %0.4f", prefix, real'(window_last + window_partial) / real'(window));
+
+    // A partial dispatch is a partial release that could not merge with its entry's last one.
+    $display("FIGURE %spartial_dispatches_per_cycle %0.4f", prefix, real'(window_partial) / real'(window));
+    $display("FIGURE %spartial_dispatches_per_last_dispatch %0.4f", prefix,
+             window_last == 0 ? 0.0 : real'(window_partial) / real'(window_last));
   endtask
 
   // WORKLOAD
@@ -1342,17 +1353,21 @@ module mcf_slice_tb;
   endtask
 
   // The first pass starts from reset, with every pointer at 0, and ends with
-  // every pointer at 29. The second gives class 3 to entries 29 and 30 and to
-  // entry 26 below the pointer, which the outputs reach by wrapping around
-  // after 30. The class-2 entries that follow must then start at 27, not at 0.
-  // Pauses in the second pass leave each entry to its own hold timer.
+  // every pointer at the same entry P (29 at 32 entries). The second gives
+  // class 3 to entries P and P + 1 and to entry P - 3 below the pointer, which
+  // the outputs reach by wrapping around. The class-2 entries that follow
+  // must then start at P - 2, not at 0. Pauses in the second pass leave each
+  // entry to its own hold timer.
   task automatic every_output_order();
     logic [31:0] grades [ENTRIES];
+    int pointer;
     for (int n = 0; n < ENTRIES; n++)
       grades[n] = (n % 3 == 1) ? 32'(2 << (n / 3 % 3)) : 32'h0;
     every_output_pass(grades, 1'b0, "every output");
+    pointer = out_pointer[OUTPUTS - 1];
     for (int n = 0; n < ENTRIES; n++)
-      grades[n] = (n == 26 || n == 29 || n == 30) ? 32'h0 : 32'h2;
+      grades[n] = (n == pointer || n == (pointer + 1) % ENTRIES || n == (pointer + ENTRIES - 3) % ENTRIES) ?
+                  32'h0 : 32'h2;
     every_output_pass(grades, 1'b1, "every output after a wrap");
   endtask
 
@@ -2370,6 +2385,14 @@ module mcf_slice_tb;
     end
   endtask
 
+  // At the rise of core_rst_n every output link drops the accepts that no
+  // dispatch has named.
+  function automatic void link_drop_unpaired();
+    int flags [$];
+    model.drop_unpaired(flags);
+    $display("core reset: the links dropped %0d unpaired accepts", flags.size());
+  endfunction
+
   // CORE RESET
   // The edge on which the core logic is first reset cannot be seen at the
   // ports, so it is found from the outputs. Link 15 is kept idle with an
@@ -2410,6 +2433,7 @@ module mcf_slice_tb;
     csr_tick();
     core_rst_n = 1'b1;
     core_rise_at = last_edge();
+    link_drop_unpaired();
     ar_send(CONTROL, taken);
     r_take(CONTROL, data, response);
     if (response !== OKAY || data !== 32'h0)
@@ -3106,16 +3130,40 @@ module mcf_slice_tb;
     end
   endtask
 
+  // BACKGROUND TRAFFIC
+  // Masks of two to four outputs for the MLIDs of rows 0x10 onward, avoiding the outputs given and
+  // every ingress port, so that directed descriptors meet it only at the dispatch.
+  task automatic background_traffic(logic [PORTS-1:0] links, logic [63:0] outputs, int rows);
+    logic [63:0] avoid;
+    logic [15:0] mlids [$];
+    avoid = outputs | (64'hFFFF << (16 * shadow_slice));
+    for (int r = 0; r < rows; r++)
+      for (int n = 0; n < 16; n++) begin
+        logic [15:0] mlid;
+        mlid = {4'hC, 8'(8'h10 + r), n[3:0]};
+        set_mask(mlid, random_mask(2, 4, avoid));
+        mlids.push_back(mlid);
+      end
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      if (links[p]) begin
+        for (int q = 0; q < 4; q++)
+          set_vl_word(q, p, 0, random_vl_word(0));
+        foreach (mlids[i])
+          pool_add(p, mlids[i], 4'd0);
+      end
+  endtask
+
   // DISPATCH ORDER ON ONE OUTPUT
   // Descriptor E (link 2) needs outputs X and Y, and Y has no credit. X takes
   // E on VL 0, E's hold timer expires and its partial release frees X. X then
   // takes F (link 3, VL 1 on X), which needs X alone and so is released as
   // last. Background traffic on the other links keeps last releases waiting
-  // for the dispatch in most cycles. Link X pairs accepts and dispatches by
-  // position, so E's dispatch naming X must come before F's, and E's partial
-  // dispatch must not wait for Y's credit to return. A depth threshold of 1
-  // puts every queue in class 3, so E and F are not held back behind the
-  // background's deeper queues.
+  // for the dispatch in most cycles, so F's last dispatch can pass E's partial
+  // one. Link X pairs each by its entry, so both must reach X on their own
+  // VL, and E's partial dispatch must not wait for Y's credit to return. A
+  // depth threshold of 1 puts every queue in class 3, so E and F are not held
+  // back behind the background's deeper queues.
   task automatic test_dispatch_order();
     localparam int OUTPUT_X = 40;
     localparam int OUTPUT_Y = 9;
@@ -3126,8 +3174,6 @@ module mcf_slice_tb;
     localparam int CREDIT_OFF = 250;
     localparam logic [15:0] MLID_E = 16'hC6E0;
     localparam logic [15:0] MLID_F = 16'hC6E1;
-    logic [63:0] avoid;
-    logic [15:0] mlids [$];
     logic [PORTS-1:0] background;
     int passed_by_f;
 
@@ -3148,24 +3194,8 @@ module mcf_slice_tb;
       set_vl_word(q, LINK_F, 0, word_f);
     end
 
-    // Background: masks of two to four outputs that avoid X, Y and every ingress port
-    avoid = 64'hFFFF | (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y);
-    for (int r = 0; r < 16; r++)
-      for (int n = 0; n < 16; n++) begin
-        logic [15:0] mlid;
-        mlid = {4'hC, 8'(8'h10 + r), n[3:0]};
-        set_mask(mlid, random_mask(2, 4, avoid));
-        mlids.push_back(mlid);
-      end
     background = ~((PORTS'(1) << LINK_E) | (PORTS'(1) << LINK_F));
-    pool_clear();
-    for (int p = 0; p < PORTS; p++)
-      if (background[p]) begin
-        for (int q = 0; q < 4; q++)
-          set_vl_word(q, p, 0, random_vl_word(0));
-        foreach (mlids[i])
-          pool_add(p, mlids[i], 4'd0);
-      end
+    background_traffic(background, (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y), 16);
     table_flush();
 
     credit_mode = CREDIT_DIRECT;
@@ -3205,9 +3235,11 @@ module mcf_slice_tb;
                e_named, model.records[e_index].partials, f_named);
       if (f_named < e_named)
         passed_by_f++;
-      dr22_first_accept_first_dispatch : assert (e_named < f_named)
-      else fail($sformatf("dispatch order %0d: output %0d took E then F, but F was dispatched to it first", trial,
-                          OUTPUT_X));
+      dr22_paired_on_own_vl : assert (model.records[e_index].accept_vl[OUTPUT_X] == 0 &&
+                                      model.records[f_index].accept_vl[OUTPUT_X] == 1)
+      else fail($sformatf("dispatch order %0d: output %0d paired E on VL %0d and F on VL %0d, expected 0 and 1", trial,
+                          OUTPUT_X, model.records[e_index].accept_vl[OUTPUT_X],
+                          model.records[f_index].accept_vl[OUTPUT_X]));
       dr22_partial_without_credit : assert (model.records[e_index].partials > 0 &&
                                             model.records[e_index].partial_at < model.records[e_index].last_at - CREDIT_OFF / 2)
       else fail($sformatf("dispatch order %0d: E's partial dispatch waited for Y's credit (partial at t=%0d, last at t=%0d)",
@@ -3215,6 +3247,8 @@ module mcf_slice_tb;
       core_cycles(50);
     end
     $display("dispatch order: F passed E on output %0d in %0d of %0d trials", OUTPUT_X, passed_by_f, TRIALS);
+    if (passed_by_f == 0)
+      fail("dispatch order: F's last dispatch never passed E's partial one, so the case was not reached");
     credit_mode = CREDIT_ALL;
     drain("dispatch order");
     check_counts("dispatch order", 1'b0);
@@ -3228,7 +3262,6 @@ module mcf_slice_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    model.order_checks = $test$plusargs("order_checks") || test_name == "dispatch_order";
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5678);
     if (rng == 0)
       rng = 1;
@@ -3284,7 +3317,12 @@ module mcf_slice_tb;
     $display("accepts of one output 2, 3 and 4 cycles apart: %0d %0d %0d", model.short_gaps[2], model.short_gaps[3],
              model.short_gaps[4]);
     $display("FIGURE longest_accept_to_dispatch_cycles %0d", model.longest_wait);
-    $display("flow order: %0d pairs of one flow compared at an output", model.order_pairs);
+    if (model.reuse_count > 0)
+      $display("FIGURE shortest_reuse_gap_cycles %0d", model.shortest_reuse_gap);
+    $display("entries accepted again after their last dispatch: %0d, %0d unpaired accepts dropped at core resets",
+             model.reuse_count, model.dropped_accepts);
+    $display("flow order: %0d pairs of one flow compared at an output by accept, %0d by dispatch", model.order_pairs,
+             model.flow_dispatch_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
