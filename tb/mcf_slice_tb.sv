@@ -171,8 +171,9 @@ module mcf_slice_tb;
   // Link credit: packets each output link can still take on each VL
   int link_room [OUTPUTS][VLS];
   int link_capacity;
-  int link_return_low;                        // cycles from an accept to its credit's return
+  int link_return_low;                        // cycles from an accept, or its dispatch, to its credit's return
   int link_return_high;
+  bit link_return_on_dispatch;                // the packet leaves only once a dispatch has named it
   longint link_return_at [$];
   int link_return_flag [$];
   longint link_accepts;
@@ -208,6 +209,7 @@ module mcf_slice_tb;
   bit dispatch_last_sample;
   bit ready_gated_seen;
   bit core_reset_watch;
+  longint reset_window_pairs;                 // outputs paired between the fall and the reset acting
 
   // Measurement
   longint measure_from;
@@ -305,6 +307,7 @@ module mcf_slice_tb;
     link_capacity = 1;
     link_return_low = 20;
     link_return_high = 20;
+    link_return_on_dispatch = 1'b0;
     link_accepts = 0;
     link_overruns = 0;
     shadow_slice = 0;
@@ -322,6 +325,7 @@ module mcf_slice_tb;
     dispatch_last_sample = 1'b0;
     ready_gated_seen = 1'b0;
     core_reset_watch = 1'b0;
+    reset_window_pairs = 0;
     measure_from = -1;
     measure_to = -1;
     window_taken = 0;
@@ -436,6 +440,9 @@ module mcf_slice_tb;
         dr5_ingress_never_in_mask : assert (!disp_mask[disp_ingress])
         else fail($sformatf("dispatch of handle %h names its own ingress port %0d", disp_handle, disp_ingress));
         model.dispatch(disp_last, handle, length, disp_ingress, disp_entry, mask, cycle);
+        if (core_reset_watch && cycle > core_fall_at)
+          for (int o = 0; o < OUTPUTS; o++)
+            reset_window_pairs += longint'(model.paired_vl[o] >= 0);
         if (cycle >= measure_from && cycle < measure_to) begin
           if (disp_last)
             window_last++;
@@ -512,10 +519,18 @@ module mcf_slice_tb;
           end
           else begin
             link_room[o][vl]--;
-            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
-            link_return_flag.push_back(o * VLS + vl);
+            if (!link_return_on_dispatch) begin
+              link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+              link_return_flag.push_back(o * VLS + vl);
+            end
           end
         end
+      if (link_return_on_dispatch && judge && disp_valid)
+        for (int o = 0; o < OUTPUTS; o++)
+          if (model.paired_vl[o] >= 0) begin
+            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+            link_return_flag.push_back(o * VLS + model.paired_vl[o]);
+          end
       for (int i = link_return_at.size() - 1; i >= 0; i--)
         if (link_return_at[i] <= cycle) begin
           if (link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS] < link_capacity)
@@ -2386,10 +2401,14 @@ module mcf_slice_tb;
   endtask
 
   // At the rise of core_rst_n every output link drops the accepts that no
-  // dispatch has named.
+  // dispatch has named and gives their credit back.
   function automatic void link_drop_unpaired();
     int flags [$];
     model.drop_unpaired(flags);
+    foreach (flags[i])
+      if (credit_mode == CREDIT_LINK && link_return_on_dispatch &&
+          link_room[flags[i] / VLS][flags[i] % VLS] < link_capacity)
+        link_room[flags[i] / VLS][flags[i] % VLS]++;
     $display("core reset: the links dropped %0d unpaired accepts", flags.size());
   endfunction
 
@@ -2458,7 +2477,15 @@ module mcf_slice_tb;
     new_word = 64'h5555_6666_7777_0000;
     table_flush();
     table_write(2, 4, 8'hFF, old_word);
-    credit_mode = CREDIT_ALL;
+
+    // Links with two packets of room per VL, each freed some cycles after its dispatch, so the
+    // credit of a dropped accept must come back for traffic to go on
+    link_capacity = 2;
+    link_return_low = 4;
+    link_return_high = 16;
+    link_return_on_dispatch = 1'b1;
+    link_fill();
+    credit_mode = CREDIT_LINK;
     valid_percent = 100;
     enable();
     gen_on = 16'h7FFF;
@@ -2499,6 +2526,13 @@ module mcf_slice_tb;
     core_cycles(400);
     drain("core reset");
     check_counts("core reset", 1'b0);
+    link_settle();
+    $display("core reset: %0d outputs paired between the fall of core_rst_n and the reset acting, %0d accepts dropped at its rise, %0d accepts at the links, %0d overruns",
+             reset_window_pairs, model.dropped_accepts, link_accepts, link_overruns);
+    dr26_pairs_until_reset_acts : assert (reset_window_pairs > 0 && model.dropped_accepts > 0)
+    else fail("core reset: no dispatch paired between the fall of core_rst_n and the reset acting, or no accept was left to drop at its rise");
+    credit_mode = CREDIT_ALL;
+    link_return_on_dispatch = 1'b0;
   endtask
 
   // CSR RESET
