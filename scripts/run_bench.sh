@@ -33,6 +33,9 @@ REVIEW_RUNS=(
   "+test=credit_partial"
   "+test=window_full_rate"
   "+test=dispatch_order"
+  "+test=flow_reuse"
+  "+test=flow_wait"
+  "+test=flow_out_of_range"
 )
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")

@@ -16,7 +16,11 @@ test-review:
 # flow_order_unwaited.sed lets an entry request while it waits for the entry before it in its
 # flow, which the flow order check must catch; window_no_hold.sed starts table accesses without
 # the front end's hold, which the quadrant's assertion must catch, and window_no_guard.sed also
-# lets them meet lookups on the macros, which the reference model must catch.
+# lets them meet lookups on the macros, which the reference model must catch. flow_pred_kept.sed
+# keeps a predecessor already taken, which deadlocks two entries of flow_reuse; flow_unforced.sed
+# never sends a predecessor first, which lets flow_wait's successor wait past the bound; and
+# flow_tail_out_of_range.sed puts an out-of-range descriptor into a flow, which breaks the order
+# that flow_out_of_range checks.
 REVIEW_BAD := $(BUILD)/review_bad
 
 # $(call review_bad,CASE,RUN,EXPECTED[,SET]), one recipe: RUN of the review set, or of SET, on the
@@ -37,6 +41,9 @@ test-review-bad:
 	$(call review_bad,flow_order_unwaited,flow_order,against the order of their flow)
 	$(call review_bad,window_no_hold,window_full_rate,window_without_allocation)
 	$(call review_bad,window_no_guard,window_full_rate,ERROR model)
+	$(call review_bad,flow_pred_kept,flow_reuse,were not both dispatched within)
+	$(call review_bad,flow_unforced,flow_wait,cycles for its dispatch)
+	$(call review_bad,flow_tail_out_of_range,flow_out_of_range,the older of their flow)
 
 # flow_key_flipped.sed inverts one bit of one entry's stored flow, which the flow key test of
 # entry_reuse must catch.

@@ -3289,6 +3289,319 @@ module mcf_slice_tb;
     reg_write(GRADE, GRADE_RESET);
   endtask
 
+  // FLOW PREDECESSOR TAKEN BEFORE THE NEXT ALLOCATION (DR-24)
+  // Descriptors A, B and C of one flow need X and Y, in two quadrants. A goes alone into entry 0,
+  // and X and Y accept it together, so its last release is taken for dispatch at the same time in
+  // each trial. B is sent a few cycles later in each trial than in the one before. It takes entry
+  // 1 while A is held and entry 0 once A's entry has come back, and the sweep must see both. Just
+  // before that return, A's last release has been taken while the front end still names A as
+  // B's predecessor. C comes after A has gone and takes A's old entry when B holds entry 1. A top
+  // that kept A as B's predecessor would then make B wait for C, which follows B. Background
+  // traffic keeps last releases waiting, X accepts B and then C, and their partial releases wait
+  // together. Each must be dispatched within the bound.
+  task automatic test_flow_reuse();
+    localparam int LINK = 3;
+    localparam int X = 40;
+    localparam int Y = 20;
+    localparam int HOLD = 8;
+    localparam int FIRST_OFFSET = -6;
+    localparam int LAST_OFFSET = 14;
+    localparam logic [15:0] MLID = 16'hC7E5;
+    logic [63:0] flow_outputs;
+    logic [PORTS-1:0] background;
+    int before_return;
+    int after_return;
+    bit stuck;
+
+    start_slice(0, HOLD);
+    reg_write(GRADE, 32'h0020_1001);
+    flow_outputs = (64'(1) << X) | (64'(1) << Y);
+    set_mask(MLID, flow_outputs);
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, LINK, 0, random_vl_word(0));
+    background = ~(PORTS'(1) << LINK);
+    background_traffic(background, flow_outputs, 4);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(flow_outputs);
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    enable();
+    core_cycles(4);
+
+    before_return = 0;
+    after_return = 0;
+    stuck = 1'b0;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET && !stuck; offset++) begin
+      int a;
+      int b;
+      int c;
+      int b_entry;
+      int c_entry;
+      longint granted;
+      longint limit;
+
+      // A alone, accepted by X and Y together, and B sent offset cycles after their credit
+      send_one(LINK, MLID, 4'd0, a);
+      core_cycles(20);
+      granted = -1;
+      for (int waited = FIRST_OFFSET; waited < 60; waited++) begin
+        if (waited == 0) begin
+          credit_target[X*VLS +: VLS] = '1;
+          credit_target[Y*VLS +: VLS] = '1;
+          granted = cycle;
+        end
+        if (waited == offset)
+          script[LINK].push_back({4'd0, MLID});
+        core_cycles(1);
+        if (granted >= 0 && out_accept[X])
+          credit_target[X*VLS +: VLS] = '0;
+        if (granted >= 0 && out_accept[Y])
+          credit_target[Y*VLS +: VLS] = '0;
+      end
+      wait_done(a, 100, "flow reuse, A");
+      b = latest_record(LINK, MLID);
+      if (b == a)
+        fail($sformatf("flow reuse at offset %0d: link %0d did not take B", offset, LINK));
+      core_cycles(10);
+      send_one(LINK, MLID, 4'd0, c);
+
+      // B and C on X amid background traffic
+      gen_on = background;
+      core_cycles(150);
+      let_go(X, 1, "flow reuse, B");
+      let_go(X, 1, "flow reuse, C");
+      limit = cycle + mcf_ref_model::dispatch_wait_bound(HOLD);
+      while (!(model.records[b].fired[X] && model.records[c].fired[X]) && cycle < limit)
+        core_cycles(1);
+      b_entry = model.accept_log[X][model.accept_log[X].size() - 2].entry;
+      c_entry = model.accept_log[X][model.accept_log[X].size() - 1].entry;
+      $display("flow reuse: B sent %0d cycles after A's credit, A's last dispatch %0d cycles after it, B in entry %0d, C in entry %0d",
+               offset, model.records[a].last_at - granted, b_entry, c_entry);
+      if (b_entry == model.records[a].entry)
+        after_return++;
+      else
+        before_return++;
+      dr24_flow_reuse_dispatched : assert (model.records[b].fired[X] && model.records[c].fired[X])
+      else begin
+        fail($sformatf("flow reuse at offset %0d: output %0d's accepts of B (entry %0d) and C (entry %0d) were not both dispatched within %0d cycles",
+                       offset, X, b_entry, c_entry, mcf_ref_model::dispatch_wait_bound(HOLD)));
+        stuck = 1'b1;
+      end
+
+      gen_on = '0;
+      credit_target = '1;
+      wait_done(b, 300, "flow reuse, B");
+      wait_done(c, 300, "flow reuse, C");
+      drain("flow reuse");
+      credit_target = credit_without(flow_outputs);
+    end
+    $display("flow reuse: B took a new entry in %0d trials and A's returned entry in %0d", before_return,
+             after_return);
+    if (!stuck && (before_return == 0 || after_return == 0))
+      fail("flow reuse: the sweep did not cross the return of A's entry");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // SUCCESSOR OF A PREDECESSOR THAT KEEPS RELEASING (DR-25)
+  // P and then S of one flow need X (quadrant 0), five outputs Z in quadrants 1 to 3 and W.
+  // Background traffic keeps last releases waiting in most cycles, so a partial release mostly
+  // waits until it is aged at the third tick of the 16-cycle age counter after it joined. X
+  // accepts P and, after P's first partial release, S, whose partial release then waits while P
+  // has one waiting. The Zs accept P one at a time, 48 cycles apart, so that each of P's partial
+  // releases joins at the same phase of the counter.
+  //
+  // The phase is found first with P alone: X accepts at each phase and the first Z 48 cycles
+  // later. At the latest phase whose two releases are still dispatched apart, the second joins in
+  // the cycle after the first is taken, so P has a release waiting in every cycle until W
+  // accepts, unless a cycle with no last release waiting takes one early. Trials with S run at
+  // that phase, and S must still be dispatched within the bound, which needs P to go first.
+  task automatic flow_wait_pass(int phase, bit with_successor, output int p, output int s);
+    localparam int X = 9;
+    localparam int PERIOD = 48;
+    localparam logic [15:0] MLID = 16'hC7E9;
+    int zs [5] = '{20, 27, 36, 45, 52};
+    int train;
+    longint base;
+
+    train = with_successor ? 5 : 1;
+    send_on_link(3, MLID, p);
+    s = -1;
+    if (with_successor)
+      send_on_link(3, MLID, s);
+    core_cycles(30);
+    while (cycle % 16 != phase)
+      core_cycles(1);
+    base = cycle;
+
+    // X for P and then S, each Z for P alone
+    credit_target[X*VLS +: VLS] = '1;
+    for (int i = 0; i < train; i++) begin
+      run_until(base + PERIOD * (i + 1));
+      credit_target[zs[i]*VLS +: VLS] = '1;
+      while (!out_accept[zs[i]] && cycle < base + PERIOD * (i + 1) + 20)
+        core_cycles(1);
+      credit_target[zs[i]*VLS +: VLS] = '0;
+    end
+    run_until(base + PERIOD * (train + 1));
+    credit_target = '1;
+    wait_done(p, 400, "flow wait, P");
+    if (with_successor)
+      wait_done(s, 400, "flow wait, S");
+  endtask
+
+  task automatic test_flow_wait();
+    localparam int LINK = 3;
+    localparam int X = 9;
+    localparam int W = 58;
+    localparam int HOLD = 8;
+    localparam int TRIALS = 12;
+    localparam logic [15:0] MLID = 16'hC7E9;
+    int zs [5] = '{20, 27, 36, 45, 52};
+    logic [63:0] flow_outputs;
+    logic [PORTS-1:0] background;
+    int delay [16];
+    bit merged [16];
+    int phase;
+    int longest;
+
+    start_slice(0, HOLD);
+    reg_write(GRADE, 32'h0020_1001);
+    flow_outputs = (64'(1) << X) | (64'(1) << W);
+    foreach (zs[i])
+      flow_outputs[zs[i]] = 1'b1;
+    set_mask(MLID, flow_outputs);
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, LINK, 0, random_vl_word(0));
+    background = ~(PORTS'(1) << LINK);
+    background_traffic(background, flow_outputs, 16);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(flow_outputs);
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    enable();
+    gen_on = background;
+    core_cycles(200);
+
+    // Phase of the age counter, twice at each phase
+    for (int k = 0; k < 16; k++) begin
+      delay[k] = -1;
+      merged[k] = 1'b0;
+    end
+    for (int trial = 0; trial < 32; trial++) begin
+      int p;
+      int s;
+      flow_wait_pass(trial % 16, 1'b0, p, s);
+      credit_target = credit_without(flow_outputs);
+      if (model.records[p].partials == 0 || model.records[p].partial_mask[zs[0]])
+        merged[trial % 16] = 1'b1;
+      else if (model.records[p].partial_at - model.records[p].accept_at[X] > delay[trial % 16])
+        delay[trial % 16] = int'(model.records[p].partial_at - model.records[p].accept_at[X]);
+      core_cycles(20);
+    end
+    phase = -1;
+    for (int k = 0; k < 16; k++)
+      if (!merged[k] && (phase < 0 || delay[k] > delay[phase]))
+        phase = k;
+    begin
+      string text;
+      text = "";
+      for (int k = 0; k < 16; k++)
+        text = {text, merged[k] ? " merged" : $sformatf(" %0d", delay[k])};
+      $display("flow wait: P's first partial dispatch after its accept at phases 0 to 15:%s", text);
+    end
+    if (phase < 0 || merged.sum() with (int'(item)) == 0) begin
+      fail("flow wait: no phase at which P's second partial release joins the first");
+      phase = 0;
+    end
+
+    // S behind P at that phase
+    longest = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int p;
+      int s;
+      int waited;
+      longint named_at;
+      flow_wait_pass(phase, 1'b1, p, s);
+      credit_target = credit_without(flow_outputs);
+      named_at = model.records[s].partials > 0 && model.records[s].partial_mask[X] ? model.records[s].partial_at :
+                 model.records[s].last_at;
+      waited = int'(named_at - model.records[s].accept_at[X]);
+      if (waited > longest)
+        longest = waited;
+      $display("flow wait at phase %0d: P had %0d partial dispatches, S waited %0d cycles at output %0d", phase,
+               model.records[p].partials, waited, X);
+      core_cycles(20);
+    end
+    $display("FIGURE flow_wait_longest_cycles %0d", longest);
+    gen_on = '0;
+    credit_target = '1;
+    drain("flow wait");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // OUT-OF-RANGE DESCRIPTOR BETWEEN TWO OF A FLOW (DR-27)
+  // Link L sends P1 with MLID 0xC005, then 0xD005 and then P3 with 0xC005 again, all on one SL.
+  // 0xD005 is outside the slice's range, so it has an empty mask, belongs to no flow and leaves
+  // at once. P1 and P3 need output X, which gets no credit until all three are in. A marker of
+  // another link in entry 0 has moved X's pointer to entry 1 beforehand, so P1 takes entry 0 and
+  // P3 a higher one, and X takes P3 first unless P3 waits for P1. In the first round P3 comes
+  // while 0xD005 is held, in the second once it has gone.
+  task automatic test_flow_out_of_range();
+    localparam int LINK = 6;
+    localparam int MARK_LINK = 2;
+    localparam int X = 44;
+    localparam logic [3:0] SL = 4'd3;
+    localparam logic [15:0] MLID = 16'hC005;
+    localparam logic [15:0] OUTSIDE = 16'hD005;
+    localparam logic [15:0] MARK_MLID = 16'hC00A;
+
+    start_slice(0, -1);
+    set_mask(MLID, 64'(1) << X);
+    set_mask(MARK_MLID, 64'(1) << X);
+    set_vl_word(X / 16, LINK, SL, random_vl_word(0));
+    set_vl_word(X / 16, MARK_LINK, 0, random_vl_word(0));
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(64'(1) << X);
+    enable();
+    core_cycles(4);
+
+    for (int round = 0; round < 2; round++) begin
+      int mark;
+      int first;
+      int outside;
+      int third;
+      string what;
+      what = round == 0 ? "out of range, 0xD005 held" : "out of range, 0xD005 gone";
+
+      send_one(MARK_LINK, MARK_MLID, 4'd0, mark);
+      core_cycles(20);
+      let_go(X, 1, what);
+      wait_done(mark, 100, what);
+      if (model.records[mark].entry != 0)
+        fail($sformatf("%s: the marker took entry %0d, not 0", what, model.records[mark].entry));
+      core_cycles(10);
+
+      send_one(LINK, MLID, SL, first);
+      send_one(LINK, OUTSIDE, SL, outside);
+      if (round == 1) begin
+        wait_done(outside, 100, what);
+        core_cycles(10);
+      end
+      send_one(LINK, MLID, SL, third);
+      core_cycles(20);
+      expect_flow_order(X, first, third, what);
+      $display("%s: P1 in entry %0d, 0xD005 in entry %0d, P3 in entry %0d", what, model.records[first].entry,
+               model.records[outside].entry, model.records[third].entry);
+      drain(what);
+    end
+    credit_mode = CREDIT_ALL;
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -3317,6 +3630,9 @@ module mcf_slice_tb;
       "random": test_random();
       "dispatch_order": test_dispatch_order();
       "flow_order": test_flow_order();
+      "flow_reuse": test_flow_reuse();
+      "flow_wait": test_flow_wait();
+      "flow_out_of_range": test_flow_out_of_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
