@@ -46,6 +46,10 @@ test-review-bad:
 	$(call review_bad,flow_tail_out_of_range,flow_out_of_range,the older of their flow)
 
 # flow_key_flipped.sed inverts one bit of one entry's stored flow, which the flow key test of
-# entry_reuse must catch.
+# entry_reuse must catch; dispatch_entry_late.sed sends each dispatch with another readout's entry,
+# which the output links' pairing must catch; and entry_free_early.sed returns entries three cycles
+# early, which the reuse gap check must catch.
 test-bench-bad:
 	$(call review_bad,flow_key_flipped,entry_reuse,the second and first of flow,bench)
+	$(call review_bad,dispatch_entry_late,credit_drop,which the output holds no accept of,bench)
+	$(call review_bad,entry_free_early,workload,cycles after its last dispatch,bench)
