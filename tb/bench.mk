@@ -2,25 +2,25 @@
 # make test-rtl               every run of the top-level testbench
 # make test-rtl RUN=hold_min  the runs whose plusargs name it
 # make test-review            the directed runs of the review cases
-# make test-open              the runs of review cases that the design still misses (DR-22)
 # make test-review-bad        review runs on copies of the RTL edited by the cases of tests/cases
 # make test-bench-bad         bench runs on copies of the RTL edited by the cases of tests/cases
 
-.PHONY: test-rtl test-review test-open test-review-bad test-bench-bad
+.PHONY: test-rtl test-review test-review-bad test-bench-bad
 test-rtl:
 	scripts/run_bench.sh $(RUN)
 
 test-review:
 	RUN_SET=review scripts/run_bench.sh $(RUN)
 
-test-open:
-	RUN_SET=open scripts/run_bench.sh $(RUN)
-
 # Each review run must fail on a copy of the RTL edited by a case of tests/cases/:
 # flow_order_unwaited.sed lets an entry request while it waits for the entry before it in its
 # flow, which the flow order check must catch; window_no_hold.sed starts table accesses without
 # the front end's hold, which the quadrant's assertion must catch, and window_no_guard.sed also
-# lets them meet lookups on the macros, which the reference model must catch.
+# lets them meet lookups on the macros, which the reference model must catch. flow_pred_kept.sed
+# keeps a predecessor already taken, which deadlocks two entries of flow_reuse; flow_unforced.sed
+# never sends a predecessor first, which lets flow_wait's successor wait past the bound; and
+# flow_tail_out_of_range.sed puts an out-of-range descriptor into a flow, which breaks the order
+# that flow_out_of_range checks.
 REVIEW_BAD := $(BUILD)/review_bad
 
 # $(call review_bad,CASE,RUN,EXPECTED[,SET]), one recipe: RUN of the review set, or of SET, on the
@@ -41,8 +41,15 @@ test-review-bad:
 	$(call review_bad,flow_order_unwaited,flow_order,against the order of their flow)
 	$(call review_bad,window_no_hold,window_full_rate,window_without_allocation)
 	$(call review_bad,window_no_guard,window_full_rate,ERROR model)
+	$(call review_bad,flow_pred_kept,flow_reuse,were not both dispatched within)
+	$(call review_bad,flow_unforced,flow_wait,cycles for its dispatch)
+	$(call review_bad,flow_tail_out_of_range,flow_out_of_range,the older of their flow)
 
 # flow_key_flipped.sed inverts one bit of one entry's stored flow, which the flow key test of
-# entry_reuse must catch.
+# entry_reuse must catch; dispatch_entry_late.sed sends each dispatch with another readout's entry,
+# which the output links' pairing must catch; and entry_free_early.sed returns entries three cycles
+# early, which the reuse gap check must catch.
 test-bench-bad:
 	$(call review_bad,flow_key_flipped,entry_reuse,the second and first of flow,bench)
+	$(call review_bad,dispatch_entry_late,credit_drop,which the output holds no accept of,bench)
+	$(call review_bad,entry_free_early,workload,cycles after its last dispatch,bench)

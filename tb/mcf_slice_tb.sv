@@ -56,12 +56,14 @@ module mcf_slice_tb;
   logic [OUTPUTS*VLS-1:0] out_credit;
   logic [OUTPUTS-1:0] out_accept;
   logic [OUTPUTS*VL_BITS-1:0] out_accept_vl;
+  logic [OUTPUTS*ENTRY_BITS-1:0] out_accept_entry;
 
   logic disp_valid;
   logic disp_last;
   logic [HANDLE_BITS-1:0] disp_handle;
   logic [LENGTH_BITS-1:0] disp_length;
   logic [INGRESS_BITS-1:0] disp_ingress;
+  logic [ENTRY_BITS-1:0] disp_entry;
   logic [OUTPUTS-1:0] disp_mask;
 
   logic axil_awvalid;
@@ -99,11 +101,13 @@ module mcf_slice_tb;
     .out_credit    (out_credit),
     .out_accept    (out_accept),
     .out_accept_vl (out_accept_vl),
+    .out_accept_entry (out_accept_entry),
     .disp_valid    (disp_valid),
     .disp_last     (disp_last),
     .disp_handle   (disp_handle),
     .disp_length   (disp_length),
     .disp_ingress  (disp_ingress),
+    .disp_entry    (disp_entry),
     .disp_mask     (disp_mask),
     .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),
@@ -167,8 +171,9 @@ module mcf_slice_tb;
   // Link credit: packets each output link can still take on each VL
   int link_room [OUTPUTS][VLS];
   int link_capacity;
-  int link_return_low;                        // cycles from an accept to its credit's return
+  int link_return_low;                        // cycles from an accept, or its dispatch, to its credit's return
   int link_return_high;
+  bit link_return_on_dispatch;                // the packet leaves only once a dispatch has named it
   longint link_return_at [$];
   int link_return_flag [$];
   longint link_accepts;
@@ -204,6 +209,7 @@ module mcf_slice_tb;
   bit dispatch_last_sample;
   bit ready_gated_seen;
   bit core_reset_watch;
+  longint reset_window_pairs;                 // outputs paired between the fall and the reset acting
 
   // Measurement
   longint measure_from;
@@ -301,6 +307,7 @@ module mcf_slice_tb;
     link_capacity = 1;
     link_return_low = 20;
     link_return_high = 20;
+    link_return_on_dispatch = 1'b0;
     link_accepts = 0;
     link_overruns = 0;
     shadow_slice = 0;
@@ -318,6 +325,7 @@ module mcf_slice_tb;
     dispatch_last_sample = 1'b0;
     ready_gated_seen = 1'b0;
     core_reset_watch = 1'b0;
+    reset_window_pairs = 0;
     measure_from = -1;
     measure_to = -1;
     window_taken = 0;
@@ -388,11 +396,11 @@ module mcf_slice_tb;
       // Accepts
       if (trace_output >= 0) begin
         if (out_accept[trace_output])
-          $display("trace t=%0d output %0d accept vl %0d", cycle, trace_output,
-                   out_accept_vl[trace_output*VL_BITS +: VL_BITS]);
+          $display("trace t=%0d output %0d accept vl %0d entry %0d", cycle, trace_output,
+                   out_accept_vl[trace_output*VL_BITS +: VL_BITS], out_accept_entry[trace_output*ENTRY_BITS +: ENTRY_BITS]);
         if (disp_valid && disp_mask[trace_output])
-          $display("trace t=%0d output %0d dispatch handle %h last %b mask %h", cycle, trace_output, disp_handle,
-                   disp_last, disp_mask);
+          $display("trace t=%0d output %0d dispatch handle %h entry %0d last %b mask %h", cycle, trace_output,
+                   disp_handle, disp_entry, disp_last, disp_mask);
         for (int p = 0; p < PORTS; p++)
           if (taken[p] && model.records.size() > 0 &&
               model.predicted(model.records.size() - 1, 0)[trace_output])
@@ -401,11 +409,13 @@ module mcf_slice_tb;
       end
       for (int o = 0; o < OUTPUTS; o++)
         if (out_accept[o]) begin
+          int entry;
+          entry = out_accept_entry[o*ENTRY_BITS +: ENTRY_BITS];
           accept_count++;
           if (accept_count == 300 && inject == "vl")
-            model.accept(o, (out_accept_vl[o*VL_BITS +: VL_BITS] + 1) % 8, cycle);
+            model.accept(o, (out_accept_vl[o*VL_BITS +: VL_BITS] + 1) % 8, entry, cycle);
           else if (!(accept_count == 300 && inject == "drop"))
-            model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], cycle);
+            model.accept(o, out_accept_vl[o*VL_BITS +: VL_BITS], entry, cycle);
         end
 
       // Dispatch
@@ -429,7 +439,10 @@ module mcf_slice_tb;
         end
         dr5_ingress_never_in_mask : assert (!disp_mask[disp_ingress])
         else fail($sformatf("dispatch of handle %h names its own ingress port %0d", disp_handle, disp_ingress));
-        model.dispatch(disp_last, handle, length, disp_ingress, mask, cycle);
+        model.dispatch(disp_last, handle, length, disp_ingress, disp_entry, mask, cycle);
+        if (core_reset_watch && cycle > core_fall_at)
+          for (int o = 0; o < OUTPUTS; o++)
+            reset_window_pairs += longint'(model.paired_vl[o] >= 0);
         if (cycle >= measure_from && cycle < measure_to) begin
           if (disp_last)
             window_last++;
@@ -506,10 +519,18 @@ module mcf_slice_tb;
           end
           else begin
             link_room[o][vl]--;
-            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
-            link_return_flag.push_back(o * VLS + vl);
+            if (!link_return_on_dispatch) begin
+              link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+              link_return_flag.push_back(o * VLS + vl);
+            end
           end
         end
+      if (link_return_on_dispatch && judge && disp_valid)
+        for (int o = 0; o < OUTPUTS; o++)
+          if (model.paired_vl[o] >= 0) begin
+            link_return_at.push_back(cycle + range(link_return_low, link_return_high));
+            link_return_flag.push_back(o * VLS + model.paired_vl[o]);
+          end
       for (int i = link_return_at.size() - 1; i >= 0; i--)
         if (link_return_at[i] <= cycle) begin
           if (link_room[link_return_flag[i] / VLS][link_return_flag[i] % VLS] < link_capacity)
@@ -1099,6 +1120,11 @@ module mcf_slice_tb;
     $display("FIGURE %sreleases_per_cycle %0.4f", prefix, last_rate);
     $display("FIGURE %spartial_release_share %0.4f", prefix, partial_share);
     $display("FIGURE %sdispatches_per_cycle %0.4f", prefix, real'(window_last + window_partial) / real'(window));
+
+    // A partial dispatch is a partial release that could not merge with its entry's last one.
+    $display("FIGURE %spartial_dispatches_per_cycle %0.4f", prefix, real'(window_partial) / real'(window));
+    $display("FIGURE %spartial_dispatches_per_last_dispatch %0.4f", prefix,
+             window_last == 0 ? 0.0 : real'(window_partial) / real'(window_last));
   endtask
 
   // WORKLOAD
@@ -1342,17 +1368,21 @@ module mcf_slice_tb;
   endtask
 
   // The first pass starts from reset, with every pointer at 0, and ends with
-  // every pointer at 29. The second gives class 3 to entries 29 and 30 and to
-  // entry 26 below the pointer, which the outputs reach by wrapping around
-  // after 30. The class-2 entries that follow must then start at 27, not at 0.
-  // Pauses in the second pass leave each entry to its own hold timer.
+  // every pointer at the same entry P (29 at 32 entries). The second gives
+  // class 3 to entries P and P + 1 and to entry P - 3 below the pointer, which
+  // the outputs reach by wrapping around. The class-2 entries that follow
+  // must then start at P - 2, not at 0. Pauses in the second pass leave each
+  // entry to its own hold timer.
   task automatic every_output_order();
     logic [31:0] grades [ENTRIES];
+    int pointer;
     for (int n = 0; n < ENTRIES; n++)
       grades[n] = (n % 3 == 1) ? 32'(2 << (n / 3 % 3)) : 32'h0;
     every_output_pass(grades, 1'b0, "every output");
+    pointer = out_pointer[OUTPUTS - 1];
     for (int n = 0; n < ENTRIES; n++)
-      grades[n] = (n == 26 || n == 29 || n == 30) ? 32'h0 : 32'h2;
+      grades[n] = (n == pointer || n == (pointer + 1) % ENTRIES || n == (pointer + ENTRIES - 3) % ENTRIES) ?
+                  32'h0 : 32'h2;
     every_output_pass(grades, 1'b1, "every output after a wrap");
   endtask
 
@@ -2370,6 +2400,18 @@ module mcf_slice_tb;
     end
   endtask
 
+  // At the rise of core_rst_n every output link drops the accepts that no
+  // dispatch has named and gives their credit back.
+  function automatic void link_drop_unpaired();
+    int flags [$];
+    model.drop_unpaired(flags);
+    foreach (flags[i])
+      if (credit_mode == CREDIT_LINK && link_return_on_dispatch &&
+          link_room[flags[i] / VLS][flags[i] % VLS] < link_capacity)
+        link_room[flags[i] / VLS][flags[i] % VLS]++;
+    $display("core reset: the links dropped %0d unpaired accepts", flags.size());
+  endfunction
+
   // CORE RESET
   // The edge on which the core logic is first reset cannot be seen at the
   // ports, so it is found from the outputs. Link 15 is kept idle with an
@@ -2410,6 +2452,7 @@ module mcf_slice_tb;
     csr_tick();
     core_rst_n = 1'b1;
     core_rise_at = last_edge();
+    link_drop_unpaired();
     ar_send(CONTROL, taken);
     r_take(CONTROL, data, response);
     if (response !== OKAY || data !== 32'h0)
@@ -2434,7 +2477,15 @@ module mcf_slice_tb;
     new_word = 64'h5555_6666_7777_0000;
     table_flush();
     table_write(2, 4, 8'hFF, old_word);
-    credit_mode = CREDIT_ALL;
+
+    // Links with two packets of room per VL, each freed some cycles after its dispatch, so the
+    // credit of a dropped accept must come back for traffic to go on
+    link_capacity = 2;
+    link_return_low = 4;
+    link_return_high = 16;
+    link_return_on_dispatch = 1'b1;
+    link_fill();
+    credit_mode = CREDIT_LINK;
     valid_percent = 100;
     enable();
     gen_on = 16'h7FFF;
@@ -2475,6 +2526,13 @@ module mcf_slice_tb;
     core_cycles(400);
     drain("core reset");
     check_counts("core reset", 1'b0);
+    link_settle();
+    $display("core reset: %0d outputs paired between the fall of core_rst_n and the reset acting, %0d accepts dropped at its rise, %0d accepts at the links, %0d overruns",
+             reset_window_pairs, model.dropped_accepts, link_accepts, link_overruns);
+    dr26_pairs_until_reset_acts : assert (reset_window_pairs > 0 && model.dropped_accepts > 0)
+    else fail("core reset: no dispatch paired between the fall of core_rst_n and the reset acting, or no accept was left to drop at its rise");
+    credit_mode = CREDIT_ALL;
+    link_return_on_dispatch = 1'b0;
   endtask
 
   // CSR RESET
@@ -3106,16 +3164,40 @@ module mcf_slice_tb;
     end
   endtask
 
+  // BACKGROUND TRAFFIC
+  // Masks of two to four outputs for the MLIDs of rows 0x10 onward, avoiding the outputs given and
+  // every ingress port, so that directed descriptors meet it only at the dispatch.
+  task automatic background_traffic(logic [PORTS-1:0] links, logic [63:0] outputs, int rows);
+    logic [63:0] avoid;
+    logic [15:0] mlids [$];
+    avoid = outputs | (64'hFFFF << (16 * shadow_slice));
+    for (int r = 0; r < rows; r++)
+      for (int n = 0; n < 16; n++) begin
+        logic [15:0] mlid;
+        mlid = {4'hC, 8'(8'h10 + r), n[3:0]};
+        set_mask(mlid, random_mask(2, 4, avoid));
+        mlids.push_back(mlid);
+      end
+    pool_clear();
+    for (int p = 0; p < PORTS; p++)
+      if (links[p]) begin
+        for (int q = 0; q < 4; q++)
+          set_vl_word(q, p, 0, random_vl_word(0));
+        foreach (mlids[i])
+          pool_add(p, mlids[i], 4'd0);
+      end
+  endtask
+
   // DISPATCH ORDER ON ONE OUTPUT
   // Descriptor E (link 2) needs outputs X and Y, and Y has no credit. X takes
   // E on VL 0, E's hold timer expires and its partial release frees X. X then
   // takes F (link 3, VL 1 on X), which needs X alone and so is released as
   // last. Background traffic on the other links keeps last releases waiting
-  // for the dispatch in most cycles. Link X pairs accepts and dispatches by
-  // position, so E's dispatch naming X must come before F's, and E's partial
-  // dispatch must not wait for Y's credit to return. A depth threshold of 1
-  // puts every queue in class 3, so E and F are not held back behind the
-  // background's deeper queues.
+  // for the dispatch in most cycles, so F's last dispatch can pass E's partial
+  // one. Link X pairs each by its entry, so both must reach X on their own
+  // VL, and E's partial dispatch must not wait for Y's credit to return. A
+  // depth threshold of 1 puts every queue in class 3, so E and F are not held
+  // back behind the background's deeper queues.
   task automatic test_dispatch_order();
     localparam int OUTPUT_X = 40;
     localparam int OUTPUT_Y = 9;
@@ -3126,8 +3208,6 @@ module mcf_slice_tb;
     localparam int CREDIT_OFF = 250;
     localparam logic [15:0] MLID_E = 16'hC6E0;
     localparam logic [15:0] MLID_F = 16'hC6E1;
-    logic [63:0] avoid;
-    logic [15:0] mlids [$];
     logic [PORTS-1:0] background;
     int passed_by_f;
 
@@ -3148,24 +3228,8 @@ module mcf_slice_tb;
       set_vl_word(q, LINK_F, 0, word_f);
     end
 
-    // Background: masks of two to four outputs that avoid X, Y and every ingress port
-    avoid = 64'hFFFF | (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y);
-    for (int r = 0; r < 16; r++)
-      for (int n = 0; n < 16; n++) begin
-        logic [15:0] mlid;
-        mlid = {4'hC, 8'(8'h10 + r), n[3:0]};
-        set_mask(mlid, random_mask(2, 4, avoid));
-        mlids.push_back(mlid);
-      end
     background = ~((PORTS'(1) << LINK_E) | (PORTS'(1) << LINK_F));
-    pool_clear();
-    for (int p = 0; p < PORTS; p++)
-      if (background[p]) begin
-        for (int q = 0; q < 4; q++)
-          set_vl_word(q, p, 0, random_vl_word(0));
-        foreach (mlids[i])
-          pool_add(p, mlids[i], 4'd0);
-      end
+    background_traffic(background, (64'(1) << OUTPUT_X) | (64'(1) << OUTPUT_Y), 16);
     table_flush();
 
     credit_mode = CREDIT_DIRECT;
@@ -3205,9 +3269,11 @@ module mcf_slice_tb;
                e_named, model.records[e_index].partials, f_named);
       if (f_named < e_named)
         passed_by_f++;
-      dr22_first_accept_first_dispatch : assert (e_named < f_named)
-      else fail($sformatf("dispatch order %0d: output %0d took E then F, but F was dispatched to it first", trial,
-                          OUTPUT_X));
+      dr22_paired_on_own_vl : assert (model.records[e_index].accept_vl[OUTPUT_X] == 0 &&
+                                      model.records[f_index].accept_vl[OUTPUT_X] == 1)
+      else fail($sformatf("dispatch order %0d: output %0d paired E on VL %0d and F on VL %0d, expected 0 and 1", trial,
+                          OUTPUT_X, model.records[e_index].accept_vl[OUTPUT_X],
+                          model.records[f_index].accept_vl[OUTPUT_X]));
       dr22_partial_without_credit : assert (model.records[e_index].partials > 0 &&
                                             model.records[e_index].partial_at < model.records[e_index].last_at - CREDIT_OFF / 2)
       else fail($sformatf("dispatch order %0d: E's partial dispatch waited for Y's credit (partial at t=%0d, last at t=%0d)",
@@ -3215,10 +3281,325 @@ module mcf_slice_tb;
       core_cycles(50);
     end
     $display("dispatch order: F passed E on output %0d in %0d of %0d trials", OUTPUT_X, passed_by_f, TRIALS);
+    if (passed_by_f == 0)
+      fail("dispatch order: F's last dispatch never passed E's partial one, so the case was not reached");
     credit_mode = CREDIT_ALL;
     drain("dispatch order");
     check_counts("dispatch order", 1'b0);
     reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // FLOW PREDECESSOR TAKEN BEFORE THE NEXT ALLOCATION (DR-24)
+  // Descriptors A, B and C of one flow need X and Y, in two quadrants. A goes alone into entry 0,
+  // and X and Y accept it together, so its last release is taken for dispatch at the same time in
+  // each trial. B is sent a few cycles later in each trial than in the one before. It takes entry
+  // 1 while A is held and entry 0 once A's entry has come back, and the sweep must see both. Just
+  // before that return, A's last release has been taken while the front end still names A as
+  // B's predecessor. C comes after A has gone and takes A's old entry when B holds entry 1. A top
+  // that kept A as B's predecessor would then make B wait for C, which follows B. Background
+  // traffic keeps last releases waiting, X accepts B and then C, and their partial releases wait
+  // together. Each must be dispatched within the bound.
+  task automatic test_flow_reuse();
+    localparam int LINK = 3;
+    localparam int X = 40;
+    localparam int Y = 20;
+    localparam int HOLD = 8;
+    localparam int FIRST_OFFSET = -6;
+    localparam int LAST_OFFSET = 14;
+    localparam logic [15:0] MLID = 16'hC7E5;
+    logic [63:0] flow_outputs;
+    logic [PORTS-1:0] background;
+    int before_return;
+    int after_return;
+    bit stuck;
+
+    start_slice(0, HOLD);
+    reg_write(GRADE, 32'h0020_1001);
+    flow_outputs = (64'(1) << X) | (64'(1) << Y);
+    set_mask(MLID, flow_outputs);
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, LINK, 0, random_vl_word(0));
+    background = ~(PORTS'(1) << LINK);
+    background_traffic(background, flow_outputs, 4);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(flow_outputs);
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    enable();
+    core_cycles(4);
+
+    before_return = 0;
+    after_return = 0;
+    stuck = 1'b0;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET && !stuck; offset++) begin
+      int a;
+      int b;
+      int c;
+      int b_entry;
+      int c_entry;
+      longint granted;
+      longint limit;
+
+      // A alone, accepted by X and Y together, and B sent offset cycles after their credit
+      send_one(LINK, MLID, 4'd0, a);
+      core_cycles(20);
+      granted = -1;
+      for (int waited = FIRST_OFFSET; waited < 60; waited++) begin
+        if (waited == 0) begin
+          credit_target[X*VLS +: VLS] = '1;
+          credit_target[Y*VLS +: VLS] = '1;
+          granted = cycle;
+        end
+        if (waited == offset)
+          script[LINK].push_back({4'd0, MLID});
+        core_cycles(1);
+        if (granted >= 0 && out_accept[X])
+          credit_target[X*VLS +: VLS] = '0;
+        if (granted >= 0 && out_accept[Y])
+          credit_target[Y*VLS +: VLS] = '0;
+      end
+      wait_done(a, 100, "flow reuse, A");
+      b = latest_record(LINK, MLID);
+      if (b == a)
+        fail($sformatf("flow reuse at offset %0d: link %0d did not take B", offset, LINK));
+      core_cycles(10);
+      send_one(LINK, MLID, 4'd0, c);
+
+      // B and C on X amid background traffic
+      gen_on = background;
+      core_cycles(150);
+      let_go(X, 1, "flow reuse, B");
+      let_go(X, 1, "flow reuse, C");
+      limit = cycle + mcf_ref_model::dispatch_wait_bound(HOLD);
+      while (!(model.records[b].fired[X] && model.records[c].fired[X]) && cycle < limit)
+        core_cycles(1);
+      b_entry = model.accept_log[X][model.accept_log[X].size() - 2].entry;
+      c_entry = model.accept_log[X][model.accept_log[X].size() - 1].entry;
+      $display("flow reuse: B sent %0d cycles after A's credit, A's last dispatch %0d cycles after it, B in entry %0d, C in entry %0d",
+               offset, model.records[a].last_at - granted, b_entry, c_entry);
+      if (b_entry == model.records[a].entry)
+        after_return++;
+      else
+        before_return++;
+      dr24_flow_reuse_dispatched : assert (model.records[b].fired[X] && model.records[c].fired[X])
+      else begin
+        fail($sformatf("flow reuse at offset %0d: output %0d's accepts of B (entry %0d) and C (entry %0d) were not both dispatched within %0d cycles",
+                       offset, X, b_entry, c_entry, mcf_ref_model::dispatch_wait_bound(HOLD)));
+        stuck = 1'b1;
+      end
+
+      gen_on = '0;
+      credit_target = '1;
+      wait_done(b, 300, "flow reuse, B");
+      wait_done(c, 300, "flow reuse, C");
+      drain("flow reuse");
+      credit_target = credit_without(flow_outputs);
+    end
+    $display("flow reuse: B took a new entry in %0d trials and A's returned entry in %0d", before_return,
+             after_return);
+    if (!stuck && (before_return == 0 || after_return == 0))
+      fail("flow reuse: the sweep did not cross the return of A's entry");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // SUCCESSOR OF A PREDECESSOR THAT KEEPS RELEASING (DR-25)
+  // P and then S of one flow need X (quadrant 0), five outputs Z in quadrants 1 to 3 and W.
+  // Background traffic keeps last releases waiting in most cycles, so a partial release mostly
+  // waits until it is aged at the third tick of the 16-cycle age counter after it joined. X
+  // accepts P and, after P's first partial release, S, whose partial release then waits while P
+  // has one waiting. The Zs accept P one at a time, 48 cycles apart, so that each of P's partial
+  // releases joins at the same phase of the counter.
+  //
+  // The phase is found first with P alone: X accepts at each phase and the first Z 48 cycles
+  // later. At the latest phase whose two releases are still dispatched apart, the second joins in
+  // the cycle after the first is taken, so P has a release waiting in every cycle until W
+  // accepts, unless a cycle with no last release waiting takes one early. Trials with S run at
+  // that phase, and S must still be dispatched within the bound, which needs P to go first.
+  task automatic flow_wait_pass(int phase, bit with_successor, output int p, output int s);
+    localparam int X = 9;
+    localparam int PERIOD = 48;
+    localparam logic [15:0] MLID = 16'hC7E9;
+    int zs [5] = '{20, 27, 36, 45, 52};
+    int train;
+    longint base;
+
+    train = with_successor ? 5 : 1;
+    send_on_link(3, MLID, p);
+    s = -1;
+    if (with_successor)
+      send_on_link(3, MLID, s);
+    core_cycles(30);
+    while (cycle % 16 != phase)
+      core_cycles(1);
+    base = cycle;
+
+    // X for P and then S, each Z for P alone
+    credit_target[X*VLS +: VLS] = '1;
+    for (int i = 0; i < train; i++) begin
+      run_until(base + PERIOD * (i + 1));
+      credit_target[zs[i]*VLS +: VLS] = '1;
+      while (!out_accept[zs[i]] && cycle < base + PERIOD * (i + 1) + 20)
+        core_cycles(1);
+      credit_target[zs[i]*VLS +: VLS] = '0;
+    end
+    run_until(base + PERIOD * (train + 1));
+    credit_target = '1;
+    wait_done(p, 400, "flow wait, P");
+    if (with_successor)
+      wait_done(s, 400, "flow wait, S");
+  endtask
+
+  task automatic test_flow_wait();
+    localparam int LINK = 3;
+    localparam int X = 9;
+    localparam int W = 58;
+    localparam int HOLD = 8;
+    localparam int TRIALS = 12;
+    localparam logic [15:0] MLID = 16'hC7E9;
+    int zs [5] = '{20, 27, 36, 45, 52};
+    logic [63:0] flow_outputs;
+    logic [PORTS-1:0] background;
+    int delay [16];
+    bit merged [16];
+    int phase;
+    int longest;
+
+    start_slice(0, HOLD);
+    reg_write(GRADE, 32'h0020_1001);
+    flow_outputs = (64'(1) << X) | (64'(1) << W);
+    foreach (zs[i])
+      flow_outputs[zs[i]] = 1'b1;
+    set_mask(MLID, flow_outputs);
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, LINK, 0, random_vl_word(0));
+    background = ~(PORTS'(1) << LINK);
+    background_traffic(background, flow_outputs, 16);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(flow_outputs);
+    valid_percent = 100;
+    length_mode = LENGTH_KB;
+    enable();
+    gen_on = background;
+    core_cycles(200);
+
+    // Phase of the age counter, twice at each phase
+    for (int k = 0; k < 16; k++) begin
+      delay[k] = -1;
+      merged[k] = 1'b0;
+    end
+    for (int trial = 0; trial < 32; trial++) begin
+      int p;
+      int s;
+      flow_wait_pass(trial % 16, 1'b0, p, s);
+      credit_target = credit_without(flow_outputs);
+      if (model.records[p].partials == 0 || model.records[p].partial_mask[zs[0]])
+        merged[trial % 16] = 1'b1;
+      else if (model.records[p].partial_at - model.records[p].accept_at[X] > delay[trial % 16])
+        delay[trial % 16] = int'(model.records[p].partial_at - model.records[p].accept_at[X]);
+      core_cycles(20);
+    end
+    phase = -1;
+    for (int k = 0; k < 16; k++)
+      if (!merged[k] && (phase < 0 || delay[k] > delay[phase]))
+        phase = k;
+    begin
+      string text;
+      text = "";
+      for (int k = 0; k < 16; k++)
+        text = {text, merged[k] ? " merged" : $sformatf(" %0d", delay[k])};
+      $display("flow wait: P's first partial dispatch after its accept at phases 0 to 15:%s", text);
+    end
+    if (phase < 0 || merged.sum() with (int'(item)) == 0) begin
+      fail("flow wait: no phase at which P's second partial release joins the first");
+      phase = 0;
+    end
+
+    // S behind P at that phase
+    longest = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int p;
+      int s;
+      int waited;
+      longint named_at;
+      flow_wait_pass(phase, 1'b1, p, s);
+      credit_target = credit_without(flow_outputs);
+      named_at = model.records[s].partials > 0 && model.records[s].partial_mask[X] ? model.records[s].partial_at :
+                 model.records[s].last_at;
+      waited = int'(named_at - model.records[s].accept_at[X]);
+      if (waited > longest)
+        longest = waited;
+      $display("flow wait at phase %0d: P had %0d partial dispatches, S waited %0d cycles at output %0d", phase,
+               model.records[p].partials, waited, X);
+      core_cycles(20);
+    end
+    $display("FIGURE flow_wait_longest_cycles %0d", longest);
+    gen_on = '0;
+    credit_target = '1;
+    drain("flow wait");
+    credit_mode = CREDIT_ALL;
+    reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // OUT-OF-RANGE DESCRIPTOR BETWEEN TWO OF A FLOW (DR-27)
+  // Link L sends P1 with MLID 0xC005, then 0xD005 and then P3 with 0xC005 again, all on one SL.
+  // 0xD005 is outside the slice's range, so it has an empty mask, belongs to no flow and leaves
+  // at once. P1 and P3 need output X, which gets no credit until all three are in. A marker of
+  // another link in entry 0 has moved X's pointer to entry 1 beforehand, so P1 takes entry 0 and
+  // P3 a higher one, and X takes P3 first unless P3 waits for P1. In the first round P3 comes
+  // while 0xD005 is held, in the second once it has gone.
+  task automatic test_flow_out_of_range();
+    localparam int LINK = 6;
+    localparam int MARK_LINK = 2;
+    localparam int X = 44;
+    localparam logic [3:0] SL = 4'd3;
+    localparam logic [15:0] MLID = 16'hC005;
+    localparam logic [15:0] OUTSIDE = 16'hD005;
+    localparam logic [15:0] MARK_MLID = 16'hC00A;
+
+    start_slice(0, -1);
+    set_mask(MLID, 64'(1) << X);
+    set_mask(MARK_MLID, 64'(1) << X);
+    set_vl_word(X / 16, LINK, SL, random_vl_word(0));
+    set_vl_word(X / 16, MARK_LINK, 0, random_vl_word(0));
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(64'(1) << X);
+    enable();
+    core_cycles(4);
+
+    for (int round = 0; round < 2; round++) begin
+      int mark;
+      int first;
+      int outside;
+      int third;
+      string what;
+      what = round == 0 ? "out of range, 0xD005 held" : "out of range, 0xD005 gone";
+
+      send_one(MARK_LINK, MARK_MLID, 4'd0, mark);
+      core_cycles(20);
+      let_go(X, 1, what);
+      wait_done(mark, 100, what);
+      if (model.records[mark].entry != 0)
+        fail($sformatf("%s: the marker took entry %0d, not 0", what, model.records[mark].entry));
+      core_cycles(10);
+
+      send_one(LINK, MLID, SL, first);
+      send_one(LINK, OUTSIDE, SL, outside);
+      if (round == 1) begin
+        wait_done(outside, 100, what);
+        core_cycles(10);
+      end
+      send_one(LINK, MLID, SL, third);
+      core_cycles(20);
+      expect_flow_order(X, first, third, what);
+      $display("%s: P1 in entry %0d, 0xD005 in entry %0d, P3 in entry %0d", what, model.records[first].entry,
+               model.records[outside].entry, model.records[third].entry);
+      drain(what);
+    end
+    credit_mode = CREDIT_ALL;
   endtask
 
   // MAIN
@@ -3228,7 +3609,6 @@ module mcf_slice_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    model.order_checks = $test$plusargs("order_checks") || test_name == "dispatch_order";
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5678);
     if (rng == 0)
       rng = 1;
@@ -3250,6 +3630,9 @@ module mcf_slice_tb;
       "random": test_random();
       "dispatch_order": test_dispatch_order();
       "flow_order": test_flow_order();
+      "flow_reuse": test_flow_reuse();
+      "flow_wait": test_flow_wait();
+      "flow_out_of_range": test_flow_out_of_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3284,7 +3667,12 @@ module mcf_slice_tb;
     $display("accepts of one output 2, 3 and 4 cycles apart: %0d %0d %0d", model.short_gaps[2], model.short_gaps[3],
              model.short_gaps[4]);
     $display("FIGURE longest_accept_to_dispatch_cycles %0d", model.longest_wait);
-    $display("flow order: %0d pairs of one flow compared at an output", model.order_pairs);
+    if (model.reuse_count > 0)
+      $display("FIGURE shortest_reuse_gap_cycles %0d", model.shortest_reuse_gap);
+    $display("entries accepted again after their last dispatch: %0d, %0d unpaired accepts dropped at core resets",
+             model.reuse_count, model.dropped_accepts);
+    $display("flow order: %0d pairs of one flow compared at an output by accept, %0d by dispatch", model.order_pairs,
+             model.flow_dispatch_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
