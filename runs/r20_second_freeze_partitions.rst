@@ -48,10 +48,25 @@ front end and 1.8 ps less in the quadrant.
 Whole runs
 ----------
 
-The whole sign-off runs on these layouts (testbench of commit b744eac)
-passed every check but ``record``, which compares the main figures with
-runs/signoff.csv: the layouts are new, so the figures moved (front end 28
-checks passed, quadrant 28). The runs that record them are in the README.
+The first whole runs on these layouts (testbench of commit b744eac) passed
+every check but ``record``, which compares the main figures with
+runs/signoff.csv: the layouts were new, so the figures had moved. The runs
+were made again on commit 62170c0, whose testbench pairs accepts and
+dispatches by entry and checks the order of each flow, the wait bound and
+the reuse gap in every run, with ``--record``::
+
+    SIGNOFF PASS mcf_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcf_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants caught: front end 30 of 30 and 20 of 20 in control; quadrant 28 of
+30 and 19 of 20. The testbench's entry pairing now catches the arbiter's
+entry mutant that the first run let through. The quadrant's survivors are
+a table window address bit, a mask macro's enable held at 1 (which only
+costs power) and, in control, the window's write data register loading
+without a command. The workload gives 1.000 descriptors and 0.995 last
+releases a cycle, with 0.0054 partial dispatches a cycle, the longest
+accept to dispatch is 62 cycles (bound 155) and the shortest gap from an
+entry's last dispatch to its next accept 8 cycles (at least 6).
 
 Not run here: flat timing of the partitions inside the top (run T15 has
 it), the drop of the partitions inside the top's grid (the top's own
