@@ -2978,15 +2978,17 @@ module mcf_slice_tb;
   endtask
 
   // FLOW KEYS OF THE HELD ENTRIES
-  // A flow's key has 20 bits: the link, the SL and the MLID below its prefix. Flow 0 is the base
-  // and flow n (1 to 15) differs from it in key bit bits[n] alone, so flows one bit apart are
-  // held together and a stored bit that flips or sticks parts a flow or joins two. Each flow
-  // sends P1, held on output X without credit, then P2. The first round keeps blockers on
-  // entries 0 to 15, so the P1s take entries 16 to 31 and the P2s take 0 to 15 once the blockers
-  // have left, with X's pointer at 0. The second round puts the P1s in 0 to 15 and the P2s in 16
-  // to 31, with X's pointer left at 16 by the first round. In both, X meets a P2 before its P1
-  // unless the P2 waits for it, and every entry holds a P1 in one of the rounds. X has credit for
-  // one accept at a time, dispatched before the next, so each accept's descriptor is known.
+  // A flow's key has 20 bits: the link, the SL and the MLID below its prefix. A round has H =
+  // ENTRIES / 2 flows (16 at 32 entries). Flow 0 is the base and flow n (1 to H - 1) differs from
+  // it in key bit bits[n] alone, so flows one bit apart are held together and a stored bit that
+  // flips or sticks parts a flow or joins two. Each flow sends P1, held on output X without
+  // credit, then P2. A blocked round keeps blockers on entries 0 to H - 1, so the P1s take
+  // entries H to 2H - 1 and the P2s take 0 to H - 1 once the blockers have left, with X's pointer
+  // outside H to 2H - 1. The round after it puts the P1s in 0 to H - 1 and the P2s in H to 2H - 1,
+  // with X's pointer left at H, and leaves it at 2H. In both, X meets a P2 before its P1 unless the P2
+  // waits for it, and every entry below 2H holds a P1 in one of the rounds. Pairs of rounds go on
+  // until every key bit has been flipped. X has credit for one accept at a time, dispatched
+  // before the next, so each accept's descriptor is known.
   function automatic logic [23:0] flow_variant(int flipped);
     logic [3:0] link;
     logic [3:0] sl;
@@ -3003,33 +3005,35 @@ module mcf_slice_tb;
     return {link, sl, 4'hC, group};
   endfunction
 
-  task automatic flow_key_round(int bits [16], bit blocked, string what);
+  localparam int KEY_FLOWS = ENTRIES / 2;
+
+  task automatic flow_key_round(int bits [KEY_FLOWS], bit blocked, string what);
     localparam int X = 40;
     localparam int BLOCK_OUTPUT = 24;
     localparam int BLOCK_LINK = 10;
     localparam logic [15:0] BLOCK_MLID = 16'hC503;
-    int firsts [16];
-    int seconds [16];
+    int firsts [KEY_FLOWS];
+    int seconds [KEY_FLOWS];
     int in_order;
 
     if (blocked) begin
-      for (int n = 0; n < 16; n++)
+      for (int n = 0; n < KEY_FLOWS; n++)
         script[BLOCK_LINK].push_back({4'd0, BLOCK_MLID});
       while (script[BLOCK_LINK].size() > 0 || desc_valid[BLOCK_LINK])
         core_cycles(1);
       core_cycles(20);
     end
-    for (int n = 0; n < 16; n++) begin
+    for (int n = 0; n < KEY_FLOWS; n++) begin
       logic [23:0] flow;
       flow = flow_variant(bits[n]);
       send_one(flow[23:20], flow[15:0], flow[19:16], firsts[n]);
     end
     core_cycles(20);
     if (blocked) begin
-      let_go(BLOCK_OUTPUT, 16, what);
+      let_go(BLOCK_OUTPUT, KEY_FLOWS, what);
       core_cycles(20);
     end
-    for (int n = 0; n < 16; n++) begin
+    for (int n = 0; n < KEY_FLOWS; n++) begin
       logic [23:0] flow;
       flow = flow_variant(bits[n]);
       send_one(flow[23:20], flow[15:0], flow[19:16], seconds[n]);
@@ -3037,7 +3041,7 @@ module mcf_slice_tb;
     core_cycles(20);
 
     // One accept at a time
-    for (int n = 0; n < 32; n++) begin
+    for (int n = 0; n < 2 * KEY_FLOWS; n++) begin
       int named;
       int waited;
       named = model.named[X];
@@ -3049,7 +3053,7 @@ module mcf_slice_tb;
       end
     end
     in_order = 0;
-    for (int n = 0; n < 16; n++) begin
+    for (int n = 0; n < KEY_FLOWS; n++) begin
       longint first_at;
       longint second_at;
       first_at = model.records[firsts[n]].accept_at[X];
@@ -3060,14 +3064,13 @@ module mcf_slice_tb;
                           what, X, model.records[seconds[n]].handle, second_at, model.records[firsts[n]].handle,
                           first_at, n, bits[n]));
     end
-    $display("%s: output %0d took %0d of 16 flows in order", what, X, in_order);
+    $display("%s: output %0d took %0d of %0d flows in order", what, X, in_order, KEY_FLOWS);
     drain(what);
   endtask
 
   task automatic flow_keys();
-    int first_bits [16];
-    int second_bits [16];
-    logic [63:0] word;
+    int bits [KEY_FLOWS];
+    int flipped;
 
     reg_write(GRADE, 32'h0);
     set_mask(16'hC503, 64'(1) << 24);
@@ -3082,14 +3085,17 @@ module mcf_slice_tb;
     credit_target = credit_without((64'(1) << 24) | (64'(1) << 40));
     core_cycles(4);
 
-    first_bits[0] = -1;
-    second_bits[0] = -1;
-    for (int n = 1; n < 16; n++) begin
-      first_bits[n] = n - 1;
-      second_bits[n] = n < 6 ? n + 14 : n - 6;
-    end
-    flow_key_round(first_bits, 1'b1, "flow keys, P1 in entries 16 to 31");
-    flow_key_round(second_bits, 1'b0, "flow keys, P1 in entries 0 to 15");
+    flipped = 0;
+    while (flipped < 20)
+      for (int round = 0; round < 2; round++) begin
+        bits[0] = -1;
+        for (int n = 1; n < KEY_FLOWS; n++)
+          bits[n] = (flipped + n - 1) % 20;
+        flipped += KEY_FLOWS - 1;
+        flow_key_round(bits, round == 0, round == 0 ?
+                       $sformatf("flow keys, P1 in entries %0d to %0d", KEY_FLOWS, 2 * KEY_FLOWS - 1) :
+                       $sformatf("flow keys, P1 in entries 0 to %0d", KEY_FLOWS - 1));
+      end
     credit_mode = CREDIT_ALL;
     reg_write(GRADE, GRADE_RESET);
   endtask
