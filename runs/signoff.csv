@@ -1,50 +1,76 @@
 name,figure,value
-mcf_frontend,bench_accept_to_free_observations,1778
-mcf_frontend,bench_cycles,22239
+mcf_frontend,bench_accept_to_free_observations,14193
+mcf_frontend,bench_cycles,22283
 mcf_frontend,bench_descriptors_per_cycle,1
 mcf_frontend,bench_dispatches_per_cycle,1
+mcf_frontend,bench_groups32_line_rate_backlog_growth,372
+mcf_frontend,bench_groups32_line_rate_busiest_output_accepts_per_cycle,0.183
+mcf_frontend,bench_groups32_line_rate_descriptors_per_cycle,0.9016
+mcf_frontend,bench_groups32_line_rate_kept_up,0
+mcf_frontend,bench_groups32_line_rate_longest_link_queue,21
+mcf_frontend,bench_groups32_line_rate_offered_per_cycle,0.9758
+mcf_frontend,bench_groups32_line_rate_releases_per_cycle,0.885
+mcf_frontend,bench_longest_accept_to_dispatch_cycles,62
 mcf_frontend,bench_longest_accept_to_free_cycles,5
-mcf_frontend,bench_partial_release_share,0
-mcf_frontend,bench_releases_per_cycle,1
-mcf_frontend,bench_wide_descriptors_per_cycle,0.2554
-mcf_frontend,bench_wide_dispatches_per_cycle,0.957
-mcf_frontend,bench_wide_partial_release_share,0.7316
-mcf_frontend,bench_wide_releases_per_cycle,0.2568
-mcf_frontend,cell_area_um2,957.819
-mcf_frontend,core_area_um2,1908.46
-mcf_frontend,die_area_um2,2007.96
+mcf_frontend,bench_partial_dispatches_per_cycle,0.0054
+mcf_frontend,bench_partial_dispatches_per_last_dispatch,0.0054
+mcf_frontend,bench_partial_release_share,0.0054
+mcf_frontend,bench_releases_per_cycle,0.9946
+mcf_frontend,bench_shortest_reuse_gap_cycles,8
+mcf_frontend,bench_wide_descriptors_per_cycle,0.2603
+mcf_frontend,bench_wide_dispatches_per_cycle,0.9038
+mcf_frontend,bench_wide_partial_dispatches_per_cycle,0.6436
+mcf_frontend,bench_wide_partial_dispatches_per_last_dispatch,2.4728
+mcf_frontend,bench_wide_partial_release_share,0.712
+mcf_frontend,bench_wide_releases_per_cycle,0.2603
+mcf_frontend,cell_area_um2,1331.77
+mcf_frontend,core_area_um2,2538.32
+mcf_frontend,die_area_um2,2652.74
 mcf_frontend,excepted_endpoints,0
 mcf_frontend,exceptions,2
-mcf_frontend,hold_slack_ns,0.002886
+mcf_frontend,hold_slack_ns,0.011731
 mcf_frontend,period_ns,1.205
-mcf_frontend,power_mw,5.37607
-mcf_frontend,setup_slack_ns,0.04948
-mcf_frontend,synth_cells,3912
-mcf_frontend,timed_endpoints,5324
-mcf_frontend,wire_length_um,59880
-mcf_quadrant,bench_accept_to_free_observations,1778
-mcf_quadrant,bench_cycles,22239
+mcf_frontend,power_mw,5.77587
+mcf_frontend,setup_slack_ns,0.058524
+mcf_frontend,synth_cells,5504
+mcf_frontend,timed_endpoints,7736
+mcf_frontend,wire_length_um,82247.4
+mcf_quadrant,bench_accept_to_free_observations,14193
+mcf_quadrant,bench_cycles,22283
 mcf_quadrant,bench_descriptors_per_cycle,1
 mcf_quadrant,bench_dispatches_per_cycle,1
+mcf_quadrant,bench_groups32_line_rate_backlog_growth,372
+mcf_quadrant,bench_groups32_line_rate_busiest_output_accepts_per_cycle,0.183
+mcf_quadrant,bench_groups32_line_rate_descriptors_per_cycle,0.9016
+mcf_quadrant,bench_groups32_line_rate_kept_up,0
+mcf_quadrant,bench_groups32_line_rate_longest_link_queue,21
+mcf_quadrant,bench_groups32_line_rate_offered_per_cycle,0.9758
+mcf_quadrant,bench_groups32_line_rate_releases_per_cycle,0.885
+mcf_quadrant,bench_longest_accept_to_dispatch_cycles,62
 mcf_quadrant,bench_longest_accept_to_free_cycles,5
-mcf_quadrant,bench_partial_release_share,0
-mcf_quadrant,bench_releases_per_cycle,1
-mcf_quadrant,bench_wide_descriptors_per_cycle,0.2554
-mcf_quadrant,bench_wide_dispatches_per_cycle,0.957
-mcf_quadrant,bench_wide_partial_release_share,0.7316
-mcf_quadrant,bench_wide_releases_per_cycle,0.2568
-mcf_quadrant,cell_area_um2,3895.08
-mcf_quadrant,core_area_um2,13714.1
-mcf_quadrant,die_area_um2,14056.9
+mcf_quadrant,bench_partial_dispatches_per_cycle,0.0054
+mcf_quadrant,bench_partial_dispatches_per_last_dispatch,0.0054
+mcf_quadrant,bench_partial_release_share,0.0054
+mcf_quadrant,bench_releases_per_cycle,0.9946
+mcf_quadrant,bench_shortest_reuse_gap_cycles,8
+mcf_quadrant,bench_wide_descriptors_per_cycle,0.2603
+mcf_quadrant,bench_wide_dispatches_per_cycle,0.9038
+mcf_quadrant,bench_wide_partial_dispatches_per_cycle,0.6436
+mcf_quadrant,bench_wide_partial_dispatches_per_last_dispatch,2.4728
+mcf_quadrant,bench_wide_partial_release_share,0.712
+mcf_quadrant,bench_wide_releases_per_cycle,0.2603
+mcf_quadrant,cell_area_um2,3693.73
+mcf_quadrant,core_area_um2,13394.9
+mcf_quadrant,die_area_um2,13724.4
 mcf_quadrant,excepted_endpoints,0
 mcf_quadrant,exceptions,2
-mcf_quadrant,hold_slack_ns,0.002173
+mcf_quadrant,hold_slack_ns,0.010946
 mcf_quadrant,period_ns,1.205
-mcf_quadrant,power_mw,15.49
-mcf_quadrant,setup_slack_ns,0.037611
-mcf_quadrant,synth_cells,25712
-mcf_quadrant,timed_endpoints,16876
-mcf_quadrant,wire_length_um,341007
+mcf_quadrant,power_mw,15.3612
+mcf_quadrant,setup_slack_ns,0.048719
+mcf_quadrant,synth_cells,24144
+mcf_quadrant,timed_endpoints,16668
+mcf_quadrant,wire_length_um,332281
 mcf_slice-a,bench_accept_to_free_observations,1778
 mcf_slice-a,bench_cycles,22239
 mcf_slice-a,bench_descriptors_per_cycle,1
