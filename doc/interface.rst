@@ -196,7 +196,7 @@ dispatches of one flow therefore come in the order of the output's
 accepts.
 
 Every accepted output is named by a dispatch at most ``HOLD_TIME`` + 3 +
-4 x (``ENTRIES`` + 8) cycles after its accept, 171 cycles at the reset
+4 x (``ENTRIES`` + 8) cycles after its accept, 155 cycles at the reset
 hold time, whatever the credit of the descriptor's other outputs. The
 first term is the latest partial release that fires it, and the second the
 wait for the dispatch.
