@@ -112,9 +112,13 @@ fired masks at reset. The testbench of commit 62170c0 pairs accepts and
 dispatches by entry and checks the flows' order in every run.
 
 The whole runs of both revisions on commit 62170c0, on the partitions'
-recorded runs of R20, were started with ``--record`` and had passed every
-check up to lvs, ir, bench and coverage (revision B also gatesim) when
-this record was written; drc and the mutant check were still running.
+recorded runs of R20, were started with ``--record``. Each had passed 25
+checks (lock to gatesim, with timing, electrical, clocks, ir, lvs,
+equivalence, bench, coverage and gate-level runs) when the session's
+time ran out; drc had covered about half of its windows, and the mutant
+check, levels, goals and record had not run. Stopping the session stops
+them, so nothing of them is recorded, and the top is not signed off at
+this commit.
 
 Not run: DRC on two more seeds of the windows, and ``make signoff`` from
 a clean checkout.
