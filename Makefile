@@ -165,6 +165,24 @@ equiv-$(1): $(BUILD)/$(1)/place/place.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 
+# equiv-bad must see the equivalence check answer "not equivalent" (exit 1) on the quadrant's
+# placed netlist with one gate changed by tests/cases/equiv_gate_swapped.sed.
+EQUIV_BAD := $(BUILD)/mcf_quadrant/equiv_bad
+define equiv_bad_run
+equiv-bad-run:
+	$(call prove_level,mcf_quadrant,$(EQUIV_BAD)/net.v,$(EQUIV_BAD)/run,$(CLOCKS_mcf_quadrant))
+endef
+$(eval $(call equiv_bad_run))
+equiv-bad: $(BUILD)/mcf_quadrant/place/place.def
+	@rm -rf $(EQUIV_BAD) && mkdir -p $(EQUIV_BAD)
+	@sed -f tests/cases/equiv_gate_swapped.sed $(BUILD)/mcf_quadrant/place/place.v > $(EQUIV_BAD)/net.v
+	@if cmp -s $(BUILD)/mcf_quadrant/place/place.v $(EQUIV_BAD)/net.v; then echo "equiv-bad: the case changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory equiv-bad-run > $(EQUIV_BAD)/make.log 2>&1; then \
+	  echo "equiv-bad: the check passed a changed netlist"; exit 1; fi
+	@grep -q "^equivalence of mcf_quadrant: exit 1$$" $(EQUIV_BAD)/make.log \
+	  || { tail -3 $(EQUIV_BAD)/make.log; echo "equiv-bad: no answer of not equivalent"; exit 1; }
+	@echo "equiv-bad: the check fails on the changed netlist, as it must"
+
 # FLOORPLAN AND SCAN TARGETS
 # check-bad must see the check fail on the edits of tests/cases/bad_floorplan.tcl.
 define check_level
@@ -251,7 +269,7 @@ ci-review:
 	BENCH_QUICK=1 $(MAKE) --no-print-directory test-review
 
 # Longest paths first: the quadrant's placement feeds the top's, and its early sign-off takes longest.
-ci-layout: early-mcf_quadrant early-mcf_slice early-mcf_frontend equiv-mcf_quadrant \
+ci-layout: early-mcf_quadrant early-mcf_slice early-mcf_frontend equiv-mcf_quadrant equiv-bad \
   $(foreach level,$(LEVELS),check-$(level)) check-bad landing-bad
 
 # BY STAGE
@@ -262,6 +280,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 .PHONY: FORCE synth floorplan place pictures ci ci-function ci-bench ci-partitions ci-review ci-layout check-bad landing-bad \
+  equiv-bad equiv-bad-run \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     equiv-$(level) check-$(level) early-$(level))
 
