@@ -141,11 +141,16 @@ integration-tables:
 
 # WHOLE SIGN-OFF
 # Every level and both revisions are rebuilt to GDS, ECOs included, with their hand-off views.
-# Then the sign-off command runs on each level, one run at a time, and after it the project's
-# own checks. Each prints one verdict line, with its log under build/signoff_all, and the target
-# fails if any of them fails. make -n signoff prints every command instead.
+# Then the sign-off command runs on each level and after it the project's own checks. Each
+# prints one verdict line, with its log under build/signoff_all, and the target fails if any of
+# them fails. make -n signoff prints every command instead. The sign-off runs go in waves: the
+# two partitions side by side, then the two revisions of the top, which read the partitions'
+# reports; SIGNOFF_WAVES=serial runs them one at a time, as a machine with less memory needs.
 SIGNOFF_ALL := $(BUILD)/signoff_all
-SIGNOFF_LEVELS := signoff-mcf_quadrant signoff-mcf_frontend signoff-mcf_slice signoff-mcf_slice_b
+SIGNOFF_PARTITION_WAVE := signoff-mcf_quadrant signoff-mcf_frontend
+SIGNOFF_TOP_WAVE := signoff-mcf_slice signoff-mcf_slice_b
+SIGNOFF_LEVELS := $(SIGNOFF_PARTITION_WAVE) $(SIGNOFF_TOP_WAVE)
+SIGNOFF_WAVES ?= parallel
 OWN_CHECKS := flat-timing-mcf_slice flat-timing-mcf_slice_b scan-check x-check \
   check-mcf_quadrant check-mcf_frontend check-mcf_slice check-mcf_slice_b \
   check-clock-mcf_quadrant check-clock-mcf_frontend clocks-mcf_slice clocks-mcf_slice_b \
@@ -158,14 +163,26 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-checks
 
+# One check: its make, its log and its exit status, for the verdict line below
+# $(call signoff_one,TARGET)
+signoff_one = { $(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(1) > $(SIGNOFF_ALL)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_ALL)/$(1).status; }
+
 # The verdicts alone, on what is built
 signoff-checks:
 	@mkdir -p $(SIGNOFF_ALL)
 ifeq ($(DRY_RUN),n)
 	$(foreach target,$(SIGNOFF_LEVELS) $(OWN_CHECKS),$(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(target);)
 else
+	@rm -f $(SIGNOFF_ALL)/*.status
+	@for wave in "$(SIGNOFF_PARTITION_WAVE)" "$(SIGNOFF_TOP_WAVE)"; do \
+	  for target in $$wave; do \
+	    if [ "$(SIGNOFF_WAVES)" = serial ]; then $(call signoff_one,$$target); else $(call signoff_one,$$target) & fi; \
+	  done; wait; \
+	done
 	@failed=0; for target in $(SIGNOFF_LEVELS) $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $$target > $(SIGNOFF_ALL)/$$target.log 2>&1; then verdict=PASS; \
+	  test -f $(SIGNOFF_ALL)/$$target.status || $(call signoff_one,$$target); \
+	  if [ "$$(cat $(SIGNOFF_ALL)/$$target.status)" = 0 ]; then verdict=PASS; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  detail=$$(grep -v '^make' $(SIGNOFF_ALL)/$$target.log | grep -E 'PASS|FAIL|insertion .* skew' | tail -1); \
 	  [ -n "$$detail" ] || detail=$$(tail -1 $(SIGNOFF_ALL)/$$target.log); \
