@@ -71,51 +71,77 @@ mcf_quadrant,setup_slack_ns,0.048719
 mcf_quadrant,synth_cells,24144
 mcf_quadrant,timed_endpoints,16668
 mcf_quadrant,wire_length_um,332281
-mcf_slice-a,bench_accept_to_free_observations,1778
-mcf_slice-a,bench_cycles,22239
+mcf_slice-a,bench_accept_to_free_observations,14193
+mcf_slice-a,bench_cycles,22283
 mcf_slice-a,bench_descriptors_per_cycle,1
 mcf_slice-a,bench_dispatches_per_cycle,1
+mcf_slice-a,bench_groups32_line_rate_backlog_growth,372
+mcf_slice-a,bench_groups32_line_rate_busiest_output_accepts_per_cycle,0.183
+mcf_slice-a,bench_groups32_line_rate_descriptors_per_cycle,0.9016
+mcf_slice-a,bench_groups32_line_rate_kept_up,0
+mcf_slice-a,bench_groups32_line_rate_longest_link_queue,21
+mcf_slice-a,bench_groups32_line_rate_offered_per_cycle,0.9758
+mcf_slice-a,bench_groups32_line_rate_releases_per_cycle,0.885
+mcf_slice-a,bench_longest_accept_to_dispatch_cycles,62
 mcf_slice-a,bench_longest_accept_to_free_cycles,5
-mcf_slice-a,bench_partial_release_share,0
-mcf_slice-a,bench_releases_per_cycle,1
-mcf_slice-a,bench_wide_descriptors_per_cycle,0.2554
-mcf_slice-a,bench_wide_dispatches_per_cycle,0.957
-mcf_slice-a,bench_wide_partial_release_share,0.7316
-mcf_slice-a,bench_wide_releases_per_cycle,0.2568
-mcf_slice-a,cell_area_um2,1863.56
-mcf_slice-a,core_area_um2,77772.1
-mcf_slice-a,die_area_um2,78382.1
+mcf_slice-a,bench_partial_dispatches_per_cycle,0.0054
+mcf_slice-a,bench_partial_dispatches_per_last_dispatch,0.0054
+mcf_slice-a,bench_partial_release_share,0.0054
+mcf_slice-a,bench_releases_per_cycle,0.9946
+mcf_slice-a,bench_shortest_reuse_gap_cycles,8
+mcf_slice-a,bench_wide_descriptors_per_cycle,0.2603
+mcf_slice-a,bench_wide_dispatches_per_cycle,0.9038
+mcf_slice-a,bench_wide_partial_dispatches_per_cycle,0.6436
+mcf_slice-a,bench_wide_partial_dispatches_per_last_dispatch,2.4728
+mcf_slice-a,bench_wide_partial_release_share,0.712
+mcf_slice-a,bench_wide_releases_per_cycle,0.2603
+mcf_slice-a,cell_area_um2,2387.97
+mcf_slice-a,core_area_um2,77727.7
+mcf_slice-a,die_area_um2,78335.4
 mcf_slice-a,excepted_endpoints,8
 mcf_slice-a,exceptions,4
-mcf_slice-a,hold_slack_ns,0.006382
+mcf_slice-a,hold_slack_ns,0.008101
 mcf_slice-a,max_delays_ns,1.205
 mcf_slice-a,period_ns,1.205
 mcf_slice-a,power_mw,70.1099
-mcf_slice-a,setup_slack_ns,0.108853
-mcf_slice-a,synth_cells,8287
-mcf_slice-a,timed_endpoints,15340
-mcf_slice-a,wire_length_um,334777
-mcf_slice-b,bench_accept_to_free_observations,1778
-mcf_slice-b,bench_cycles,22239
+mcf_slice-a,setup_slack_ns,0.045794
+mcf_slice-a,synth_cells,11378
+mcf_slice-a,timed_endpoints,16690
+mcf_slice-a,wire_length_um,366167
+mcf_slice-b,bench_accept_to_free_observations,14193
+mcf_slice-b,bench_cycles,22283
 mcf_slice-b,bench_descriptors_per_cycle,1
 mcf_slice-b,bench_dispatches_per_cycle,1
+mcf_slice-b,bench_groups32_line_rate_backlog_growth,372
+mcf_slice-b,bench_groups32_line_rate_busiest_output_accepts_per_cycle,0.183
+mcf_slice-b,bench_groups32_line_rate_descriptors_per_cycle,0.9016
+mcf_slice-b,bench_groups32_line_rate_kept_up,0
+mcf_slice-b,bench_groups32_line_rate_longest_link_queue,21
+mcf_slice-b,bench_groups32_line_rate_offered_per_cycle,0.9758
+mcf_slice-b,bench_groups32_line_rate_releases_per_cycle,0.885
+mcf_slice-b,bench_longest_accept_to_dispatch_cycles,62
 mcf_slice-b,bench_longest_accept_to_free_cycles,5
-mcf_slice-b,bench_partial_release_share,0
-mcf_slice-b,bench_releases_per_cycle,1
-mcf_slice-b,bench_wide_descriptors_per_cycle,0.2554
-mcf_slice-b,bench_wide_dispatches_per_cycle,0.957
-mcf_slice-b,bench_wide_partial_release_share,0.7316
-mcf_slice-b,bench_wide_releases_per_cycle,0.2568
-mcf_slice-b,cell_area_um2,1875.47
-mcf_slice-b,core_area_um2,73848.6
-mcf_slice-b,die_area_um2,74463
+mcf_slice-b,bench_partial_dispatches_per_cycle,0.0054
+mcf_slice-b,bench_partial_dispatches_per_last_dispatch,0.0054
+mcf_slice-b,bench_partial_release_share,0.0054
+mcf_slice-b,bench_releases_per_cycle,0.9946
+mcf_slice-b,bench_shortest_reuse_gap_cycles,8
+mcf_slice-b,bench_wide_descriptors_per_cycle,0.2603
+mcf_slice-b,bench_wide_dispatches_per_cycle,0.9038
+mcf_slice-b,bench_wide_partial_dispatches_per_cycle,0.6436
+mcf_slice-b,bench_wide_partial_dispatches_per_last_dispatch,2.4728
+mcf_slice-b,bench_wide_partial_release_share,0.712
+mcf_slice-b,bench_wide_releases_per_cycle,0.2603
+mcf_slice-b,cell_area_um2,2392.84
+mcf_slice-b,core_area_um2,73824.4
+mcf_slice-b,die_area_um2,74418.7
 mcf_slice-b,excepted_endpoints,8
 mcf_slice-b,exceptions,4
-mcf_slice-b,hold_slack_ns,0.006568
+mcf_slice-b,hold_slack_ns,0.00626
 mcf_slice-b,max_delays_ns,1.205
 mcf_slice-b,period_ns,1.205
 mcf_slice-b,power_mw,70.1504
-mcf_slice-b,setup_slack_ns,0.038429
-mcf_slice-b,synth_cells,8287
-mcf_slice-b,timed_endpoints,15340
-mcf_slice-b,wire_length_um,336611
+mcf_slice-b,setup_slack_ns,0.046267
+mcf_slice-b,synth_cells,11378
+mcf_slice-b,timed_endpoints,16690
+mcf_slice-b,wire_length_um,362642
