@@ -2533,6 +2533,129 @@ module mcf_slice_tb;
     else fail("core reset: no dispatch paired between the fall of core_rst_n and the reset acting, or no accept was left to drop at its rise");
     credit_mode = CREDIT_ALL;
     link_return_on_dispatch = 1'b0;
+    fired_rows_reset();
+  endtask
+
+  // FIRED MASKS ACROSS A CORE RESET
+  // Member m (0 to 13) of a round asks for outputs m, 16 + m, 32 + m and 48 + m, one in every
+  // quadrant, and for output 63, which never gets credit. Fourteen members and four spares take
+  // a window of 18 entries in a row on link 14, above holders of link 12 that ask for output 63
+  // alone. The spares' outputs get credit one cycle before the members', so all partial releases
+  // come in two cycles, every member firing in all four quadrants, and the readouts queue at the
+  // dispatch behind the spares. The pointers are at 0 after the reset before, so the spares are
+  // read first. The core reset then acts while every member's fired mask waits for its readout,
+  // and must clear it. The pin falls FIRED_FALL cycles after the partial releases, the middle of
+  // the three cycles in which the spares cover the readouts. Round 0 puts the members in entries
+  // 0 to 13 and round 1 in 14 to 27. After each round every entry is reused by the next member,
+  // whose mask is disjoint from its own, so a fired mask that the reset left behind adds outputs
+  // that no accept stands behind.
+  localparam int FIRED_LINK = 14;
+  localparam int FIRED_HOLD_LINK = 12;
+  localparam int FIRED_MEMBERS = 14;
+  localparam int FIRED_SPARES = 4;
+  localparam int FIRED_FALL = 2;
+  localparam int FIRED_NEVER = 63;
+  localparam int FIRED_HOLD = 8;              // HOLD_TIME after a core reset
+  localparam logic [15:0] FIRED_MLID = 16'hC8C0;
+  localparam logic [15:0] FIRED_SPARE_MLID = 16'hC8D0;
+  localparam logic [15:0] FIRED_HOLDER_MLID = 16'hC8DF;
+
+  function automatic logic [63:0] fired_member_outputs(int member);
+    return (64'h0001_0001_0001_0001 << member) | (64'(1) << FIRED_NEVER);
+  endfunction
+
+  function automatic logic [63:0] fired_spare_outputs(int spare);
+    int spare_outputs [FIRED_SPARES] = '{15, 30, 31, 46};
+    return (64'(1) << spare_outputs[spare]) | (64'(1) << FIRED_NEVER);
+  endfunction
+
+  task automatic fired_rows_round(int round);
+    int holders;
+    logic [63:0] members;
+    logic [63:0] spares;
+    longint join_at;
+    int unread;
+
+    holders = round == 0 ? 0 : ENTRIES - FIRED_MEMBERS - FIRED_SPARES;
+    members = '0;
+    spares = '0;
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      members |= fired_member_outputs(m);
+    for (int s = 0; s < FIRED_SPARES; s++)
+      spares |= fired_spare_outputs(s);
+    members[FIRED_NEVER] = 1'b0;
+    spares[FIRED_NEVER] = 1'b0;
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(members | spares | (64'(1) << FIRED_NEVER));
+    enable();
+
+    // Holders, then the window: spares at its low end in round 1 and at its high end in round 0
+    for (int n = 0; n < holders; n++)
+      script[FIRED_HOLD_LINK].push_back({4'd0, FIRED_HOLDER_MLID});
+    while (script[FIRED_HOLD_LINK].size() > 0 || desc_valid[FIRED_HOLD_LINK])
+      core_cycles(1);
+    core_cycles(10);
+    if (round == 1)
+      for (int s = 0; s < FIRED_SPARES; s++)
+        script[FIRED_LINK].push_back({4'd0, FIRED_SPARE_MLID + 16'(s)});
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      script[FIRED_LINK].push_back({4'd0, FIRED_MLID + 16'(m)});
+    if (round == 0)
+      for (int s = 0; s < FIRED_SPARES; s++)
+        script[FIRED_LINK].push_back({4'd0, FIRED_SPARE_MLID + 16'(s)});
+    while (script[FIRED_LINK].size() > 0 || desc_valid[FIRED_LINK])
+      core_cycles(1);
+    core_cycles(20);
+
+    // Spares one cycle ahead, then every member together
+    credit_target = credit_without(members | (64'(1) << FIRED_NEVER));
+    core_cycles(1);
+    credit_target = credit_without(64'(1) << FIRED_NEVER);
+    while (out_accept[0] !== 1'b1 && cycle < model.records[model.records.size() - 1].taken + 200)
+      core_cycles(1);
+    join_at = last_edge() + FIRED_HOLD + 3;
+    run_until(join_at + FIRED_FALL - 5 - 2 * round);
+    core_reset_pulse(4 + 2 * round, 1'b0, 16);
+
+    unread = 0;
+    for (int i = model.records.size() - FIRED_MEMBERS - FIRED_SPARES; i < model.records.size(); i++)
+      if (model.records[i].mlid >= FIRED_MLID && model.records[i].mlid < FIRED_MLID + FIRED_MEMBERS &&
+          model.records[i].fired == '0)
+        unread++;
+    $display("fired rows, round %0d: %0d of %0d members in entries %0d to %0d not yet dispatched at the reset", round,
+             unread, FIRED_MEMBERS, round == 0 ? 0 : ENTRIES - FIRED_MEMBERS, round == 0 ? FIRED_MEMBERS - 1 : ENTRIES - 1);
+  endtask
+
+  task automatic fired_rows_reuse();
+    enable();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(64'(1) << FIRED_NEVER);
+    for (int n = 0; n < ENTRIES; n++)
+      script[FIRED_LINK].push_back({4'd0, FIRED_MLID + 16'((n % FIRED_MEMBERS + 1) % FIRED_MEMBERS)});
+    while (script[FIRED_LINK].size() > 0 || desc_valid[FIRED_LINK])
+      core_cycles(1);
+    core_cycles(100);
+    credit_mode = CREDIT_ALL;
+    drain("fired rows");
+    check_counts("fired rows", 1'b0);
+  endtask
+
+  task automatic fired_rows_reset();
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      set_mask(FIRED_MLID + 16'(m), fired_member_outputs(m));
+    for (int s = 0; s < FIRED_SPARES; s++)
+      set_mask(FIRED_SPARE_MLID + 16'(s), fired_spare_outputs(s));
+    set_mask(FIRED_HOLDER_MLID, 64'(1) << FIRED_NEVER);
+    for (int q = 0; q < 4; q++) begin
+      set_vl_word(q, FIRED_LINK, 0, random_vl_word(0));
+      set_vl_word(q, FIRED_HOLD_LINK, 0, random_vl_word(0));
+    end
+    table_flush();
+    for (int round = 0; round < 2; round++) begin
+      core_reset_pulse(3 + 2 * round, 1'b0, 16);
+      fired_rows_round(round);
+      fired_rows_reuse();
+    end
   endtask
 
   // CSR RESET
