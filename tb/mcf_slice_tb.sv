@@ -2768,6 +2768,7 @@ module mcf_slice_tb;
     enqueue_order(16'hAAAA);
     enqueue_order(16'h1108);
     flow_keys();
+    flow_pairs();
   endtask
 
   // REGISTER MAP
@@ -3221,6 +3222,239 @@ module mcf_slice_tb;
       end
     credit_mode = CREDIT_ALL;
     reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // FLOW PAIRS BEHIND LAST RELEASES
+  // P and S of flow k (0 to 2) need outputs X_k and W_k, in different quadrants, and W_k gets no
+  // credit at first, so each is released partially. Each of 22 lasts needs one output Z_j, and
+  // fillers stand in the entries that the Ss will take. All go through link 11 in the order of
+  // their entries. In trial t the Ps take entries 3t to 3t + 2 and the fillers the entries 14
+  // above them, modulo ENTRIES. Once the fillers have gone, each S takes the entry just freed and
+  // follows its P. X_k accepts P_k and the Zs accept their lasts HOLD - 2 cycles later, so last
+  // releases wait at the dispatch from two cycles before the Ps' partial releases until after
+  // the Ss' ones. A P's partial release is neither aged nor forced until its S's partial release
+  // comes, and must then go ahead of the lasts still waiting, while each S waits behind them.
+  //
+  // Then the lasts come again as holders of the free entries, W_k accepts P_k alone, and C_k of
+  // the flow takes P_k's entry just freed and follows S_k. X_k accepts C_k, the holders' last
+  // releases wait at the dispatch again, and W_k accepts S_k so that its last release comes while
+  // C_k's partial one waits. A top that still took P_k as S_k's predecessor would hold S_k back
+  // for C_k, which waits for S_k.
+  //
+  // Ten trials put a P, an S and a C in every entry, and every entry is idle for over 48 cycles
+  // before its partial release, so an age kept from before would show.
+  localparam int PAIR_LINK = 11;
+  localparam int PAIR_FLOWS = 3;
+  localparam int PAIR_LASTS = ENTRIES - 2 * PAIR_FLOWS;
+  localparam int PAIR_HOLD = 8;
+  localparam logic [15:0] PAIR_MLID = 16'hCA00;
+  localparam logic [15:0] PAIR_FILL_MLID = 16'hCA03;
+  localparam logic [15:0] PAIR_LAST_MLID = 16'hCA06;
+
+  task automatic flow_pairs();
+    int xs [PAIR_FLOWS] = '{20, 36, 25};
+    int ws [PAIR_FLOWS] = '{61, 62, 63};
+    int fills [PAIR_FLOWS] = '{48, 49, 50};
+    int zs [PAIR_LASTS];
+    logic [63:0] x_outputs;
+    logic [63:0] w_outputs;
+    logic [63:0] z_outputs;
+    logic [63:0] f_outputs;
+    logic [63:0] all_outputs;
+
+    for (int j = 0; j < PAIR_LASTS; j++)
+      zs[j] = j < 11 ? j : j < 15 ? j + 1 : 40 + j - 15;
+    x_outputs = '0;
+    w_outputs = '0;
+    z_outputs = '0;
+    f_outputs = '0;
+    for (int k = 0; k < PAIR_FLOWS; k++) begin
+      set_mask(PAIR_MLID + 16'(k), (64'(1) << xs[k]) | (64'(1) << ws[k]));
+      set_mask(PAIR_FILL_MLID + 16'(k), 64'(1) << fills[k]);
+      x_outputs[xs[k]] = 1'b1;
+      w_outputs[ws[k]] = 1'b1;
+      f_outputs[fills[k]] = 1'b1;
+    end
+    for (int j = 0; j < PAIR_LASTS; j++) begin
+      set_mask(PAIR_LAST_MLID + 16'(j), 64'(1) << zs[j]);
+      z_outputs[zs[j]] = 1'b1;
+    end
+    all_outputs = x_outputs | w_outputs | z_outputs | f_outputs;
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, PAIR_LINK, 0, random_vl_word(0));
+    start_slice(0, PAIR_HOLD);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(all_outputs);
+    core_cycles(4);
+
+    for (int trial = 0; trial < (ENTRIES + PAIR_FLOWS - 1) / PAIR_FLOWS; trial++) begin
+      int role [ENTRIES];                     // flow k as k, its filler as 8 + k, a last as 16 + j
+      int ps [PAIR_FLOWS];
+      int ss [PAIR_FLOWS];
+      int cs [PAIR_FLOWS];
+      int lasts [PAIR_LASTS];
+      int fill_records [PAIR_FLOWS];
+      int order [$];
+      int first_record;
+      int j;
+      longint granted;
+      longint first_last;
+      longint final_last;
+      longint limit;
+      string what;
+
+      what = $sformatf("flow pairs %0d", trial);
+      for (int e = 0; e < ENTRIES; e++)
+        role[e] = -1;
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        role[(PAIR_FLOWS * trial + k) % ENTRIES] = k;
+        role[(PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES] = 8 + k;
+      end
+      j = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] < 0) begin
+          role[e] = 16 + j;
+          j++;
+        end
+
+      // Every entry in order, then each S into its filler's entry
+      first_record = model.records.size();
+      for (int e = 0; e < ENTRIES; e++)
+        script[PAIR_LINK].push_back({4'd0, role[e] < 8 ? PAIR_MLID + 16'(role[e]) :
+                                           role[e] < 16 ? PAIR_FILL_MLID + 16'(role[e] - 8) :
+                                                          PAIR_LAST_MLID + 16'(role[e] - 16)});
+      while (script[PAIR_LINK].size() > 0 || desc_valid[PAIR_LINK])
+        core_cycles(1);
+      core_cycles(10);
+      for (int e = 0; e < ENTRIES; e++) begin
+        int index;
+        index = first_record + e;
+        if (role[e] < 8)
+          ps[role[e]] = index;
+        else if (role[e] < 16)
+          fill_records[role[e] - 8] = index;
+        else
+          lasts[role[e] - 16] = index;
+      end
+      credit_target = credit_without(all_outputs & ~f_outputs);
+      for (int k = 0; k < PAIR_FLOWS; k++)
+        wait_done(fill_records[k], 100, what);
+      credit_target = credit_without(all_outputs);
+      core_cycles(6);
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] >= 8 && role[e] < 16)
+          order.push_back(role[e] - 8);
+      foreach (order[i]) begin
+        send_one(PAIR_LINK, PAIR_MLID + 16'(order[i]), 4'd0, ss[order[i]]);
+        core_cycles(4);
+      end
+      core_cycles(40);
+
+      // Ps on their Xs, the lasts HOLD - 2 cycles later
+      credit_target = credit_without(all_outputs & ~x_outputs);
+      granted = cycle;
+      run_until(granted + PAIR_HOLD - 2);
+      credit_target = credit_without(w_outputs | f_outputs);
+      for (int waited = 0; waited < 200; waited++) begin
+        bit complete;
+        complete = 1'b1;
+        foreach (lasts[i])
+          complete &= model.records[lasts[i]].done;
+        for (int k = 0; k < PAIR_FLOWS; k++)
+          complete &= model.records[ps[k]].partials > 0 && model.records[ss[k]].partials > 0;
+        if (complete)
+          break;
+        core_cycles(1);
+      end
+      credit_target = credit_without(all_outputs);
+
+      first_last = -1;
+      final_last = -1;
+      foreach (lasts[i]) begin
+        if (first_last < 0 || model.records[lasts[i]].last_at < first_last)
+          first_last = model.records[lasts[i]].last_at;
+        if (model.records[lasts[i]].last_at > final_last)
+          final_last = model.records[lasts[i]].last_at;
+      end
+      if (final_last - first_last + 1 != PAIR_LASTS + PAIR_FLOWS)
+        fail($sformatf("%s: the %0d last dispatches took samples %0d to %0d, so last releases did not wait in every cycle with the Ps taken among them",
+                       what, PAIR_LASTS, first_last, final_last));
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        int p;
+        int s;
+        p = ps[k];
+        s = ss[k];
+        if (model.records[p].entry != (PAIR_FLOWS * trial + k) % ENTRIES ||
+            model.records[s].entry != (PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES)
+          fail($sformatf("%s: flow %0d in entries %0d and %0d, planned %0d and %0d", what, k, model.records[p].entry,
+                         model.records[s].entry, (PAIR_FLOWS * trial + k) % ENTRIES,
+                         (PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES));
+        dr25_predecessor_ahead_of_lasts : assert (model.records[p].partials > 0 && model.records[p].partial_at < final_last)
+        else fail($sformatf("%s: P of flow %0d (entry %0d) dispatched at t=%0d, not ahead of the last releases waiting when its S (entry %0d) was released (last of them at t=%0d)",
+                            what, k, model.records[p].entry, model.records[p].partial_at, model.records[s].entry, final_last));
+        dr25_predecessor_not_early : assert (model.records[p].partial_at > model.records[s].accept_at[xs[k]] + PAIR_HOLD)
+        else fail($sformatf("%s: P of flow %0d (entry %0d) dispatched at t=%0d, ahead of the last releases before its S (entry %0d, accepted at t=%0d) was released",
+                            what, k, model.records[p].entry, model.records[p].partial_at, model.records[s].entry,
+                            model.records[s].accept_at[xs[k]]));
+        dr25_successor_behind_lasts : assert (model.records[s].partials > 0 && model.records[s].partial_at > final_last)
+        else fail($sformatf("%s: S of flow %0d (entry %0d) dispatched at t=%0d, ahead of last releases waiting until t=%0d",
+                            what, k, model.records[s].entry, model.records[s].partial_at, final_last));
+      end
+
+      // Holders, then each P leaves and C takes its entry
+      for (int i = 0; i < PAIR_LASTS; i++)
+        script[PAIR_LINK].push_back({4'd0, PAIR_LAST_MLID + 16'(i)});
+      while (script[PAIR_LINK].size() > 0 || desc_valid[PAIR_LINK])
+        core_cycles(1);
+      core_cycles(10);
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        let_go(ws[k], 1, what);
+        wait_done(ps[k], 100, what);
+      end
+      core_cycles(6);
+      order.delete();
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] < 8)
+          order.push_back(role[e]);
+      foreach (order[i]) begin
+        send_one(PAIR_LINK, PAIR_MLID + 16'(order[i]), 4'd0, cs[order[i]]);
+        core_cycles(4);
+      end
+      core_cycles(20);
+
+      // C on its X, the holders HOLD - 2 cycles later and S on its W HOLD + 2 cycles later
+      credit_target = credit_without(all_outputs & ~x_outputs);
+      granted = cycle;
+      run_until(granted + PAIR_HOLD - 2);
+      credit_target = credit_without(w_outputs | f_outputs);
+      run_until(granted + PAIR_HOLD + 2);
+      credit_target = credit_without(f_outputs);
+      limit = cycle + mcf_ref_model::dispatch_wait_bound(PAIR_HOLD);
+      while (cycle < limit) begin
+        bit complete;
+        complete = 1'b1;
+        for (int k = 0; k < PAIR_FLOWS; k++)
+          complete &= model.records[ss[k]].done && model.records[cs[k]].fired != '0;
+        if (complete)
+          break;
+        core_cycles(1);
+      end
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        if (model.records[cs[k]].entry >= 0 && model.records[cs[k]].entry != model.records[ps[k]].entry)
+          fail($sformatf("%s: C of flow %0d took entry %0d, not P's entry %0d", what, k, model.records[cs[k]].entry,
+                         model.records[ps[k]].entry));
+        dr24_successor_of_a_returned_entry : assert (model.records[ss[k]].done && model.records[cs[k]].fired != '0)
+        else fail($sformatf("%s: S of flow %0d (entry %0d) and C in P's returned entry %0d were not both dispatched within %0d cycles",
+                            what, k, model.records[ss[k]].entry, model.records[ps[k]].entry,
+                            mcf_ref_model::dispatch_wait_bound(PAIR_HOLD)));
+      end
+      credit_target = '1;
+      drain(what);
+      credit_target = credit_without(all_outputs);
+    end
+    $display("flow pairs: a P, S and C of a flow in every entry, each P sent ahead of the last releases once its S was released");
+    credit_mode = CREDIT_ALL;
   endtask
 
   // CONSTRAINED RANDOM
