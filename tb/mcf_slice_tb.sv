@@ -2214,6 +2214,7 @@ module mcf_slice_tb;
     core_cycles(1500);
     drain("edge masks");
     check_counts("edge masks", 1'b0);
+    test_flow_out_of_range();
   endtask
 
   // TABLE WRITES DURING TRAFFIC
