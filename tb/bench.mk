@@ -48,8 +48,18 @@ test-review-bad:
 # flow_key_flipped.sed inverts one bit of one entry's stored flow, which the flow key test of
 # entry_reuse must catch; dispatch_entry_late.sed sends each dispatch with another readout's entry,
 # which the output links' pairing must catch; and entry_free_early.sed returns entries three cycles
-# early, which the reuse gap check must catch.
+# early, which the reuse gap check must catch. fired_row_unreset_12.sed and _24.sed leave one
+# entry's fired outputs through a core reset, which core_reset's fired rows must show at the
+# entry's next dispatch; follower_unloaded.sed, pred_kept_after_last.sed and age_kept_idle.sed
+# break the forced, held back and aged dispatch of one entry, which the flow pairs of entry_reuse
+# must catch; and flow_tail_out_of_range.sed must fail the out-of-range flow of edge_masks.
 test-bench-bad:
 	$(call review_bad,flow_key_flipped,entry_reuse,the second and first of flow,bench)
 	$(call review_bad,dispatch_entry_late,credit_drop,which the output holds no accept of,bench)
 	$(call review_bad,entry_free_early,workload,cycles after its last dispatch,bench)
+	$(call review_bad,fired_row_unreset_12,core_reset,for entry 12.*holds no accept of,bench)
+	$(call review_bad,fired_row_unreset_24,core_reset,for entry 24.*holds no accept of,bench)
+	$(call review_bad,follower_unloaded,entry_reuse,(entry 25) dispatched at t=[0-9]*. not ahead of the last releases,bench)
+	$(call review_bad,pred_kept_after_last,entry_reuse,(entry 11) and C in P's returned entry,bench)
+	$(call review_bad,age_kept_idle,entry_reuse,(entry 3) dispatched at t=[0-9]*. ahead of,bench)
+	$(call review_bad,flow_tail_out_of_range,edge_masks,the older of their flow,bench)
