@@ -19,7 +19,9 @@ review cases (``flow_order``, ``credit_partial``, ``window_full_rate``,
 ``dispatch_order``, ``flow_reuse``, ``flow_wait``, ``flow_out_of_range``)
 are in the review set (``make test-review``), apart from the sign-off
 bench's twelve runs, and ``make test-review-bad`` sees each serious one
-fail on a copy of the RTL without its fix. Assertions named ``dr*`` are in
+fail on a copy of the RTL without its fix. The cases of DR-24, DR-25 and
+DR-27 are also phases of the sign-off bench's runs, and ``make
+test-bench-bad`` sees those fail. Assertions named ``dr*`` are in
 the testbench or its reference model, and the dispatch checks of DR-22 are
 on in every run.
 
@@ -338,7 +340,10 @@ on in every run.
      - The top keeps a predecessor only while its last release has not
        been taken, as the RTL already did; the specification now says so.
      - ``flow_reuse``, which ``make test-review-bad`` sees fail when the
-       top keeps every predecessor
+       top keeps every predecessor. In the bench, the flow pairs of
+       ``entry_reuse`` (``dr24_successor_of_a_returned_entry``): a
+       successor's successor takes the predecessor's returned entry, for
+       every entry number
 
    * - DR-25
      - An entry waits while its predecessor has a release waiting. A
@@ -349,7 +354,11 @@ on in every run.
      - A predecessor that holds back a waiting entry of its flow is
        dispatched first, ahead of aged and last releases.
      - ``flow_wait``, with ``dr22_dispatch_wait_bounded``; ``make
-       test-review-bad`` sees it fail without the forced dispatch
+       test-review-bad`` sees it fail without the forced dispatch. In the
+       bench, the flow pairs of ``entry_reuse``
+       (``dr25_predecessor_ahead_of_lasts``): a predecessor in each entry
+       number must pass waiting last releases as soon as its successor's
+       release comes, and not before
 
    * - DR-26
      - Accepts and dispatches still pair in the edges between the fall of
@@ -370,7 +379,8 @@ on in every run.
        every flow (interface, "Output links"). The review read only the
        plan, which did not say so.
      - ``flow_out_of_range``, which ``make test-review-bad`` sees fail when
-       out-of-range descriptors join a flow
+       out-of-range descriptors join a flow, and which ``edge_masks`` runs
+       as its last phase
 
    * - DR-28
      - Minor findings of the third review: the aging rule was not exact
