@@ -2545,11 +2545,11 @@ module mcf_slice_tb;
   // come in two cycles, every member firing in all four quadrants, and the readouts queue at the
   // dispatch behind the spares. The pointers are at 0 after the reset before, so the spares are
   // read first. The core reset then acts while every member's fired mask waits for its readout,
-  // and must clear it. The pin falls FIRED_FALL cycles after the partial releases, the middle of
-  // the three cycles in which the spares cover the readouts. Round 0 puts the members in entries
-  // 0 to 13 and round 1 in 14 to 27. After each round every entry is reused by the next member,
-  // whose mask is disjoint from its own, so a fired mask that the reset left behind adds outputs
-  // that no accept stands behind.
+  // and must clear it. The pin falls FIRED_FALL cycles after the partial releases, so that the
+  // reset acts while the spares take the readouts. Round 0 puts the members in entries 0 to 13
+  // and round 1 in 14 to 27. After each round every entry is reused by the next member, whose mask
+  // is disjoint from its own, so a fired mask that the reset left behind adds outputs that no
+  // accept stands behind.
   localparam int FIRED_LINK = 14;
   localparam int FIRED_HOLD_LINK = 12;
   localparam int FIRED_MEMBERS = 14;
