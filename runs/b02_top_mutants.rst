@@ -116,5 +116,23 @@ a cycle.
 
 The three survivors in all logic are unchanged: two bits of one
 arbiter's VL compare and wrap-around in quadrant 1, and the enqueue
-pointer. Not run: the gate-level runs of the new phases, which only a
-whole sign-off run does.
+pointer.
+
+The partitions, whose mutant checks run the same testbench, keep their
+figures (``--only lock,design,bench,coverage,mutants``, one after the
+other but overlapping, the quadrant at ``-j 1`` and the front end at
+``-j 2``):
+
+===========  ==============  =============  ===========================
+Partition    All             Control        Folder
+===========  ==============  =============  ===========================
+Quadrant     28 of 30        19 of 20       ``build/so_mut_quadrant``
+Front end    30 of 30        20 of 20       ``build/so_mut_frontend``
+===========  ==============  =============  ===========================
+
+The quadrant's survivors are those of R20: a table window address bit, a
+mask macro's enable held at 1 and the window's write data register
+loading without a command.
+
+Not run: the gate-level runs of the new phases, which only a whole
+sign-off run does, and the new phases at other values of ``ENTRIES``.
