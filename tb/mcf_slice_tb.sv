@@ -2214,6 +2214,7 @@ module mcf_slice_tb;
     core_cycles(1500);
     drain("edge masks");
     check_counts("edge masks", 1'b0);
+    test_flow_out_of_range();
   endtask
 
   // TABLE WRITES DURING TRAFFIC
@@ -2533,6 +2534,129 @@ module mcf_slice_tb;
     else fail("core reset: no dispatch paired between the fall of core_rst_n and the reset acting, or no accept was left to drop at its rise");
     credit_mode = CREDIT_ALL;
     link_return_on_dispatch = 1'b0;
+    fired_rows_reset();
+  endtask
+
+  // FIRED MASKS ACROSS A CORE RESET
+  // Member m (0 to 13) of a round asks for outputs m, 16 + m, 32 + m and 48 + m, one in every
+  // quadrant, and for output 63, which never gets credit. Fourteen members and four spares take
+  // a window of 18 entries in a row on link 14, above holders of link 12 that ask for output 63
+  // alone. The spares' outputs get credit one cycle before the members', so all partial releases
+  // come in two cycles, every member firing in all four quadrants, and the readouts queue at the
+  // dispatch behind the spares. The pointers are at 0 after the reset before, so the spares are
+  // read first. The core reset then acts while every member's fired mask waits for its readout,
+  // and must clear it. The pin falls FIRED_FALL cycles after the partial releases, so that the
+  // reset acts while the spares take the readouts. Round 0 puts the members in entries 0 to 13
+  // and round 1 in 14 to 27. After each round every entry is reused by the next member, whose mask
+  // is disjoint from its own, so a fired mask that the reset left behind adds outputs that no
+  // accept stands behind.
+  localparam int FIRED_LINK = 14;
+  localparam int FIRED_HOLD_LINK = 12;
+  localparam int FIRED_MEMBERS = 14;
+  localparam int FIRED_SPARES = 4;
+  localparam int FIRED_FALL = 2;
+  localparam int FIRED_NEVER = 63;
+  localparam int FIRED_HOLD = 8;              // HOLD_TIME after a core reset
+  localparam logic [15:0] FIRED_MLID = 16'hC8C0;
+  localparam logic [15:0] FIRED_SPARE_MLID = 16'hC8D0;
+  localparam logic [15:0] FIRED_HOLDER_MLID = 16'hC8DF;
+
+  function automatic logic [63:0] fired_member_outputs(int member);
+    return (64'h0001_0001_0001_0001 << member) | (64'(1) << FIRED_NEVER);
+  endfunction
+
+  function automatic logic [63:0] fired_spare_outputs(int spare);
+    int spare_outputs [FIRED_SPARES] = '{15, 30, 31, 46};
+    return (64'(1) << spare_outputs[spare]) | (64'(1) << FIRED_NEVER);
+  endfunction
+
+  task automatic fired_rows_round(int round);
+    int holders;
+    logic [63:0] members;
+    logic [63:0] spares;
+    longint join_at;
+    int unread;
+
+    holders = round == 0 ? 0 : ENTRIES - FIRED_MEMBERS - FIRED_SPARES;
+    members = '0;
+    spares = '0;
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      members |= fired_member_outputs(m);
+    for (int s = 0; s < FIRED_SPARES; s++)
+      spares |= fired_spare_outputs(s);
+    members[FIRED_NEVER] = 1'b0;
+    spares[FIRED_NEVER] = 1'b0;
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(members | spares | (64'(1) << FIRED_NEVER));
+    enable();
+
+    // Holders, then the window: spares at its low end in round 1 and at its high end in round 0
+    for (int n = 0; n < holders; n++)
+      script[FIRED_HOLD_LINK].push_back({4'd0, FIRED_HOLDER_MLID});
+    while (script[FIRED_HOLD_LINK].size() > 0 || desc_valid[FIRED_HOLD_LINK])
+      core_cycles(1);
+    core_cycles(10);
+    if (round == 1)
+      for (int s = 0; s < FIRED_SPARES; s++)
+        script[FIRED_LINK].push_back({4'd0, FIRED_SPARE_MLID + 16'(s)});
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      script[FIRED_LINK].push_back({4'd0, FIRED_MLID + 16'(m)});
+    if (round == 0)
+      for (int s = 0; s < FIRED_SPARES; s++)
+        script[FIRED_LINK].push_back({4'd0, FIRED_SPARE_MLID + 16'(s)});
+    while (script[FIRED_LINK].size() > 0 || desc_valid[FIRED_LINK])
+      core_cycles(1);
+    core_cycles(20);
+
+    // Spares one cycle ahead, then every member together
+    credit_target = credit_without(members | (64'(1) << FIRED_NEVER));
+    core_cycles(1);
+    credit_target = credit_without(64'(1) << FIRED_NEVER);
+    while (out_accept[0] !== 1'b1 && cycle < model.records[model.records.size() - 1].taken + 200)
+      core_cycles(1);
+    join_at = last_edge() + FIRED_HOLD + 3;
+    run_until(join_at + FIRED_FALL - 5 - 2 * round);
+    core_reset_pulse(4 + 2 * round, 1'b0, 16);
+
+    unread = 0;
+    for (int i = model.records.size() - FIRED_MEMBERS - FIRED_SPARES; i < model.records.size(); i++)
+      if (model.records[i].mlid >= FIRED_MLID && model.records[i].mlid < FIRED_MLID + FIRED_MEMBERS &&
+          model.records[i].fired == '0)
+        unread++;
+    $display("fired rows, round %0d: %0d of %0d members in entries %0d to %0d not yet dispatched at the reset", round,
+             unread, FIRED_MEMBERS, round == 0 ? 0 : ENTRIES - FIRED_MEMBERS, round == 0 ? FIRED_MEMBERS - 1 : ENTRIES - 1);
+  endtask
+
+  task automatic fired_rows_reuse();
+    enable();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(64'(1) << FIRED_NEVER);
+    for (int n = 0; n < ENTRIES; n++)
+      script[FIRED_LINK].push_back({4'd0, FIRED_MLID + 16'((n % FIRED_MEMBERS + 1) % FIRED_MEMBERS)});
+    while (script[FIRED_LINK].size() > 0 || desc_valid[FIRED_LINK])
+      core_cycles(1);
+    core_cycles(100);
+    credit_mode = CREDIT_ALL;
+    drain("fired rows");
+    check_counts("fired rows", 1'b0);
+  endtask
+
+  task automatic fired_rows_reset();
+    for (int m = 0; m < FIRED_MEMBERS; m++)
+      set_mask(FIRED_MLID + 16'(m), fired_member_outputs(m));
+    for (int s = 0; s < FIRED_SPARES; s++)
+      set_mask(FIRED_SPARE_MLID + 16'(s), fired_spare_outputs(s));
+    set_mask(FIRED_HOLDER_MLID, 64'(1) << FIRED_NEVER);
+    for (int q = 0; q < 4; q++) begin
+      set_vl_word(q, FIRED_LINK, 0, random_vl_word(0));
+      set_vl_word(q, FIRED_HOLD_LINK, 0, random_vl_word(0));
+    end
+    table_flush();
+    for (int round = 0; round < 2; round++) begin
+      core_reset_pulse(3 + 2 * round, 1'b0, 16);
+      fired_rows_round(round);
+      fired_rows_reuse();
+    end
   endtask
 
   // CSR RESET
@@ -2645,6 +2769,7 @@ module mcf_slice_tb;
     enqueue_order(16'hAAAA);
     enqueue_order(16'h1108);
     flow_keys();
+    flow_pairs();
   endtask
 
   // REGISTER MAP
@@ -3098,6 +3223,239 @@ module mcf_slice_tb;
       end
     credit_mode = CREDIT_ALL;
     reg_write(GRADE, GRADE_RESET);
+  endtask
+
+  // FLOW PAIRS BEHIND LAST RELEASES
+  // P and S of flow k (0 to 2) need outputs X_k and W_k, in different quadrants, and W_k gets no
+  // credit at first, so each is released partially. Each of 22 lasts needs one output Z_j, and
+  // fillers stand in the entries that the Ss will take. All go through link 11 in the order of
+  // their entries. In trial t the Ps take entries 3t to 3t + 2 and the fillers the entries 14
+  // above them, modulo ENTRIES. Once the fillers have gone, each S takes the entry just freed and
+  // follows its P. X_k accepts P_k and the Zs accept their lasts HOLD - 2 cycles later, so last
+  // releases wait at the dispatch from two cycles before the Ps' partial releases until after
+  // the Ss' ones. A P's partial release is neither aged nor forced until its S's partial release
+  // comes, and must then go ahead of the lasts still waiting, while each S waits behind them.
+  //
+  // Then the lasts come again as holders of the free entries, W_k accepts P_k alone, and C_k of
+  // the flow takes P_k's entry just freed and follows S_k. X_k accepts C_k, the holders' last
+  // releases wait at the dispatch again, and W_k accepts S_k so that its last release comes while
+  // C_k's partial one waits. A top that still took P_k as S_k's predecessor would hold S_k back
+  // for C_k, which waits for S_k.
+  //
+  // Ten trials put a P, an S and a C in every entry, and every entry is idle for over 48 cycles
+  // before its partial release, so an age kept from before would show.
+  localparam int PAIR_LINK = 11;
+  localparam int PAIR_FLOWS = 3;
+  localparam int PAIR_LASTS = ENTRIES - 2 * PAIR_FLOWS;
+  localparam int PAIR_HOLD = 8;
+  localparam logic [15:0] PAIR_MLID = 16'hCA00;
+  localparam logic [15:0] PAIR_FILL_MLID = 16'hCA03;
+  localparam logic [15:0] PAIR_LAST_MLID = 16'hCA06;
+
+  task automatic flow_pairs();
+    int xs [PAIR_FLOWS] = '{20, 36, 25};
+    int ws [PAIR_FLOWS] = '{61, 62, 63};
+    int fills [PAIR_FLOWS] = '{48, 49, 50};
+    int zs [PAIR_LASTS];
+    logic [63:0] x_outputs;
+    logic [63:0] w_outputs;
+    logic [63:0] z_outputs;
+    logic [63:0] f_outputs;
+    logic [63:0] all_outputs;
+
+    for (int j = 0; j < PAIR_LASTS; j++)
+      zs[j] = j < 11 ? j : j < 15 ? j + 1 : 40 + j - 15;
+    x_outputs = '0;
+    w_outputs = '0;
+    z_outputs = '0;
+    f_outputs = '0;
+    for (int k = 0; k < PAIR_FLOWS; k++) begin
+      set_mask(PAIR_MLID + 16'(k), (64'(1) << xs[k]) | (64'(1) << ws[k]));
+      set_mask(PAIR_FILL_MLID + 16'(k), 64'(1) << fills[k]);
+      x_outputs[xs[k]] = 1'b1;
+      w_outputs[ws[k]] = 1'b1;
+      f_outputs[fills[k]] = 1'b1;
+    end
+    for (int j = 0; j < PAIR_LASTS; j++) begin
+      set_mask(PAIR_LAST_MLID + 16'(j), 64'(1) << zs[j]);
+      z_outputs[zs[j]] = 1'b1;
+    end
+    all_outputs = x_outputs | w_outputs | z_outputs | f_outputs;
+    for (int q = 0; q < 4; q++)
+      set_vl_word(q, PAIR_LINK, 0, random_vl_word(0));
+    start_slice(0, PAIR_HOLD);
+    table_flush();
+    credit_mode = CREDIT_DIRECT;
+    credit_target = credit_without(all_outputs);
+    core_cycles(4);
+
+    for (int trial = 0; trial < (ENTRIES + PAIR_FLOWS - 1) / PAIR_FLOWS; trial++) begin
+      int role [ENTRIES];                     // flow k as k, its filler as 8 + k, a last as 16 + j
+      int ps [PAIR_FLOWS];
+      int ss [PAIR_FLOWS];
+      int cs [PAIR_FLOWS];
+      int lasts [PAIR_LASTS];
+      int fill_records [PAIR_FLOWS];
+      int order [$];
+      int first_record;
+      int j;
+      longint granted;
+      longint first_last;
+      longint final_last;
+      longint limit;
+      string what;
+
+      what = $sformatf("flow pairs %0d", trial);
+      for (int e = 0; e < ENTRIES; e++)
+        role[e] = -1;
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        role[(PAIR_FLOWS * trial + k) % ENTRIES] = k;
+        role[(PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES] = 8 + k;
+      end
+      j = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] < 0) begin
+          role[e] = 16 + j;
+          j++;
+        end
+
+      // Every entry in order, then each S into its filler's entry
+      first_record = model.records.size();
+      for (int e = 0; e < ENTRIES; e++)
+        script[PAIR_LINK].push_back({4'd0, role[e] < 8 ? PAIR_MLID + 16'(role[e]) :
+                                           role[e] < 16 ? PAIR_FILL_MLID + 16'(role[e] - 8) :
+                                                          PAIR_LAST_MLID + 16'(role[e] - 16)});
+      while (script[PAIR_LINK].size() > 0 || desc_valid[PAIR_LINK])
+        core_cycles(1);
+      core_cycles(10);
+      for (int e = 0; e < ENTRIES; e++) begin
+        int index;
+        index = first_record + e;
+        if (role[e] < 8)
+          ps[role[e]] = index;
+        else if (role[e] < 16)
+          fill_records[role[e] - 8] = index;
+        else
+          lasts[role[e] - 16] = index;
+      end
+      credit_target = credit_without(all_outputs & ~f_outputs);
+      for (int k = 0; k < PAIR_FLOWS; k++)
+        wait_done(fill_records[k], 100, what);
+      credit_target = credit_without(all_outputs);
+      core_cycles(6);
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] >= 8 && role[e] < 16)
+          order.push_back(role[e] - 8);
+      foreach (order[i]) begin
+        send_one(PAIR_LINK, PAIR_MLID + 16'(order[i]), 4'd0, ss[order[i]]);
+        core_cycles(4);
+      end
+      core_cycles(40);
+
+      // Ps on their Xs, the lasts HOLD - 2 cycles later
+      credit_target = credit_without(all_outputs & ~x_outputs);
+      granted = cycle;
+      run_until(granted + PAIR_HOLD - 2);
+      credit_target = credit_without(w_outputs | f_outputs);
+      for (int waited = 0; waited < 200; waited++) begin
+        bit complete;
+        complete = 1'b1;
+        foreach (lasts[i])
+          complete &= model.records[lasts[i]].done;
+        for (int k = 0; k < PAIR_FLOWS; k++)
+          complete &= model.records[ps[k]].partials > 0 && model.records[ss[k]].partials > 0;
+        if (complete)
+          break;
+        core_cycles(1);
+      end
+      credit_target = credit_without(all_outputs);
+
+      first_last = -1;
+      final_last = -1;
+      foreach (lasts[i]) begin
+        if (first_last < 0 || model.records[lasts[i]].last_at < first_last)
+          first_last = model.records[lasts[i]].last_at;
+        if (model.records[lasts[i]].last_at > final_last)
+          final_last = model.records[lasts[i]].last_at;
+      end
+      if (final_last - first_last + 1 != PAIR_LASTS + PAIR_FLOWS)
+        fail($sformatf("%s: the %0d last dispatches took samples %0d to %0d, so last releases did not wait in every cycle with the Ps taken among them",
+                       what, PAIR_LASTS, first_last, final_last));
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        int p;
+        int s;
+        p = ps[k];
+        s = ss[k];
+        if (model.records[p].entry != (PAIR_FLOWS * trial + k) % ENTRIES ||
+            model.records[s].entry != (PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES)
+          fail($sformatf("%s: flow %0d in entries %0d and %0d, planned %0d and %0d", what, k, model.records[p].entry,
+                         model.records[s].entry, (PAIR_FLOWS * trial + k) % ENTRIES,
+                         (PAIR_FLOWS * trial + k + ENTRIES / 2) % ENTRIES));
+        dr25_predecessor_ahead_of_lasts : assert (model.records[p].partials > 0 && model.records[p].partial_at < final_last)
+        else fail($sformatf("%s: P of flow %0d (entry %0d) dispatched at t=%0d, not ahead of the last releases waiting when its S (entry %0d) was released (last of them at t=%0d)",
+                            what, k, model.records[p].entry, model.records[p].partial_at, model.records[s].entry, final_last));
+        dr25_predecessor_not_early : assert (model.records[p].partial_at > model.records[s].accept_at[xs[k]] + PAIR_HOLD)
+        else fail($sformatf("%s: P of flow %0d (entry %0d) dispatched at t=%0d, ahead of the last releases before its S (entry %0d, accepted at t=%0d) was released",
+                            what, k, model.records[p].entry, model.records[p].partial_at, model.records[s].entry,
+                            model.records[s].accept_at[xs[k]]));
+        dr25_successor_behind_lasts : assert (model.records[s].partials > 0 && model.records[s].partial_at > final_last)
+        else fail($sformatf("%s: S of flow %0d (entry %0d) dispatched at t=%0d, ahead of last releases waiting until t=%0d",
+                            what, k, model.records[s].entry, model.records[s].partial_at, final_last));
+      end
+
+      // Holders, then each P leaves and C takes its entry
+      for (int i = 0; i < PAIR_LASTS; i++)
+        script[PAIR_LINK].push_back({4'd0, PAIR_LAST_MLID + 16'(i)});
+      while (script[PAIR_LINK].size() > 0 || desc_valid[PAIR_LINK])
+        core_cycles(1);
+      core_cycles(10);
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        let_go(ws[k], 1, what);
+        wait_done(ps[k], 100, what);
+      end
+      core_cycles(6);
+      order.delete();
+      for (int e = 0; e < ENTRIES; e++)
+        if (role[e] < 8)
+          order.push_back(role[e]);
+      foreach (order[i]) begin
+        send_one(PAIR_LINK, PAIR_MLID + 16'(order[i]), 4'd0, cs[order[i]]);
+        core_cycles(4);
+      end
+      core_cycles(20);
+
+      // C on its X, the holders HOLD - 2 cycles later and S on its W HOLD + 2 cycles later
+      credit_target = credit_without(all_outputs & ~x_outputs);
+      granted = cycle;
+      run_until(granted + PAIR_HOLD - 2);
+      credit_target = credit_without(w_outputs | f_outputs);
+      run_until(granted + PAIR_HOLD + 2);
+      credit_target = credit_without(f_outputs);
+      limit = cycle + mcf_ref_model::dispatch_wait_bound(PAIR_HOLD);
+      while (cycle < limit) begin
+        bit complete;
+        complete = 1'b1;
+        for (int k = 0; k < PAIR_FLOWS; k++)
+          complete &= model.records[ss[k]].done && model.records[cs[k]].fired != '0;
+        if (complete)
+          break;
+        core_cycles(1);
+      end
+      for (int k = 0; k < PAIR_FLOWS; k++) begin
+        if (model.records[cs[k]].entry >= 0 && model.records[cs[k]].entry != model.records[ps[k]].entry)
+          fail($sformatf("%s: C of flow %0d took entry %0d, not P's entry %0d", what, k, model.records[cs[k]].entry,
+                         model.records[ps[k]].entry));
+        dr24_successor_of_a_returned_entry : assert (model.records[ss[k]].done && model.records[cs[k]].fired != '0)
+        else fail($sformatf("%s: S of flow %0d (entry %0d) and C in P's returned entry %0d were not both dispatched within %0d cycles",
+                            what, k, model.records[ss[k]].entry, model.records[ps[k]].entry,
+                            mcf_ref_model::dispatch_wait_bound(PAIR_HOLD)));
+      end
+      credit_target = '1;
+      drain(what);
+      credit_target = credit_without(all_outputs);
+    end
+    $display("flow pairs: a P, S and C of a flow in every entry, each P sent ahead of the last releases once its S was released");
+    credit_mode = CREDIT_ALL;
   endtask
 
   // CONSTRAINED RANDOM
