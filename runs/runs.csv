@@ -165,3 +165,7 @@ t15,mcf_slice-b,cts,39.8,0.0,8.1,n/a,n/a,2215.3,16180,0e35819
 t15,mcf_slice-b,groute,-26.9,-26.9,1.8,0,n/a,2391.0,18405,0e35819
 t15,mcf_slice-b,route,18.3,0.0,2.9,0,0,2391.0,18405,0e35819
 t15,mcf_slice-b,final,28.9,0.0,7.0,0,0,2392.9,18432,0e35819
+h02,mcf_quadrant,signoff release,48.7,0.0,10.9,0,0,3693.7,27065,37b03e2
+h02,mcf_frontend,signoff release,58.5,0.0,11.7,0,0,1331.8,8809,37b03e2
+h02,mcf_slice-a,signoff release,45.8,0.0,8.1,0,0,2388.0,18070,3f352b6
+h02,mcf_slice-b,signoff release,46.3,0.0,6.3,0,0,2392.8,18432,3f352b6
