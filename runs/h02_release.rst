@@ -50,6 +50,21 @@ mcf_slice-a        3f352b6     SIGNOFF PASS, 30 passed, record 39 of 39
 mcf_slice-b        3f352b6     SIGNOFF PASS, 30 passed, record 39 of 39
 =================  ==========  ===========================================
 
+Last lines of the four runs' logs::
+
+    SIGNOFF PASS mcf_quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcf_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcf_slice-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mcf_slice-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Part of revision A's log::
+
+    PASS  ir           2 of 2 items passed, 2129 s
+    PASS  drc          3 of 3 items passed, 6529 s
+    PASS  mutants      2 of 2 items passed, 6544 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       39 of 39 items passed, 0 s
+
 Not applicable: frozen (nothing is frozen), antenna (the kit has no
 antenna rules), rebuilt (no committed view) and faults (no project
 faults) at every level, and levels in the partitions. The top's check of
