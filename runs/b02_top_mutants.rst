@@ -136,3 +136,8 @@ loading without a command.
 
 Not run: the gate-level runs of the new phases, which only a whole
 sign-off run does, and the new phases at other values of ``ENTRIES``.
+
+After the merge, ``make test-bench-bad`` ran whole (commit 5d30f5c,
+``BENCH_QUICK=1``, 37 minutes): each of its nine cases, the three older
+and the six new, fails on its planted fault as it must. CI on the same
+commit caught 27 of 30 and 20 of 20 in the top's control class in 744 s.
