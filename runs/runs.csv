@@ -169,3 +169,5 @@ h02,mcf_quadrant,signoff release,48.7,0.0,10.9,0,0,3693.7,27065,37b03e2
 h02,mcf_frontend,signoff release,58.5,0.0,11.7,0,0,1331.8,8809,37b03e2
 h02,mcf_slice-a,signoff release,45.8,0.0,8.1,0,0,2388.0,18070,3f352b6
 h02,mcf_slice-b,signoff release,46.3,0.0,6.3,0,0,2392.8,18432,3f352b6
+t16,mcf_slice-a,drc seeds 2 and 3,n/a,n/a,n/a,n/a,0,n/a,n/a,3f352b6
+t16,mcf_slice-b,drc seeds 2 and 3,n/a,n/a,n/a,n/a,0,n/a,n/a,3f352b6
