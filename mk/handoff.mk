@@ -140,7 +140,7 @@ integration-tables:
 .PHONY: handoff compare-pins compare-pins-route compare-pins-bad model-check-bad integration-tables
 
 # WHOLE SIGN-OFF
-# Every level and both revisions are rebuilt to GDS, ECOs included, with their hand-off views.
+# Every level and both revisions are rebuilt to GDS, release 1.1's ECO included, with their hand-off views.
 # Then the sign-off command runs on each level and after it the project's own checks. Each
 # prints one verdict line, with its log under build/signoff_all, and the target fails if any of
 # them fails. make -n signoff prints every command instead. The sign-off runs go in waves: the
@@ -149,18 +149,21 @@ integration-tables:
 SIGNOFF_ALL := $(BUILD)/signoff_all
 SIGNOFF_PARTITION_WAVE := signoff-mcf_quadrant signoff-mcf_frontend
 SIGNOFF_TOP_WAVE := signoff-mcf_slice signoff-mcf_slice_b
-SIGNOFF_LEVELS := $(SIGNOFF_PARTITION_WAVE) $(SIGNOFF_TOP_WAVE)
+# Release 1.1's ECO of both revisions, after the top it starts from (mk/release.mk)
+SIGNOFF_ECO_WAVE := signoff-eco-a signoff-eco-b
+SIGNOFF_LEVELS = $(SIGNOFF_PARTITION_WAVE) $(SIGNOFF_TOP_WAVE) $(SIGNOFF_ECO_WAVE)
 SIGNOFF_WAVES ?= parallel
-OWN_CHECKS := flat-timing-mcf_slice flat-timing-mcf_slice_b scan-check x-check \
+OWN_CHECKS = flat-timing-mcf_slice flat-timing-mcf_slice_b scan-check x-check \
   check-mcf_quadrant check-mcf_frontend check-mcf_slice check-mcf_slice_b \
   check-clock-mcf_quadrant check-clock-mcf_frontend clocks-mcf_slice clocks-mcf_slice_b \
-  check-power-mcf_quadrant check-power-mcf_frontend compare-pins-route model-check-mcf_slice model-check-mcf_slice_b
+  check-power-mcf_quadrant check-power-mcf_frontend compare-pins-route model-check-mcf_slice model-check-mcf_slice_b \
+  $(ECO_OWN_CHECKS)
 # Options for the make of each check alone, such as -o FILE to time a copied layout without rebuilding it
 CHECK_MAKEFLAGS ?=
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff handoff-eco
 	$(MAKE) --no-print-directory signoff-checks
 
 # One check: its make, its log and its exit status, for the verdict line below
@@ -175,7 +178,7 @@ ifeq ($(DRY_RUN),n)
 	$(foreach target,$(SIGNOFF_LEVELS) $(OWN_CHECKS),$(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(target);)
 else
 	@rm -f $(SIGNOFF_ALL)/*.status
-	@for wave in "$(SIGNOFF_PARTITION_WAVE)" "$(SIGNOFF_TOP_WAVE)"; do \
+	@for wave in "$(SIGNOFF_PARTITION_WAVE)" "$(SIGNOFF_TOP_WAVE)" "$(SIGNOFF_ECO_WAVE)"; do \
 	  for target in $$wave; do \
 	    if [ "$(SIGNOFF_WAVES)" = serial ]; then $(call signoff_one,$$target); else $(call signoff_one,$$target) & fi; \
 	  done; wait; \

@@ -156,6 +156,7 @@ class Tracer:
     def __init__(self, modules):
         self.modules = modules
         self.drivers = {}
+        self.seen = []
 
     def driver_map(self, module):
         if module.name in self.drivers:
@@ -222,6 +223,7 @@ class Tracer:
             _, cell, instance, pins = driver
             if SCAN_FLOP.match(cell):
                 flops += 1
+                self.seen.append((path, instance))
                 net = pins["SI"][0]
             elif BUFFER.match(cell):
                 net = pins["A"][0]
@@ -262,6 +264,7 @@ def main():
     parser.add_argument("--log", action="append", required=True, help="LEVEL=PLACE_LOG, once for each level")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells", nargs="*", default=[], help="the kit's RVT cell models")
+    parser.add_argument("--added", help="an ECO's patch summary, whose new flops join the level's chains")
     arguments = parser.parse_args()
 
     modules = {}
@@ -278,6 +281,17 @@ def main():
     if arguments.level not in logs:
         sys.exit(f"scan: no stitching log for {arguments.level}")
 
+    # Flops that an ECO added after the stitching, as its patch summary names them
+    added = set()
+    if arguments.added:
+        for line in open(arguments.added):
+            found = re.match(r"chain (\S+) ahead of (\S+)$", line.strip())
+            if found:
+                added.add(found.group(1).replace("\\", ""))
+        if not added:
+            sys.exit(f"scan: {arguments.added} names no added flop")
+    found_added = set()
+
     # EXPECTED AND TRACED LENGTHS
     # A chain's length is what the stitching reported for the level's own flops on it plus,
     # for a chain that runs through a block, the block's own chain.
@@ -288,7 +302,10 @@ def main():
     for chain in range(chains):
         crossed = []
         port = f"scan_out[{chain}]"
+        tracer.seen = []
         start, flops, inverters = tracer.trace(top, port, arguments.level, crossed)
+        on_chain = {instance for path, instance in tracer.seen if path == arguments.level and instance in added}
+        found_added |= on_chain
         if start != f"scan_in[{chain}]":
             print(f"scan: chain {chain} of {arguments.level} starts at {start}")
             failures += 1
@@ -297,6 +314,7 @@ def main():
             if block not in logs or block_port not in logs[block]:
                 sys.exit(f"scan: no stitching log gives {block} {block_port}")
             expected += logs[block][block_port]
+        expected += len(on_chain)
         if expected != flops:
             print(f"scan: chain {chain} of {arguments.level}: {flops} flops traced, {expected} stitched")
             failures += 1
@@ -305,6 +323,12 @@ def main():
         print(f"scan: {arguments.level} chain {chain}: {expected} flops{through}, {inverters} inverters, "
               f"{'inverting' if inverting else 'not inverting'}")
         table.append((chain, expected, inverting))
+
+    if added - found_added:
+        print(f"scan: {len(added - found_added)} flops of the ECO are on no chain, such as {sorted(added - found_added)[0]}")
+        failures += 1
+    elif added:
+        print(f"scan: {arguments.level}: the {len(added)} flops of the ECO are on the chains")
 
     total = tracer.scan_flops(top)
     on_chains = sum(flops for _, flops, _ in table)
