@@ -26,6 +26,9 @@ layout = $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init $(1) > $(2) 2>&1
 # Reports of the layout tool's own, sourced after the flow's reports at placement.
 LAYOUT_REPORT_HOOK := tools/hooks/place_report.tcl
 
+# The top's repair on extracted parasitics, by the layout tool's own routed repair.
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
 # EQUIVALENCE
 # $(call prove,JOBFILE,LOG), run inside the job's own folder
 prove = $(EQUIV_TOOL) --config $(notdir $(1)) > $(2) 2>&1
