@@ -21,16 +21,19 @@ views-eco-$(1): $(ECO)/$(1)/views/mcf_slice.lef
 $(call handoff_level,eco/$(1),mcf_slice,$(ECO)/$(1)/eco/eco.odb,$(1))
 
 # Pins of the ECO against release 1.0's routed pins of the same revision: equal in every field
+# but the header line, which names the database
 compare-pins-eco-$(1): $(HANDOFF)/eco/$(1)/SHA256SUMS $(HANDOFF)/$(ECO_RELEASE_LEVEL_$(1))/SHA256SUMS
-	@if cmp -s $(HANDOFF)/$(ECO_RELEASE_LEVEL_$(1))/mcf_slice_pins.txt $(HANDOFF)/eco/$(1)/mcf_slice_pins.txt; then \
-	  echo "PINS PASS: revision $(1), $$$$(grep -c . $(HANDOFF)/eco/$(1)/mcf_slice_pins.txt) lines equal to release 1.0's"; \
-	else diff $(HANDOFF)/$(ECO_RELEASE_LEVEL_$(1))/mcf_slice_pins.txt $(HANDOFF)/eco/$(1)/mcf_slice_pins.txt | head; \
+	@grep -v '^#' $(HANDOFF)/$(ECO_RELEASE_LEVEL_$(1))/mcf_slice_pins.txt > $(HANDOFF)/eco/$(1)/release_pins.txt
+	@grep -v '^#' $(HANDOFF)/eco/$(1)/mcf_slice_pins.txt > $(HANDOFF)/eco/$(1)/eco_pins.txt
+	@if test -s $(HANDOFF)/eco/$(1)/eco_pins.txt && cmp -s $(HANDOFF)/eco/$(1)/release_pins.txt $(HANDOFF)/eco/$(1)/eco_pins.txt; then \
+	  echo "PINS PASS: revision $(1), $$$$(grep -c . $(HANDOFF)/eco/$(1)/eco_pins.txt) pin lines equal to release 1.0's"; \
+	else diff $(HANDOFF)/eco/$(1)/release_pins.txt $(HANDOFF)/eco/$(1)/eco_pins.txt | head; \
 	  echo "PINS FAIL: revision $(1) differs from release 1.0's pins"; exit 1; fi
 
 # Flat timing in every mode at SS and FF, with the partitions' final netlists and parasitics
 flat-timing-eco-$(1): THREADS := $(FLAT_THREADS)
 flat-timing-eco-$(1):
-	$(call flat_timing,$(ECO)/$(1),$(FLAT)/eco_$(1))
+	$$(call flat_timing,$(ECO)/$(1),$(FLAT)/eco_$(1))
 
 $(call model_level,eco/$(1))
 
@@ -45,10 +48,13 @@ clocks-eco-$(1): $(ECO)/$(1)/eco/eco.def
 	  $$(call layout,scripts/clock_report.tcl,$(ECO)/$(1)/eco/clock_report.log); status=$$$$?; \
 	  cat $(ECO)/$(1)/eco/clock_report.txt | head -20; test $$$$status -eq 0
 
-# The release's floorplan targets, held on the ECO's layout in place of the placement
+# The release's floorplan targets, held on the ECO's layout in place of the placement. Utilization
+# and the CSR block's cells are counted from the release's floorplan, to which the ECO adds 188
+# cells outside the CSR block (about 31 um2).
 check-eco-$(1): $(ECO)/$(1)/eco/eco.def
 	@mkdir -p $(ECO)/$(1)/place
 	ln -sfn ../eco/eco.def $(ECO)/$(1)/place/place.def
+	ln -sfn ../../$(ECO_RELEASE_LEVEL_$(1))/floorplan $(ECO)/$(1)/floorplan
 	LEVEL=mcf_slice REVISION=$(1) LAYOUT_DIR=$(ECO)/$(1) BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO)/$(1)/check.log | grep -E "^(check|CHECK)"
 
