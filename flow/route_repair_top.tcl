@@ -15,12 +15,7 @@ set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_l
 # routes they grew past the slew limit that global routing's repair had kept (T12: 343 ps against
 # 320 on a branch into the top's registers). A first round repairs only limits, with scan_en free
 # and setup aimed a period low, so it changes nothing else.
-unset_case_analysis [get_ports scan_en]
-repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -rounds 1 -skip_hold \
-  -setup_margin -1205 -design_args {-slew_margin 10}
-set_case_analysis 0 [get_ports scan_en]
-
-repair_routed_timing -extract_args [list -ext_model_file $::env(RC_RULES)] -setup_margin 0 -hold_margin 5
+source $::env(ROUTED_REPAIR_HOOK)
 check_placement -verbose
 global_connect
 check_antennas -report_file $stage_dir/antenna.rpt

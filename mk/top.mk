@@ -167,11 +167,11 @@ $(2)/route/route.def: $(BUILD)/$(1)/route.stamp
 	@cat $$(@D)/summary_func.txt
 
 # Repair on extracted parasitics, with the changed nets routed again
-$(2)/eco/eco.def: $(2)/route/route.def flow/route_repair_top.tcl
+$(2)/eco/eco.def: $(2)/route/route.def flow/route_repair_top.tcl $(ROUTED_REPAIR_HOOK)
 	@mkdir -p $$(@D)
 	@echo "repair of the routed $(1)"
 	REVISION=$(3) $$(TOP_STAGE) STAGE_DIR=$$(@D) FROM_DB=$(2)/route/route.odb RC_RULES=$(RC_RULES) \
-	  $$(call layout,flow/route_repair_top.tcl,$$(@D)/eco.log)
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $$(call layout,flow/route_repair_top.tcl,$$(@D)/eco.log)
 
 # Parasitics and timing of the routed top at both corners
 $(2)/final/$(TOP).spef: $(2)/eco/eco.def flow/final.tcl flow/parasitics.tcl flow/summary.tcl
