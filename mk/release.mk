@@ -99,3 +99,12 @@ scan-check-eco-bad:
 	@echo "scan-check-eco-bad: the check fails on the unchained ECO flop, as it must"
 
 .PHONY: scan-check-eco-bad
+
+# PICTURE OF THE ECO
+# Revision A's die, partitions and released cells, with the ECO's cells drawn large in red.
+runs/mcf_slice_eco_a.png: $(ECO)/a/eco/eco.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_START_DIR_a)/eco/eco.def $< $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef) --out $@
+
+picture-eco: runs/mcf_slice_eco_a.png
+.PHONY: picture-eco
