@@ -3,7 +3,7 @@
 # copy of rtl/, model/ and tb/ under build/eco/src, and the ECO works from that copy.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/tb_unit.patch)
 
 $(eval $(call stamp_rule,eco,src,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(ECO_PATCHES)))
 
@@ -14,13 +14,17 @@ $(ECO_SRC)/rtl/mcf_slice.sv: $(BUILD)/eco/src.stamp
 
 eco-src: $(ECO_SRC)/rtl/mcf_slice.sv
 
-.PHONY: eco-src
+# The top's unit testbenches on the patched copy
+test-eco-unit: $(ECO_SRC)/rtl/mcf_slice.sv
+	$(MAKE) -C $(ECO_SRC)/tb/unit/top sim BUILD=$(abspath $(ECO))/unit
+
+.PHONY: eco-src test-eco-unit
 
 # SYNTHESIS OF THE PATCHED RTL
 # The reference of the ECO's equivalence and sign-off checks, with the same settings as the top's.
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell python3 scripts/rtl_files.py mcf_slice))
 
-$(eval $(call stamp_rule,eco,synth,$(wildcard rtl/*.sv) $(ECO_PATCHES) $(FLOW_SDC_mcf_slice) tools/synth.tcl,$(ECO_SRC)/rtl/mcf_slice.sv))
+$(eval $(call stamp_rule,eco,synth,$(wildcard rtl/*.sv) eco/rtl.patch $(FLOW_SDC_mcf_slice) tools/synth.tcl,$(ECO_SRC)/rtl/mcf_slice.sv))
 
 $(ECO)/synth/synth.v: mcf_slice_RTL = $(ECO_RTL)
 $(ECO)/synth/synth.v: $(ECO)/synth.stamp
