@@ -7,7 +7,9 @@ accept, and sends one dispatch a cycle to the crossbar scheduler. This note
 gives what is seen at the ports and registers of ``mcf_slice``, and the
 contract between the levels. A testbench written from it must be able to
 predict every dispatch. All sizes come from the package ``mcf_pkg``
-(``ENTRIES`` hold-table entries, 28 at present).
+(``ENTRIES`` hold-table entries, 28 at present). The note describes release
+1.1, which differs from release 1.0 at the ports only in the slice number
+that ``disp_ingress`` carries (section "Registers").
 
 Clocks and resets
 -----------------
@@ -119,7 +121,8 @@ accepted in the link's order. A descriptor whose MLID is outside 0xC000 to
 
 The order within a flow can be lost only while descriptors of the flow are
 held across a rewrite of a mask word of its MLID or of its SL-to-VL word,
-or across a change of ``SLICE_ID``. The descriptors can then have
+or across a change of ``SLICE_ID``, since each descriptor's mask follows
+the slice number of its own lookup. The descriptors can then have
 different masks, and one whose mask names no output of quadrant q does
 not hold the next descriptor of its flow back there. The order between
 two descriptors of a flow at output o still holds when every descriptor of
@@ -158,7 +161,8 @@ Port                Width  Meaning
 ``disp_last``       1      last dispatch of the descriptor, frees its buffer
 ``disp_handle``     16     the descriptor's handle
 ``disp_length``     13     the descriptor's length
-``disp_ingress``    6      global ingress port, ``16 * SLICE_ID + p``
+``disp_ingress``    6      global ingress port, ``16 * S + p``, with S the
+                           descriptor's slice number (section "Registers")
 ``disp_entry``      5      hold-table entry, as on the outputs' accepts
 ``disp_mask``       64     outputs that fire with this dispatch
 ==================  =====  ======================================================
@@ -251,7 +255,8 @@ Address      Name               Type  Reset          Fields
 ===========  =================  ====  =============  ==========================================
 0x000        ``SLICE_INFO``     RO    see fields     7:0 ``ENTRIES``, 15:8 outputs (64), 23:16 ports (16)
 0x004        ``CONTROL``        RW    0              0 ``ENABLE``
-0x008        ``SLICE_ID``       RW    0              1:0 slice number
+0x008        ``SLICE_ID``       RW    0              1:0 slice number, taken by each
+                                                     descriptor at its lookup
 0x00C        ``HOLD_TIME``      RW    8              7:0 cycles; a value below 8 is stored as 8
 0x010        ``GRADE``          RW    0x0020_1006    3:0 ``DEPTH_THRESHOLD``, 15:8 ``SHARE_LOW``,
                                                      23:16 ``SHARE_HIGH``
@@ -265,8 +270,22 @@ Address      Name               Type  Reset          Fields
 ===========  =================  ====  =============  ==========================================
 
 ``SLICE_ID`` selects which of the switch's 64 ports are this slice's
-ingress ports (``16 * SLICE_ID`` to ``16 * SLICE_ID + 15``), so it sets
-``disp_ingress`` and the output removed from each mask.
+ingress ports (``16 * SLICE_ID`` to ``16 * SLICE_ID + 15``). A descriptor
+from link p takes its slice number S from ``SLICE_ID`` at its lookup, on
+the edge at which the quadrants register its allocation, and keeps it
+until its last dispatch. S removes output ``16 * S + p`` from the
+descriptor's mask, and every dispatch of the descriptor carries
+``disp_ingress`` = ``16 * S + p``. All dispatches of one descriptor
+therefore carry the same ``disp_ingress``, and no dispatch has the bit of
+its own ``disp_ingress`` set in ``disp_mask``.
+
+``SLICE_ID`` can be written while descriptors are held. A descriptor taken
+on its link after the write's response has the new slice number, and one
+with a dispatch before the write was issued has the old one. A descriptor
+between the two can have either, and its mask and all its dispatches then
+follow that one value. This is the behaviour of release 1.1. Release 1.0
+builds ``disp_ingress`` from ``SLICE_ID`` at each dispatch, which is an
+erratum ("Cotinga-MCF integration notes", section "Release 1.1").
 
 Grading
 -------
@@ -303,8 +322,9 @@ Macro    Address                     Word
 =======  ==========================  ==============================================
 
 A descriptor's mask is empty when its MLID is outside 0xC000 to 0xCFFF.
-Output ``o`` is removed from the mask when ``o == 16 * SLICE_ID + p``. An
-output whose VL is 8 to 15 is removed as well.
+Output ``o`` is removed from the mask when ``o == 16 * S + p``, with S
+the descriptor's slice number (section "Registers"). An output whose VL is
+8 to 15 is removed as well.
 
 The table window reads or writes one whole macro word. Software sets
 ``TABLE_ADDR`` (and ``TABLE_DATA_LO`` and ``_HI`` for a write), then writes
@@ -344,6 +364,8 @@ Several released entries waiting for dispatch          a followed entry of a flo
                                                        then last, then partial (section "Dispatch")
 Entry waiting while its flow's predecessor waits       the predecessor's release is dispatched first
 Window access and lookup of the same MLID              ordered by allocation, as above
+``SLICE_ID`` write while descriptors are held          each keeps the slice number of its lookup
+                                                       for its mask and every dispatch
 AXI write and read in one cycle                        the write is taken first
 Core reset during a window access                      the access completes with SLVERR
 Core reset during traffic                              no transfer completes from the edge on which
