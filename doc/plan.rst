@@ -15,26 +15,40 @@ Levels
 =============  ==================  ======  ==========  ===========  ============================  ===========
 Level          Module              Copies  Estimate    Synthesized  Macros                        Utilization
 =============  ==================  ======  ==========  ===========  ============================  ===========
-Quadrant       ``mcf_quadrant``    4       20,000      25,717       5 x ``fakeram_256x64``        52%
-Front end      ``mcf_frontend``    1       19,000      3,913        1 x ``fakeregfile_128x64``    54%
-Top            ``mcf_slice``       1       13,000      8,406        none                          not set
+Quadrant       ``mcf_quadrant``    4       20,000      24,144       5 x ``fakeram_256x64``        52%
+Front end      ``mcf_frontend``    1       19,000      5,504        1 x ``fakeregfile_128x64``    54%
+Top            ``mcf_slice``       1       13,000      11,378       none                          not set
 =============  ==================  ======  ==========  ===========  ============================  ===========
 
 The estimates are the specification's, 112,000 cells in all with 21
-SRAMs. The synthesized counts are own cells at 32 entries before scan and
-placement buffers (runs R06 and R08), about 115,200 for the slice. The
-front end and the top come in far under their estimates, the front end
-because its queues live in the register file. No level is padded to reach
-an estimate.
-The specification's cell limits for the levels are 40,000, 38,000 and
-26,000. The instances are
-``u_quad0`` to ``u_quad3`` and ``u_frontend``. Quadrant q serves outputs
-16q to 16q+15. The quadrants are identical, and a quadrant learns its
-number only from ``cfg_quad_id``, never from a parameter.
+SRAMs. The synthesized counts are those of release 1.0 at 28 entries,
+the figure ``synth_cells`` of the sign-off command's release runs (run
+H02). They count every standard cell of a level's synthesized netlist,
+tie cells and clock gates included, before scan and layout buffers. The
+SRAM macros and, at the top, the partitions are not counted. The
+synthesis reports of the same netlists give 24,149, 5,505 and 11,383,
+because they count those blocks as cells too. The slice comes to
+4 x 24,144 + 5,504 + 11,378 = 113,458 cells. The quadrant is 21% over its
+estimate, and the front end is far under it because its queues live in
+the register file. No level is padded to reach an estimate. Release 1.1
+adds 58 flops to the top's RTL ("Cotinga-MCF integration notes", section
+"Release 1.1").
+
+The specification's limits give the levels 40,000, 38,000 and 26,000
+cells, twice each estimate. They are set that high on purpose, because
+synthesis settings alone can move a level's count by about half, and
+they serve only as the bound of the sign-off size check. They are not
+estimates, and the estimates above stay as the specification states them.
+
+The instances are ``u_quad0`` to ``u_quad3`` and ``u_frontend``.
+Quadrant q serves outputs 16q to 16q+15. The quadrants are identical, and
+a quadrant learns its number only from ``cfg_quad_id``, never from a
+parameter.
 
 Every size comes from the package ``mcf_pkg``. The parameter that moves
 area most is ``ENTRIES``, the number of hold-table entries, accepted
-from 16 to 32. It is 32 (commit 44c7dfd), for the rate shown in "Sizes
+from 16 to 32. It is 28 since the second freeze (section "RTL freeze").
+The first freeze took 32 (commit 44c7dfd) for the rate shown in "Sizes
 and margins". Revision B is a variant of the top's sign-off
 configuration, not a new level.
 
@@ -528,10 +542,16 @@ Level        28 entries  32 entries  Note
 ===========  ==========  ==========  =======================================
 Quadrant     24,149      27,614      entry table, arbiters, fired rows
 Front end    5,505       5,893       stored flows
-Top          11,753      14,793      at 32 before the dispatch's follower
+Top          11,383      14,793      at 32 before the dispatch's follower
                                      table, which took it down by 2,100
-Slice        113,854     131,142     specification about 112,000
+Slice        113,484     131,142     specification about 112,000
 ===========  ==========  ==========  =======================================
+
+The column of 28 entries gives the synthesis reports' counts, which
+include the SRAM macros and, at the top, the five partitions (section
+"Levels" gives the release's counts without them). The top's count at 28 entries was 11,753
+before the last RTL change of the freeze (commit 0e35819), which took 370
+cells out of the dispatch.
 
 We took 28 entries: the slice comes nearer the specification's 112,000
 cells, and with every check of the dispatch on, the workload gives 1.000
@@ -762,8 +782,8 @@ bits, and the quadrant from 25,717 to 26,703 cells (2% more area). The
 quadrant's latest path is again the release path, with 1 ps to spare
 against 2 ps before. The front end's outline was sized for 54% with the
 old cells, so it needs about a quarter more core area before it is
-placed again. That is not built yet, and the figures in "Levels" and
-"Areas" are those of the runs named there.
+placed again. The second freeze's outline gives it that area (section
+"RTL freeze").
 
 Registers and table window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
