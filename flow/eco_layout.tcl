@@ -13,17 +13,21 @@ set_global_routing_layer_adjustment $route_bottom_layer-$top_layer $route_adjust
 # Fill gives way to the new cells and is placed again around them at the end. Every other
 # released cell is locked while the new ones are legalized.
 remove_fillers
-set released {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend released $inst
-  }
-}
 
 # PATCH
 global_route -start_incremental
 source $::env(ECO_EDIT)
 puts "eco: [llength $eco_cells] cells added, $eco_removed removed"
+set added {}
+foreach inst $eco_cells {
+  dict set added [$inst getName] 1
+}
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+    lappend released $inst
+  }
+}
 
 foreach inst $released {
   $inst setPlacementStatus LOCKED

@@ -103,7 +103,7 @@ mcf_slice-a,exceptions,4
 mcf_slice-a,hold_slack_ns,0.008101
 mcf_slice-a,max_delays_ns,1.205
 mcf_slice-a,period_ns,1.205
-mcf_slice-a,power_mw,70.1099
+mcf_slice-a,power_mw,70.6798
 mcf_slice-a,setup_slack_ns,0.045794
 mcf_slice-a,synth_cells,11378
 mcf_slice-a,timed_endpoints,16690
@@ -140,7 +140,7 @@ mcf_slice-b,exceptions,4
 mcf_slice-b,hold_slack_ns,0.00626
 mcf_slice-b,max_delays_ns,1.205
 mcf_slice-b,period_ns,1.205
-mcf_slice-b,power_mw,70.1504
+mcf_slice-b,power_mw,70.6982
 mcf_slice-b,setup_slack_ns,0.046267
 mcf_slice-b,synth_cells,11378
 mcf_slice-b,timed_endpoints,16690
