@@ -12,6 +12,13 @@ DR-22 from the same review, each worked through the RTL with a directed
 run. DR-23 to DR-28 came from a third review, of the fixes of DR-19 and
 DR-22, by one reviewer with no part in them, given only the requirements,
 the plan and the interface specification.
+DR-29 came after release 1.0, from a review of the released RTL against
+the interface specification that showed it in simulation, and DR-30 from a
+directed run written for a suspicion of the same review. DR-31 and DR-32
+came from a review of the release 1.1 change by one reviewer with no part
+in it, given the requirements, the interface specification and the patch,
+who wrote a directed bench of the three ``SLICE_ID`` cases; it fails on
+release 1.0 and passes on 1.1.
 
 Testbench runs are started with ``+test=NAME``, and the protocol models
 are the Murphi models run by ``make model``, which pass. The runs of the
@@ -394,6 +401,69 @@ on in every run.
        runs with ``make model``; the plan's floorplan figures are those of
        the second freeze.
      - ``make model``; the plan
+
+   * - DR-29
+     - Release 1.0: ``SLICE_ID`` is 0, MLID 0xC001 names outputs 3, 19
+       and 40, and 19 and 40 have no credit. Link 3 sends 0xC001, and
+       about 60 cycles later ``SLICE_ID`` is written to 1. Once credit
+       returns, the last dispatch carries ``disp_ingress`` 19 with outputs
+       19 and 40, so the crossbar would send the packet back out of its
+       own ingress port. A write between a partial and the last dispatch
+       gives one descriptor two ingress ports. The quadrants remove the
+       ingress output with the slice number of the lookup, while the top
+       built ``disp_ingress`` from ``SLICE_ID`` at each dispatch.
+     - serious
+     - Release 1.1, by a functional ECO on both revisions' routed tops:
+       each entry keeps the slice number taken on the edge of the
+       quadrants' lookup register, and ``disp_ingress`` is built from it
+       (interface, "Registers").
+     - The ``SLICE_ID`` phases of the release 1.1 bench (a write long
+       after allocation, one between a partial and the last dispatch,
+       and a sweep across one allocation), with the checks that no
+       dispatch names its own ingress port and that all dispatches of a
+       descriptor carry one ``disp_ingress``; ``make test-eco-bad`` sees
+       them fail on release 1.0's RTL
+
+   * - DR-30
+     - Thirteen flow pairs fill 26 entries; each predecessor gets one
+       packet of credit at a time, so it makes a partial release at
+       every hold timeout with its successor waiting, and two other links
+       keep a last release waiting. The forced releases of DR-25 go ahead
+       of every other kind and took 187 of 200 dispatch cycles; a last
+       release waited 194 cycles from its accept, past the stated 155.
+     - serious
+     - Not in release 1.1. Letting last releases age like partial ones,
+       with every aged release ahead of the forced ones, held the longest
+       wait to 99 cycles in the same run and passed the bench and the
+       review runs on the RTL, but as an ECO it rewrote the dispatch's
+       whole choice logic (3,208 cells added, 3,374 removed) and did not
+       route; it waits for the next layout from RTL. The interface
+       specification states where the bound does not hold (run E02).
+     - ``wait_bound``, in the release 1.1 review set, which fails on
+       releases 1.0 and 1.1 (a listed miss)
+
+   * - DR-31
+     - Findings of the review of the release 1.1 change: the ECO's bench
+       could not tell 1.1 from 1.0, since no run wrote ``SLICE_ID`` with
+       descriptors held; the reference model still removed the ingress
+       output and checked ``disp_ingress`` with the slice number at the
+       dispatch.
+     - serious
+     - The bench and model patches of release 1.1 (DR-29's phases; the
+       model takes each descriptor's slice number at its lookup and
+       checks that its dispatches agree).
+     - As DR-29
+
+   * - DR-32
+     - Minor findings of the same review: the interface specification did
+       not say which slice number a held descriptor uses; the top's unit
+       bench of the dispatch did not build on the patched ports.
+     - minor
+     - The interface states it ("Registers", and a row of "Where requests
+       meet"); the unit benches follow the patched ports
+       (``make test-eco-unit``), and the register bench now reads the
+       hold time's reset value of 8.
+     - ``make test-eco-unit``
 
 The second review covered the changes made at layout against the plan:
 the front end in the south-west corner, the dispatch pins in the channel

@@ -205,6 +205,15 @@ hold time, whatever the credit of the descriptor's other outputs. The
 first term is the latest partial release that fires it, and the second the
 wait for the dispatch.
 
+The bound does not hold while releases of the first kind take nearly
+every dispatch cycle. That needs many flows whose predecessors keep making
+partial releases as their credit trickles in, each with its successor
+waiting. With 13 such flow pairs the first kind took 187 of 200 dispatch
+cycles, and a last release waited 194 cycles from its accept ("Cotinga-MCF
+design review", DR-30). While such a pattern lasts, a last release or an
+unforced partial release has no bound. Releases 1.0 and 1.1 behave alike
+here.
+
 Release rules
 -------------
 
