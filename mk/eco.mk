@@ -18,7 +18,25 @@ eco-src: $(ECO_SRC)/rtl/mcf_slice.sv
 test-eco-unit: $(ECO_SRC)/rtl/mcf_slice.sv
 	$(MAKE) -C $(ECO_SRC)/tb/unit/top sim BUILD=$(abspath $(ECO))/unit
 
-.PHONY: eco-src test-eco-unit
+# The directed SLICE_ID bench of the change's review passes on the patched RTL, and must fail on
+# release 1.0's RTL and on a patched copy that takes the slice number one edge late.
+ECO_DIRECTED := $(ECO)/directed
+test-eco-directed: $(ECO_SRC)/rtl/mcf_slice.sv
+	scripts/slice_change.sh $(ECO_SRC)/rtl $(ECO_DIRECTED)/eco
+	@if scripts/slice_change.sh rtl $(ECO_DIRECTED)/release_1_0 > $(ECO_DIRECTED)/release_1_0.log 2>&1; then \
+	  echo "test-eco-directed: release 1.0 passed"; exit 1; fi
+	@grep -m 1 "names its own ingress port" $(ECO_DIRECTED)/release_1_0/run.log \
+	  || { echo "test-eco-directed: no own ingress port found on release 1.0"; exit 1; }
+	@rm -rf $(ECO_DIRECTED)/late_rtl && cp -r $(ECO_SRC)/rtl $(ECO_DIRECTED)/late_rtl
+	@sed -i -f tests/cases/slice_taken_late.sed $(ECO_DIRECTED)/late_rtl/top_combine.sv
+	@! cmp -s $(ECO_SRC)/rtl/top_combine.sv $(ECO_DIRECTED)/late_rtl/top_combine.sv \
+	  || { echo "test-eco-directed: slice_taken_late.sed changed nothing"; exit 1; }
+	@if scripts/slice_change.sh $(ECO_DIRECTED)/late_rtl $(ECO_DIRECTED)/late > $(ECO_DIRECTED)/late.log 2>&1; then \
+	  echo "test-eco-directed: the late copy passed"; exit 1; fi
+	@grep -m 1 "SLICE CHANGE FAIL" $(ECO_DIRECTED)/late/run.log
+	@echo "test-eco-directed: passes on release 1.1 and fails on release 1.0 and on the late copy, as it must"
+
+.PHONY: eco-src test-eco-unit test-eco-directed
 
 # SYNTHESIS OF THE PATCHED RTL
 # The reference of the ECO's equivalence and sign-off checks, with the same settings as the top's.
