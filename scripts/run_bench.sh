@@ -4,6 +4,8 @@
 #   scripts/run_bench.sh hold_min     runs whose plusargs contain the word
 #   RUN_SET=review scripts/run_bench.sh   the directed runs of the review cases
 #   RTL_DIR=DIR BENCH_BUILD=DIR scripts/run_bench.sh   another copy of the RTL, built apart
+#   TB_DIR=DIR MODEL_DIR=DIR          another copy of the testbench and the reference model
+#   EXTRA_RUNS="+test=a;+test=b"      more runs after those of the set, separated by semicolons
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,10 +42,16 @@ REVIEW_RUNS=(
 if [ "${RUN_SET:-bench}" = review ]; then
   RUNS=("${REVIEW_RUNS[@]}")
 fi
+if [ -n "${EXTRA_RUNS:-}" ]; then
+  IFS=';' read -r -a EXTRA <<< "$EXTRA_RUNS"
+  RUNS+=("${EXTRA[@]}")
+fi
 
 RTL_DIR=${RTL_DIR:-rtl}
+TB_DIR=${TB_DIR:-tb}
+MODEL_DIR=${MODEL_DIR:-model}
 RTL=($RTL_DIR/mcf_pkg.sv $(ls $RTL_DIR/*.sv | grep -v "^$RTL_DIR/mcf_pkg.sv\$"))
-FILES=("${RTL[@]}" model/macros/*.sv "$ICG_MODEL" model/mcf_ref_model.sv tb/mcf_slice_tb.sv)
+FILES=("${RTL[@]}" $MODEL_DIR/macros/*.sv "$ICG_MODEL" $MODEL_DIR/mcf_ref_model.sv $TB_DIR/mcf_slice_tb.sv)
 
 # BENCH_QUICK=1 builds without optimization, for editing the bench
 MAKE_OPTIONS=()
