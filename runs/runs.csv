@@ -171,3 +171,8 @@ h02,mcf_slice-a,signoff release,45.8,0.0,8.1,0,0,2388.0,18070,3f352b6
 h02,mcf_slice-b,signoff release,46.3,0.0,6.3,0,0,2392.8,18432,3f352b6
 t16,mcf_slice-a,drc seeds 2 and 3,n/a,n/a,n/a,n/a,0,n/a,n/a,3f352b6
 t16,mcf_slice-b,drc seeds 2 and 3,n/a,n/a,n/a,n/a,0,n/a,n/a,3f352b6
+e01,mcf_slice_eco-a,eco layout,27.8,0.0,8.9,0,0,59969.7,18258,4e6803c
+e01,mcf_slice_eco-b,eco layout,28.7,0.0,7.1,0,0,59974.6,18620,4e6803c
+e01,mcf_slice_eco-a,signoff record,44.7,0.0,8.1,0,0,2419.2,18258,4e6803c
+e01,mcf_slice_eco-b,signoff record,46.2,0.0,6.5,0,0,2424.1,18620,4e6803c
+e02,mcf_slice,review run wait_bound (RTL),n/a,n/a,n/a,n/a,n/a,n/a,n/a,40f1907
