@@ -235,7 +235,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 # CONTINUOUS INTEGRATION
 # The function part runs the sign-off command's lock, design, bench, coverage and mutant checks on the top,
 # whose bench also tests the partitions where they stand, the lock and design checks of each partition,
-# and the directed runs of the review cases.
+# the directed runs of the review cases, and the lock, design and bench checks of release 1.1's ECO.
 # The layout part takes every level through placement, with the landing checks of the flow,
 # the quadrant's netlist proved against its RTL, the floorplan and scan targets, and early sign-off.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -251,13 +251,13 @@ ci_part = ( start=$$(date +%s); $(2) 2>&1; status=$$?; \
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@( $(call ci_part,function,$(MAKE) --no-print-directory -j 3 -O ci-function) ) & function=$$!; \
+	@( $(call ci_part,function,$(MAKE) --no-print-directory -j 4 -O ci-function) ) & function=$$!; \
 	  $(call ci_part,layout,nice -n 10 $(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) -O ci-layout); layout=$$?; \
 	  wait $$function; function=$$?; \
 	  echo "ci: function part exit $$function, layout part exit $$layout"; \
 	  test $$function -eq 0 && test $$layout -eq 0
 
-ci-function: ci-bench ci-partitions ci-review
+ci-function: ci-bench ci-partitions ci-review ci-eco
 
 ci-bench:
 	signoff run signoff/mcf_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(BUILD)/ci/mcf_slice
@@ -267,6 +267,10 @@ ci-partitions:
 
 ci-review:
 	BENCH_QUICK=1 $(MAKE) --no-print-directory test-review
+
+# Release 1.1's sign-off bench on the patched copy of the sources
+ci-eco: eco-src
+	signoff run signoff/mcf_slice_eco.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/mcf_slice_eco
 
 # Longest paths first: the quadrant's placement feeds the top's, and its early sign-off takes longest.
 ci-layout: early-mcf_quadrant early-mcf_slice early-mcf_frontend equiv-mcf_quadrant equiv-bad \
@@ -279,7 +283,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
-.PHONY: FORCE synth floorplan place pictures ci ci-function ci-bench ci-partitions ci-review ci-layout check-bad landing-bad \
+.PHONY: FORCE synth floorplan place pictures ci ci-function ci-bench ci-partitions ci-review ci-eco ci-layout check-bad landing-bad \
   equiv-bad equiv-bad-run \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     equiv-$(level) check-$(level) early-$(level))
