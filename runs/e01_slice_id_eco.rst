@@ -135,7 +135,10 @@ byte-identical. Revision A's repaired release database, rebuilt from the
 same routes with the routed repair moved into its hook, is byte-identical
 to release 1.0's.
 
-Not run or not checked: whether the sign-off's DRC sample holds windows
-with the ECO's cells (the window files carry the whole die's outline,
-so they were not matched); the router's own check found 0 violations on
-the ECO's routes. DRC with other seeds on the ECO layouts.
+The sign-off's DRC sample holds the ECO's cells: matched by the extent
+of each window file's shapes on GDS layer 45/0, 187 of the 188 new cells
+of revision A lie in 6 of its 160 windows, and all 188 of revision B in 7
+of its 154, each with 0 judged violations. The router's own check found
+0 violations on the ECO's routes.
+
+Not run: DRC with other seeds on the ECO layouts.
