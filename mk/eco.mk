@@ -58,7 +58,9 @@ eco-synth: $(ECO)/synth/synth.v
 # The resynthesized netlist and each revision's released database, read by the patch generator.
 ECO_LAYOUT = LEVEL=mcf_slice SDC=$(FLOW_SDC_mcf_slice) BLOCK_DIR=$(BUILD) BLOCK_STAGE=views
 
-$(ECO)/synth/connections.txt: $(ECO)/synth/synth.v flow/eco_dump.tcl
+# The netlist is read against the partitions' final views, so these come first in a parallel build.
+$(ECO)/synth/connections.txt: $(ECO)/synth/synth.v flow/eco_dump.tcl \
+  $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef)
 	$(ECO_LAYOUT) STAGE_DIR=$(@D) NETLIST=$< ECO_DUMP=$@ $(call layout,flow/eco_dump.tcl,$(@D)/dump.log)
 
 # Each revision's start: release 1.0's routed and repaired database, read by content.
