@@ -59,13 +59,15 @@ export LAYOUT_LIBS := $(LIBS_SLOW) $(MACRO_LIBS)
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stage
 # depends on a stamp that holds the hashes of its inputs and is rewritten only when they differ.
+# Each make writes its new stamp under a name of its own (its shell's process number), so makes
+# that run side by side on one build, as the waves of make signoff do, don't take each other's.
 # $(call stamp_rule,LEVEL,STAGE,INPUTS,ORDER)
 define stamp_rule
 $(BUILD)/$(1)/$(2).stamp: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@sha256sum $(3) | cut -d' ' -f1 > $$@.new
-	@echo "$$(THREADS) $$(VTS) $$(DONT_USE) $$($(1)_KEEP)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(3) | cut -d' ' -f1 > $$$$new && \
+	  echo "$$(THREADS) $$(VTS) $$(DONT_USE) $$($(1)_KEEP)" >> $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 FORCE:
