@@ -168,7 +168,9 @@ signoff:
 
 # One check: its make, its log and its exit status, for the verdict line below
 # $(call signoff_one,TARGET)
-signoff_one = { $(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(1) > $(SIGNOFF_ALL)/$(1).log 2>&1; \
+# A target's name may hold a slash (model-check-eco/a): its log and status go in a subfolder.
+signoff_one = { mkdir -p $$(dirname $(SIGNOFF_ALL)/$(1)); \
+  $(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(1) > $(SIGNOFF_ALL)/$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_ALL)/$(1).status; }
 
 # The verdicts alone, on what is built
@@ -177,7 +179,7 @@ signoff-checks:
 ifeq ($(DRY_RUN),n)
 	$(foreach target,$(SIGNOFF_LEVELS) $(OWN_CHECKS),$(MAKE) --no-print-directory $(CHECK_MAKEFLAGS) $(target);)
 else
-	@rm -f $(SIGNOFF_ALL)/*.status
+	@find $(SIGNOFF_ALL) -name '*.status' -delete
 	@for wave in "$(SIGNOFF_PARTITION_WAVE)" "$(SIGNOFF_TOP_WAVE)" "$(SIGNOFF_ECO_WAVE)"; do \
 	  for target in $$wave; do \
 	    if [ "$(SIGNOFF_WAVES)" = serial ]; then $(call signoff_one,$$target); else $(call signoff_one,$$target) & fi; \
@@ -187,7 +189,8 @@ else
 	  test -f $(SIGNOFF_ALL)/$$target.status || $(call signoff_one,$$target); \
 	  if [ "$$(cat $(SIGNOFF_ALL)/$$target.status)" = 0 ]; then verdict=PASS; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  detail=$$(grep -v '^make' $(SIGNOFF_ALL)/$$target.log | grep -E 'PASS|FAIL|insertion .* skew' | tail -1); \
+	  detail=$$(grep -v -e '^make' -e 'poppy sim' $(SIGNOFF_ALL)/$$target.log \
+	    | grep -E 'PASS|FAIL|insertion .* skew|^scan: .* wrong|^x_check: [0-9]' | tail -1); \
 	  [ -n "$$detail" ] || detail=$$(tail -1 $(SIGNOFF_ALL)/$$target.log); \
 	  printf "signoff: %-26s %s  (%s)\n" $$target $$verdict "$$detail"; \
 	done; \
