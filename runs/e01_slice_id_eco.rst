@@ -101,6 +101,12 @@ the same with it, ``--only bench``):
     SIGNOFF PASS mcf_slice_eco-a: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS mcf_slice_eco-b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The ``--release`` runs are in run H03: ``make signoff`` rebuilt these
+layouts byte for byte from a clean checkout of commit 7597d94 and ran
+``signoff run signoff/mcf_slice_eco.toml --release`` on both revisions,
+with the patched testbench: SIGNOFF PASS, 31 checks each (the record
+check added), with the figures above.
+
 Mutants: 27 of 30 and 20 of 20 in control in both revisions; the three
 survivors are in ``qd_arbiter`` and ``fe_enqueue``, as on release 1.0's
 testbench. With the patched bench and model, the mutant check alone gave
