@@ -102,7 +102,8 @@ the same with it, ``--only bench``):
     SIGNOFF PASS mcf_slice_eco-b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The ``--release`` runs are in run H03: ``make signoff`` rebuilt these
-layouts byte for byte from a clean checkout of commit 7597d94 and ran
+layouts byte for byte from clean checkouts of commits 7597d94 and
+f265ebc and ran
 ``signoff run signoff/mcf_slice_eco.toml --release`` on both revisions,
 with the patched testbench: SIGNOFF PASS, 31 checks each (the record
 check added), with the figures above.

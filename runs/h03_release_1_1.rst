@@ -26,27 +26,31 @@ Clone     Commit    Outcome
                     names hold a slash and their logs could not be
                     written (fixed in f265ebc); run alone on the same
                     build, both pass
-4         f265ebc   not finished when this record was written
+4         f265ebc   built and signed off: every one of the 37 verdicts
+                    PASS (``signoff: 0 of 37 failed``)
 ========  ========  ======================================================
 
-Times of run 3 (machine time): build from synthesis to GDS and views
-14:11 to 14:23; partitions' sign-off to 14:42; the top's two revisions
-to 15:24; the ECO's two revisions to 16:15; the own checks after them in
-a few minutes.
+Times of run 4 (machine time): build from synthesis to GDS and views
+16:15 to about 16:27; partitions' sign-off to 16:46; the top's two
+revisions to 17:31; the ECO's two revisions to 18:16; the own checks to
+18:24. Run 3 took about the same (14:11 to 16:15 and a few minutes).
 
 Rebuilt layouts
 ---------------
 
-In runs 2 and 3 the routed DEF files of release 1.0's top and of the
+In runs 2, 3 and 4 the routed DEF files of release 1.0's top and of the
 ECO equal those of E01 byte for byte (SHA-256 beginning 63b42ae1554a58f9
 and 802b8d171490b1ce for release 1.0's revisions A and B, 20afb08333c419b1
-and 6ce74543c17fc373 for the ECO's). The ECO stage reports 186 cells from
+and 6ce74543c17fc373 for the ECO's), and runs 3 and 4 gave the same
+partitions' routed DEF and final netlists. The ECO stage reports 186 cells from
 the patch in each revision, and 259 and 260 nets to route again.
 
 Sign-off
 --------
 
-All six runs are ``signoff run --release`` of run 3 (commit 7597d94)::
+The six runs are ``signoff run --release`` as ``make signoff`` started
+them in run 4 (commit f265ebc); run 3 (commit 7597d94) gave the same
+verdicts and figures::
 
     SIGNOFF PASS mcf_quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mcf_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -57,10 +61,10 @@ All six runs are ``signoff run --release`` of run 3 (commit 7597d94)::
 
 Part of the ECO's revision A log::
 
-    PASS  frozen       7 of 7 items passed
+    PASS  frozen       7 of 7 items passed, 115 s
             note: clock_tree: frozen.except allows 58 changes
-    PASS  mutants      2 of 2 items passed, 2274 s
-    PASS  drc          3 of 3 items passed, 2455 s
+    PASS  mutants      2 of 2 items passed, 2497 s
+    PASS  drc          3 of 3 items passed, 2640 s
             note: the deck ran on 160 of the die's 800 windows; --seed draws others
     PASS  levels       2 of 2 items passed, 0 s
     PASS  goals        8 of 8 items passed, 0 s
@@ -98,8 +102,9 @@ E01's mutant check alone).
 Own checks
 ----------
 
-Run 3, on the rebuilt layouts; the two ECO timing view checks ran alone
-on the same build with the fix of f265ebc:
+Run 4, on the rebuilt layouts, all within ``make signoff`` (in run 3 the
+same, but for the two ECO timing view checks, which passed there when run
+alone on its build):
 
 ==========================  =======  ==================================================
 Check                       Result   Figures
@@ -123,6 +128,10 @@ compare-pins-eco            PASS     the ECO's A against its B, the same rule
 compare-pins-eco-a, -b      PASS     2,146 pin lines equal to release 1.0's
 model-check (two), eco/a,b  PASS     view within 8 ps of flat timing
 ==========================  =======  ==================================================
+
+The last line of run 4's list::
+
+    signoff: 0 of 37 failed
 
 Not run
 -------
