@@ -32,8 +32,10 @@ Reset                     Effect
 ``core_rst_n`` alone      Empties the skid stages, queues, hold table, release and
                           dispatch state, returns every register to its reset value
                           (``ENABLE`` to 0), and ends a table window access in flight
-                          with SLVERR. The table macros keep their contents.
-                          Descriptors taken before the reset are lost.
+                          with SLVERR. The table macros keep their contents. A
+                          table write that a core reset ends with SLVERR may or may
+                          not have written its word. Descriptors taken before the
+                          reset are lost.
 ``csr_rst_n`` alone       Ends the AXI4-Lite transfer in flight without a response and
                           returns the slave to idle. Registers, tables and traffic are
                           not touched, so ``SLICE_ID`` and ``ENABLE`` keep their values.
@@ -90,7 +92,7 @@ that output o showed in the previous cycle, because the flag registered
 on that edge predates the accept. A link that follows the rule above is
 never sent more accepts than it has credit for. A flag that falls for
 any other reason can still be followed by one accept on its VL, shown in
-the cycle after it falls.
+one of the two cycles after it falls.
 
 ``out_accept[o]`` is a one-cycle pulse when output o accepts an entry.
 ``out_accept_vl[o*3 +: 3]`` gives that entry's VL and
@@ -184,11 +186,14 @@ order:
 
 The first, second and fourth kinds share one round-robin pointer and the
 third has its own. Each pointer moves to the entry after the one taken.
-A partial release that waits merges with the entry's later releases, so
-one dispatch carries the outputs of all of them. A counter ticks once
-every 16 cycles from the core reset, and a waiting partial release is
-aged at the third tick after it joined the waiting entries, 33 to 48
-cycles later. A merged release keeps the age of the first.
+A release on ``rel_fire`` at E(r) can be taken in cycle r+1, and
+otherwise joins the waiting entries at E(r+1). A release taken in cycle
+c is dispatched in cycle c+5. A partial release that waits merges with
+the entry's later releases, so one dispatch carries the outputs of all of
+them. A counter ticks once every 16 cycles from the core reset, and a
+waiting partial release is aged at the third tick after it joined the
+waiting entries, 33 to 48 cycles later. A merged release keeps the age of
+the first.
 
 An entry is not dispatched while the entry that it follows in its flow
 (section "Output links") has a release waiting, and that release is then
@@ -232,7 +237,9 @@ stops, and starts again at the next accept. It runs ``HOLD_TIME`` cycles:
 for a first accept registered at E(a), the partial release is registered
 on ``rel_fire`` at E(a + ``HOLD_TIME`` + 3), so an output is held for at
 most ``HOLD_TIME`` + 5 cycles. With ``HOLD_TIME`` at 5 or more, every
-partial release fires at least one output.
+partial release fires at least one output. A running hold timer keeps the
+value it started with. A ``HOLD_TIME`` write applies to every start or
+restart after its response.
 
 A quadrant fires exactly the outputs that hold the entry when the release
 takes effect there. An output that accepts after that waits for the
@@ -248,16 +255,17 @@ The registers are reached through the AXI4-Lite slave: 12-bit byte
 addresses, 32-bit data, one transfer at a time. ``axil_awaddr`` and
 ``axil_araddr`` bits 1:0 are ignored. The slave takes a write when both
 ``axil_awvalid`` and ``axil_wvalid`` are 1, raising ``axil_awready`` and
-``axil_wready`` together for one cycle. When a write and a read wait in the
-same cycle, the write is taken first. Byte strobes are honoured for
-read-write registers. Every round-robin pointer of the design resets to
-0. An access to an unmapped address, a write to a
+``axil_wready`` together for one cycle. The slave chooses on the
+``csr_clk`` edge before the handshake. When a write with both valids at 1
+and a read wait on that edge, the write is taken first. Byte strobes are
+honoured for read-write registers. Every round-robin pointer of the
+design resets to 0. An access to an unmapped address, a write to a
 read-only register or a read of ``TABLE_CMD`` completes with SLVERR (read
 data 0) and has no effect. Each transfer crosses into the core domain and
 completes only when the core domain acknowledges it. An access waiting
 on the core domain when a core reset acts ends with SLVERR (read data 0).
-A write that has reached the core domain when a CSR reset acts still
-takes effect, and its response is dropped.
+A write whose handshake has completed when a CSR reset acts takes
+effect, and its response is dropped.
 
 ===========  =================  ====  =============  ==========================================
 Address      Name               Type  Reset          Fields
@@ -269,14 +277,19 @@ Address      Name               Type  Reset          Fields
 0x00C        ``HOLD_TIME``      RW    8              7:0 cycles; a value below 8 is stored as 8
 0x010        ``GRADE``          RW    0x0020_1006    3:0 ``DEPTH_THRESHOLD``, 15:8 ``SHARE_LOW``,
                                                      23:16 ``SHARE_HIGH``
-0x020        ``DESC_COUNT``     RO    0              descriptors allocated, wraps
-0x024        ``LAST_COUNT``     RO    0              dispatches with ``disp_last``, wraps
-0x028        ``PARTIAL_COUNT``  RO    0              partial releases, wraps
+0x020        ``DESC_COUNT``     RO    0              31:0 descriptors allocated, wraps
+0x024        ``LAST_COUNT``     RO    0              31:0 dispatches with ``disp_last``, wraps
+0x028        ``PARTIAL_COUNT``  RO    0              31:0 partial releases, wraps
 0x040        ``TABLE_ADDR``     RW    0              7:0 word, 10:8 macro, 13:12 quadrant
 0x044        ``TABLE_DATA_LO``  RW    0              word bits 31:0
 0x048        ``TABLE_DATA_HI``  RW    0              word bits 63:32
-0x04C        ``TABLE_CMD``      WO    none           1:0 command: 1 read, 2 write
+0x04C        ``TABLE_CMD``      WO    none           1:0 command: 1 read, 2 write.
+                                                     Commands 0 and 3 complete with
+                                                     OKAY and do nothing. The strobes
+                                                     are ignored.
 ===========  =================  ====  =============  ==========================================
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 ``SLICE_ID`` selects which of the switch's 64 ports are this slice's
 ingress ports (``16 * SLICE_ID`` to ``16 * SLICE_ID + 15``). A descriptor
@@ -375,7 +388,8 @@ Entry waiting while its flow's predecessor waits       the predecessor's release
 Window access and lookup of the same MLID              ordered by allocation, as above
 ``SLICE_ID`` write while descriptors are held          each keeps the slice number of its lookup
                                                        for its mask and every dispatch
-AXI write and read in one cycle                        the write is taken first
+AXI write and read waiting on one edge                 the write is taken first if both its
+                                                       valids are 1
 Core reset during a window access                      the access completes with SLVERR
 Core reset during traffic                              no transfer completes from the edge on which
                                                        the reset acts; descriptors held are lost and
