@@ -96,7 +96,7 @@ index bcd35c2..95f9166 100644
  
      for (int offset = 0; offset < 16; offset++) begin
 diff --git a/tb/unit/top/tb_top_dispatch.sv b/tb/unit/top/tb_top_dispatch.sv
-index c4d41fe..ea65a8a 100644
+index c4d41fe..8a329ae 100644
 --- a/tb/unit/top/tb_top_dispatch.sv
 +++ b/tb/unit/top/tb_top_dispatch.sv
 @@ -16,7 +16,7 @@ module tb_top_dispatch;
@@ -108,7 +108,13 @@ index c4d41fe..ea65a8a 100644
    logic                                   fire_valid;
    logic [ENTRY_BITS-1:0]                  fire_entry;
    logic [QUADRANTS-1:0][QUAD_OUTPUTS-1:0] fire_mask;
-@@ -44,7 +44,7 @@ module tb_top_dispatch;
+@@ -39,12 +39,13 @@ module tb_top_dispatch;
+   top_dispatch u_dut (
+     .core_clk     (core_clk),
+     .rst_n        (rst_n),
++    .scan_en      (1'b0),
+     .rel_fire     (rel_fire),
+     .rel_last     (rel_last),
      .entry_handle (entry_handle),
      .entry_length (entry_length),
      .entry_port   (entry_port),
@@ -117,7 +123,7 @@ index c4d41fe..ea65a8a 100644
      .fire_valid   (fire_valid),
      .fire_entry   (fire_entry),
      .fire_mask    (fire_mask),
-@@ -74,6 +74,7 @@ module tb_top_dispatch;
+@@ -74,6 +75,7 @@ module tb_top_dispatch;
        entry_handle[e] = HANDLE_BITS'(16'hA000 + e);
        entry_length[e] = LENGTH_BITS'(100 + e);
        entry_port[e] = PORT_BITS'(e % 16);
@@ -125,7 +131,7 @@ index c4d41fe..ea65a8a 100644
      end
    end
  
-@@ -111,7 +112,7 @@ module tb_top_dispatch;
+@@ -111,7 +113,7 @@ module tb_top_dispatch;
          want = expected.pop_front();
          if (disp_handle !== HANDLE_BITS'(16'hA000 + want.entry) || disp_last !== want.last ||
              disp_mask !== want.mask || disp_length !== LENGTH_BITS'(100 + want.entry) ||
