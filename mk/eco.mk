@@ -16,6 +16,7 @@ eco-src: $(ECO_SRC)/rtl/mcf_slice.sv
 
 # The top's unit testbenches on the patched copy
 test-eco-unit: $(ECO_SRC)/rtl/mcf_slice.sv
+	@mkdir -p $(ECO)/unit
 	$(MAKE) -C $(ECO_SRC)/tb/unit/top sim BUILD=$(abspath $(ECO))/unit
 
 # The directed SLICE_ID bench of the change's review passes on the patched RTL, and must fail on
