@@ -4,12 +4,73 @@ descriptors are held: long after a descriptor's lookup while two of its outputs 
 between a partial and the last dispatch of a descriptor, and swept across one descriptor's
 allocation. The new run wait_bound measures the longest wait of a last release under forced
 partial releases. It fails on release 1.0 and on release 1.1 and is kept as a listed miss.
+core_reset ends with shift_reset, also a run of its own: shift mode entered while entries are
+held, left as both resets fall, then the whole set-up, tables included, and traffic.
 Applied by make (mk/eco.mk) to a copy of tb/, before eco/tb_unit.patch.
 
 diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
+index cabf5d2..1e97841 100644
 --- a/tb/mcf_slice_tb.sv
 +++ b/tb/mcf_slice_tb.sv
-@@ -769,7 +769,11 @@
+@@ -37,7 +37,9 @@ module mcf_slice_tb;
+   localparam int LENGTH_RANDOM = 1;
+ 
+   // CLOCKS, RESETS AND PORTS
++  localparam real SHIFT_PERIOD_NS = 10.0;
+   real period_ns;
++  bit shift_clocks;                           // both clocks at the shift period, rising together
+   logic core_clk;
+   logic csr_clk;
+   logic core_rst_n;
+@@ -248,18 +250,30 @@ module mcf_slice_tb;
+   // CLOCKS
+   // csr_clk toggles in the same step as each core_clk rise, so both domains
+   // sample before either updates and no delta race is created between them.
++  // The mode is read at each rise, so a change takes effect from the next one.
+   initial begin
+     period_ns = 1.205;
+     void'($value$plusargs("period_ns=%f", period_ns));
++    shift_clocks = 1'b0;
+     core_clk = 1'b0;
+     csr_clk = 1'b0;
+     #(period_ns);
+     forever begin
+-      core_clk = 1'b1;
+-      csr_clk = ~csr_clk;
+-      #(period_ns / 2.0);
+-      core_clk = 1'b0;
+-      #(period_ns / 2.0);
++      if (shift_clocks) begin
++        core_clk = 1'b1;
++        csr_clk = 1'b1;
++        #(SHIFT_PERIOD_NS / 2.0);
++        core_clk = 1'b0;
++        csr_clk = 1'b0;
++        #(SHIFT_PERIOD_NS / 2.0);
++      end
++      else begin
++        core_clk = 1'b1;
++        csr_clk = ~csr_clk;
++        #(period_ns / 2.0);
++        core_clk = 1'b0;
++        #(period_ns / 2.0);
++      end
+     end
+   end
+ 
+@@ -646,6 +660,11 @@ module mcf_slice_tb;
+     #(period_ns / 4.0);
+   endtask
+ 
++  task automatic shift_cycles(int count);
++    repeat (count) @(posedge core_clk);
++    #(SHIFT_PERIOD_NS / 4.0);
++  endtask
++
+   task automatic csr_tick();
+     @(posedge csr_clk);
+     #(period_ns / 4.0);
+@@ -769,7 +788,11 @@ module mcf_slice_tb;
      // the write has completed, so it never expects more than the slice uses.
      if (address == HOLD_TIME && strobe[0] && (data[7:0] < 8 ? 8 : data[7:0]) < model.hold_time)
        model.set_hold(data[7:0] < 8 ? 8 : data[7:0]);
@@ -21,7 +82,7 @@ diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
      if (response !== expect_response)
        fail($sformatf("write of %h to %h: response %b, expected %b", data, address, response, expect_response));
      if (response !== OKAY)
-@@ -779,10 +783,8 @@
+@@ -779,10 +802,8 @@ module mcf_slice_tb;
      if (address == CONTROL && !data[0] && strobe[0]) begin
        ready_off_at = cycle + 4;
      end
@@ -33,7 +94,7 @@ diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
      if (address == TABLE_DATA_LO)
        for (int b = 0; b < 4; b++)
          if (strobe[b])
-@@ -798,6 +800,8 @@
+@@ -798,6 +819,8 @@ module mcf_slice_tb;
      axil_read(address, data, response);
      if (response !== expect_response)
        fail($sformatf("read of %h: response %b, expected %b", address, response, expect_response));
@@ -42,7 +103,7 @@ diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
    endtask
  
    task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
-@@ -2298,6 +2302,106 @@
+@@ -2298,6 +2321,106 @@ module mcf_slice_tb;
      core_cycles(300);
      drain("table traffic");
      check_counts("table traffic", 1'b0);
@@ -149,7 +210,159 @@ diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
    endtask
  
    // TABLE WINDOW AT FULL RATE
-@@ -3966,6 +4070,241 @@
+@@ -2535,6 +2658,7 @@ module mcf_slice_tb;
+     credit_mode = CREDIT_ALL;
+     link_return_on_dispatch = 1'b0;
+     fired_rows_reset();
++    test_shift_reset();
+   endtask
+ 
+   // FIRED MASKS ACROSS A CORE RESET
+@@ -2659,6 +2783,143 @@ module mcf_slice_tb;
+     end
+   endtask
+ 
++  // SCAN SHIFT AND RESET
++  // Shift mode leaves every flop and the table macros undefined. scan_en falls
++  // in the cycle that both resets fall, so the core runs on the shifted state
++  // for the edges before the reset acts. The tables are forgotten by the bench
++  // and by the model, so a lookup of a word not written again is a bench error.
++  localparam int SHIFT_CLOCKS = 40;
++  localparam int SHIFT_WARMUP = 200;          // core cycles of traffic before the shift
++  localparam int SHIFT_TRAFFIC = 2000;        // core cycles of traffic after the reset
++  localparam int SHIFT_LASTS = 50;
++  localparam int SHIFT_HELD = 4;
++  localparam logic [15:0] SHIFT_MLID = 16'hC730;
++
++  // Entries with an accept that no dispatch has named yet
++  function automatic int held_entries();
++    int count;
++    count = 0;
++    for (int t = 0; t < ENTRIES; t++) begin
++      bit held;
++      held = 1'b0;
++      for (int o = 0; o < OUTPUTS; o++)
++        held |= model.link_slot[o][t] >= 0;
++      count += int'(held);
++    end
++    return count;
++  endfunction
++
++  // Sixteen MLIDs of one or two outputs on SL 0. No mask names the slice's own
++  // quadrant, so it needs no VL words, and elsewhere a VL word is written only
++  // where the image has none. That keeps the set-up short after other tests.
++  task automatic shift_traffic_start();
++    logic [63:0] ingress;
++    logic [63:0] vl_words [4];
++    start_slice(1, 10);
++    ingress = '0;
++    for (int p = 0; p < PORTS; p++)
++      ingress[16 * shadow_slice + p] = 1'b1;
++    pool_clear();
++    for (int n = 0; n < 16; n++) begin
++      set_mask(SHIFT_MLID + 16'(n), random_mask(1, 2, ingress));
++      for (int p = 0; p < PORTS; p++)
++        pool_add(p, SHIFT_MLID + 16'(n), 4'd0);
++    end
++    for (int q = 0; q < 4; q++) begin
++      vl_words[q] = random_vl_word(0);
++      for (int p = 0; p < PORTS; p++)
++        if (q != shadow_slice && !image.exists(mcf_ref_model::word_key(q, 4, {p[3:0], 4'd0})))
++          set_vl_word(q, p, 0, vl_words[q]);
++    end
++    table_flush();
++    credit_mode = CREDIT_ALL;
++    length_mode = LENGTH_KB;
++    valid_percent = 100;
++    enable();
++    gen_on = '1;
++  endtask
++
++  task automatic test_shift_reset();
++    longint lasts_before;
++    int held;
++    logic [31:0] data;
++    logic [1:0] response;
++    bit taken;
++
++    // Traffic with entries held
++    shift_traffic_start();
++    lasts_before = model.last_count;
++    core_cycles(SHIFT_WARMUP);
++
++    // csr_clk must be low here so that both clocks rise on the first shift edge
++    if (csr_clk)
++      core_cycles(1);
++    held = held_entries();
++    $display("shift reset: %0d last dispatches before the shift, %0d entries held at its start",
++             model.last_count - lasts_before, held);
++    shift_after_last_dispatches : assert (model.last_count - lasts_before > SHIFT_LASTS)
++    else fail($sformatf("shift reset: only %0d last dispatches before the shift", model.last_count - lasts_before));
++    shift_with_entries_held : assert (held >= SHIFT_HELD)
++    else fail($sformatf("shift reset: only %0d entries held at the start of the shift", held));
++
++    // Shift mode
++    judge = 1'b0;
++    gen_on = '0;
++    desc_valid = '0;
++    scan_en = 1'b1;
++    scan_in = '0;
++    shift_clocks = 1'b1;
++    shift_cycles(SHIFT_CLOCKS);
++
++    // Both resets fall as scan_en falls
++    scan_en = 1'b0;
++    shift_clocks = 1'b0;
++    core_rst_n = 1'b0;
++    csr_rst_n = 1'b0;
++    core_fall_at = last_edge();
++    csr_fall_at = last_edge();
++    core_rise_at = -1;
++    csr_rise_at = -1;
++    ready_drop_at = -1;
++    core_reset_watch = 1'b1;
++    ready_allowed = 1'b0;
++    shadow_slice = 0;
++    shadow_lo = '0;
++    shadow_hi = '0;
++    for (int o = 0; o < OUTPUTS; o++)
++      out_pointer[o] = 0;
++
++    // The AXI monitor compares each csr sample with the one before, so judging
++    // starts one csr cycle after the first sample on which the slave must be idle.
++    run_until(core_fall_at + 11);
++    judge = 1'b1;
++
++    // Reset held, then an access on the first cycle after the pins rise
++    run_until(core_fall_at + 16);
++    csr_tick();
++    core_rst_n = 1'b1;
++    csr_rst_n = 1'b1;
++    core_rise_at = last_edge();
++    csr_rise_at = last_edge();
++    link_drop_unpaired();
++    ar_send(CONTROL, taken);
++    r_take(CONTROL, data, response);
++    if (response !== OKAY || data !== 32'h0)
++      fail($sformatf("read of CONTROL right after the shift and reset: %h, response %b", data, response));
++    core_reset_watch = 1'b0;
++    csr_fall_at = -1;
++    reg_expect(GRADE, GRADE_RESET, "GRADE after the shift and reset");
++
++    // Registers and tables written again, then traffic
++    image.delete();
++    dirty.delete();
++    model.word_now.delete();
++    shift_traffic_start();
++    core_cycles(SHIFT_TRAFFIC);
++    drain("shift reset");
++    check_counts("shift reset", 1'b0);
++  endtask
++
+   // CSR RESET
+   task automatic test_csr_reset();
+     logic [31:0] data;
+@@ -3966,6 +4227,241 @@ module mcf_slice_tb;
      credit_mode = CREDIT_ALL;
    endtask
  
@@ -391,7 +604,15 @@ diff --git a/tb/mcf_slice_tb.sv b/tb/mcf_slice_tb.sv
    // MAIN
    initial begin
      model = new();
-@@ -3997,6 +4336,7 @@
+@@ -3988,6 +4484,7 @@ module mcf_slice_tb;
+       "table_traffic": test_table_traffic();
+       "window_full_rate": test_window_full_rate();
+       "core_reset": test_core_reset();
++      "shift_reset": test_shift_reset();
+       "csr_reset": test_csr_reset();
+       "entry_reuse": test_entry_reuse();
+       "registers": test_registers();
+@@ -3997,6 +4494,7 @@ module mcf_slice_tb;
        "flow_reuse": test_flow_reuse();
        "flow_wait": test_flow_wait();
        "flow_out_of_range": test_flow_out_of_range();

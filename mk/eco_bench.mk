@@ -27,4 +27,23 @@ test-eco-bad: $$(ECO_SRC)/rtl/mcf_slice.sv
 	  || { echo "test-eco-bad: no \"$(ECO_BAD_TEXT)\" on release 1.0"; exit 1; }
 	@echo "test-eco-bad: table_traffic fails on release 1.0, as it must"
 
-.PHONY: test-eco-rtl test-eco-review test-eco-bad
+# Shift mode entered while entries are held, left through both resets and followed by traffic.
+# The run must pass on release 1.1 and fail on a copy whose checks stay on in shift mode. Quick
+# builds, since an optimized build of the bench took over an hour on this machine under load.
+ECO_SHIFT = $(ECO)/shift
+ECO_SHIFT_RUN = BENCH_QUICK=1 EXTRA_RUNS="+test=shift_reset" scripts/run_bench.sh shift_reset
+
+test-eco-shift: $$(ECO_SRC)/rtl/mcf_slice.sv
+	$(ECO_BENCH) BENCH_BUILD=$(ECO_SHIFT)/tb $(ECO_SHIFT_RUN)
+	@rm -rf $(ECO_SHIFT)/checks_on && cp -r $(ECO_SRC)/rtl $(ECO_SHIFT)/checks_on
+	@sed -i -f tests/cases/checks_on_in_shift.sed $(ECO_SHIFT)/checks_on/*.sv
+	@test $$(grep -l "assign checks_off = !rst_n[_q]*;" $(ECO_SHIFT)/checks_on/*.sv | wc -l) -eq 14 \
+	  || { echo "test-eco-shift: checks_on_in_shift.sed did not reach all 14 checked units"; exit 1; }
+	@if RTL_DIR=$(ECO_SHIFT)/checks_on TB_DIR=$(ECO_SRC)/tb MODEL_DIR=$(ECO_SRC)/model BENCH_BUILD=$(ECO_SHIFT)/bad \
+	    $(ECO_SHIFT_RUN) > $(ECO_SHIFT)/bad.log 2>&1; then \
+	  echo "test-eco-shift: shift_reset passed with the checks on in shift mode"; exit 1; fi
+	@grep -m 1 "Assertion failed" "$(ECO_SHIFT)/bad/test=shift_reset.log" \
+	  || { echo "test-eco-shift: no failed assertion with the checks on in shift mode"; exit 1; }
+	@echo "test-eco-shift: shift_reset passes on release 1.1 and fails with the checks on in shift mode, as it must"
+
+.PHONY: test-eco-rtl test-eco-review test-eco-bad test-eco-shift
