@@ -76,7 +76,7 @@ for run in "${RUNS[@]}"; do
   t0=$(date +%s.%N)
   $BUILD/obj/Vmcf_slice_tb $run +period_ns=$PERIOD_NS > "$log" 2>&1 || true
   t1=$(date +%s.%N)
-  verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1 || true)
   [ -n "$verdict" ] || verdict="NO-VERDICT"
   [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
   printf '%-28s %-11s %6.2f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
