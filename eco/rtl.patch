@@ -2,27 +2,37 @@ Release 1.1: each hold-table entry keeps the slice number of its allocation, and
 builds disp_ingress from it, so a SLICE_ID write while descriptors are held can no longer
 give a dispatch that names its own ingress port or two dispatches of one descriptor with
 different ingress ports. Every unit's properties stand down while scan_en is 1 and until the
-unit's reset next acts, since the chains load every flop in shift mode; synthesis does not
-read them. Applied by make (mk/eco.mk) to a copy of rtl/.
+unit's reset has next been low on three edges in a row, since the chains load every flop in
+shift mode, the registered resets included. Synthesis does not read them. Applied by make
+(mk/eco.mk) to a copy of rtl/.
 
 diff --git a/rtl/fe_dequeue.sv b/rtl/fe_dequeue.sv
-index 91fbe24..651b298 100644
+index 91fbe24..05ea6fa 100644
 --- a/rtl/fe_dequeue.sv
 +++ b/rtl/fe_dequeue.sv
-@@ -159,19 +159,34 @@ module fe_dequeue
+@@ -159,19 +159,43 @@ module fe_dequeue
    end
  
    // ASSERTIONS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -48,23 +58,32 @@ index 91fbe24..651b298 100644
  
  endmodule
 diff --git a/rtl/fe_enqueue.sv b/rtl/fe_enqueue.sv
-index d7dde6f..ec3c0ca 100644
+index d7dde6f..75dd9a0 100644
 --- a/rtl/fe_enqueue.sv
 +++ b/rtl/fe_enqueue.sv
-@@ -95,14 +95,29 @@ module fe_enqueue
+@@ -95,14 +95,38 @@ module fe_enqueue
    end
  
    // ASSERTIONS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -84,7 +103,7 @@ index d7dde6f..ec3c0ca 100644
  
  endmodule
 diff --git a/rtl/fe_entry_alloc.sv b/rtl/fe_entry_alloc.sv
-index b7c49a8..86fdee9 100644
+index b7c49a8..0ac513a 100644
 --- a/rtl/fe_entry_alloc.sv
 +++ b/rtl/fe_entry_alloc.sv
 @@ -4,6 +4,7 @@ module fe_entry_alloc
@@ -95,20 +114,29 @@ index b7c49a8..86fdee9 100644
  
    // ALLOCATION
    input  logic                  allocate,
-@@ -67,14 +68,29 @@ module fe_entry_alloc
+@@ -67,14 +68,38 @@ module fe_entry_alloc
    end
  
    // ASSERTIONS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -128,23 +156,32 @@ index b7c49a8..86fdee9 100644
  
  endmodule
 diff --git a/rtl/fe_flow_tail.sv b/rtl/fe_flow_tail.sv
-index 871e4c8..4b77cf4 100644
+index 871e4c8..1d880be 100644
 --- a/rtl/fe_flow_tail.sv
 +++ b/rtl/fe_flow_tail.sv
-@@ -100,14 +100,29 @@ module fe_flow_tail
+@@ -100,14 +100,38 @@ module fe_flow_tail
    end
  
    // ASSERTIONS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -164,7 +201,7 @@ index 871e4c8..4b77cf4 100644
  
  endmodule
 diff --git a/rtl/fe_grade.sv b/rtl/fe_grade.sv
-index f30568f..601f223 100644
+index f30568f..880c041 100644
 --- a/rtl/fe_grade.sv
 +++ b/rtl/fe_grade.sv
 @@ -4,6 +4,7 @@ module fe_grade
@@ -175,20 +212,29 @@ index f30568f..601f223 100644
  
    // QUEUE EVENTS
    input  logic                             write_enable,
-@@ -102,24 +103,39 @@ module fe_grade
+@@ -102,24 +103,48 @@ module fe_grade
      end
    endfunction
  
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -220,7 +266,7 @@ index f30568f..601f223 100644
  
  endmodule
 diff --git a/rtl/fe_queue_ram.sv b/rtl/fe_queue_ram.sv
-index e2db69d..da3ae98 100644
+index e2db69d..c168451 100644
 --- a/rtl/fe_queue_ram.sv
 +++ b/rtl/fe_queue_ram.sv
 @@ -8,6 +8,7 @@ module fe_queue_ram
@@ -231,20 +277,29 @@ index e2db69d..da3ae98 100644
  
    // WRITE
    input  logic                    write_enable,
-@@ -37,9 +38,24 @@ module fe_queue_ram
+@@ -37,9 +38,33 @@ module fe_queue_ram
    );
  
    // ASSERTIONS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -286,7 +341,7 @@ index 935b1f4..5dddc93 100644
      .available  (entry_available),
      .entry      (entry_number),
 diff --git a/rtl/mcf_quadrant.sv b/rtl/mcf_quadrant.sv
-index e8330b8..f188ad9 100644
+index e8330b8..c09643b 100644
 --- a/rtl/mcf_quadrant.sv
 +++ b/rtl/mcf_quadrant.sv
 @@ -165,6 +165,7 @@ module mcf_quadrant
@@ -297,20 +352,29 @@ index e8330b8..f188ad9 100644
        .reset_pin_n    (rst_n),
        .credit         (out_credit[o*VLS +: VLS]),
        .accept         (out_accept[o]),
-@@ -180,11 +181,26 @@ module mcf_quadrant
+@@ -180,11 +181,35 @@ module mcf_quadrant
      );
  
      // CHECKS
 +`ifndef SYNTHESIS
-+    // Scan shift loads every flop, so the checks wait for the next reset.
-+    logic shifted;
-+    logic checks_off;
++    // Scan shift loads every flop, the registered resets included, which can then pulse this
++    // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++    logic [2:0] reset_low;
++    logic       shifted;
++    logic       checks_off;
 +
 +    always_ff @(posedge core_clk) begin
-+      if (!rst_n_q)
-+        shifted <= 1'b0;
-+      else if (scan_en)
++      if (scan_en)
++        reset_low <= '0;
++      else
++        reset_low <= {reset_low[1:0], !rst_n_q};
++    end
++
++    always_ff @(posedge core_clk) begin
++      if (scan_en)
 +        shifted <= 1'b1;
++      else if (&reset_low)
++        shifted <= 1'b0;
 +    end
 +
 +    assign checks_off = !rst_n_q || scan_en || shifted;
@@ -365,7 +429,7 @@ index c531d24..2fc48d4 100644
      .fire_entry       (fire_entry),
      .fire_mask        (fire_mask),
 diff --git a/rtl/qd_arbiter.sv b/rtl/qd_arbiter.sv
-index 07448bf..e013090 100644
+index 07448bf..06fdb19 100644
 --- a/rtl/qd_arbiter.sv
 +++ b/rtl/qd_arbiter.sv
 @@ -4,6 +4,7 @@ module qd_arbiter
@@ -376,7 +440,7 @@ index 07448bf..e013090 100644
    input  logic                                 reset_pin_n,      // partition reset pin, ahead of its register
  
    // OUTPUT LINK
-@@ -182,15 +183,30 @@ module qd_arbiter
+@@ -182,15 +183,39 @@ module qd_arbiter
    assign held = held_q;
  
    // CHECKS
@@ -388,15 +452,24 @@ index 07448bf..e013090 100644
 -  grant_when_free : assert property (@(posedge clk) disable iff (!rst_n) granted |-> !held_q);
 -  entry_of_grant : assert property (@(posedge clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -416,24 +489,33 @@ index 07448bf..e013090 100644
  
  endmodule
 diff --git a/rtl/qd_entry_table.sv b/rtl/qd_entry_table.sv
-index a796053..27f3d0c 100644
+index a796053..ccafb13 100644
 --- a/rtl/qd_entry_table.sv
 +++ b/rtl/qd_entry_table.sv
-@@ -98,6 +98,24 @@ module qd_entry_table
+@@ -98,6 +98,33 @@ module qd_entry_table
  
    assign write_waiting = write_pred_valid & busy[write_pred];
  
 +  // CHECKS
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -444,7 +526,7 @@ index a796053..27f3d0c 100644
    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
      logic                                 row_write;
      logic                                 row_clk;
-@@ -159,21 +177,20 @@ module qd_entry_table
+@@ -159,21 +186,20 @@ module qd_entry_table
      end
  
      // CHECKS
@@ -473,7 +555,7 @@ index a796053..27f3d0c 100644
    for (genvar o = 0; o < QUAD_OUTPUTS; o++) begin : g_output_check
      logic [ENTRIES-1:0] holders;
  
-@@ -183,7 +200,9 @@ module qd_entry_table
+@@ -183,7 +209,9 @@ module qd_entry_table
        end
      end
  
@@ -485,10 +567,10 @@ index a796053..27f3d0c 100644
  
  endmodule
 diff --git a/rtl/qd_lookup.sv b/rtl/qd_lookup.sv
-index 4e502bc..ba2c47a 100644
+index 4e502bc..717bdaf 100644
 --- a/rtl/qd_lookup.sv
 +++ b/rtl/qd_lookup.sv
-@@ -266,11 +266,26 @@ module qd_lookup
+@@ -266,11 +266,35 @@ module qd_lookup
    assign cfg_tbl_rdata = rdata_q;
  
    // CHECKS
@@ -496,15 +578,24 @@ index 4e502bc..ba2c47a 100644
 -  pred_with_lookup : assert property (@(posedge clk) disable iff (!rst_n) pred_valid_q |-> look_valid_q);
 -  window_one_command : assert property (@(posedge clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -520,7 +611,7 @@ index 4e502bc..ba2c47a 100644
  
  endmodule
 diff --git a/rtl/top_combine.sv b/rtl/top_combine.sv
-index 5745004..cd5924e 100644
+index 5745004..4e68509 100644
 --- a/rtl/top_combine.sv
 +++ b/rtl/top_combine.sv
 @@ -27,8 +27,10 @@ module top_combine
@@ -574,21 +665,30 @@ index 5745004..cd5924e 100644
  
      // Status of this allocation
      for (genvar q = 0; q < QUADRANTS; q++) begin : g_quad
-@@ -216,16 +225,31 @@ module top_combine
+@@ -216,16 +225,40 @@ module top_combine
    assign count_alloc = alloc_valid_q;
  
    // ASSERTIONS
 -  a_last_with_fire: assert property (@(posedge core_clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge core_clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge core_clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -623,7 +723,7 @@ index 438770c..f067ae1 100644
      .axil_awvalid (axil_awvalid),
      .axil_awready (axil_awready),
 diff --git a/rtl/top_csr_axi.sv b/rtl/top_csr_axi.sv
-index 1b58177..e7b2cd0 100644
+index 1b58177..5a16445 100644
 --- a/rtl/top_csr_axi.sv
 +++ b/rtl/top_csr_axi.sv
 @@ -4,6 +4,7 @@ module top_csr_axi
@@ -634,21 +734,30 @@ index 1b58177..e7b2cd0 100644
    input  logic                                      core_ready,
  
    // AXI4-LITE
-@@ -138,10 +139,25 @@ module top_csr_axi
+@@ -138,10 +139,34 @@ module top_csr_axi
    assign axil_rdata = csr_wdata;
  
    // ASSERTIONS
 -  a_one_transfer: assert property (@(posedge csr_clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge csr_clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge csr_clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -663,24 +772,33 @@ index 1b58177..e7b2cd0 100644
  
  endmodule
 diff --git a/rtl/top_csr_regs.sv b/rtl/top_csr_regs.sv
-index 798244d..0608028 100644
+index 798244d..e26c2a0 100644
 --- a/rtl/top_csr_regs.sv
 +++ b/rtl/top_csr_regs.sv
-@@ -277,13 +277,28 @@ module top_csr_regs
+@@ -277,13 +277,37 @@ module top_csr_regs
    end
  
    // ASSERTIONS
 -  a_tbl_valid_one: assert property (@(posedge core_clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge core_clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge core_clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
@@ -699,7 +817,7 @@ index 798244d..0608028 100644
  
  endmodule
 diff --git a/rtl/top_dispatch.sv b/rtl/top_dispatch.sv
-index eb20e91..c4212f8 100644
+index eb20e91..a964053 100644
 --- a/rtl/top_dispatch.sv
 +++ b/rtl/top_dispatch.sv
 @@ -4,6 +4,7 @@ module top_dispatch
@@ -750,21 +868,30 @@ index eb20e91..c4212f8 100644
      disp_entry <= out_entry;
      disp_mask <= fire_mask_q;
      free_entry <= out_entry;
-@@ -361,37 +365,52 @@ module top_dispatch
+@@ -361,37 +365,61 @@ module top_dispatch
    assign free_valid = disp_last_q;
  
    // ASSERTIONS
 -  a_second_last: assert property (@(posedge core_clk) disable iff (!rst_n)
 +`ifndef SYNTHESIS
-+  // Scan shift loads every flop, so the checks wait for the next reset.
-+  logic shifted;
-+  logic checks_off;
++  // Scan shift loads every flop, the registered resets included, which can then pulse this
++  // unit's reset for up to two edges. The checks wait for three reset edges in a row.
++  logic [2:0] reset_low;
++  logic       shifted;
++  logic       checks_off;
 +
 +  always_ff @(posedge core_clk) begin
-+    if (!rst_n)
-+      shifted <= 1'b0;
-+    else if (scan_en)
++    if (scan_en)
++      reset_low <= '0;
++    else
++      reset_low <= {reset_low[1:0], !rst_n};
++  end
++
++  always_ff @(posedge core_clk) begin
++    if (scan_en)
 +      shifted <= 1'b1;
++    else if (&reset_low)
++      shifted <= 1'b0;
 +  end
 +
 +  assign checks_off = !rst_n || scan_en || shifted;
