@@ -58,7 +58,10 @@ check-eco-$(1): $(ECO)/$(1)/eco/eco.def
 	LEVEL=mcf_slice REVISION=$(1) LAYOUT_DIR=$(ECO)/$(1) BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO)/$(1)/check.log | grep -E "^(check|CHECK)"
 
-signoff-eco-$(1): $(ECO)/$(1)/final/mcf_slice.gds $(ECO)/$(1)/final/mcf_slice.spef $(ECO)/synth/synth.v
+# The frozen check starts from the release's routed layout, which revision A reads through
+# build/mcf_slice_a.
+signoff-eco-$(1): $(ECO)/$(1)/final/mcf_slice.gds $(ECO)/$(1)/final/mcf_slice.spef $(ECO)/synth/synth.v \
+  $(BUILD)/mcf_slice_$(1)
 	signoff run signoff/mcf_slice_eco.toml -D revision=$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO)/$(1)/signoff \
 	  > $(ECO)/$(1)/signoff.log 2>&1; status=$$$$?; tail -1 $(ECO)/$(1)/signoff.log; test $$$$status -eq 0
 
