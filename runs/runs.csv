@@ -182,3 +182,7 @@ h03,mcf_slice-a,signoff release,45.8,0.0,8.1,0,0,2388.0,18070,f265ebc
 h03,mcf_slice-b,signoff release,46.3,0.0,6.3,0,0,2392.8,18432,f265ebc
 h03,mcf_slice_eco-a,signoff release,44.7,0.0,8.1,0,0,2419.2,18258,f265ebc
 h03,mcf_slice_eco-b,signoff release,46.2,0.0,6.5,0,0,2424.1,18620,f265ebc
+e03,mcf_quadrant,signoff release,48.7,0.0,10.9,0,0,3693.7,27065,fdc775f
+e03,mcf_frontend,signoff release,58.5,0.0,11.7,0,0,1331.8,8809,fdc775f
+e03,mcf_slice_eco-a,signoff release,44.7,0.0,8.1,0,0,2419.2,18258,5d05180
+e03,mcf_slice_eco-b,signoff release,46.2,0.0,6.5,0,0,2424.1,18620,ef42b4a
