@@ -52,8 +52,9 @@ bench's twelve runs include it, and as a run of its own (commit
 bench then forgets its table image, writes the registers and every word
 that its traffic reads, and checks 2,000 cycles of traffic in full.
 ``make test-eco-shift`` runs it on the patched copy and on a copy whose
-checks stand down only in reset (``tests/cases/checks_on_in_shift.sed``),
-here on commit 185f96b:
+checks stand down only in reset (``tests/cases/checks_on_in_shift.sed``).
+It gave the same lines on commit 185f96b and, with the second version of
+the flag, on e4a91b5 (there the assertion sits on line 192):
 
 ::
 
