@@ -149,8 +149,10 @@ What was not run
 ----------------
 
 - The optimized build of the bench was not timed; quick builds were used
-  throughout, and one optimized build was stopped after more than an hour
-  under load.
+  throughout. One optimized build was stopped after more than an hour
+  under load, and ``make test-eco-rtl`` on commit 60a96c1, alone on the
+  machine, was stopped after 88 minutes, still compiling one source
+  file.
 - ``make signoff`` as a whole was not repeated; the top of release 1.0
   was not signed off again, since nothing of it changed.
 - CI passed from a clean clone of commit 5d05180 with an empty HOME in
